@@ -1,0 +1,534 @@
+==========================================
+Triangulum-ICS feedback canceller
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+Triangulum-ICS is the feedback canceller of an on-channel broadcast
+gap-filler. The repeater retransmits the donor channel on the same
+frequency, and part of its output leaks back into the donor antenna. The
+block identifies that leakage with a partitioned frequency-domain LMS
+filter (overlap-save, 32-sample blocks, 64-point transforms, four
+partitions, 256 complex taps) and subtracts the estimate from each
+received sample ahead of the gain stage.
+
+The block is one flat level, ``triangulum``, in IHP SG13G2, with ten SRAM
+macros. It runs at 140 MHz in mode W (8 MHz channels, 10 MSps) and at
+105 MHz in mode N (6 MHz channels, 7.5 MSps), and is tested in a third
+mode, scan shift, on a 25 MHz scan clock. In both functional modes the
+block takes one sample of each stream in every 14 core cycles, so one
+block of 32 samples lasts 448 core cycles.
+
+The block contains the units below.
+
+============================ ==============================================
+Unit                         Function
+============================ ==============================================
+Sample path                  Captures received and reference samples,
+                             subtracts the estimate, saturates, drives the
+                             cancelled samples and queues the error samples
+Transform engine             Memory-based radix-2^2 FFT and IFFT of 64
+                             points in block floating point
+Working banks                Four two-port macros for transform data, sample
+                             frames, spectra, power and the estimate
+MAC lanes                    ``LANES`` lanes (planned 2). Each filters with
+                             the current coefficients and updates them
+Step normalizer              Smooths per-bin power and turns it into a
+                             power-of-two step
+Stability monitor            Forms the per-bin response bound of the
+                             estimated path and raises ``gain_alarm``
+Block sequencer              Runs the per-block schedule and the rotation of
+                             the gradient constraint
+Ring segment                 8-bit register ring on ``clk_ring`` with a
+                             handshake into the core
+Clock and reset              Glitch-free clock mux, reset synchronizers
+============================ ==============================================
+
+Algorithm
+=========
+
+Notation
+--------
+
+Block ``k`` of the reference stream holds reference samples ``32k`` to
+``32k+31``. ``X(k)`` is the 64-point DFT of the frame made of reference
+blocks ``k-1`` and ``k`` in time order. ``W(p)``, ``p = 0..3``, is the
+frequency-domain coefficient vector of partition ``p``. The error block
+``e(j)`` holds the 32 cancelled samples of received block ``j``, and
+``E(j)`` is the DFT of the frame made of 32 zeros followed by ``e(j)``.
+
+Filter and update
+-----------------
+
+The processing of reference block ``k`` starts when its last sample has
+been written. It computes, for every bin ``f``:
+
+* ``Y(k)(f) = sum over p of X(k-p)(f) * W(p)(f)``
+* ``W(p)(f) += mu(f) * conj(X(k-3-p)(f)) * E(k-1)(f)``
+
+Both use the coefficient value read at the start of the pass. The
+estimate for received block ``k+2`` is the second half (time samples 32
+to 63) of the inverse DFT of ``Y(k)``. The model therefore covers
+feedback delays of 64 to 319 samples, which is the supported delay of two
+blocks. Received blocks 0 and 1 after an init use an estimate of zero.
+
+Gradient constraint
+-------------------
+
+Every partition receives its gradient in every block. The coefficients of
+one partition a block, ``c = k mod 4``, are constrained. After the pass
+has updated ``W(c)``, the pass also writes ``W(c)`` rounded to 16 bits
+into the working banks. The engine takes that frame through the IFFT,
+sets time samples 0 to 31 to zero, keeps the wrap-around half (32 to 63),
+and takes it back through the FFT. The pass of the next block subtracts
+this correction from ``W(c)``. Only the correction passes through the
+16-bit engine, so the coefficients keep 24 bits.
+
+Arithmetic
+==========
+
+This section is normative. The reference model implements it bit for bit.
+
+Number formats
+--------------
+
+========================= ================================================
+Quantity                  Format
+========================= ================================================
+Samples (rx, ref, can)    16-bit two's complement I and Q
+Macro word (32 bits)      I in bits 31:16, Q in bits 15:0
+Transform data            16-bit mantissas I and Q with one exponent per
+                          frame (value = mantissa x 2^exponent)
+Twiddles                  16-bit, 14 fraction bits, ``round(16384 cos)``
+                          and ``round(-16384 sin)``
+Coefficients              24-bit I and Q, value = integer / 2^21, held in
+                          coefficient word bits 47:24 (I) and 23:0 (Q)
+Power                     32-bit unsigned
+========================= ================================================
+
+``sat16(v)`` clamps ``v`` to [-32768, 32767], ``sat24(v)`` to
+[-2^23, 2^23-1] and ``sat25(v)`` to [-2^24, 2^24-1]. ``v >>> s`` is an arithmetic shift right (floor
+division by 2^s). ``round_shift(v, s)`` is ``(v + 2^(s-1)) >>> s`` for
+``s > 0`` and ``v`` for ``s = 0``.
+
+Transform
+---------
+
+The engine computes the unnormalized 64-point DFT
+``Z(f) = sum over n of z(n) exp(-2 pi i f n / 64)`` in three radix-4
+decimation-in-frequency passes, each built from two radix-2 stages
+(radix-2^2). The input is in natural order and the output in base-4
+digit-reversed order: bin ``f`` is held at frame position
+``digitrev4(f)``.
+
+Pass ``s`` (0, 1, 2) has group size ``G = 64 / 4^s`` and quarter
+``q = G/4``. For each group base ``g`` and each ``j`` in ``0..q-1`` it
+reads ``a, b, c, d`` from positions ``g+j``, ``g+j+q``, ``g+j+2q``,
+``g+j+3q`` and forms:
+
+* ``t0 = a + c``, ``t1 = a - c``, ``t2 = b + d``, ``t3 = b - d``
+* ``A = t0 + t2``, ``C = t0 - t2``
+* ``B = t1 - i*t3``, ``D = t1 + i*t3``
+
+then writes ``A``, ``B * T(j)``, ``C * T(2j)``, ``D * T(3j)`` back to the
+positions of ``a``, ``b``, ``c``, ``d``, where ``T(m)`` is the twiddle
+``exp(-2 pi i m / G)``, taken from the 64-point table at index
+``m * 64 / G``. A twiddle product is
+``(x * t + 8192) >>> 14`` on each real part of the full complex product.
+A twiddle of index 0 is (16384, 0), so that product returns its input.
+
+Block floating point. Before each pass the engine takes
+``m = max over the 64 values read by the pass of max(|I|, |Q|)`` and the
+smallest ``s >= 0`` with ``m < 2^(12+s)``. Every value read by that pass
+is replaced by ``round_shift(value, s)``, and the frame exponent grows by
+``s``. Inputs then lie within ±4096, so no butterfly output can pass
+±23170 and no saturation is needed. The exponent of a transform is the
+sum of its three shifts, ``b``.
+
+The IFFT is the same engine with I and Q exchanged on every value read by
+the first pass and on every value written by the last pass. It returns
+``64 x IDFT``. Zeroed frame positions (the first half of the error frame
+and of the correction frame) read as zero and count in ``m`` as zero.
+
+Filter
+------
+
+For bin ``f`` and partition ``p``, with ``x = X(k-p)(f)`` of exponent
+``ex(p)`` and ``w = W(p)(f)`` as read:
+
+* ``pr = x.I * w.I - x.Q * w.Q``, ``pq = x.I * w.Q + x.Q * w.I``
+* ``u(p) = pr >>> (22 - ex(p))`` (and likewise for Q)
+* ``Y16(f) = sat16((u(0) + u(1) + u(2) + u(3) + 8) >>> 4)``
+
+``Y16`` is the filter output in units of 1/32 of a sample unit. The IFFT
+of ``Y16`` gives mantissas ``o`` with exponent ``b``. The estimate of
+received sample ``32(k+2)+m`` is, for each of I and Q,
+``sat16(floor((o * 2^b + 1) / 2))`` with ``o`` the IFFT output at time
+position ``32+m``.
+
+Step normalizer
+---------------
+
+For every bin the normalizer keeps a smoothed power ``P(f)``, cleared by
+the init. In the pass of block ``k``, with ``x = X(k)(f)`` of exponent
+``ex``:
+
+* ``pw = x.I^2 + x.Q^2``
+* ``pt = min(2^32-1, floor(pw * 2^(2 ex - 16)))``
+* ``P'(f) = min(2^32-1, P(f) - (P(f) >>> 3) + (pt >>> 3))``
+
+The step of bin ``f`` is set from the value before the update:
+``n(f) = max(floor(log2(max(P(f), 1))), NMIN)``, with ``NMIN`` from the
+register ``STEP``.
+
+Update
+------
+
+For bin ``f`` and partition ``p``, with ``xg = X(k-3-p)(f)`` of exponent
+``exg`` and ``e = E(k-1)(f)`` of exponent ``ee``:
+
+* ``gr = xg.I * e.I + xg.Q * e.Q``, ``gq = xg.I * e.Q - xg.Q * e.I``
+* ``sh = exg + ee + 5 - MU - n(f)``, with ``MU`` from the register ``STEP``
+* ``dw = round_shift(g, min(-sh, 34))`` for ``sh < 0``, and
+  ``dw = g << min(sh, 8)`` for ``sh >= 0``, on each of I and Q
+* for the partition ``c'`` constrained in the previous block,
+  ``corr = sat25(C(f) << (bc + 2))``, with ``C`` the correction spectrum
+  of exponent ``bc``; for the other partitions ``corr = 0``
+* ``W'(p)(f) = sat24(w + dw - corr)``
+
+Spectra of blocks before the first block after an init are zero. In the
+first block after an init there is no correction.
+
+The constrained partition's frame is
+``W16(f) = sat16(round_shift(W'(c)(f), 8))``. The correction mantissas
+``C`` are the FFT output of the IFFT output of ``W16`` with time samples
+0 to 31 set to zero, and ``bc`` is the sum of the two transforms'
+exponents.
+
+Stability monitor
+-----------------
+
+For every bin the monitor forms
+``S(f) = sum over p of mag(W'(p)(f))``, with
+``mag(z) = max(|z.I|, |z.Q|) + (min(|z.I|, |z.Q|) >>> 1)``. The sum of
+the partitions' magnitudes bounds the response of the estimated path at
+every frequency, also between the 64 bins, where two echoes 64 samples
+apart can cancel in the bins alone. ``PEAK`` is the maximum of
+``S(f) >>> 8`` over the 64 bins, saturated to 16 bits. At the end of every
+pass the alarm condition is ``PEAK >= MARGIN``.
+
+Sample path
+===========
+
+Sample interfaces
+-----------------
+
+Each stream is valid-qualified. A sample is transferred in every cycle of
+``clk_core`` in which its valid input is high. Samples of one stream must
+be at least 14 cycles apart. A sample that comes earlier is dropped and
+sets ``STATUS.RATE_ERROR``.
+
+The received stream may lead the reference stream by less than one slot:
+received sample ``n`` arrives at most 13 cycles before reference sample
+``n`` and never after it.
+
+Pairing after an init. Once the init has ended, the first received sample
+is received sample 0, and the first reference sample at or after that
+cycle is reference sample 0. The samples taken before are discarded and
+are not output.
+
+Cancelled samples
+-----------------
+
+Received sample ``n`` taken in cycle ``t`` is output on ``can_i`` and
+``can_q`` with ``can_valid`` high in cycle ``t+3``:
+``can = sat16(rx - est)``, on I and Q, where ``est`` is the estimate of
+sample ``n``. The error sample of ``n`` is ``can``. While the core is in
+reset, stopped or in init, no sample is taken and ``can_valid`` is low.
+
+Schedule
+========
+
+The schedule of one block with ``LANES = 2``, counted from the cycle after
+the last reference sample of block ``k`` is written, is below. Each step
+starts when the previous one ends.
+
+============================================================ ======
+Step                                                         Cycles
+============================================================ ======
+FFT of the frame of x(k), interleaved with the FFT of the     110
+correction frame of block k-1
+MAC pass, 256 taps on two lanes, pipeline included             138
+IFFT of Y(k), interleaved with the IFFT of W16(c)              110
+FFT of the error frame e(k)                                    75
+Spare                                                          15
+============================================================ ======
+
+The estimate for received block ``k+2`` is therefore complete 358 cycles
+after the last sample of reference block ``k``, against the limit of 448.
+
+Memories
+========
+
+All ten macros are IHP macros behind wrappers, with ``A_DLY`` and
+``B_DLY`` tied to 1 and the BIST ports tied inactive.
+
+===== =================================== ===== ==========================
+Name  Macro                               Count Contents
+===== =================================== ===== ==========================
+WB0-3 RM_IHPSG13_2P_256x32_c2_bm_bist     4     Transform frames, sample
+                                                frames, E, C, P, Y and the
+                                                estimate
+HB0-1 RM_IHPSG13_2P_256x32_c2_bm_bist     2     Reference spectra, eight
+                                                slots of 64 bins
+CB0-3 RM_IHPSG13_1P_64x64_c2_bm_bist      4     W(p), bits 63:48 zero
+===== =================================== ===== ==========================
+
+Working banks
+-------------
+
+A working bank holds 16 areas of 16 words. Frame position ``n`` (0..63) of
+a frame in area ``a`` with rotation ``r`` lies in bank
+``(digitsum4(n) + r) mod 4`` at word ``16a + n/4`` (integer division).
+The four values of one butterfly differ in one base-4 digit, so they lie
+in four different banks. Each area has a rotation fixed for each use, and
+sample half-frames alternate their rotation by 2 from block to block so
+that two consecutive reference blocks form one frame.
+
+The areas are below. Each transform frame takes one area. A sample
+half-frame of 32 positions takes 8 words in each bank.
+
+============== ============ ======== =====================================
+Frame          Words        Rotation Use
+============== ============ ======== =====================================
+XWORK          0-15         0        FFT of x(k); last pass to history
+C              16-31        1        Correction spectrum
+E              32-47        0        Error spectrum E(k)
+P              48-63        2        Smoothed power, bin f at position f
+Y0, Y1         64-95        0        Y(k) and the estimate, by k mod 2
+WC0, WC1       96-127       1        W16(c) and its IFFT, by k mod 2
+Reference      128-151      block    Reference block j at 128 + 8 (j mod 3)
+Error          152-167      0        Error block j at 152 + 8 (j mod 2)
+============== ============ ======== =====================================
+
+Reference sample ``m`` of block ``j`` lies in bank
+``(digitsum4(m) + 2 (j mod 2)) mod 4`` at word ``128 + 8 (j mod 3) + m/4``.
+The frame of ``x(k)`` then has rotation ``2 ((k+1) mod 2)``. Error sample
+``m`` of received block ``j`` lies in bank ``(digitsum4(m) + 2) mod 4`` at
+word ``152 + 8 (j mod 2) + m/4``, as the upper half of a frame of rotation
+0. ``Y``, ``W16`` and ``P`` are written at position ``f`` (natural
+order), and ``E``, ``C`` and the IFFT outputs lie at digit-reversed
+positions. In a pass cycle that reads ``E(f)``, ``C(f)`` and ``P(f)``, the
+rotations 0, 1 and 2 put the three reads in three banks, and the writes of
+``Y(f)``, ``W16(f)`` and ``P(f)`` likewise.
+
+Sample traffic (reference and error writes on port B, estimate reads on
+port A) uses any bank port that the engine or the pass leaves free in a
+cycle. The engine leaves every bank free for one cycle in every 17, and
+the pass for at least one cycle in every 2. Reference and error writes
+wait in queues of four entries.
+
+History banks
+-------------
+
+Bin position ``n`` of slot ``s`` (0..7) is unit ``u = (s + n) mod 4``,
+macro ``HB(u/2)``, word ``32s + 2(n/4) + (u mod 2)``. The four reads of a
+pass cycle use slots ``k-p`` and ``k-3-p`` of two lanes, which differ
+modulo 4, and the four writes of the last FFT pass go to four consecutive
+positions of one slot, so both use four different units. Unit ``u`` is
+accessed on port A when ``u`` is even and on port B when it is odd.
+
+Coefficient banks
+-----------------
+
+``CB(p)`` holds ``W(p)``, bin ``f`` at word ``f``. Lane 0 serves
+partitions 0 and 1 and lane 1 partitions 2 and 3, each alternating
+between its two partitions every cycle. Each macro is read in one cycle
+parity and written back in the other, so the lane's write-back latency is
+odd.
+
+Init
+----
+
+After the core reset and after every start (``CTRL.RUN`` from 0 to 1) an
+init clears all ten macros: 128 cycles on the two ports of each two-port
+macro and 64 cycles on each coefficient macro. The init also clears the
+exponents, the power, the block counter and the estimate state. The block
+takes no sample until the init has ended.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+The clocks are below. ``clk_core`` is the only core tree.
+
+=========== =================================== ========= ==============
+Clock       Source                              Period    Use
+=========== =================================== ========= ==============
+clk_w       port                                7.142 ns  Mode W source
+clk_n       port, asynchronous to clk_w         9.523 ns  Mode N source
+scan_clk    port                                40 ns     Shift mode
+clk_core    glitch-free mux output              selected  Core, macros
+clk_ring    port, asynchronous to all others    40 ns     Ring segment
+=========== =================================== ========= ==============
+
+Glitch-free clock mux
+---------------------
+
+Each side of the mux has a clock gate on its source and a two-stage
+synchronizer on its own clock that turns its gate on only after the
+other side has reported off. The gated clocks are combined by inverting
+stages, and a test mux selects ``scan_clk`` when ``scan_mode`` is 1. The
+select is ``CTRL.MODE``. Both source clocks must run during a handover.
+The handover ends within 6 cycles of the slower clock.
+
+Modes
+-----
+
+============ =========== ========= ========== ===========================
+Mode         clk_core    scan_mode scan_en    Use
+============ =========== ========= ========== ===========================
+func_w       clk_w       0         0          8 MHz channels
+func_n       clk_n       0         0          6 MHz channels
+shift        scan_clk    1         1          Scan shift
+============ =========== ========= ========== ===========================
+
+Mode change
+-----------
+
+A mode change is: write ``CTRL.RUN = 0``, write ``CTRL.MODE``, read
+``STATUS`` until ``STATUS.CLOCK`` equals the new mode and
+``STATUS.SWITCHING`` is 0, write ``CTRL.RUN = 1``, which starts the init.
+A write of ``CTRL.MODE`` while ``CTRL.RUN`` is 1 is refused: the whole
+write has no effect, the ring response is REFUSED and
+``STATUS.MODE_REFUSED`` is set.
+
+Resets
+------
+
+=========== ======== ============================================== =========
+Reset       Active   What it resets                                 Minimum
+=========== ======== ============================================== =========
+rst_n       low      Core domain, settings, clock mux (MODE to W)   200 ns
+ring_rst_n  low      Ring transport only                            200 ns
+=========== ======== ============================================== =========
+
+Both are asserted asynchronously and released through a synchronizer in
+each clock domain that they reset. ``rst_n`` sets ``gain_alarm``
+asynchronously. ``ring_rst_n`` changes neither the clock nor the core:
+the registers that hold the address and data of a ring access are not
+reset by it, so that a core that has accepted an access captures stable
+values. After ``ring_rst_n`` the segment starts no access until the core
+has dropped its acknowledge.
+
+Gain alarm
+----------
+
+``gain_alarm`` is high while nothing is cancelled or the loop is at risk:
+
+* from ``rst_n`` low until ``ALARM_HOLD`` blocks with valid estimates have
+  passed after the init,
+* from the cycle in which ``CTRL.RUN`` is cleared, through the handover
+  and the next init, until ``ALARM_HOLD`` blocks with valid estimates have
+  passed,
+* while ``PEAK >= MARGIN`` at the end of the last pass.
+
+A block has a valid estimate when its received samples were cancelled
+with a computed estimate, that is from received block 2 after the init.
+
+Interfaces
+==========
+
+Ports
+-----
+
+=============== ===== ========================================= ==========
+Port            Dir   Function                                  Edge
+=============== ===== ========================================= ==========
+clk_w           in    Mode W clock, 140 MHz                     North
+clk_n           in    Mode N clock, 105 MHz                     North
+scan_clk        in    Scan clock, 25 MHz                        North
+rst_n           in    Core reset, active low                    North
+rx_valid        in    Received sample valid                     North
+rx_i[15:0]      in    Received sample I                         North
+rx_q[15:0]      in    Received sample Q                         North
+ref_valid       in    Reference sample valid                    South
+ref_i[15:0]     in    Reference sample I                        South
+ref_q[15:0]     in    Reference sample Q                        South
+can_valid       out   Cancelled sample valid                    South
+can_i[15:0]     out   Cancelled sample I                        South
+can_q[15:0]     out   Cancelled sample Q                        South
+gain_alarm      out   Reduce gain                               South
+clk_ring        in    Ring clock, 25 MHz                        West
+ring_rst_n      in    Ring reset, active low                    West
+ring_in_data    in    Ring bytes in                             West
+ring_in_frame   in    First byte of a ring packet               West
+ring_out_data   out   Ring bytes out                            East
+ring_out_frame  out   First byte of a ring packet               East
+scan_mode       in    Test mode                                 West
+scan_en         in    Scan shift enable                         West
+scan_in[7:0]    in    Scan chain inputs                         West
+scan_out[7:0]   out   Scan chain outputs                        East
+=============== ===== ========================================= ==========
+
+Ring packets
+------------
+
+The ring carries one byte per ``clk_ring`` cycle. ``ring_in_frame`` is
+high on the first byte of each packet. A packet is 17 bytes long.
+
+====== ==================================================================
+Byte   Content
+====== ==================================================================
+0      Header: bits 7:6 operation (01 read, 10 write), bits 5:0 node
+1      Register address
+2-5    Write data, bits 31:24 first
+6-11   Gap, forwarded unchanged
+12     Status, written by the addressed node
+13-16  Read data, bits 31:24 first, written by the addressed node
+====== ==================================================================
+
+The segment forwards every byte and the frame bit with a latency of one
+``clk_ring`` cycle. For a packet whose node field equals the segment's
+node number (``RING_NODE``, 1) and whose operation is read or write, it
+performs the access and replaces bytes 12 to 16. Other packets pass
+unchanged.
+
+======== ============ ===================================================
+Status   Name         Meaning
+======== ============ ===================================================
+0x00     NONE         No node took the packet
+0x01     OK           Done; read data valid
+0x02     NOT_READY    Core in reset, stopped clock or handover; no effect
+0x03     REFUSED      MODE write while RUN is 1; no effect
+0x04     BAD_ADDRESS  No such register; no effect
+======== ============ ===================================================
+
+Registers
+---------
+
+The registers live in the core domain and are reset by ``rst_n`` alone.
+They are read and written over the ring through a request and acknowledge
+handshake with the address and data held stable.
+
+======= ============ ==== ===========================================================
+Address Name         Type Fields
+======= ============ ==== ===========================================================
+0x00    CTRL         RW   bit 0 RUN (reset 1), bit 1 MODE (0 W, 1 N; reset 0)
+0x01    STATUS       RO   bit 0 RUNNING, bit 1 INIT, bit 2 CLOCK (0 W, 1 N),
+                          bit 3 SWITCHING, bit 4 MODE_REFUSED, bit 5 ALARM,
+                          bit 6 RATE_ERROR; a write of 1 clears bits 4 and 6
+0x02    MARGIN       RW   bits 15:0, reset 0x4000
+0x03    ALARM_HOLD   RW   bits 7:0, blocks, reset 8
+0x04    STEP         RW   bits 3:0 MU (reset 4), bits 12:8 NMIN (reset 8)
+0x05    PEAK         RO   bits 15:0
+0x06    BLOCKS       RO   bits 15:0, reference blocks processed since the init
+0x07    ID           RO   0x54524901
+0x08    LATENCY      RO   bits 8:0, cycles from the last reference sample of
+                          the last block to its estimate being complete
+======= ============ ==== ===========================================================
