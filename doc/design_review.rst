@@ -1,0 +1,174 @@
+=============================
+Triangulum-ICS design review
+=============================
+
+.. sectnum::
+
+Result
+======
+
+The plan was reviewed against the requirements alone in three
+independent reads: ordinary operation, limits with errors and mode
+changes, and the budgets. A second read of the plan added cases R-1 to
+R-5. Each row below gives the failing case, its
+severity, the fix or the reason for none, and the test or run that
+covers it. The run names are those of the top-level bench
+(``+test=NAME``) and of the reference model.
+
+Findings
+========
+
+The findings are listed below in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The gradient constraint applied to one partition's gradient every
+       fourth block leaves three raw gradients in four, so time taps 32
+       to 63 are never zeroed and the filter drifts to the circular
+       solution.
+     - High
+     - Every partition receives its raw gradient in every block. The
+       coefficients of one partition a block are taken through IFFT, the
+       wrap-around half is kept, taken back through FFT and subtracted
+       in the next pass (specification, Algorithm, Gradient constraint).
+     - Model convergence run with the wrap-around energy of each W(p);
+       bench ``workload`` against the model.
+   * - DR-2
+     - Two received samples inside one 17-cycle engine window with a
+       single prefetched estimate leave the second output 5 to 6 cycles
+       after its input, against 4.
+     - High
+     - Consecutive samples of each stream lie in different banks, the
+       estimate prefetch holds two samples, and reference and error
+       writes wait in four-entry queues served in every free bank port
+       (specification, Memories, Working banks).
+     - Bench ``latency`` (lead of 13 cycles, worst rx-to-can latency);
+       queue overflow assertion; schedule model over every phase.
+   * - DR-3
+     - With one lane and updates every second block, ``c = k mod 4``
+       constrains only partitions 0 and 2.
+     - Medium
+     - With one lane the constrained partition rotates on a count of
+       update blocks, and the correction is subtracted in the next update
+       block.
+     - Model with LANES = 1; an RTL run built with LANES = 1.
+   * - DR-4
+     - ``ring_rst_n`` alone returns MODE to W and switches the clock under
+       a running core in mode N.
+     - High
+     - Every setting lives in the core domain and is reset by ``rst_n``
+       alone; MODE is accepted only with RUN = 0; a mode change is
+       RUN = 0, MODE, wait for the handover, RUN = 1.
+     - Bench ``resets`` (ring_rst_n alone in mode N with traffic),
+       ``ring`` (MODE write while running), ``mode_n`` (full sequence).
+   * - DR-5
+     - Init leaves working-bank areas random, so the first FFT reads an
+       uncleared frame and the first received blocks subtract whatever
+       the estimate area holds.
+     - High
+     - The init clears all ten macros; the first block subtracts no
+       correction; the estimate is zero until the first computed one.
+     - Gate-level runs from random and all-ones starts; bench checks of
+       the first blocks after each reset.
+   * - DR-6
+     - After ``rst_n`` the coefficients are zero, the response is below
+       any margin and ``gain_alarm`` is low while nothing is cancelled.
+     - High
+     - ``gain_alarm`` is set by ``rst_n`` and held through the init and
+       ALARM_HOLD blocks with valid estimates.
+     - Bench ``resets`` and ``alarm``.
+   * - DR-7
+     - After MARGIN is written, ``rst_n`` alone returns the core copy to
+       its default while a ring copy keeps the written value.
+     - Medium
+     - One owner per setting, in the core domain, with handshake access
+       and a defined NOT_READY response while the core is in reset or
+       switching clocks.
+     - Bench ``resets`` (read-back after each reset alone), ``ring``
+       (access during core reset).
+   * - DR-8
+     - With the _2 OR and mux cells the low pulse of ``clk_w`` at the mux
+       output is 3.484 ns at the slow corner, under the 3.5 ns limit.
+     - Medium
+     - Inverting combiner stages, at most 20 ps of distortion in the mux
+       and 40 ps in the tree, a 3.5 ns minimum pulse width on
+       ``clk_core`` in the func_w constraints.
+     - Gate-level handover simulation with layout delays (slow and
+       fast); sign-off pulse-width slack.
+   * - DR-9
+     - Macro-input hold is 0.85 to 0.98 ns at the slow corner, so a
+       register beside a macro has -0.72 ns of hold slack there.
+     - Medium
+     - About 0.75 ns of slow-corner delay on each switching macro input,
+       counted in the size estimate; macro clocks up to 0.3 ns early.
+     - Sign-off hold slack at slow and fast in all three modes, with the
+       count of hold cells in the run records.
+   * - DR-10
+     - Without a full-adder cell two lanes may synthesize above 40,000
+       cells, so the sizing rule would select one lane.
+     - Medium
+     - The rule stands. Complex products use three multipliers with
+       Booth recoding; schedule and floorplan are kept for both values.
+     - First-synthesis record with the cell counts for LANES = 1 and 2.
+   * - DR-11
+     - The cell ceiling of the limits (66,000, so 99,000 synthesized
+       cells) is twice the planned size.
+     - None
+     - Not changed: the ceiling allows for the spread that synthesis
+       settings alone give; the size against 33,000 is held by the
+       sizing rule.
+     - First-synthesis record.
+   * - R-1
+     - A mode change (RUN = 0, MODE, handover, RUN = 1) stops the
+       estimates with ``gain_alarm`` low, because the alarm was set only
+       by ``rst_n`` or the monitor, and it cannot change while
+       ``clk_core`` is stopped.
+     - High
+     - ``gain_alarm`` is set in the cycle in which RUN is cleared and
+       held through the handover, the next init and ALARM_HOLD valid
+       blocks (specification, Clocks, modes and resets, Gain alarm).
+     - Bench ``alarm`` (RUN cleared) and ``mode_n``.
+   * - R-2
+     - The monitor forms the response at the 64 bins only. Two echoes 64
+       samples apart with opposite signs cancel in every bin, so the
+       monitor reads zero for a strong path.
+     - High
+     - The monitor compares the sum of the four partitions' magnitudes
+       in each bin, which bounds the response between bins too
+       (specification, Arithmetic, Stability monitor).
+     - Model case ``two_echo``; bench ``alarm``.
+   * - R-3
+     - ``ring_rst_n`` during a write clears the held address and data
+       while the core captures them, so a wrong value can be written to a
+       wrong register.
+     - High
+     - The holding registers are not reset by ``ring_rst_n``; after the
+       reset the segment starts no access until the core has dropped its
+       acknowledge; the minimum reset length covers the handshake.
+     - Bench ``reset_min`` (ring_rst_n in each cycle of a transfer).
+   * - R-4
+     - The pairing of received and reference samples depends on when the
+       init ends, which moves the covered delays by one sample.
+     - Medium
+     - After the init the first received sample is sample 0 and the
+       first reference sample at or after it is sample 0; the received
+       stream leads by less than one slot (specification, Sample path).
+     - Bench ``pairing``.
+   * - R-5
+     - Reference and error writes meet in the engine's free cycle: no
+       fixed offset of the error frame keeps every pair of writes in
+       different banks.
+     - High
+     - Writes are arbitrated per bank in every free port cycle and wait
+       in four-entry queues; the pass leaves every bank free in one cycle
+       of two.
+     - Schedule model over every stream phase; queue overflow
+       assertion; bench ``latency``.
