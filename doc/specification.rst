@@ -71,9 +71,10 @@ been written. It computes, for every bin ``f``:
 
 Both use the coefficient value read at the start of the pass. The
 estimate for received block ``k+2`` is the second half (time samples 32
-to 63) of the inverse DFT of ``Y(k)``. The model therefore covers
-feedback delays of 64 to 319 samples, which is the supported delay of two
-blocks. Received blocks 0 and 1 after an init use an estimate of zero.
+to 63) of the inverse DFT of ``Y(k)``. The 256 complex coefficients
+(four partitions of 64 bins) hold 128 time taps once constrained, so the
+filter covers feedback delays of 64 to 191 samples, starting at the
+supported delay of two blocks. Received blocks 0 and 1 after an init use an estimate of zero.
 
 Gradient constraint
 -------------------
@@ -163,9 +164,9 @@ For bin ``f`` and partition ``p``, with ``x = X(k-p)(f)`` of exponent
 * ``u(p) = pr >>> (22 - ex(p))`` (and likewise for Q)
 * ``Y16(f) = sat16((u(0) + u(1) + u(2) + u(3) + 8) >>> 4)``
 
-``Y16`` is the filter output in units of 1/32 of a sample unit. The IFFT
-of ``Y16`` gives mantissas ``o`` with exponent ``b``. The estimate of
-received sample ``32(k+2)+m`` is, for each of I and Q,
+``Y16`` is the filter output divided by 32 (one unit of ``Y16`` is 32
+sample units). The IFFT of ``Y16`` gives mantissas ``o`` with exponent
+``b``. The estimate of received sample ``32(k+2)+m`` is, for each of I and Q,
 ``sat16(floor((o * 2^b + 1) / 2))`` with ``o`` the IFFT output at time
 position ``32+m``.
 
@@ -213,10 +214,10 @@ Stability monitor
 
 For every bin the monitor forms
 ``S(f) = sum over p of mag(W'(p)(f))``, with
-``mag(z) = max(|z.I|, |z.Q|) + (min(|z.I|, |z.Q|) >>> 1)``. The sum of
-the partitions' magnitudes bounds the response of the estimated path at
-every frequency, also between the 64 bins, where two echoes 64 samples
-apart can cancel in the bins alone. ``PEAK`` is the maximum of
+``mag(z) = max(|z.I|, |z.Q|) + (min(|z.I|, |z.Q|) >>> 1)``. At the bins
+the sum of the partitions' magnitudes bounds the response of the
+estimated path, and unlike the response itself it does not vanish when
+two echoes 64 samples apart cancel in the bins. ``PEAK`` is the maximum of
 ``S(f) >>> 8`` over the 64 bins, saturated to 16 bits. At the end of every
 pass the alarm condition is ``PEAK >= MARGIN``.
 
@@ -269,6 +270,33 @@ Spare                                                          15
 
 The estimate for received block ``k+2`` is therefore complete 358 cycles
 after the last sample of reference block ``k``, against the limit of 448.
+The engine's read-to-write latency must stay at 11 cycles or less, or the
+steps outlast the block.
+
+With ``LANES = 1`` blocks alternate after the init between update blocks
+(even block numbers) and filter-only blocks. An update block runs one tap
+a cycle with the filter and the update. A filter-only block uses both
+multipliers of the lane for filter products, two a cycle, and writes no
+coefficient and no ``W16``. Update block ``u`` (counted over update
+blocks) constrains partition ``u mod 4``, and its correction is
+subtracted in update block ``u+1``. The steps are below, in cycles after
+the last reference sample of the block, from the schedule model.
+
+============================================================ ===== =====
+Step                                                         Start End
+============================================================ ===== =====
+Update block: FFT of x(k)                                    2     74
+Update block: pass, one tap a cycle                          74    340
+Update block: IFFT of Y(k)                                   340   412
+Filter-only block: FFT of x(k) and IFFT of W16               2     111
+Filter-only block: pass, two filter products a cycle         111   249
+Filter-only block: IFFT of Y(k) and the correction FFT       249   358
+Filter-only block: FFT of e(k)                               358   430
+============================================================ ===== =====
+
+The error frame of a filter-only block is taken through the FFT at the
+end of that block, so that ``E(k-1)`` is ready for the update block
+``k`` that follows. The error frames of update blocks are not used.
 
 Memories
 ========
@@ -387,6 +415,80 @@ stages, and a test mux selects ``scan_clk`` when ``scan_mode`` is 1. The
 select is ``CTRL.MODE``. Both source clocks must run during a handover.
 The handover ends within 6 cycles of the slower clock.
 
+Clock mux structure
+-------------------
+
+Each side has a two-stage synchronizer on its own clock and a kit clock
+gate (``sg13g2_lgcp_1``) on its source. The output of the second stage
+is the side's state. It enables the gate and is reported to the other
+side. Side W asks to be on when the select is W and side N is off, and
+side N asks when the select is N and side W is off. The gated clocks are
+inverted, combined in a NAND and passed through the test mux, so every
+edge passes two inverting stages before the mux.
+
+The synchronizers run on the rising edge. A state then changes just
+after a rising edge, while the gate's latch is closed, and the latch
+takes it at the next falling edge, so a gate opens and closes only while
+its clock is low. The enable is timed as an ordinary clock-gate enable
+with a full cycle.
+
+The cells below carry fixed instance names inside ``u_clock_mux``, which
+the constraints use.
+
+=================== =============== ========================================
+Instance            Cell            Use
+=================== =============== ========================================
+u_sync_w, u_sync_n  sync_2ff        State of side W and side N
+u_gate_w/u_cell     sg13g2_lgcp_1   Gate of ``clk_w``; case analysis on GATE
+u_gate_n/u_cell     sg13g2_lgcp_1   Gate of ``clk_n``; case analysis on GATE
+u_inv_w, u_inv_n    sg13g2_inv_16   Inverted gated clocks
+u_nand              sg13g2_nand2_2  Combiner
+u_clk_out           sg13g2_mux2_2   Test mux; ``clk_core`` is created on X
+=================== =============== ========================================
+
+In mode func_w the GATE pin of ``u_gate_w/u_cell`` is held at 1 and that
+of ``u_gate_n/u_cell`` at 0, and the reverse in mode func_n. The large
+inverters load the gates so that the rise and fall delays through the mux
+differ by at most 19 ps at the three corners, for loads of 5 to 50 fF.
+
+A MODE write takes effect on a ``clk_core`` edge, which is an edge of the
+old clock. The old side therefore takes the new select at its next edge
+and turns off at the second, and its gate closes in the following low
+phase. The new side sees the old one off at its next edge, or one edge
+later if the first stage resolves late. It turns on one edge after that,
+and its first pulse starts at the edge after. With ``Tw`` = 7.142 ns and
+``Tn`` = 9.523 ns the handover times are as follows.
+
+=========== ================ ========= ================ ================
+Handover    Worst case       Time      Cycles of clk_n  Unit test, RTL
+=========== ================ ========= ================ ================
+W to N      2 Tw + 4 Tn      52.4 ns   5.5              42.4 ns
+N to W      2 Tn + 4 Tw      47.6 ns   5.0              40.1 ns
+=========== ================ ========= ================ ================
+
+The new side cannot start earlier than two of its own cycles after the
+old side has turned off, while the old gate closes half a cycle after.
+``clk_core`` thus stays low for at least 2 Tn - Tw/2 = 15.5 ns from W to N
+and 2 Tw - Tn/2 = 9.5 ns from N to W, and every phase of ``clk_core`` is
+a whole phase of a source clock, at least 3.571 ns.
+
+``STATUS.CLOCK`` is the state of side N, and ``STATUS.SWITCHING`` is set
+while both sides report the same state or side N differs from MODE. Both
+states are synchronized into the core domain. The core tells the ring
+segment it is ready only while SWITCHING is 0. The old side still
+delivers two ``clk_core`` edges after a MODE write, so the ready flag
+falls before the clock stops, and every access during the handover is
+answered NOT_READY.
+MODE therefore cannot change again before a handover has ended, which the
+handshake between the sides relies on.
+
+While ``rst_n`` is low the select seen by the mux is W. Side N turns off
+at once through its reset synchronizer, side W turns on through the
+normal handshake, and ``clk_core`` runs on ``clk_w`` within four of its
+cycles (29 ns). Side W has no reset, because turning it on asynchronously
+could overlap the last pulse of side N. In shift mode the test mux selects ``scan_clk`` and the
+reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight through.
+
 Modes
 -----
 
@@ -425,6 +527,35 @@ the registers that hold the address and data of a ring access are not
 reset by it, so that a core that has accepted an access captures stable
 values. After ``ring_rst_n`` the segment starts no access until the core
 has dropped its acknowledge.
+
+Reset lengths
+-------------
+
+Every flop takes its reset asynchronously, so no flop needs more than the
+cells' minimum pulse width. The minimum lengths are set by the far side
+of each crossing, which must see the reset before it ends, so that the
+state after a reset does not depend on its length. The times below count
+one extra cycle of each receiving clock for a late first stage, and take
+``clk_core`` at its slower period (9.523 ns).
+
+=========== ======================================================= =======
+Reset       Seen before the release                                 Time
+=========== ======================================================= =======
+rst_n       Ring segment sees the core not ready (3 ``clk_ring``    120 ns
+            cycles)
+ring_rst_n  Core sees the request withdrawn and drops its           38 ns
+            acknowledge (4 ``clk_core`` cycles)
+ring_rst_n  Segment's synchronizer shows the acknowledge low (3     120 ns
+            ``clk_ring`` cycles)
+=========== ======================================================= =======
+
+The longest chain is 158 ns, for ``ring_rst_n``. The minimum of 200 ns,
+five ``clk_ring`` cycles, covers it with one ring cycle to spare and
+covers ``rst_n`` too. A shorter reset leaves no access half done, because
+the segment issues no request while its synchronized acknowledge is high
+and the core takes no request after a reset before it has seen the
+request low. Only the first access after such a reset can be answered
+NOT_READY.
 
 Gain alarm
 ----------
@@ -532,3 +663,50 @@ Address Name         Type Fields
 0x08    LATENCY      RO   bits 8:0, cycles from the last reference sample of
                           the last block to its estimate being complete
 ======= ============ ==== ===========================================================
+
+Ring handshake
+--------------
+
+For a packet addressed to it, the segment decides in the cycle in which
+byte 5 arrives. If its synchronized ready flag from the core is high, its
+synchronized acknowledge is low and no request is open, it loads the
+address, the operation and the write data into holding registers and
+raises the request. Otherwise it answers NOT_READY at once. The holding
+registers have no reset, so ``ring_rst_n`` cannot move them under a core
+that has taken the request.
+
+The register file takes the request from its second synchronizer stage,
+performs the access at the next ``clk_core`` edge, loads the status and
+the read data into response registers and raises the acknowledge. It
+drops the acknowledge once it sees the request low. After a reset it takes
+a request only after it has seen the request low, so a request left open
+across ``rst_n`` is never performed. Bytes 13 to 16 carry the register
+value for a read with status OK and are zero otherwise. A write to a
+read-only register other than STATUS has no effect and is answered OK.
+
+The table counts ``clk_ring`` edges from the edge that samples byte 5 and
+raises the request. Byte 12 is chosen at edge 7, from the acknowledge
+seen up to edge 6.
+
+============================================ ============= =============
+Step                                         Mode W        Mode N
+============================================ ============= =============
+Request seen by the core, first stage late   21.4 ns       28.6 ns
+Acknowledge raised                           28.6 ns       38.1 ns
+Acknowledge seen by the segment              edge 2 to 4   edge 2 to 4
+============================================ ============= =============
+
+The core's part takes at most four ``clk_core`` cycles, which is under
+one ring cycle in both modes. The segment's first stage therefore takes
+the acknowledge at edge 1, or at edge 2 when the clock tree delay pushes
+it past edge 1, and a late first stage adds one more edge. Byte 12 thus
+leaves at least two ring cycles to spare. The unit test measured edge 2
+in both modes. If no acknowledge has been seen by edge 6, the segment
+answers NOT_READY and withdraws the request. With both clocks running
+this happens only when ``rst_n`` cut the access. The segment drops the
+request at edge 3 and sees the acknowledge low again by edge 7 at the
+latest, well before byte 5 of the next packet at edge 17.
+
+A MODE write is acknowledged before the old clock stops. That
+acknowledge stays high until the new clock runs, so no request starts
+during the handover.

@@ -1,0 +1,130 @@
+==========================================
+Triangulum-ICS interface
+==========================================
+
+.. sectnum::
+
+Overview
+========
+
+This document gives what is seen at the ports and registers of
+``triangulum``, fully enough to verify the block from. Formats, the
+arithmetic and the memory map are in the specification. Where two
+requests can meet on one address or resource, the outcome is given here,
+or the order is stated to be free.
+
+Sample streams
+==============
+
+Timing
+------
+
+Every sample port is sampled on the rising edge of ``clk_core``, which
+is ``clk_w`` in mode W and ``clk_n`` in mode N. The rules below hold in
+both modes.
+
+======================================== ===================================
+Rule                                     Value
+======================================== ===================================
+Transfer                                 one sample in each cycle in which
+                                         ``rx_valid`` or ``ref_valid`` is 1
+Spacing of one stream                    14 cycles or more
+Lead of the received stream              0 to 13 cycles
+rx_valid to can_valid                    exactly 3 cycles
+can_valid width                          1 cycle per sample
+Samples accepted                         only while STATUS.RUNNING is 1
+======================================== ===================================
+
+A sample that comes less than 14 cycles after the previous one of its
+stream is dropped and sets ``STATUS.RATE_ERROR``. A sample offered while
+the core is in reset, stopped (``CTRL.RUN`` = 0) or in its init is not
+taken and produces no output.
+
+Pairing and blocks
+------------------
+
+After every init, the first received sample taken is received sample 0,
+and the first reference sample taken in the same cycle or later is
+reference sample 0. Received samples before that reference sample are
+cancelled with a zero estimate like the rest of received blocks 0 and 1.
+Reference block ``k`` is reference samples ``32k`` to ``32k+31``. The
+estimate for received block ``k+2`` is complete at most 448 cycles after
+the last sample of reference block ``k`` was taken, and the register
+``LATENCY`` gives the measured figure of the last block.
+
+Output
+------
+
+``can = sat16(rx - est)`` on I and Q. Received blocks 0 and 1 after an
+init use a zero estimate, so ``can`` equals ``rx`` there.
+
+Gain alarm
+==========
+
+``gain_alarm`` is a level output on ``clk_core``. The cases in which it
+is high are given in the specification's section on the gain alarm.
+While ``rst_n`` is low it is high without a clock.
+
+Ring
+====
+
+Packets
+-------
+
+The packet format and the statuses are given in the specification. The
+segment forwards every byte with a latency of exactly one ``clk_ring``
+cycle.
+
+Meeting requests
+================
+
+The cases below are those in which two requests meet on one address or
+resource, and their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A ring write of STATUS with bit 4 or 6 set in the cycle in which
+       the core sets that bit
+     - The bit stays set: a new event wins over the clear.
+   * - A ring read of PEAK, BLOCKS or LATENCY in the cycle in which the
+       core updates it
+     - The read returns either the old or the new value; the order is
+       free. The value is never a mix of the two.
+   * - A ring write of CTRL with a MODE different from the current one
+       while RUN is 1
+     - REFUSED; no field of the write takes effect; STATUS.MODE_REFUSED
+       is set.
+   * - A ring write of CTRL that clears RUN while a block is processed
+     - The block is abandoned, no further sample is taken, and
+       ``gain_alarm`` rises in the next cycle. The next RUN = 1 starts an
+       init.
+   * - A ring access while ``rst_n`` is low, during the init of the
+       reset synchronizers or during a handover
+     - NOT_READY; the access has no effect.
+   * - A ring access that is accepted by the core just before a handover
+       stops ``clk_core``
+     - The core completes it when the clock resumes. The response can
+       read NOT_READY although a write took effect, so a NOT_READY write
+       is read back.
+   * - ``ring_rst_n`` during an access
+     - The core either completes the access with the held address and
+       data or never sees it; a setting is never written with other
+       values. The response is lost with the packet.
+   * - A reference or error sample write and an engine or pass access to
+       the same working bank in one cycle
+     - The engine or pass has the bank port; the sample waits in its
+       queue. The engine reads a reference frame only after every sample
+       of it has been written.
+   * - The estimate prefetch and an engine or pass read of the same bank
+     - The engine or pass has the port; the prefetch keeps two samples
+       ahead, so the received sample never waits.
+   * - The engine's history writes and the pass's history reads
+     - Never in the same cycle; the schedule runs the pass after the FFT
+       of ``x(k)``.
+   * - A lane's coefficient read and its write-back
+     - Never in the same cycle: reads and writes of one macro use
+       opposite cycle parities.
