@@ -1,0 +1,2 @@
+-F rtl.f
+tb_core.sv
