@@ -85,9 +85,7 @@ package triangulum_pkg;
 
   // History word within its macro
   function automatic logic [7:0] hb_word(input logic [2:0] slot, input logic [5:0] position);
-    logic [1:0] unit;
-    unit = slot[1:0] + position[1:0];
-    return {slot, position[5:2], unit[0]};
+    return {slot, position[5:2], slot[0] ^ position[0]};
   endfunction
 
 endpackage

@@ -1,0 +1,305 @@
+// ============================================================================
+// mac_lane.sv - filter and update lane of the MAC pass
+// ============================================================================
+module mac_lane
+  import triangulum_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Operand bus
+  input  logic        tap_valid,
+  input  logic [1:0]  tap_partition,
+  input  logic [5:0]  tap_bin,
+  input  logic [31:0] x_word,
+  input  logic [31:0] xg_word,
+  input  logic [47:0] w_word,
+  input  logic [3:0]  x_exponent,
+  input  logic [3:0]  xg_exponent,
+
+  // Shared bin operands
+  input  logic [15:0] error_i,
+  input  logic [15:0] error_q,
+  input  logic [4:0]  step_log,
+  input  logic [24:0] correction_i,
+  input  logic [24:0] correction_q,
+
+  // Pass settings
+  input  logic [3:0]  error_exponent,
+  input  logic [3:0]  mu,
+  input  logic        correction_valid,
+  input  logic [1:0]  correction_partition,
+  input  logic        update_enable,
+
+  // Filter term
+  output logic [33:0] term_i,
+  output logic [33:0] term_q,
+
+  // Updated coefficient
+  output logic [47:0] update_word,
+
+  // Write-back bus
+  output logic        write_valid,
+  output logic [1:0]  write_partition,
+  output logic [5:0]  write_bin,
+  output logic [47:0] write_word
+);
+
+  localparam logic signed [7:0] MAX_LEFT  = 8'sd8;
+  localparam logic signed [7:0] MAX_RIGHT = 8'sd34;
+
+  // ==========================================================================
+  // Tap tags
+  // ==========================================================================
+  localparam int FIRST_STAGE = 4;
+  localparam int LAST_STAGE  = 9;
+
+  logic       stage_valid     [FIRST_STAGE:LAST_STAGE];
+  logic [1:0] stage_partition [FIRST_STAGE:LAST_STAGE];
+  logic [5:0] stage_bin       [FIRST_STAGE:LAST_STAGE];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = FIRST_STAGE; stage <= LAST_STAGE; stage++) begin
+        stage_valid[stage] <= 1'b0;
+      end
+    end else begin
+      stage_valid[FIRST_STAGE] <= tap_valid;
+      for (int stage = FIRST_STAGE + 1; stage < LAST_STAGE; stage++) begin
+        stage_valid[stage] <= stage_valid[stage-1];
+      end
+      stage_valid[LAST_STAGE] <= stage_valid[LAST_STAGE-1] & update_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_partition[FIRST_STAGE] <= tap_partition;
+    stage_bin[FIRST_STAGE]       <= tap_bin;
+    for (int stage = FIRST_STAGE + 1; stage <= LAST_STAGE; stage++) begin
+      stage_partition[stage] <= stage_partition[stage-1];
+      stage_bin[stage]       <= stage_bin[stage-1];
+    end
+  end
+
+  // ==========================================================================
+  // Operand registers and pre-adders
+  // ==========================================================================
+  logic [15:0] x_i;
+  logic [15:0] x_q;
+  logic [16:0] x_sum;
+  logic [15:0] xg_i;
+  logic [16:0] xg_sum;
+  logic [16:0] xg_diff;
+  logic [23:0] w_i;
+  logic [23:0] w_q;
+  logic [24:0] w_diff;
+  logic [24:0] w_sum;
+  logic [3:0]  x_exponent_held [FIRST_STAGE:5];
+  logic [3:0]  xg_exponent_held [FIRST_STAGE:5];
+
+  always_ff @(posedge clk) begin
+    x_i     <= x_word[31:16];
+    x_q     <= x_word[15:0];
+    x_sum   <= 17'(signed'(x_word[31:16])) + 17'(signed'(x_word[15:0]));
+    xg_i    <= xg_word[31:16];
+    xg_sum  <= 17'(signed'(xg_word[31:16])) + 17'(signed'(xg_word[15:0]));
+    xg_diff <= 17'(signed'(xg_word[31:16])) - 17'(signed'(xg_word[15:0]));
+    w_i     <= w_word[47:24];
+    w_q     <= w_word[23:0];
+    w_diff  <= 25'(signed'(w_word[23:0])) - 25'(signed'(w_word[47:24]));
+    w_sum   <= 25'(signed'(w_word[47:24])) + 25'(signed'(w_word[23:0]));
+    x_exponent_held[FIRST_STAGE]  <= x_exponent;
+    x_exponent_held[5]            <= x_exponent_held[FIRST_STAGE];
+    xg_exponent_held[FIRST_STAGE] <= xg_exponent;
+    xg_exponent_held[5]           <= xg_exponent_held[FIRST_STAGE];
+  end
+
+  // ==========================================================================
+  // Complex products
+  // ==========================================================================
+  // filter: x * w, with k1 = w.I (x.I + x.Q), k2 = x.I (w.Q - w.I) and
+  // k3 = x.Q (w.I + w.Q)
+  logic [40:0] filter_real;
+  logic [40:0] filter_imag;
+
+  mac_complex_multiplier #(
+    .FIRST_MULTIPLIER_W   (17),
+    .FIRST_MULTIPLICAND_W (24),
+    .OTHER_MULTIPLIER_W   (16),
+    .OTHER_MULTIPLICAND_W (25),
+    .PRODUCT_W            (41),
+    .SUBTRACT_SECOND      (1'b0),
+    .SUBTRACT_THIRD       (1'b1)
+  ) u_filter_product (
+    .clk                 (clk),
+    .first_multiplier    (x_sum),
+    .first_multiplicand  (w_i),
+    .second_multiplier   (x_i),
+    .second_multiplicand (w_diff),
+    .third_multiplier    (x_q),
+    .third_multiplicand  (w_sum),
+    .real_part           (filter_real),
+    .imag_part           (filter_imag)
+  );
+
+  // gradient: conj(xg) * e, with k1 = xg.I (e.I + e.Q), k2 = e.I (xg.I + xg.Q)
+  // and k3 = e.Q (xg.I - xg.Q). The error word arrives late from the working
+  // banks, so its only pre-add sits here, ahead of the partial products.
+  logic [16:0] error_sum;
+  logic [32:0] gradient_real;
+  logic [32:0] gradient_imag;
+
+  assign error_sum = 17'(signed'(error_i)) + 17'(signed'(error_q));
+
+  mac_complex_multiplier #(
+    .FIRST_MULTIPLIER_W   (16),
+    .FIRST_MULTIPLICAND_W (17),
+    .OTHER_MULTIPLIER_W   (16),
+    .OTHER_MULTIPLICAND_W (17),
+    .PRODUCT_W            (33),
+    .SUBTRACT_SECOND      (1'b1),
+    .SUBTRACT_THIRD       (1'b1)
+  ) u_gradient_product (
+    .clk                 (clk),
+    .first_multiplier    (xg_i),
+    .first_multiplicand  (error_sum),
+    .second_multiplier   (error_i),
+    .second_multiplicand (xg_sum),
+    .third_multiplier    (error_q),
+    .third_multiplicand  (xg_diff),
+    .real_part           (gradient_real),
+    .imag_part           (gradient_imag)
+  );
+
+  // ==========================================================================
+  // Coefficient delay to the update adder
+  // ==========================================================================
+  logic [47:0] w_held [5:7];
+
+  always_ff @(posedge clk) begin
+    w_held[5] <= {w_i, w_q};
+    w_held[6] <= w_held[5];
+    w_held[7] <= w_held[6];
+  end
+
+  // ==========================================================================
+  // Step shift
+  // ==========================================================================
+  // sh = exg + ee + 5 - MU - n(f) becomes one right shift of g * 2^9. Each
+  // part keeps its own copy of the amount to halve the fan-out.
+  logic signed [7:0] step_shift;
+  logic [5:0]        right_shift_next;
+  logic [5:0]        right_shift_i;
+  logic [5:0]        right_shift_q;
+
+  assign step_shift = 8'(xg_exponent_held[5]) + 8'(error_exponent) + 8'(GRAD_OFFSET) - 8'(mu) - 8'(step_log);
+
+  always_comb begin
+    if (step_shift > MAX_LEFT) begin
+      right_shift_next = 6'd0;
+    end else if (step_shift < -MAX_RIGHT) begin
+      right_shift_next = 6'(MAX_LEFT + MAX_RIGHT);
+    end else begin
+      right_shift_next = 6'(MAX_LEFT - step_shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    right_shift_i <= right_shift_next;
+    right_shift_q <= right_shift_next;
+  end
+
+  // ==========================================================================
+  // Filter alignment
+  // ==========================================================================
+  logic [4:0] filter_shift_i;
+  logic [4:0] filter_shift_q;
+
+  always_ff @(posedge clk) begin
+    filter_shift_i <= 5'(FILTER_ALIGN) - 5'(x_exponent_held[5]);
+    filter_shift_q <= 5'(FILTER_ALIGN) - 5'(x_exponent_held[5]);
+    term_i         <= 34'(signed'(filter_real) >>> filter_shift_i);
+    term_q         <= 34'(signed'(filter_imag) >>> filter_shift_q);
+  end
+
+  // ==========================================================================
+  // Gradient scaling
+  // ==========================================================================
+  // Bit 0 of the shifted word is the rounding bit of round_shift. The floor
+  // is clamped to 27 bits, which leaves every saturated sum unchanged.
+  logic signed [42:0] scaled_i;
+  logic signed [42:0] scaled_q;
+  logic signed [41:0] floor_i;
+  logic signed [41:0] floor_q;
+  logic [26:0]        delta_i;
+  logic [26:0]        delta_q;
+  logic               round_i;
+  logic               round_q;
+  logic [24:0]        correction_i_applied;
+  logic [24:0]        correction_q_applied;
+
+  assign scaled_i = signed'({gradient_real[32], gradient_real, 9'd0}) >>> right_shift_i;
+  assign scaled_q = signed'({gradient_imag[32], gradient_imag, 9'd0}) >>> right_shift_q;
+  assign floor_i  = scaled_i[42:1];
+  assign floor_q  = scaled_q[42:1];
+
+  function automatic logic [26:0] clamp27(input logic signed [41:0] value);
+    if (value[41:26] == {16{value[41]}}) begin
+      return value[26:0];
+    end
+    return value[41] ? {1'b1, 26'd0} : {1'b0, {26{1'b1}}};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    delta_i <= clamp27(floor_i);
+    delta_q <= clamp27(floor_q);
+    round_i <= scaled_i[0];
+    round_q <= scaled_q[0];
+    if (correction_valid && stage_partition[6] == correction_partition) begin
+      correction_i_applied <= correction_i;
+      correction_q_applied <= correction_q;
+    end else begin
+      correction_i_applied <= '0;
+      correction_q_applied <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // Coefficient update
+  // ==========================================================================
+  // w + dw + round - corr, one carry-save row and the adder's carry-in
+  function automatic logic [23:0] update_part(input logic [23:0] coefficient, input logic [26:0] delta,
+                                              input logic round, input logic [24:0] correction);
+    logic [27:0] row_w;
+    logic [27:0] row_delta;
+    logic [27:0] row_correction;
+    logic [27:0] save_sum;
+    logic [27:0] save_carry;
+    logic [27:0] total;
+    row_w          = 28'(signed'(coefficient));
+    row_delta      = 28'(signed'(delta));
+    row_correction = ~28'(signed'(correction));
+    save_sum       = row_w ^ row_delta ^ row_correction;
+    save_carry     = (((row_w & row_delta) | (row_w & row_correction) | (row_delta & row_correction)) << 1) | 28'd1;
+    total          = save_sum + save_carry + 28'(round);
+    if (total[27:23] == {5{total[27]}}) begin
+      return total[23:0];
+    end
+    return total[27] ? {1'b1, 23'd0} : {1'b0, {23{1'b1}}};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (update_enable) begin
+      update_word[47:24] <= update_part(w_held[7][47:24], delta_i, round_i, correction_i_applied);
+      update_word[23:0]  <= update_part(w_held[7][23:0], delta_q, round_q, correction_q_applied);
+    end else begin
+      update_word <= w_held[7];
+    end
+    write_word <= update_word;
+  end
+
+  assign write_valid      = stage_valid[LAST_STAGE];
+  assign write_partition  = stage_partition[LAST_STAGE];
+  assign write_bin        = stage_bin[LAST_STAGE];
+
+endmodule

@@ -1,0 +1,751 @@
+// ============================================================================
+// mac_pass.sv - MAC pass: filter, update, power and monitor
+// ============================================================================
+module mac_pass
+  import triangulum_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Pass control
+  input  logic         start,
+  input  logic [2:0]   slot_k,
+  input  logic [31:0]  slot_exponent,
+  input  logic [3:0]   error_exponent,
+  input  logic [1:0]   constrain_partition,
+  input  logic         correction_valid,
+  input  logic [1:0]   correction_partition,
+  input  logic [4:0]   correction_exponent,
+  input  logic         area_select,
+  input  logic         update_enable,
+  input  logic [3:0]   mu,
+  input  logic [4:0]   nmin,
+  output logic         done,
+  output logic [15:0]  y_max,
+  output logic [15:0]  wc_max,
+  output logic [15:0]  peak,
+
+  // Working banks
+  output logic [3:0]   wb_read,
+  output logic [31:0]  wb_read_word,
+  input  logic [127:0] wb_read_data,
+  output logic [3:0]   wb_write,
+  output logic [31:0]  wb_write_word,
+  output logic [127:0] wb_write_data,
+
+  // History writes from the transform engine
+  input  logic         hb_write,
+  input  logic [31:0]  hb_write_word,
+  input  logic [127:0] hb_write_data,
+
+  // Init
+  input  logic         init_start,
+  output logic         init_done
+);
+
+  // ==========================================================================
+  // Geometry
+  // ==========================================================================
+  // LANES = 3 builds two lanes.
+  localparam int LANE_COUNT = (LANES == 1) ? 1 : 2;
+  localparam int PHASES     = PARTITIONS / LANE_COUNT;
+  localparam int PHASE_W    = (PHASES == 4) ? 2 : 1;
+  localparam int COUNT_W    = 6 + PHASE_W;
+  localparam int LAST_TAP   = POINTS * PHASES - 1;
+  localparam int LAST_PHASE = PHASES - 1;
+  localparam int LAST_BIN   = POINTS - 1;
+  localparam int DEPTH      = 10;
+
+  function automatic logic [1:0] partition_of(input int lane, input logic [1:0] phase);
+    return 2'(lane * PHASES) + phase;
+  endfunction
+
+  function automatic logic [2:0] filter_slot(input logic [2:0] slot, input logic [1:0] partition);
+    return slot - 3'(partition);
+  endfunction
+
+  function automatic logic [2:0] gradient_slot(input logic [2:0] slot, input logic [1:0] partition);
+    return slot - 3'(PARTITIONS - 1) - 3'(partition);
+  endfunction
+
+  // ==========================================================================
+  // Pass settings
+  // ==========================================================================
+  logic [2:0]  slot_k_held;
+  logic [31:0] slot_exponent_held;
+  logic [3:0]  error_exponent_held;
+  logic [1:0]  constrain_held;
+  logic        correction_valid_held;
+  logic [1:0]  correction_partition_held;
+  logic [4:0]  correction_exponent_held;
+  logic        area_select_held;
+  logic        update_enable_held;
+  logic [3:0]  mu_held;
+  logic [4:0]  nmin_held;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      slot_k_held               <= slot_k;
+      slot_exponent_held        <= slot_exponent;
+      error_exponent_held       <= error_exponent;
+      constrain_held            <= constrain_partition;
+      correction_valid_held     <= correction_valid & update_enable;
+      correction_partition_held <= correction_partition;
+      correction_exponent_held  <= correction_exponent;
+      area_select_held          <= area_select;
+      update_enable_held        <= update_enable;
+      mu_held                   <= mu;
+      nmin_held                 <= nmin;
+    end
+  end
+
+  // ==========================================================================
+  // Tap counter
+  // ==========================================================================
+  // One tap a cycle per lane, bin in the upper bits and phase in the lower.
+  // Reads go out in the start cycle itself to keep the pass within 138
+  // cycles.
+  logic               active;
+  logic [COUNT_W-1:0] count;
+  logic               issue;
+  logic [5:0]         issue_bin;
+  logic [1:0]         issue_phase;
+  logic [2:0]         issue_slot;
+
+  assign issue       = start | active;
+  assign issue_bin   = count[COUNT_W-1:PHASE_W];
+  assign issue_phase = 2'(count[PHASE_W-1:0]);
+  assign issue_slot  = start ? slot_k : slot_k_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      count  <= '0;
+    end else if (issue) begin
+      active <= (count != COUNT_W'(LAST_TAP));
+      count  <= count + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Tap tags
+  // ==========================================================================
+  logic               tag_valid [1:DEPTH];
+  logic [COUNT_W-1:0] tag_count [1:DEPTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= DEPTH; stage++) begin
+        tag_valid[stage] <= 1'b0;
+      end
+    end else begin
+      tag_valid[1] <= issue;
+      for (int stage = 2; stage <= DEPTH; stage++) begin
+        tag_valid[stage] <= tag_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_count[1] <= count;
+    for (int stage = 2; stage <= DEPTH; stage++) begin
+      tag_count[stage] <= tag_count[stage-1];
+    end
+  end
+
+  // ==========================================================================
+  // History reads
+  // ==========================================================================
+  // The four slots of a cycle differ modulo 4, so every unit gets at most
+  // one read.
+  logic [3:0]   history_read_enable;
+  logic [31:0]  history_read_word;
+  logic [127:0] history_read_data;
+  logic [2:0]   issue_requests [4];
+
+  always_comb begin
+    history_read_enable = '0;
+    history_read_word   = '0;
+    for (int unit = 0; unit < 4; unit++) begin
+      issue_requests[unit] = '0;
+    end
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [1:0] partition;
+        logic [2:0] slot;
+        logic [5:0] position;
+        logic [1:0] unit;
+        partition = partition_of(lane, issue_phase);
+        slot      = (kind == 0) ? filter_slot(issue_slot, partition) : gradient_slot(issue_slot, partition);
+        position  = digitrev4(issue_bin);
+        unit      = hb_unit(slot, position);
+        if (issue) begin
+          history_read_enable[unit]      = 1'b1;
+          history_read_word[8*unit +: 8] = hb_word(slot, position);
+          issue_requests[unit]           = issue_requests[unit] + 3'd1;
+        end
+      end
+    end
+  end
+
+  logic       init_active;
+  logic [6:0] init_count;
+
+  history_banks u_history (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (init_active),
+    .clear_word   (init_count),
+    .read_enable  (history_read_enable),
+    .read_word    (history_read_word),
+    .write_enable (hb_write),
+    .write_word   (hb_write_word),
+    .write_data   (hb_write_data),
+    .read_data    (history_read_data)
+  );
+
+  // ==========================================================================
+  // Coefficient reads and write-backs
+  // ==========================================================================
+  logic [3:0]   coef_read_enable;
+  logic [23:0]  coef_read_word;
+  logic [3:0]   coef_write_enable;
+  logic [23:0]  coef_write_word;
+  logic [191:0] coef_write_data;
+  logic [191:0] coef_read_data;
+
+  logic        lane_write_valid     [2];
+  logic [1:0]  lane_write_partition [2];
+  logic [5:0]  lane_write_bin       [2];
+  logic [47:0] lane_write_word      [2];
+
+  always_comb begin
+    coef_read_enable  = '0;
+    coef_read_word    = '0;
+    coef_write_enable = '0;
+    coef_write_word   = '0;
+    coef_write_data   = '0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      logic [1:0] partition;
+      partition = partition_of(lane, issue_phase);
+      if (issue) begin
+        coef_read_enable[partition]      = 1'b1;
+        coef_read_word[6*partition +: 6] = issue_bin;
+      end
+      if (lane_write_valid[lane]) begin
+        coef_write_enable[lane_write_partition[lane]]        = 1'b1;
+        coef_write_word[6*lane_write_partition[lane] +: 6]   = lane_write_bin[lane];
+        coef_write_data[48*lane_write_partition[lane] +: 48] = lane_write_word[lane];
+      end
+    end
+  end
+
+  coef_banks u_coef (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (init_active & ~init_count[6]),
+    .clear_word   (init_count[5:0]),
+    .read_enable  (coef_read_enable),
+    .read_word    (coef_read_word),
+    .write_enable (coef_write_enable),
+    .write_word   (coef_write_word),
+    .write_data   (coef_write_data),
+    .read_data    (coef_read_data)
+  );
+
+  // ==========================================================================
+  // Working bank reads
+  // ==========================================================================
+  // E, C and P of a bin are read in its first phase, in three banks.
+  function automatic logic [1:0] error_bank(input logic [5:0] bin);
+    return wb_bank(digitrev4(bin), 2'(ROT_E));
+  endfunction
+
+  function automatic logic [1:0] correction_bank(input logic [5:0] bin);
+    return wb_bank(digitrev4(bin), 2'(ROT_C));
+  endfunction
+
+  function automatic logic [1:0] power_bank(input logic [5:0] bin);
+    return wb_bank(bin, 2'(ROT_P));
+  endfunction
+
+  always_comb begin
+    wb_read      = '0;
+    wb_read_word = '0;
+    if (issue && issue_phase == '0) begin
+      wb_read[error_bank(issue_bin)]                  = 1'b1;
+      wb_read_word[8*error_bank(issue_bin) +: 8]      = wb_word(4'(AREA_E), digitrev4(issue_bin));
+      wb_read[correction_bank(issue_bin)]             = 1'b1;
+      wb_read_word[8*correction_bank(issue_bin) +: 8] = wb_word(4'(AREA_C), digitrev4(issue_bin));
+      wb_read[power_bank(issue_bin)]                  = 1'b1;
+      wb_read_word[8*power_bank(issue_bin) +: 8]      = wb_word(4'(AREA_P), issue_bin);
+    end
+  end
+
+  // ==========================================================================
+  // Operand buses
+  // ==========================================================================
+  // The selects of the history crossbar, the coefficient macros and the
+  // working banks are decoded a cycle ahead, so that only the multiplexers
+  // stand between the output registers of the macros and the lanes.
+  logic [5:0]  select_bin;
+  logic [1:0]  select_phase;
+  logic [5:0]  bus_bin;
+  logic        bus_first;
+  logic [1:0]  bus_error_bank;
+  logic [1:0]  bus_correction_bank;
+  logic [1:0]  bus_power_bank;
+  logic [31:0] bus_error;
+  logic [31:0] bus_correction;
+  logic [31:0] bus_power;
+
+  logic        lane_tap_valid     [2];
+  logic [1:0]  lane_tap_partition [2];
+  logic [1:0]  lane_x_unit        [2];
+  logic [1:0]  lane_xg_unit       [2];
+  logic [31:0] lane_x_word        [2];
+  logic [31:0] lane_xg_word       [2];
+  logic [47:0] lane_w_word        [2];
+  logic [3:0]  lane_x_exponent    [2];
+  logic [3:0]  lane_xg_exponent   [2];
+
+  assign select_bin   = tag_count[2][COUNT_W-1:PHASE_W];
+  assign select_phase = 2'(tag_count[2][PHASE_W-1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_first <= 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_tap_valid[lane] <= 1'b0;
+      end
+    end else begin
+      bus_first <= tag_valid[2] & (select_phase == '0);
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_tap_valid[lane] <= tag_valid[2] & (lane < LANE_COUNT);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_bin             <= select_bin;
+    bus_error_bank      <= error_bank(select_bin);
+    bus_correction_bank <= correction_bank(select_bin);
+    bus_power_bank      <= power_bank(select_bin);
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_tap_partition[lane] <= partition_of(lane, select_phase);
+      lane_x_unit[lane]        <= hb_unit(filter_slot(slot_k_held, partition_of(lane, select_phase)), digitrev4(select_bin));
+      lane_xg_unit[lane]       <= hb_unit(gradient_slot(slot_k_held, partition_of(lane, select_phase)), digitrev4(select_bin));
+      lane_x_exponent[lane]    <= slot_exponent_held[4*filter_slot(slot_k_held, partition_of(lane, select_phase)) +: 4];
+      lane_xg_exponent[lane]   <= slot_exponent_held[4*gradient_slot(slot_k_held, partition_of(lane, select_phase)) +: 4];
+    end
+  end
+
+  assign bus_error      = wb_read_data[32*bus_error_bank +: 32];
+  assign bus_correction = wb_read_data[32*bus_correction_bank +: 32];
+  assign bus_power      = wb_read_data[32*bus_power_bank +: 32];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_x_word[lane]  = history_read_data[32*lane_x_unit[lane] +: 32];
+      lane_xg_word[lane] = history_read_data[32*lane_xg_unit[lane] +: 32];
+      lane_w_word[lane]  = coef_read_data[48*lane_tap_partition[lane] +: 48];
+    end
+  end
+
+  // ==========================================================================
+  // Bin operands
+  // ==========================================================================
+  logic [15:0] error_i;
+  logic [15:0] error_q;
+  logic [31:0] correction_word;
+
+  always_ff @(posedge clk) begin
+    if (bus_first) begin
+      error_i         <= bus_error[31:16];
+      error_q         <= bus_error[15:0];
+      correction_word <= bus_correction;
+    end
+  end
+
+  // corr = sat25(C << (bc + 2)). Any lift of 25 or more saturates a nonzero
+  // C, so the lift stops at 25.
+  logic [5:0]  correction_lift;
+  logic [24:0] correction_scaled_i;
+  logic [24:0] correction_scaled_q;
+  logic [24:0] correction_i;
+  logic [24:0] correction_q;
+
+  assign correction_lift = (correction_exponent_held > 5'd23) ? 6'd25 : 6'(correction_exponent_held) + 6'(CORR_OFFSET);
+
+  function automatic logic [24:0] lift_part(input logic [15:0] part, input logic [5:0] lift);
+    logic [40:0] shifted;
+    shifted = 41'(signed'(part)) << lift;
+    if (shifted[40:24] == {17{shifted[40]}}) begin
+      return shifted[24:0];
+    end
+    return shifted[40] ? {1'b1, 24'd0} : {1'b0, {24{1'b1}}};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    correction_scaled_i <= lift_part(correction_word[31:16], correction_lift);
+    correction_scaled_q <= lift_part(correction_word[15:0], correction_lift);
+    correction_i        <= correction_scaled_i;
+    correction_q        <= correction_scaled_q;
+  end
+
+  // ==========================================================================
+  // Step normalizer
+  // ==========================================================================
+  logic [4:0]  step_log;
+  logic [31:0] power_new;
+
+  step_normalizer u_normalizer (
+    .clk        (clk),
+    .capture    (bus_first),
+    .x_word     (lane_x_word[0]),
+    .power_word (bus_power),
+    .x_exponent (slot_exponent_held[4*slot_k_held +: 4]),
+    .nmin       (nmin_held),
+    .step_log   (step_log),
+    .power_new  (power_new)
+  );
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+  logic [33:0] lane_term_i           [2];
+  logic [33:0] lane_term_q           [2];
+  logic [47:0] lane_update_word      [2];
+
+  mac_lane u_lane0 (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .tap_valid            (lane_tap_valid[0]),
+    .tap_partition        (lane_tap_partition[0]),
+    .tap_bin              (bus_bin),
+    .x_word               (lane_x_word[0]),
+    .xg_word              (lane_xg_word[0]),
+    .w_word               (lane_w_word[0]),
+    .x_exponent           (lane_x_exponent[0]),
+    .xg_exponent          (lane_xg_exponent[0]),
+    .error_i              (error_i),
+    .error_q              (error_q),
+    .step_log             (step_log),
+    .correction_i         (correction_i),
+    .correction_q         (correction_q),
+    .error_exponent       (error_exponent_held),
+    .mu                   (mu_held),
+    .correction_valid     (correction_valid_held),
+    .correction_partition (correction_partition_held),
+    .update_enable        (update_enable_held),
+    .term_i               (lane_term_i[0]),
+    .term_q               (lane_term_q[0]),
+    .update_word          (lane_update_word[0]),
+    .write_valid          (lane_write_valid[0]),
+    .write_partition      (lane_write_partition[0]),
+    .write_bin            (lane_write_bin[0]),
+    .write_word           (lane_write_word[0])
+  );
+
+  // With one lane this instance gets no taps, and synthesis removes it.
+  mac_lane u_lane1 (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .tap_valid            (lane_tap_valid[1]),
+    .tap_partition        (lane_tap_partition[1]),
+    .tap_bin              (bus_bin),
+    .x_word               (lane_x_word[1]),
+    .xg_word              (lane_xg_word[1]),
+    .w_word               (lane_w_word[1]),
+    .x_exponent           (lane_x_exponent[1]),
+    .xg_exponent          (lane_xg_exponent[1]),
+    .error_i              (error_i),
+    .error_q              (error_q),
+    .step_log             (step_log),
+    .correction_i         (correction_i),
+    .correction_q         (correction_q),
+    .error_exponent       (error_exponent_held),
+    .mu                   (mu_held),
+    .correction_valid     (correction_valid_held),
+    .correction_partition (correction_partition_held),
+    .update_enable        (update_enable_held),
+    .term_i               (lane_term_i[1]),
+    .term_q               (lane_term_q[1]),
+    .update_word          (lane_update_word[1]),
+    .write_valid          (lane_write_valid[1]),
+    .write_partition      (lane_write_partition[1]),
+    .write_bin            (lane_write_bin[1]),
+    .write_word           (lane_write_word[1])
+  );
+
+  // ==========================================================================
+  // Filter sum
+  // ==========================================================================
+  logic        sum_first;
+  logic [35:0] filter_sum_i;
+  logic [35:0] filter_sum_q;
+  logic [35:0] filter_next_i;
+  logic [35:0] filter_next_q;
+
+  always_ff @(posedge clk) begin
+    sum_first <= tag_count[6][PHASE_W-1:0] == '0;
+  end
+
+  always_comb begin
+    filter_next_i = sum_first ? '0 : filter_sum_i;
+    filter_next_q = sum_first ? '0 : filter_sum_q;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      filter_next_i = filter_next_i + 36'(signed'(lane_term_i[lane]));
+      filter_next_q = filter_next_q + 36'(signed'(lane_term_q[lane]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[7]) begin
+      filter_sum_i <= filter_next_i;
+      filter_sum_q <= filter_next_q;
+    end
+  end
+
+  // ==========================================================================
+  // Write plan
+  // ==========================================================================
+  // The writes of a bin go out after its last phase. Their banks, words and
+  // enables are registered a cycle early because they fan out to every
+  // output register.
+  logic [5:0] plan_bin;
+  logic [1:0] plan_phase;
+  logic [1:0] plan_y_bank;
+  logic [1:0] plan_wc_bank;
+  logic [1:0] plan_p_bank;
+  logic [3:0] y_area;
+  logic [3:0] wc_area;
+  logic [1:0] constrain_phase;
+  logic       constrain_lane;
+  logic       write_now;
+  logic       constrain_capture;
+  logic [3:0] write_enable;
+  logic [3:0] select_y;
+  logic [3:0] select_wc;
+
+  assign plan_bin        = tag_count[7][COUNT_W-1:PHASE_W];
+  assign plan_phase      = 2'(tag_count[7][PHASE_W-1:0]);
+  assign plan_y_bank     = wb_bank(plan_bin, 2'(ROT_Y));
+  assign plan_wc_bank    = wb_bank(plan_bin, 2'(ROT_WC));
+  assign plan_p_bank     = wb_bank(plan_bin, 2'(ROT_P));
+  assign y_area          = area_select_held ? 4'(AREA_Y1) : 4'(AREA_Y0);
+  assign wc_area         = area_select_held ? 4'(AREA_WC1) : 4'(AREA_WC0);
+  assign constrain_phase = 2'(int'(constrain_held) % PHASES);
+  assign constrain_lane  = 1'(int'(constrain_held) / PHASES);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_now         <= 1'b0;
+      constrain_capture <= 1'b0;
+    end else begin
+      write_now         <= tag_valid[7] & (plan_phase == 2'(LAST_PHASE));
+      constrain_capture <= tag_valid[7] & (plan_phase == constrain_phase);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[7] && plan_phase == 2'(LAST_PHASE)) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        select_y[bank]     <= 2'(bank) == plan_y_bank;
+        select_wc[bank]    <= 2'(bank) == plan_wc_bank;
+        write_enable[bank] <= (2'(bank) == plan_y_bank) | (2'(bank) == plan_p_bank) | (update_enable_held & (2'(bank) == plan_wc_bank));
+        if (2'(bank) == plan_y_bank) begin
+          wb_write_word[8*bank +: 8] <= wb_word(y_area, plan_bin);
+        end else if (2'(bank) == plan_wc_bank) begin
+          wb_write_word[8*bank +: 8] <= wb_word(wc_area, plan_bin);
+        end else begin
+          wb_write_word[8*bank +: 8] <= wb_word(4'(AREA_P), plan_bin);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output words of a bin
+  // ==========================================================================
+  // W'(c) is kept from its own phase until the last phase of the bin.
+  logic [47:0] constrain_held_word;
+  logic [47:0] constrain_word;
+  logic [31:0] y_word;
+  logic [31:0] wc_word;
+
+  always_ff @(posedge clk) begin
+    if (constrain_capture) begin
+      constrain_held_word <= lane_update_word[constrain_lane];
+    end
+  end
+
+  assign constrain_word = (constrain_phase == 2'(LAST_PHASE)) ? lane_update_word[constrain_lane] : constrain_held_word;
+
+  function automatic logic [15:0] filter_output(input logic [35:0] sum);
+    logic signed [35:0] rounded;
+    rounded = (signed'(sum) + 36'sd8) >>> Y_ROUND_SHIFT;
+    if (rounded[35:15] == {21{rounded[35]}}) begin
+      return rounded[15:0];
+    end
+    return rounded[35] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  function automatic logic [15:0] constrain_output(input logic [23:0] coefficient);
+    logic signed [24:0] rounded;
+    rounded = (25'(signed'(coefficient)) + 25'sd128) >>> WC_SHIFT;
+    if (rounded[24:15] == {10{rounded[24]}}) begin
+      return rounded[15:0];
+    end
+    return rounded[24] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  assign y_word  = {filter_output(filter_sum_i), filter_output(filter_sum_q)};
+  assign wc_word = {constrain_output(constrain_word[47:24]), constrain_output(constrain_word[23:0])};
+
+  // ==========================================================================
+  // Working bank writes
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_write <= '0;
+    end else begin
+      wb_write <= write_now ? write_enable : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (select_y[bank]) begin
+          wb_write_data[32*bank +: 32] <= y_word;
+        end else if (select_wc[bank]) begin
+          wb_write_data[32*bank +: 32] <= wc_word;
+        end else begin
+          wb_write_data[32*bank +: 32] <= power_new;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output maxima
+  // ==========================================================================
+  function automatic logic [15:0] part_level(input logic [31:0] word);
+    logic [15:0] absolute_i;
+    logic [15:0] absolute_q;
+    absolute_i = word[31] ? 16'(-word[31:16]) : word[31:16];
+    absolute_q = word[15] ? 16'(-word[15:0]) : word[15:0];
+    return (absolute_i > absolute_q) ? absolute_i : absolute_q;
+  endfunction
+
+  logic [31:0] y_written;
+  logic [31:0] wc_written;
+  logic [15:0] y_level;
+  logic [15:0] wc_level;
+  logic [15:0] y_running;
+  logic [15:0] wc_running;
+  logic [15:0] y_running_next;
+  logic [15:0] wc_running_next;
+  logic        track_first;
+  logic        track_now;
+  logic        pass_end;
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      y_written  <= y_word;
+      wc_written <= wc_word;
+    end
+    y_level  <= part_level(y_written);
+    wc_level <= part_level(wc_written);
+  end
+
+  assign track_now       = tag_valid[DEPTH] & (2'(tag_count[DEPTH][PHASE_W-1:0]) == 2'(LAST_PHASE));
+  assign track_first     = tag_count[DEPTH][COUNT_W-1:PHASE_W] == '0;
+  assign pass_end        = tag_valid[DEPTH] & (tag_count[DEPTH] == COUNT_W'(LAST_TAP));
+  assign y_running_next  = (track_first || y_level > y_running) ? y_level : y_running;
+  assign wc_running_next = (track_first || wc_level > wc_running) ? wc_level : wc_running;
+
+  always_ff @(posedge clk) begin
+    if (track_now) begin
+      y_running  <= y_running_next;
+      wc_running <= wc_running_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done   <= 1'b0;
+      y_max  <= '0;
+      wc_max <= '0;
+    end else begin
+      done <= pass_end;
+      if (pass_end) begin
+        y_max  <= y_running_next;
+        wc_max <= update_enable_held ? wc_running_next : '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stability monitor
+  // ==========================================================================
+  logic [LANE_COUNT*48-1:0] monitor_words;
+  logic [5:0]               monitor_bin;
+  logic [1:0]               monitor_phase;
+
+  assign monitor_bin   = tag_count[8][COUNT_W-1:PHASE_W];
+  assign monitor_phase = 2'(tag_count[8][PHASE_W-1:0]);
+
+  always_comb begin
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      monitor_words[48*lane +: 48] = lane_update_word[lane];
+    end
+  end
+
+  stability_monitor #(
+    .LANES (LANE_COUNT)
+  ) u_monitor (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .coefficient_valid (tag_valid[8]),
+    .bin_start         (monitor_phase == '0),
+    .bin_end           (monitor_phase == 2'(LAST_PHASE)),
+    .pass_first        (monitor_bin == '0),
+    .pass_last         (monitor_bin == 6'(LAST_BIN)),
+    .coefficient_words (monitor_words),
+    .peak              (peak)
+  );
+
+  // ==========================================================================
+  // Init
+  // ==========================================================================
+  // Each history port sweeps 128 words and each coefficient macro 64 words.
+  // Done follows the last clear write into the macros.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active <= 1'b0;
+      init_count  <= '0;
+      init_done   <= 1'b0;
+    end else begin
+      init_done <= init_active & (init_count == '1);
+      if (init_start) begin
+        init_active <= 1'b1;
+        init_count  <= '0;
+      end else if (init_active) begin
+        init_active <= (init_count != '1);
+        init_count  <= init_count + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  a_start_idle      : assert property (@(posedge clk) start |-> !active && !init_active);
+  a_history_quiet   : assert property (@(posedge clk) hb_write |-> !issue && !init_active);
+  a_one_read_a_unit : assert property (@(posedge clk) (issue_requests[0] <= 3'd1) && (issue_requests[1] <= 3'd1) && (issue_requests[2] <= 3'd1) && (issue_requests[3] <= 3'd1));
+
+endmodule
