@@ -298,6 +298,173 @@ The error frame of a filter-only block is taken through the FFT at the
 end of that block, so that ``E(k-1)`` is ready for the update block
 ``k`` that follows. The error frames of update blocks are not used.
 
+Core structure
+==============
+
+The core below the clock mux contains the sample path, the working banks,
+the block sequencer, the transform engine and the MAC pass. This section
+describes the first three as built.
+
+Bank ports
+----------
+
+Every input of a working macro passes one register beside the macro
+(request staging), and every read output one capture register. A read
+requested in cycle ``t`` returns its data in cycle ``t+3``, and a write
+requested in cycle ``t`` is written at the end of cycle ``t+1``. Port A
+reads and port B writes, except during the init.
+
+The owners of each bank port are listed below. The engine and the pass
+are never active together, which an assertion checks, and sample traffic
+takes a bank port only in a cycle that its owner leaves free.
+
+====== ============================================ ========================
+Port   Owner                                        Sample traffic
+====== ============================================ ========================
+A      Engine reads (all banks), pass reads (per    Estimate reads
+       bank), init clear of words 0 to 127
+B      Engine writes (all banks), pass writes (per  Reference and error
+       bank), init clear of words 128 to 255        writes
+====== ============================================ ========================
+
+Sample write queues
+-------------------
+
+Reference and error samples each wait in a queue of four entries. An
+entry holds the bank, the word and the data of one sample, and a flag on
+the last sample of a block. In every cycle the fuller queue, or the
+reference queue when both hold as many, writes its oldest entries in
+order for as long as each finds a free bank port that no earlier entry of
+the cycle has taken. The other queue then does the same with the ports
+that are left. Consecutive samples of one stream never share a bank, so
+one free engine cycle writes at least two entries.
+
+The depth is set by the engine's sparsest pattern, one free cycle in 17.
+A cycle model of the arbitration, run over the block schedule for every
+lead of 0 to 13 cycles and every phase of the free cycles, holds at most
+three entries in either queue. With the engine busy without end it holds
+four, and never more. Assertions check that no entry enters a full queue
+and that no bank port has two masters in a cycle.
+
+Estimate prefetch
+-----------------
+
+Two slots hold the estimates of the next two received samples. A slot
+taken by the sample path is refilled from the next fetch position. For
+received sample ``m`` of block ``j`` (``j >= 2``) the slot reads stored
+position ``digitrev4(32+m)`` of area ``Y(j mod 2)`` on port A and scales
+the word with the exponent of that IFFT as it arrives (see "Filter").
+Blocks 0 and 1 after an init fill the slot with zero and read nothing.
+An area may be read from the end of its IFFT until its last estimate has
+been fetched.
+
+Consecutive samples lie in different banks, so both slots can read in
+one cycle. A slot freed just after a free engine cycle is read at the
+next one, at most 17 cycles later, and holds its estimate 4 cycles after
+that. The sample that needs it comes 28 cycles after the one that freed
+it, so a received sample never waits. An assertion checks that every
+received sample finds its estimate.
+
+Sample path
+-----------
+
+Every sample port has a register beside it. The table gives the pipeline
+of a received sample taken in cycle ``t``.
+
+===== =====================================================================
+Cycle Action
+===== =====================================================================
+t     ``rx_valid`` and the sample are taken into the port registers
+t+1   Rate check and pairing. ``rx - est`` is formed and saturated, and
+      the estimate slot is freed
+t+2   The cancelled sample is registered and enters the error queue
+t+3   The output registers drive ``can_valid``, ``can_i`` and ``can_q``
+===== =====================================================================
+
+A reference sample enters its queue in cycle ``t+1``. The rate check
+measures the spacing from the last sample of the stream that passed it,
+so a dropped sample does not shift the stream. The frame maxima of every
+reference and error block, the largest ``max(|I|, |Q|)`` of its samples,
+are registered one cycle after the samples enter their queues.
+
+Block sequencer
+---------------
+
+The sequencer starts the steps of reference block ``k`` when the last
+sample of the block has been written, 5 cycles after its port cycle when
+the bank is free. Each step starts one cycle after the previous one
+reports done. The steps and the transforms of each engine job are below.
+The second transform carries the constrained frame ``W16`` through its
+IFFT and then through the correction FFT.
+
+===================== ============================ ==============================
+Step                  LANES = 2                    LANES = 1
+===================== ============================ ==============================
+Engine job 1          FFT of x(k) into history     FFT of x(k) into history, in a
+                      slot k mod 8, with the       filter-only block with the
+                      correction FFT of block k-1  IFFT of W16 of block k-1
+MAC pass              Filter and update            Filter and update (even k),
+                                                   filter only (odd k)
+Engine job 2          IFFT of Y(k) with the IFFT   IFFT of Y(k), in a filter-only
+                      of W16(c), c = k mod 4       block with the correction FFT
+Engine job 3          FFT of e(k), after the last  Filter-only blocks only, as
+                      error sample of block k is   for LANES = 2
+                      written
+===================== ============================ ==============================
+
+The job fields are set as the table below gives. Bases are word
+addresses, and ``a`` is the area of ``Y`` or ``WC`` in use.
+
+======================== ================================ ======== ===================
+Transform                Source (low and high half)       Rotation Destination
+======================== ================================ ======== ===================
+FFT of x(k)              Reference blocks k-1 and k       2((k+1)  XWORK, rotation 0,
+                                                          mod 2)   last pass to history
+Correction FFT           16a and 16a+8 of WC, time order  ROT_WC   C, ROT_C
+                         (``digitrev_in``), low half zero
+IFFT of Y(k), of W16     16a and 16a+8, in place          ROT_Y,   Source area
+                                                          ROT_WC
+FFT of e(k)              Error block k as the high half,  ROT_ERR  E, ROT_E
+                         low half zero
+======================== ================================ ======== ===================
+
+The input maximum of each transform is the larger of the two reference
+block maxima, the error block maximum, ``y_max`` or ``wc_max`` of the
+pass, or for the correction FFT ``out_max_high`` of the IFFT of ``W16``.
+
+The sequencer keeps the exponents listed below. All are cleared by the
+init.
+
+======================= ===================================================
+Exponent                Use
+======================= ===================================================
+Eight history slots     ``slot_exponent`` of the pass
+E                       ``error_exponent`` of the pass, from the last FFT
+                        of an error frame
+Y0, Y1                  Scaling of the estimates of area Y(a)
+W16 IFFT                Added to the correction FFT's exponent to give
+                        ``bc``
+======================= ===================================================
+
+The correction is valid from the second update block after an init.
+``LATENCY`` counts from the port cycle of the last reference sample of a
+block to two cycles after the IFFT of ``Y(k)`` reports done, when its
+last write has landed. It saturates at 511.
+
+Init and stop
+-------------
+
+After the core reset and after ``run`` rises, the sequencer waits until
+no engine job and no pass is in flight and then starts the init. The
+working banks clear their macros in 128 cycles on both ports, and the
+pass clears its own. The init also empties the queues and the prefetch
+slots and clears the block counter, the pairing, the exponents and the
+maxima. Samples are taken again once both have reported done.
+
+When ``run`` falls the core takes no further sample from that cycle on,
+and the sequencer returns to idle at the next edge. A job in flight runs
+to its end, and the next init waits for it.
+
 Memories
 ========
 
@@ -367,7 +534,10 @@ macro ``HB(u/2)``, word ``32s + 2(n/4) + (u mod 2)``. The four reads of a
 pass cycle use slots ``k-p`` and ``k-3-p`` of two lanes, which differ
 modulo 4, and the four writes of the last FFT pass go to four consecutive
 positions of one slot, so both use four different units. Unit ``u`` is
-accessed on port A when ``u`` is even and on port B when it is odd.
+accessed on port A when ``u`` is even and on port B when it is odd. With
+one lane, a cycle of a filter-only pass reads slots ``k-p`` and
+``k-p-1`` for the partition pairs (0, 1) and (2, 3), whose units differ
+by one.
 
 Coefficient banks
 -----------------
@@ -376,7 +546,8 @@ Coefficient banks
 partitions 0 and 1 and lane 1 partitions 2 and 3, each alternating
 between its two partitions every cycle. Each macro is read in one cycle
 parity and written back in the other, so the lane's write-back latency is
-odd.
+odd. In a filter-only pass with one lane, CB0 and CB1 are read in even
+cycles and CB2 and CB3 in odd ones, and nothing is written.
 
 Init
 ----
@@ -462,8 +633,8 @@ and its first pulse starts at the edge after. With ``Tw`` = 7.142 ns and
 =========== ================ ========= ================ ================
 Handover    Worst case       Time      Cycles of clk_n  Unit test, RTL
 =========== ================ ========= ================ ================
-W to N      2 Tw + 4 Tn      52.4 ns   5.5              42.4 ns
-N to W      2 Tn + 4 Tw      47.6 ns   5.0              40.1 ns
+W to N      2 Tw + 4 Tn      52.4 ns   5.5              42.3 ns
+N to W      2 Tn + 4 Tw      47.6 ns   5.0              40.4 ns
 =========== ================ ========= ================ ================
 
 The new side cannot start earlier than two of its own cycles after the
@@ -478,16 +649,16 @@ states are synchronized into the core domain. The core tells the ring
 segment it is ready only while SWITCHING is 0. The old side still
 delivers two ``clk_core`` edges after a MODE write, so the ready flag
 falls before the clock stops, and every access during the handover is
-answered NOT_READY.
-MODE therefore cannot change again before a handover has ended, which the
-handshake between the sides relies on.
+answered NOT_READY. MODE therefore cannot change again before a handover
+has ended, which the handshake between the sides relies on.
 
 While ``rst_n`` is low the select seen by the mux is W. Side N turns off
 at once through its reset synchronizer, side W turns on through the
 normal handshake, and ``clk_core`` runs on ``clk_w`` within four of its
 cycles (29 ns). Side W has no reset, because turning it on asynchronously
-could overlap the last pulse of side N. In shift mode the test mux selects ``scan_clk`` and the
-reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight through.
+could overlap the last pulse of side N. In shift mode the test mux selects
+``scan_clk`` and the reset synchronizers pass ``rst_n`` and ``ring_rst_n``
+straight through.
 
 Modes
 -----
@@ -710,3 +881,150 @@ latest, well before byte 5 of the next packet at edge 17.
 A MODE write is acknowledged before the old clock stops. That
 acknowledge stays high until the new clock runs, so no request starts
 during the handover.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 4:1 strip derived from the first synthesis of the RTL at
+the 7.142 ns clock. The two lane counts synthesize as below.
+
+================================ ================ ================
+Figure                           LANES = 2        LANES = 1
+================================ ================ ================
+Cells                            70,326           59,619
+Registers                        7,248            6,350
+Standard-cell area               958,891 um2      814,874 um2
+Macro area                       779,556 um2      779,556 um2
+================================ ================ ================
+
+Utilization is the standard-cell area at the start of placement, with the
+scan flops swapped in, over the core area less the macro footprints. With
+``LANES = 2`` the swap brings the cells to 1,062,582 um2, so 52%
+utilization needs a core of 1,062,582 / 0.52 + 779,556 = 2,822,983 um2.
+The core lies 9.6 um inside the die at the sides and 7.56 um at the top and
+bottom. A 4:1 die of that core area is 850.1 um high, which is rounded up
+to whole rows and sites as below.
+
+=================== ================================================
+Item                Value
+=================== ================================================
+Die                 3399.84 x 850.50 um (aspect 3.997)
+Core                3380.64 x 835.38 um, 2,824,119 um2
+Rows                221 rows of 3.78 um, 7,043 sites of 0.48 um
+Utilization         52.0% at the start of placement
+=================== ================================================
+
+The south row needs 3164.9 um of core width for its four macros, two
+spacings and a 150 um pin gap, so the strip is set by the cell area and
+not by the row. A netlist whose utilization leaves 50% to 54% needs a new
+outline by the same derivation.
+
+Macro rows
+----------
+
+The macros line the long edges with their pins facing the core, as in the
+table below. Positions are the lower left corners in um. Macros of one row
+stand 20.16 um apart, two keep-outs.
+
+===== =================== =========== ============================================
+Name  Position            Orientation Place
+===== =================== =========== ============================================
+WB0   214.08, 703.08      R0          North edge, pins south
+WB1   936.96, 703.08      R0          North edge, west of the pin gap
+WB2   1759.68, 703.08     R0          North edge, east of the pin gap
+WB3   2482.56, 703.08     R0          North edge
+CB0   9.60, 7.56          MX          South edge, outer tier, pins north
+HB0   814.08, 7.56        MX          South edge, outer tier, west of the pin gap
+HB1   1882.08, 7.56       MX          South edge, outer tier, east of the pin gap
+CB2   2605.44, 7.56       MX          South edge, outer tier
+CB1   9.60, 113.40        MX          Inner tier over CB0
+CB3   2605.44, 113.40     MX          Inner tier over CB2
+===== =================== =========== ============================================
+
+The north row is centred, with a pin gap of 119.9 um between WB1 and WB2
+under which the engine sits. The south pin gap between HB0 and HB1 is
+365.2 um. The channel between each coefficient macro of the outer tier and
+the one above it is 41.5 um high, and holds the capture and write registers
+of the outer macro, whose pins face it.
+
+Every macro has a keep-out of 10 um on each side: the rows under it are cut
+and a placement blockage covers it. No standard cell stands in a keep-out
+once the placement is legal.
+
+Pins
+----
+
+The pins are grouped by interface and edge as below. They are spread evenly
+over their stretch of edge in the order given, on Metal2 on the north and
+south edges and on Metal3 on the west and east edges.
+
+====== ============================= =========================================================
+Edge   Stretch                       Ports, in order
+====== ============================= =========================================================
+North  1649.8 to 1749.7 um, WB1-WB2  rx_i, rx_valid, clk_w, clk_n, scan_clk, rst_n, rx_q
+South  1526.9 to 1872.1 um, HB0-HB1  ref_i, ref_q, ref_valid, gain_alarm, can_valid, can_i,
+                                     can_q
+West   187.8 to 832.9 um             scan_in[0:3], scan_mode, scan_en, ring_rst_n, clk_ring,
+                                     ring_in_frame, ring_in_data, scan_in[4:7]
+East   187.8 to 832.9 um             scan_out[0:3], ring_out_frame, ring_out_data,
+                                     scan_out[4:7]
+====== ============================= =========================================================
+
+Power grid and routing layers
+-----------------------------
+
+The power grid is built from the straps below. TopMetal2 is left to the
+chip grid. Metal5 carries straps only over the macros, because in the rows
+it would sit on the via stacks that join the Metal1 rails to TopMetal1.
+
+============ =========== ========= ============= ================================
+Layer        Direction   Width     Pitch         Use
+============ =========== ========= ============= ================================
+Metal1       horizontal  0.44 um   3.78 um       Rails under the rows
+Metal5       horizontal  2.0 um    37.8 um a net Over each macro, across its
+                                                 Metal4 pins VDD!, VDDARRAY! and
+                                                 VSS!; the first VDD strap
+                                                 2.78 um above the lower edge
+TopMetal1    vertical    2.2 um    75.6 um a net Across the strip; supply pins
+                                                 of the block
+============ =========== ========= ============= ================================
+
+VDDARRAY! covers only the lowest 18.9 um of a flipped coefficient macro, so
+the offset of the Metal5 straps is chosen to cross it. Signals route on
+Metal2 to TopMetal1. The tracks of Metal1 to Metal5 follow the cell grid,
+with a pitch of 0.48 um across and 0.42 um along the rows.
+
+Scan chains
+-----------
+
+Every flop of ``clk_core`` and ``clk_ring`` is a scan flop, except those
+below, which keep their plain cells.
+
+* The registers of the clock mux, which run on ``clk_w`` and ``clk_n``.
+  Shifting them would switch the core clock.
+* The first stage of each synchronizer, which must take nothing but the
+  signal from the other domain.
+* The reset synchronizers, whose output clears their domain.
+
+The eight chains are stitched by location once the cells are placed. The
+scan flops are cut into eight bands of equal count from south to north, and
+chain ``i`` takes band ``i`` from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge. In each band the ``clk_ring`` flops come
+first and the ``clk_core`` flops follow, each from west to east. A chain
+that passes from ``clk_ring`` to ``clk_core`` does so through one lockup
+latch (sg13g2_dllrq_1, RESET_B tied high) open while ``clk_ring`` is low.
+``scan_en`` reaches the scan enable pins through a buffer tree with at most
+eight loads on each net. The first placement gives the figures below.
+
+=============================== ===========================
+Figure                          Value
+=============================== ===========================
+Scan flops                      7,233
+Plain flops                     15
+Chains                          8, of 904 or 905 flops
+Lockup latches                  2
+scan_en tree                    1,170 buffers in 4 levels
+=============================== ===========================

@@ -3,7 +3,9 @@
 // ============================================================================
 module mac_lane
   import triangulum_pkg::*;
-(
+#(
+  parameter bit PAIRED_FILTER = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -14,12 +16,14 @@ module mac_lane
   input  logic [31:0] x_word,
   input  logic [31:0] xg_word,
   input  logic [47:0] w_word,
+  input  logic [47:0] pair_w_word,
   input  logic [3:0]  x_exponent,
   input  logic [3:0]  xg_exponent,
 
   // Shared bin operands
   input  logic [15:0] error_i,
   input  logic [15:0] error_q,
+  input  logic [16:0] error_sum,
   input  logic [4:0]  step_log,
   input  logic [24:0] correction_i,
   input  logic [24:0] correction_q,
@@ -31,12 +35,15 @@ module mac_lane
   input  logic [1:0]  correction_partition,
   input  logic        update_enable,
 
-  // Filter term
+  // Filter terms
   output logic [33:0] term_i,
   output logic [33:0] term_q,
+  output logic [33:0] pair_term_i,
+  output logic [33:0] pair_term_q,
 
-  // Updated coefficient
+  // Updated coefficient and the paired coefficient as read
   output logic [47:0] update_word,
+  output logic [47:0] pair_word,
 
   // Write-back bus
   output logic        write_valid,
@@ -87,9 +94,6 @@ module mac_lane
   logic [15:0] x_i;
   logic [15:0] x_q;
   logic [16:0] x_sum;
-  logic [15:0] xg_i;
-  logic [16:0] xg_sum;
-  logic [16:0] xg_diff;
   logic [23:0] w_i;
   logic [23:0] w_q;
   logic [24:0] w_diff;
@@ -101,9 +105,6 @@ module mac_lane
     x_i     <= x_word[31:16];
     x_q     <= x_word[15:0];
     x_sum   <= 17'(signed'(x_word[31:16])) + 17'(signed'(x_word[15:0]));
-    xg_i    <= xg_word[31:16];
-    xg_sum  <= 17'(signed'(xg_word[31:16])) + 17'(signed'(xg_word[15:0]));
-    xg_diff <= 17'(signed'(xg_word[31:16])) - 17'(signed'(xg_word[15:0]));
     w_i     <= w_word[47:24];
     w_q     <= w_word[23:0];
     w_diff  <= 25'(signed'(w_word[23:0])) - 25'(signed'(w_word[47:24]));
@@ -143,33 +144,129 @@ module mac_lane
   );
 
   // gradient: conj(xg) * e, with k1 = xg.I (e.I + e.Q), k2 = e.I (xg.I + xg.Q)
-  // and k3 = e.Q (xg.I - xg.Q). The error word arrives late from the working
-  // banks, so its only pre-add sits here, ahead of the partial products.
-  logic [16:0] error_sum;
+  // and k3 = e.Q (xg.I - xg.Q)
   logic [32:0] gradient_real;
   logic [32:0] gradient_imag;
 
-  assign error_sum = 17'(signed'(error_i)) + 17'(signed'(error_q));
+  if (PAIRED_FILTER) begin : g_paired
+    // The gradient product takes the widths of the filter product, so that a
+    // filter-only pass can use it for the paired partition. Its x then comes
+    // on the error inputs, with error_sum as x.I + x.Q. An update pass feeds
+    // it -(xg.I + xg.Q) as the k2 operand, because this adder adds k2.
+    logic        pair_enable;
+    logic [23:0] pair_k1_multiplicand;
+    logic [24:0] pair_k2_multiplicand;
+    logic [24:0] pair_k3_multiplicand;
+    logic [23:0] pair_w_q;
+    logic [47:0] pair_held [5:7];
+    logic [40:0] second_real;
+    logic [40:0] second_imag;
+    logic [4:0]  pair_shift_i;
+    logic [4:0]  pair_shift_q;
 
-  mac_complex_multiplier #(
-    .FIRST_MULTIPLIER_W   (16),
-    .FIRST_MULTIPLICAND_W (17),
-    .OTHER_MULTIPLIER_W   (16),
-    .OTHER_MULTIPLICAND_W (17),
-    .PRODUCT_W            (33),
-    .SUBTRACT_SECOND      (1'b1),
-    .SUBTRACT_THIRD       (1'b1)
-  ) u_gradient_product (
-    .clk                 (clk),
-    .first_multiplier    (xg_i),
-    .first_multiplicand  (error_sum),
-    .second_multiplier   (error_i),
-    .second_multiplicand (xg_sum),
-    .third_multiplier    (error_q),
-    .third_multiplicand  (xg_diff),
-    .real_part           (gradient_real),
-    .imag_part           (gradient_imag)
-  );
+    assign pair_enable = ~update_enable;
+
+    always_ff @(posedge clk) begin
+      if (pair_enable) begin
+        pair_k1_multiplicand <= pair_w_word[47:24];
+        pair_k2_multiplicand <= 25'(signed'(pair_w_word[23:0])) - 25'(signed'(pair_w_word[47:24]));
+        pair_k3_multiplicand <= 25'(signed'(pair_w_word[47:24])) + 25'(signed'(pair_w_word[23:0]));
+      end else begin
+        pair_k1_multiplicand <= 24'(signed'(xg_word[31:16]));
+        pair_k2_multiplicand <= -(25'(signed'(xg_word[31:16])) + 25'(signed'(xg_word[15:0])));
+        pair_k3_multiplicand <= 25'(signed'(xg_word[31:16])) - 25'(signed'(xg_word[15:0]));
+      end
+      pair_w_q <= pair_w_word[23:0];
+    end
+
+    // The paired word goes to the monitor as read, and as zero in an update
+    // pass, where the monitor sees one partition a cycle.
+    always_ff @(posedge clk) begin
+      pair_held[5] <= pair_enable ? {pair_k1_multiplicand, pair_w_q} : '0;
+      pair_held[6] <= pair_held[5];
+      pair_held[7] <= pair_held[6];
+      pair_word    <= pair_held[7];
+    end
+
+    mac_complex_multiplier #(
+      .FIRST_MULTIPLIER_W   (17),
+      .FIRST_MULTIPLICAND_W (24),
+      .OTHER_MULTIPLIER_W   (16),
+      .OTHER_MULTIPLICAND_W (25),
+      .PRODUCT_W            (41),
+      .SUBTRACT_SECOND      (1'b0),
+      .SUBTRACT_THIRD       (1'b1)
+    ) u_gradient_product (
+      .clk                 (clk),
+      .first_multiplier    (error_sum),
+      .first_multiplicand  (pair_k1_multiplicand),
+      .second_multiplier   (error_i),
+      .second_multiplicand (pair_k2_multiplicand),
+      .third_multiplier    (error_q),
+      .third_multiplicand  (pair_k3_multiplicand),
+      .real_part           (second_real),
+      .imag_part           (second_imag)
+    );
+
+    // The gradient fits in 33 bits, so the low bits of the wide sum are exact
+    assign gradient_real = second_real[32:0];
+    assign gradient_imag = second_imag[32:0];
+
+    // The paired term is zero in an update pass, so the filter sum can
+    // always add it.
+    always_ff @(posedge clk) begin
+      pair_shift_i <= 5'(FILTER_ALIGN) - 5'(xg_exponent_held[5]);
+      pair_shift_q <= 5'(FILTER_ALIGN) - 5'(xg_exponent_held[5]);
+      if (pair_enable) begin
+        pair_term_i <= 34'(signed'(second_real) >>> pair_shift_i);
+        pair_term_q <= 34'(signed'(second_imag) >>> pair_shift_q);
+      end else begin
+        pair_term_i <= '0;
+        pair_term_q <= '0;
+      end
+    end
+  end else begin : g_single
+    // The error word arrives late from the working banks, so its only
+    // pre-add sits here, ahead of the partial products.
+    logic [15:0] xg_i;
+    logic [16:0] xg_sum;
+    logic [16:0] xg_diff;
+    logic [16:0] error_sum_now;
+    logic        unused;
+
+    always_ff @(posedge clk) begin
+      xg_i    <= xg_word[31:16];
+      xg_sum  <= 17'(signed'(xg_word[31:16])) + 17'(signed'(xg_word[15:0]));
+      xg_diff <= 17'(signed'(xg_word[31:16])) - 17'(signed'(xg_word[15:0]));
+    end
+
+    assign error_sum_now = 17'(signed'(error_i)) + 17'(signed'(error_q));
+
+    mac_complex_multiplier #(
+      .FIRST_MULTIPLIER_W   (16),
+      .FIRST_MULTIPLICAND_W (17),
+      .OTHER_MULTIPLIER_W   (16),
+      .OTHER_MULTIPLICAND_W (17),
+      .PRODUCT_W            (33),
+      .SUBTRACT_SECOND      (1'b1),
+      .SUBTRACT_THIRD       (1'b1)
+    ) u_gradient_product (
+      .clk                 (clk),
+      .first_multiplier    (xg_i),
+      .first_multiplicand  (error_sum_now),
+      .second_multiplier   (error_i),
+      .second_multiplicand (xg_sum),
+      .third_multiplier    (error_q),
+      .third_multiplicand  (xg_diff),
+      .real_part           (gradient_real),
+      .imag_part           (gradient_imag)
+    );
+
+    assign pair_term_i = '0;
+    assign pair_term_q = '0;
+    assign pair_word   = '0;
+    assign unused      = ^{pair_w_word, error_sum};
+  end
 
   // ==========================================================================
   // Coefficient delay to the update adder

@@ -70,6 +70,17 @@ module mac_pass
     return slot - 3'(PARTITIONS - 1) - 3'(partition);
   endfunction
 
+  // Slot read for the second product of a lane: the gradient, or in a
+  // filter-only pass with one lane the filter input of the next partition
+  function automatic logic [2:0] second_slot(input logic [2:0] slot, input logic [1:0] partition, input logic paired);
+    return paired ? filter_slot(slot, partition + 2'd1) : gradient_slot(slot, partition);
+  endfunction
+
+  // True on the last phase of a bin. A paired pass steps the phase by two.
+  function automatic logic last_phase(input logic [1:0] phase, input logic paired);
+    return (phase | 2'(paired)) == 2'(LAST_PHASE);
+  endfunction
+
   // ==========================================================================
   // Pass settings
   // ==========================================================================
@@ -101,6 +112,13 @@ module mac_pass
     end
   end
 
+  // With one lane a filter-only pass forms two filter products a cycle, for
+  // partitions p and p+1 (p = 0, 2), and finishes in as many cycles as two
+  // lanes.
+  logic paired;
+
+  assign paired = (LANE_COUNT == 1) & ~update_enable_held;
+
   // ==========================================================================
   // Tap counter
   // ==========================================================================
@@ -113,19 +131,21 @@ module mac_pass
   logic [5:0]         issue_bin;
   logic [1:0]         issue_phase;
   logic [2:0]         issue_slot;
+  logic               issue_paired;
 
-  assign issue       = start | active;
-  assign issue_bin   = count[COUNT_W-1:PHASE_W];
-  assign issue_phase = 2'(count[PHASE_W-1:0]);
-  assign issue_slot  = start ? slot_k : slot_k_held;
+  assign issue        = start | active;
+  assign issue_bin    = count[COUNT_W-1:PHASE_W];
+  assign issue_phase  = 2'(count[PHASE_W-1:0]);
+  assign issue_slot   = start ? slot_k : slot_k_held;
+  assign issue_paired = (LANE_COUNT == 1) & ~(start ? update_enable : update_enable_held);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       count  <= '0;
     end else if (issue) begin
-      active <= (count != COUNT_W'(LAST_TAP));
-      count  <= count + 1'b1;
+      active <= ((count | COUNT_W'(issue_paired)) != COUNT_W'(LAST_TAP));
+      count  <= count + 1'b1 + COUNT_W'(issue_paired);
     end
   end
 
@@ -159,7 +179,7 @@ module mac_pass
   // History reads
   // ==========================================================================
   // The four slots of a cycle differ modulo 4, so every unit gets at most
-  // one read.
+  // one read. The two filter slots of a paired cycle differ by one.
   logic [3:0]   history_read_enable;
   logic [31:0]  history_read_word;
   logic [127:0] history_read_data;
@@ -178,7 +198,7 @@ module mac_pass
         logic [5:0] position;
         logic [1:0] unit;
         partition = partition_of(lane, issue_phase);
-        slot      = (kind == 0) ? filter_slot(issue_slot, partition) : gradient_slot(issue_slot, partition);
+        slot      = (kind == 0) ? filter_slot(issue_slot, partition) : second_slot(issue_slot, partition, issue_paired);
         position  = digitrev4(issue_bin);
         unit      = hb_unit(slot, position);
         if (issue) begin
@@ -233,6 +253,10 @@ module mac_pass
       if (issue) begin
         coef_read_enable[partition]      = 1'b1;
         coef_read_word[6*partition +: 6] = issue_bin;
+      end
+      if (issue && issue_paired) begin
+        coef_read_enable[partition + 2'd1]        = 1'b1;
+        coef_read_word[6*(partition + 2'd1) +: 6] = issue_bin;
       end
       if (lane_write_valid[lane]) begin
         coef_write_enable[lane_write_partition[lane]]        = 1'b1;
@@ -310,6 +334,8 @@ module mac_pass
   logic [47:0] lane_w_word        [2];
   logic [3:0]  lane_x_exponent    [2];
   logic [3:0]  lane_xg_exponent   [2];
+  logic [1:0]  pair_partition;
+  logic [47:0] pair_w_word;
 
   assign select_bin   = tag_count[2][COUNT_W-1:PHASE_W];
   assign select_phase = 2'(tag_count[2][PHASE_W-1:0]);
@@ -336,10 +362,11 @@ module mac_pass
     for (int lane = 0; lane < 2; lane++) begin
       lane_tap_partition[lane] <= partition_of(lane, select_phase);
       lane_x_unit[lane]        <= hb_unit(filter_slot(slot_k_held, partition_of(lane, select_phase)), digitrev4(select_bin));
-      lane_xg_unit[lane]       <= hb_unit(gradient_slot(slot_k_held, partition_of(lane, select_phase)), digitrev4(select_bin));
+      lane_xg_unit[lane]       <= hb_unit(second_slot(slot_k_held, partition_of(lane, select_phase), paired), digitrev4(select_bin));
       lane_x_exponent[lane]    <= slot_exponent_held[4*filter_slot(slot_k_held, partition_of(lane, select_phase)) +: 4];
-      lane_xg_exponent[lane]   <= slot_exponent_held[4*gradient_slot(slot_k_held, partition_of(lane, select_phase)) +: 4];
+      lane_xg_exponent[lane]   <= slot_exponent_held[4*second_slot(slot_k_held, partition_of(lane, select_phase), paired) +: 4];
     end
+    pair_partition <= select_phase + 2'd1;
   end
 
   assign bus_error      = wb_read_data[32*bus_error_bank +: 32];
@@ -354,17 +381,33 @@ module mac_pass
     end
   end
 
+  assign pair_w_word = coef_read_data[48*pair_partition +: 48];
+
   // ==========================================================================
   // Bin operands
   // ==========================================================================
+  // In a paired pass the error registers carry x of the paired partition
+  // instead, one tap a cycle, because the lane multiplies it in the gradient
+  // product. The sum feeds that product from a register.
   logic [15:0] error_i;
   logic [15:0] error_q;
+  logic [16:0] error_sum;
   logic [31:0] correction_word;
 
   always_ff @(posedge clk) begin
+    if (paired) begin
+      error_i   <= lane_xg_word[0][31:16];
+      error_q   <= lane_xg_word[0][15:0];
+      error_sum <= 17'(signed'(lane_xg_word[0][31:16])) + 17'(signed'(lane_xg_word[0][15:0]));
+    end else if (bus_first) begin
+      error_i   <= bus_error[31:16];
+      error_q   <= bus_error[15:0];
+      error_sum <= 17'(signed'(bus_error[31:16])) + 17'(signed'(bus_error[15:0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (bus_first) begin
-      error_i         <= bus_error[31:16];
-      error_q         <= bus_error[15:0];
       correction_word <= bus_correction;
     end
   end
@@ -417,9 +460,14 @@ module mac_pass
   // ==========================================================================
   logic [33:0] lane_term_i           [2];
   logic [33:0] lane_term_q           [2];
+  logic [33:0] lane_pair_term_i      [2];
+  logic [33:0] lane_pair_term_q      [2];
   logic [47:0] lane_update_word      [2];
+  logic [47:0] lane_pair_word        [2];
 
-  mac_lane u_lane0 (
+  mac_lane #(
+    .PAIRED_FILTER (LANE_COUNT == 1)
+  ) u_lane0 (
     .clk                  (clk),
     .rst_n                (rst_n),
     .tap_valid            (lane_tap_valid[0]),
@@ -428,10 +476,12 @@ module mac_pass
     .x_word               (lane_x_word[0]),
     .xg_word              (lane_xg_word[0]),
     .w_word               (lane_w_word[0]),
+    .pair_w_word          (pair_w_word),
     .x_exponent           (lane_x_exponent[0]),
     .xg_exponent          (lane_xg_exponent[0]),
     .error_i              (error_i),
     .error_q              (error_q),
+    .error_sum            (error_sum),
     .step_log             (step_log),
     .correction_i         (correction_i),
     .correction_q         (correction_q),
@@ -442,7 +492,10 @@ module mac_pass
     .update_enable        (update_enable_held),
     .term_i               (lane_term_i[0]),
     .term_q               (lane_term_q[0]),
+    .pair_term_i          (lane_pair_term_i[0]),
+    .pair_term_q          (lane_pair_term_q[0]),
     .update_word          (lane_update_word[0]),
+    .pair_word            (lane_pair_word[0]),
     .write_valid          (lane_write_valid[0]),
     .write_partition      (lane_write_partition[0]),
     .write_bin            (lane_write_bin[0]),
@@ -450,7 +503,9 @@ module mac_pass
   );
 
   // With one lane this instance gets no taps, and synthesis removes it.
-  mac_lane u_lane1 (
+  mac_lane #(
+    .PAIRED_FILTER (1'b0)
+  ) u_lane1 (
     .clk                  (clk),
     .rst_n                (rst_n),
     .tap_valid            (lane_tap_valid[1]),
@@ -459,10 +514,12 @@ module mac_pass
     .x_word               (lane_x_word[1]),
     .xg_word              (lane_xg_word[1]),
     .w_word               (lane_w_word[1]),
+    .pair_w_word          (pair_w_word),
     .x_exponent           (lane_x_exponent[1]),
     .xg_exponent          (lane_xg_exponent[1]),
     .error_i              (error_i),
     .error_q              (error_q),
+    .error_sum            (error_sum),
     .step_log             (step_log),
     .correction_i         (correction_i),
     .correction_q         (correction_q),
@@ -473,7 +530,10 @@ module mac_pass
     .update_enable        (update_enable_held),
     .term_i               (lane_term_i[1]),
     .term_q               (lane_term_q[1]),
+    .pair_term_i          (lane_pair_term_i[1]),
+    .pair_term_q          (lane_pair_term_q[1]),
     .update_word          (lane_update_word[1]),
+    .pair_word            (lane_pair_word[1]),
     .write_valid          (lane_write_valid[1]),
     .write_partition      (lane_write_partition[1]),
     .write_bin            (lane_write_bin[1]),
@@ -499,6 +559,10 @@ module mac_pass
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       filter_next_i = filter_next_i + 36'(signed'(lane_term_i[lane]));
       filter_next_q = filter_next_q + 36'(signed'(lane_term_q[lane]));
+    end
+    if (LANE_COUNT == 1) begin
+      filter_next_i = filter_next_i + 36'(signed'(lane_pair_term_i[0]));
+      filter_next_q = filter_next_q + 36'(signed'(lane_pair_term_q[0]));
     end
   end
 
@@ -545,13 +609,13 @@ module mac_pass
       write_now         <= 1'b0;
       constrain_capture <= 1'b0;
     end else begin
-      write_now         <= tag_valid[7] & (plan_phase == 2'(LAST_PHASE));
+      write_now         <= tag_valid[7] & last_phase(plan_phase, paired);
       constrain_capture <= tag_valid[7] & (plan_phase == constrain_phase);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_valid[7] && plan_phase == 2'(LAST_PHASE)) begin
+    if (tag_valid[7] && last_phase(plan_phase, paired)) begin
       for (int bank = 0; bank < 4; bank++) begin
         select_y[bank]     <= 2'(bank) == plan_y_bank;
         select_wc[bank]    <= 2'(bank) == plan_wc_bank;
@@ -662,9 +726,9 @@ module mac_pass
     wc_level <= part_level(wc_written);
   end
 
-  assign track_now       = tag_valid[DEPTH] & (2'(tag_count[DEPTH][PHASE_W-1:0]) == 2'(LAST_PHASE));
+  assign track_now       = tag_valid[DEPTH] & last_phase(2'(tag_count[DEPTH][PHASE_W-1:0]), paired);
   assign track_first     = tag_count[DEPTH][COUNT_W-1:PHASE_W] == '0;
-  assign pass_end        = tag_valid[DEPTH] & (tag_count[DEPTH] == COUNT_W'(LAST_TAP));
+  assign pass_end        = tag_valid[DEPTH] & ((tag_count[DEPTH] | COUNT_W'(paired)) == COUNT_W'(LAST_TAP));
   assign y_running_next  = (track_first || y_level > y_running) ? y_level : y_running;
   assign wc_running_next = (track_first || wc_level > wc_running) ? wc_level : wc_running;
 
@@ -692,27 +756,24 @@ module mac_pass
   // ==========================================================================
   // Stability monitor
   // ==========================================================================
-  logic [LANE_COUNT*48-1:0] monitor_words;
-  logic [5:0]               monitor_bin;
-  logic [1:0]               monitor_phase;
+  // With one lane the second word is the paired partition, zero in an
+  // update pass.
+  logic [95:0] monitor_words;
+  logic [5:0]  monitor_bin;
+  logic [1:0]  monitor_phase;
 
   assign monitor_bin   = tag_count[8][COUNT_W-1:PHASE_W];
   assign monitor_phase = 2'(tag_count[8][PHASE_W-1:0]);
-
-  always_comb begin
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      monitor_words[48*lane +: 48] = lane_update_word[lane];
-    end
-  end
+  assign monitor_words = (LANE_COUNT == 1) ? {lane_pair_word[0], lane_update_word[0]} : {lane_update_word[1], lane_update_word[0]};
 
   stability_monitor #(
-    .LANES (LANE_COUNT)
+    .LANES (2)
   ) u_monitor (
     .clk               (clk),
     .rst_n             (rst_n),
     .coefficient_valid (tag_valid[8]),
     .bin_start         (monitor_phase == '0),
-    .bin_end           (monitor_phase == 2'(LAST_PHASE)),
+    .bin_end           (last_phase(monitor_phase, paired)),
     .pass_first        (monitor_bin == '0),
     .pass_last         (monitor_bin == 6'(LAST_BIN)),
     .coefficient_words (monitor_words),
@@ -747,5 +808,6 @@ module mac_pass
   a_start_idle      : assert property (@(posedge clk) start |-> !active && !init_active);
   a_history_quiet   : assert property (@(posedge clk) hb_write |-> !issue && !init_active);
   a_one_read_a_unit : assert property (@(posedge clk) (issue_requests[0] <= 3'd1) && (issue_requests[1] <= 3'd1) && (issue_requests[2] <= 3'd1) && (issue_requests[3] <= 3'd1));
+  a_paired_no_write : assert property (@(posedge clk) paired |-> coef_write_enable == '0);
 
 endmodule

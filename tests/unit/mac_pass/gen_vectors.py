@@ -274,7 +274,8 @@ def random_setting(rng, lanes, index):
         setting["nmin"] = rng.randint(22, 31)
         setting["correction_exponent"] = rng.randint(0, 4)
     if lanes == 1:
-        setting["update_enable"] = index % 2
+        # two filter-only passes, then two update passes
+        setting["update_enable"] = (index // 2) % 2
     elif index % 5 == 4:
         setting["update_enable"] = 0
     return setting

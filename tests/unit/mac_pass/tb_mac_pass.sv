@@ -8,7 +8,10 @@ module tb_mac_pass;
   parameter int LANES  = 2;
   parameter int PASSES = 8;
 
-  localparam int LIMIT      = (LANES == 1) ? 266 : 138;
+  // Cycles from start to done
+  localparam int FILTER_LIMIT = 138;
+  localparam int UPDATE_LIMIT = (LANES == 1) ? 266 : 138;
+
   localparam int BANK_WORDS = 256;
   localparam int IMAGE      = 4 * BANK_WORDS;
 
@@ -121,6 +124,37 @@ module tb_mac_pass;
   end
 
   // ==========================================================================
+  // Coefficient macro use
+  // ==========================================================================
+  // A pass reads each macro in one cycle parity and writes it in the other,
+  // and a filter-only pass writes none.
+  int         pass_cycle = 0;
+  int         coef_writes = 0;
+  logic [1:0] coef_read_parity  [4];
+  logic [1:0] coef_write_parity [4];
+
+  always @(posedge clk) begin
+    if (start) begin
+      pass_cycle  = 0;
+      coef_writes = 0;
+      for (int partition = 0; partition < 4; partition++) begin
+        coef_read_parity[partition]  = '0;
+        coef_write_parity[partition] = '0;
+      end
+    end
+    for (int partition = 0; partition < 4; partition++) begin
+      if (dut.u_coef.read_enable[partition]) begin
+        coef_read_parity[partition][pass_cycle % 2] = 1'b1;
+      end
+      if (dut.u_coef.write_enable[partition]) begin
+        coef_write_parity[partition][pass_cycle % 2] = 1'b1;
+        coef_writes++;
+      end
+    end
+    pass_cycle++;
+  end
+
+  // ==========================================================================
   // Vectors
   // ==========================================================================
   string        folder;
@@ -219,6 +253,8 @@ module tb_mac_pass;
   task automatic run_pass(input int index);
     int cycles;
     int errors;
+    int limit;
+    string kind;
     logic [47:0] expected;
 
     // history through the transform's write port
@@ -246,6 +282,13 @@ module tb_mac_pass;
 
     repeat (3) @(negedge clk);
     setting = settings[index][59:0];
+    if (setting[9]) begin
+      kind  = "update";
+      limit = UPDATE_LIMIT;
+    end else begin
+      kind  = "filter-only";
+      limit = FILTER_LIMIT;
+    end
     start   = 1'b1;
     @(negedge clk);
     start  = 1'b0;
@@ -253,7 +296,7 @@ module tb_mac_pass;
     while (!done) begin
       @(negedge clk);
       cycles++;
-      if (cycles > 2 * LIMIT) begin
+      if (cycles > 2 * UPDATE_LIMIT) begin
         fail($sformatf("pass %0d: no done", index));
         return;
       end
@@ -263,12 +306,22 @@ module tb_mac_pass;
       fail($sformatf("pass %0d: y_max %0d wc_max %0d peak %0d, expected %0d %0d %0d", index,
                      y_max, wc_max, peak, expected[47:32], expected[31:16], expected[15:0]));
     end
-    if (cycles > LIMIT) begin
-      fail($sformatf("pass %0d: %0d cycles from start to done, limit %0d", index, cycles, LIMIT));
+    if (cycles > limit) begin
+      fail($sformatf("pass %0d: %0d cycles from start to done, limit %0d", index, cycles, limit));
     end
     repeat (4) @(negedge clk);
 
     errors = 0;
+    for (int partition = 0; partition < 4; partition++) begin
+      if ((coef_read_parity[partition] & coef_write_parity[partition]) != '0) begin
+        errors++;
+        fail($sformatf("pass %0d: W(%0d) read and written in the same cycle parity", index, partition));
+      end
+    end
+    if (!setting[9] && coef_writes != 0) begin
+      errors++;
+      fail($sformatf("pass %0d: %0d coefficient writes in a filter-only pass", index, coef_writes));
+    end
     for (int word = 0; word < IMAGE; word++) begin
       if (banks[word] != banks_after[IMAGE * index + word]) begin
         errors++;
@@ -297,11 +350,11 @@ module tb_mac_pass;
       end
     end
     if (errors == 0 && y_max == expected[47:32] && wc_max == expected[31:16] && peak == expected[15:0]
-        && cycles <= LIMIT) begin
+        && cycles <= limit) begin
       passed++;
     end
-    $display("pass %0d: %0d cycles, y_max %0d wc_max %0d peak %0d, %0d mismatches", index, cycles,
-             y_max, wc_max, peak, errors);
+    $display("pass %0d: %s, %0d cycles (limit %0d), y_max %0d wc_max %0d peak %0d, %0d mismatches", index,
+             kind, cycles, limit, y_max, wc_max, peak, errors);
   endtask
 
   // ==========================================================================
