@@ -1,0 +1,71 @@
+# ============================================================================
+# tools.mk - command lines of the team tools
+# ============================================================================
+# The Makefile names steps, and this file names the tools that run them:
+# gatesyn (synthesis), laypnr (placement and routing), poppy (simulation) and
+# eqcheck (equivalence).
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+THREADS   ?= 4
+SEED      ?= 1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTHESIS = gatesyn $(TOOLS_DIR)/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# A run fails where its log shows a constraint that matches nothing.
+LAYOUT    = laypnr -exit -no_init -no_splash -threads $(THREADS)
+LOG_CHECK = $(TOOLS_DIR)/log_check.sh
+
+# $(call layout_run,SCRIPT,LOG)
+layout_run = $(LAYOUT) -log $(2) $(1) > /dev/null && $(LOG_CHECK) $(2)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIMULATION = poppy sim --seed $(SEED)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The reference is the RTL as read, the candidate the last netlist of the
+# flow. Scan is held off, and the scan outputs, which the RTL ties low, are
+# taken off both. The checker refuses paths through a link and inputs in its
+# own folder, so it runs in the real folder with the inputs below it.
+define equivalence_run
+	rm -rf $(EQ_DIR)/in
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(TOP) --threads $(THREADS) -G LANES=$(LANES) \
+	    $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),--lib $(lib)) \
+	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v \
+	    --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	python3 $(TOOLS_DIR)/remove_ports.py $(FLOW_DIR)/placed.v $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIB_SLOW) $(MACRO_LIBS_SLOW)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [clk_w, clk_n, scan_clk, clk_ring]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1500" \
+	    "report_json: report.json" \
+	    > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+space := $(empty) $(empty)
+comma := ,
