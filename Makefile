@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile - synthesis, layout and checks of triangulum
+# ============================================================================
+# make ci runs the checks of every landing. The tools behind each step are
+# named in tools/tools.mk.
+
+TOP         := triangulum
+LANES       ?= 1
+DESIGN_JSON ?= design.json
+
+BUILD       := build
+# Other lane counts are synthesized beside the planned one, for their cell
+# counts.
+SYNTH_DIR   := $(BUILD)/synth$(if $(filter-out 1,$(LANES)),/lanes$(LANES))
+FLOW_DIR    := $(BUILD)/flow
+EQ_DIR      := $(BUILD)/equivalence
+STAMP_DIR   := $(BUILD)/stamps
+EARLY_DIR   := $(BUILD)/signoff-early
+
+SIGNOFF_CONFIG := signoff/triangulum.toml
+MODES          := func_w func_n shift
+
+include flow/config.mk
+include tools/tools.mk
+
+# The sources are those that the design description lists, or else every RTL
+# file with the package first.
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),\
+    $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"),\
+    rtl/triangulum_pkg.sv $(filter-out rtl/triangulum_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+export TOP LANES FLOW_DIR
+export TECH_LEF SC_LEF LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW RC_SETTINGS
+export LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MUX_CELLS
+export DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y
+export MACRO_HALO MACRO_SPACING NORTH_PIN_GAP CHANNEL_HEIGHT
+export WORK_BANKS HISTORY_BANKS COEF_BANKS
+export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL
+export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_M5_OFFSET
+export STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSET
+export PLACE_DENSITY TARGET_UTILIZATION UTILIZATION_MARGIN
+export SCAN_CHAINS SCAN_MAP SCAN_CLOCK_ROOTS LOCKUP_CELL TIE_HIGH_CELL SCAN_BUFFER
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs or its settings
+# differ from those of its last good run, whatever the dates of the files.
+# $(call stage,NAME,INPUT FILES,SETTINGS,OUTPUT,RECIPE)
+define stage
+	@mkdir -p $(STAMP_DIR)
+	@digest=$$( (sha256sum $(2); printf '%s\n' '$(3)') | sha256sum | cut -c1-64 ); \
+	stamp=$(STAMP_DIR)/$(1).sha256; \
+	if [ -f $$stamp ] && [ -f $(4) ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
+	    echo "$(1): inputs unchanged, kept $(4)"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "$(1): running"; \
+	    ( $(5) ) && echo $$digest > $$stamp; \
+	fi
+endef
+
+.PHONY: synth floorplan place timing early check-floorplan check-floorplan-bad \
+        equivalence equivalence-run picture signoff-checks ci clean
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth:
+	$(call stage,synth-lanes$(LANES),$(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.mk,LANES=$(LANES),$(SYNTH_DIR)/$(TOP).v,\
+	    mkdir -p $(SYNTH_DIR) && \
+	    TOP=$(TOP) LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" \
+	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	    CLOCK_MUX_CELLS="$(CLOCK_MUX_CELLS)" \
+	    $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 && \
+	    grep -E "FLOW-040" $(SYNTH_DIR)/synth.log)
+
+# ----------------------------------------------------------------------------
+# Layout through global placement
+# ----------------------------------------------------------------------------
+FLOOR_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/config.mk flow/setup.tcl \
+               flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOOR_INPUTS),,$(FLOW_DIR)/floorplan.odb,\
+	    mkdir -p $(FLOW_DIR) && \
+	    SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=constraints/func_w.sdc \
+	    $(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log))
+
+place: floorplan
+	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/place.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
+	    FLOW_SDC=constraints/func_w.sdc \
+	    $(call layout_run,flow/place.tcl,$(FLOW_DIR)/place.log))
+
+timing: $(addprefix timing-,$(MODES))
+
+timing-%: place
+	$(call stage,timing-$*,$(FLOW_DIR)/placed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/timing.tcl tools/tools.mk,,$(FLOW_DIR)/timing_$*.rpt,\
+	    MODE=$* $(call layout_run,flow/timing.tcl,$(FLOW_DIR)/timing_$*.log) && \
+	    grep -E "^worst slack|^tns" $(FLOW_DIR)/timing_$*.log | sed 's/^/$*: /')
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/placed.def --out $(EARLY_DIR)
+
+check-floorplan: place
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan with known faults, on each of them.
+BAD_CHECKS := north_row pins scan_chains keepouts
+
+check-floorplan-bad: place
+	@FLOORPLAN_FAULTS=tests/cases/floorplan_bad/faults.tcl \
+	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
+	status=$$?; \
+	grep -E "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log; \
+	for check in $(BAD_CHECKS); do \
+	    grep -qE "^FAIL +$$check " $(FLOW_DIR)/check_floorplan_bad.log || \
+	        { echo "check-floorplan-bad: the $$check fault was not found"; exit 1; }; \
+	done; \
+	test $$status -eq 1 && echo "check-floorplan-bad: every fault was found"
+
+equivalence: place
+	$(call stage,equivalence,$(FLOW_DIR)/placed.v $(RTL_FILES) tools/tools.mk tools/remove_ports.py,LANES=$(LANES),$(EQ_DIR)/job.yaml,\
+	    $(MAKE) --no-print-directory equivalence-run)
+
+equivalence-run:
+	$(equivalence_run)
+
+picture: place
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+signoff-checks:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_STEPS := signoff-checks synth floorplan place timing equivalence early check-floorplan check-floorplan-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "==== $$step failed"; break; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(STAMP_DIR) $(EARLY_DIR)

@@ -1,0 +1,457 @@
+# ============================================================================
+# check_floorplan.tcl - placed layout against the floorplan targets
+# ============================================================================
+# Runs in openroad on the DEF of the placement stage. Each check prints one
+# PASS or FAIL line; the script exits 1 if any check fails. A file named in
+# FLOORPLAN_FAULTS is sourced after loading, to show that the checks fail.
+
+set flow_dir $::env(FLOW_DIR)
+set failures 0
+
+proc verdict {name ok text} {
+    global failures
+    puts [format "%-4s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+proc plain_name {object} {
+    string map {\\/ /} [$object getName]
+}
+
+proc um {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $flow_dir/placed.def
+
+if {[info exists ::env(FLOORPLAN_FAULTS)]} {
+    source $::env(FLOORPLAN_FAULTS)
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set halo  $::env(MACRO_HALO)
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+set die_w  [um [$die dx]]
+set die_h  [um [$die dy]]
+set aspect [expr {$die_w / $die_h}]
+verdict outline [expr {abs($aspect - 4.0) <= 0.08}] \
+    [format "die %.2f x %.2f um, aspect %.3f against 4" $die_w $die_h $aspect]
+
+# Utilization at the start of placement: standard cells of the floorplan
+# (scan flops swapped in) over the core area left beside the macros.
+set start_area 0.0
+set floorplan_def [open $flow_dir/floorplan.def]
+set in_components 0
+while {[gets $floorplan_def line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        set master [$db findMaster $master_name]
+        if {$master ne "NULL" && ![$master isBlock]} {
+            set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+}
+close $floorplan_def
+
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+}
+set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $start_area / ($core_area - $macro_area)}]
+set target      $::env(TARGET_UTILIZATION)
+verdict utilization [expr {abs($utilization - $target) <= $::env(UTILIZATION_MARGIN)}] \
+    [format "%.1f%% at the start of placement against %s%% +/- %s (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
+        $utilization $target $::env(UTILIZATION_MARGIN) $start_area $core_area $macro_area]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+proc macros_of {spec} {
+    global block
+    lassign $spec master pattern
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [plain_name $inst]]} {
+            lappend found [list [plain_name $inst] $inst]
+        }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}
+}
+set work_banks    [macros_of $::env(WORK_BANKS)]
+set history_banks [macros_of $::env(HISTORY_BANKS)]
+set coef_banks    [macros_of $::env(COEF_BANKS)]
+verdict macro_count [expr {[llength $macros] == 10 && [llength $work_banks] == 4 &&
+                          [llength $history_banks] == 2 && [llength $coef_banks] == 4}] \
+    "[llength $macros] macros: [llength $work_banks] working, [llength $history_banks] history, [llength $coef_banks] coefficient"
+
+proc box_of {inst} {
+    set box [$inst getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $core_box core_llx core_lly core_urx core_ury
+
+# North edge: R0, against the top of the core, west to east with the pin gap
+# between WB1 and WB2
+set north_ok 1
+set previous_x -1
+foreach inst $work_banks {
+    lassign [box_of $inst] llx lly urx ury
+    if {[$inst getOrient] ne "R0" || $core_ury - $ury > 3.78 || $llx <= $previous_x} {
+        set north_ok 0
+    }
+    set previous_x $llx
+}
+set north_gap [expr {[lindex [box_of [lindex $work_banks 2]] 0] - [lindex [box_of [lindex $work_banks 1]] 2]}]
+verdict north_row [expr {$north_ok && $north_gap >= 100.0}] \
+    [format "WB0 to WB3 R0 along the north edge, pin gap %.1f um" $north_gap]
+
+# South edge: outer tier CB0 HB0 gap HB1 CB2, inner tier CB1 over CB0 and
+# CB3 over CB2, all MX, with a channel under each inner macro
+set south_ok 1
+lassign $coef_banks cb0 cb1 cb2 cb3
+lassign $history_banks hb0 hb1
+set previous_x -1
+foreach inst [list $cb0 $hb0 $hb1 $cb2] {
+    lassign [box_of $inst] llx lly urx ury
+    if {[$inst getOrient] ne "MX" || $lly - $core_lly > 3.78 || $llx <= $previous_x} {
+        set south_ok 0
+    }
+    set previous_x $llx
+}
+set channels {}
+foreach {outer inner} [list $cb0 $cb1 $cb2 $cb3] {
+    lassign [box_of $outer] o_llx o_lly o_urx o_ury
+    lassign [box_of $inner] i_llx i_lly i_urx i_ury
+    set channel [expr {$i_lly - $o_ury}]
+    lappend channels [format %.1f $channel]
+    if {[$inner getOrient] ne "MX" || abs($i_llx - $o_llx) > 0.5 || $channel < $::env(CHANNEL_HEIGHT)} {
+        set south_ok 0
+    }
+}
+set south_gap [expr {[lindex [box_of $hb1] 0] - [lindex [box_of $hb0] 2]}]
+verdict south_rows [expr {$south_ok && $south_gap >= 100.0}] \
+    [format "CB0 HB0 HB1 CB2 MX along the south edge, pin gap %.1f um, channels %s um" $south_gap [join $channels " and "]]
+
+# Each macro inside the core, on the manufacturing grid, fixed in place and
+# apart from the others
+set legal_ok 1
+set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] ||
+        [$box xMin] % $grid || [$box yMin] % $grid ||
+        [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        set legal_ok 0
+    }
+    foreach other $macros {
+        set obox [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+            [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            set legal_ok 0
+        }
+    }
+}
+verdict macro_legal $legal_ok "macros inside the core, on grid, fixed, apart"
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# A placement blockage covers each macro and its halo, and no cell stands in
+# one.
+set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
+set covered 0
+set keepouts {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set want [list [expr {max([$core xMin], [$box xMin] - $margin)}] [expr {max([$core yMin], [$box yMin] - $margin)}] \
+                   [expr {min([$core xMax], [$box xMax] + $margin)}] [expr {min([$core yMax], [$box yMax] + $margin)}]]
+    lappend keepouts $want
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [lindex $want 0] && [$area yMin] <= [lindex $want 1] &&
+            [$area xMax] >= [lindex $want 2] && [$area yMax] >= [lindex $want 3]} {
+            incr covered
+            break
+        }
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            incr intruders
+            break
+        }
+    }
+}
+verdict keepouts [expr {$covered == [llength $macros] && $intruders == 0}] \
+    "$covered of [llength $macros] macros with a $halo um keep-out, $intruders cells inside them"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_edges {
+    north {rx_valid rx_i* rx_q* clk_w clk_n scan_clk rst_n}
+    south {ref_valid ref_i* ref_q* can_valid can_i* can_q* gain_alarm}
+    west  {ring_in_data* ring_in_frame clk_ring ring_rst_n scan_mode scan_en scan_in*}
+    east  {ring_out_data* ring_out_frame scan_out*}
+}
+set wb_gap [list [lindex [box_of [lindex $work_banks 1]] 2] [lindex [box_of [lindex $work_banks 2]] 0]]
+set hb_gap [list [lindex [box_of $hb0] 2] [lindex [box_of $hb1] 0]]
+set allowed_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set expected ""
+    dict for {edge patterns} $pin_edges {
+        foreach pattern $patterns {
+            if {[string match $pattern [string map {[ ( ] )} $name]] || [string match $pattern $name]} {
+                set expected $edge
+            }
+        }
+    }
+    incr count
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set box [lindex [$bpin getBoxes] 0]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set layer [[$box getTechLayer] getName]
+    if {$y >= $die_h - 1.0} {
+        set edge north
+    } elseif {$y <= 1.0} {
+        set edge south
+    } elseif {$x <= 1.0} {
+        set edge west
+    } else {
+        set edge east
+    }
+    set centred 1
+    if {$edge eq "north" && ($x < [lindex $wb_gap 0] || $x > [lindex $wb_gap 1])} {
+        set centred 0
+    }
+    if {$edge eq "south" && ($x < [lindex $hb_gap 0] || $x > [lindex $hb_gap 1])} {
+        set centred 0
+    }
+    if {$edge ne $expected || !$centred || $layer ni $allowed_layers} {
+        lappend misplaced "$name on $edge ($layer)"
+    }
+}
+verdict pins [expr {[llength $misplaced] == 0}] \
+    "$count pins by interface and edge[expr {[llength $misplaced] ? ", misplaced: [join [lrange $misplaced 0 7] {, }]" : ""}]"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain runs from scan_in[i] through scan flops and lockup latches to
+# scan_out[i]. Buffers and inverters may stand between two links.
+proc is_scan_flop {inst} {
+    expr {[$inst findITerm SCD] ne "NULL"}
+}
+proc is_lockup {inst} {
+    string match sg13g2_dl*rq_1 [[$inst getMaster] getName]
+}
+# The net at the root of a register's clock, behind buffers and inverters
+proc clock_root {inst} {
+    set net NULL
+    foreach pin {CLK GATE_N GATE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+            break
+        }
+    }
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# The chain elements and ports that a net reaches through buffers
+proc next_links {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SCD" || ([is_lockup $inst] && $pin eq "D")} {
+                lappend found $inst
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set chains $::env(SCAN_CHAINS)
+set lengths {}
+set chain_faults {}
+set in_chain [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set flops 0
+    set previous_clock ""
+    set previous_lockup 0
+    set ended 0
+    while {!$ended} {
+        set links [next_links $net]
+        if {[llength $links] != 1} {
+            lappend chain_faults "chain $chain breaks after $flops flops ([llength $links] links)"
+            break
+        }
+        set link [lindex $links 0]
+        if {[string match *dbBTerm* $link]} {
+            if {[$link getName] ne "scan_out\[$chain\]"} {
+                lappend chain_faults "chain $chain ends on [$link getName]"
+            }
+            set ended 1
+            break
+        }
+        if {[dict exists $in_chain $link]} {
+            lappend chain_faults "chain $chain runs into [plain_name $link] twice"
+            break
+        }
+        dict set in_chain $link $chain
+        if {[is_lockup $link]} {
+            set previous_lockup 1
+            set net [[$link findITerm Q] getNet]
+            continue
+        }
+        set clock [clock_root $link]
+        if {$previous_clock ne "" && $clock ne $previous_clock && !$previous_lockup} {
+            lappend chain_faults "chain $chain changes clock at [plain_name $link] without a lockup latch"
+        }
+        if {[string match */u_sync*/stage1* [plain_name $link]]} {
+            lappend chain_faults "chain $chain holds the synchronizer first stage [plain_name $link]"
+        }
+        set previous_clock $clock
+        set previous_lockup 0
+        incr flops
+        set net [[$link findITerm Q] getNet]
+    }
+    lappend lengths $flops
+}
+set unchained 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && ![dict exists $in_chain $inst]} {
+        incr unchained
+    }
+}
+set longest  [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+verdict scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0 && $longest - $shortest <= 1}] \
+    "$chains chains of [join $lengths {, }] flops, $unchained scan flops outside them[expr {[llength $chain_faults] ? ", [join [lrange $chain_faults 0 3] {; }]" : ""}]"
+
+# Every scan enable pin hangs on a tree from scan_en with at most eight loads
+# a net.
+set enable_pins 0
+set widest 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr enable_pins
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+set scan_flops [llength [lmap inst [$block getInsts] {expr {[is_scan_flop $inst] ? $inst : [continue]}}]]
+verdict scan_enable [expr {$enable_pins == $scan_flops && $widest <= 8}] \
+    "$enable_pins of $scan_flops scan enable pins on the scan_en tree, at most $widest loads a net"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# Signals may use Metal1 to Metal5 and TopMetal1; TopMetal2 is the chip's.
+set tech    [$db getTech]
+set lowest  [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set ceiling [[$tech findLayer TopMetal1] getRoutingLevel]
+set top_two {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                lappend top_two [$net getName]
+            }
+        }
+    }
+}
+verdict routing_layers [expr {$lowest >= 1 && $highest <= $ceiling && [llength $top_two] == 0}] \
+    "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), [llength [lsort -unique $top_two]] nets on TopMetal2"
+
+puts [expr {$failures ? "check_floorplan: $failures checks failed" : "check_floorplan: all checks passed"}]
+exit [expr {$failures ? 1 : 0}]
