@@ -742,6 +742,9 @@ Gain alarm
 
 A block has a valid estimate when its received samples were cancelled
 with a computed estimate, that is from received block 2 after the init.
+The count of such blocks is compared with the current value of
+``ALARM_HOLD``, so raising ``ALARM_HOLD`` after the release raises the
+alarm again until the count reaches the new value.
 
 Interfaces
 ==========
@@ -749,34 +752,34 @@ Interfaces
 Ports
 -----
 
-=============== ===== ========================================= ==========
-Port            Dir   Function                                  Edge
-=============== ===== ========================================= ==========
-clk_w           in    Mode W clock, 140 MHz                     North
-clk_n           in    Mode N clock, 105 MHz                     North
-scan_clk        in    Scan clock, 25 MHz                        North
-rst_n           in    Core reset, active low                    North
-rx_valid        in    Received sample valid                     North
-rx_i[15:0]      in    Received sample I                         North
-rx_q[15:0]      in    Received sample Q                         North
-ref_valid       in    Reference sample valid                    South
-ref_i[15:0]     in    Reference sample I                        South
-ref_q[15:0]     in    Reference sample Q                        South
-can_valid       out   Cancelled sample valid                    South
-can_i[15:0]     out   Cancelled sample I                        South
-can_q[15:0]     out   Cancelled sample Q                        South
-gain_alarm      out   Reduce gain                               South
-clk_ring        in    Ring clock, 25 MHz                        West
-ring_rst_n      in    Ring reset, active low                    West
-ring_in_data    in    Ring bytes in                             West
-ring_in_frame   in    First byte of a ring packet               West
-ring_out_data   out   Ring bytes out                            East
-ring_out_frame  out   First byte of a ring packet               East
-scan_mode       in    Test mode                                 West
-scan_en         in    Scan shift enable                         West
-scan_in[7:0]    in    Scan chain inputs                         West
-scan_out[7:0]   out   Scan chain outputs                        East
-=============== ===== ========================================= ==========
+================== ===== ========================================= ==========
+Port               Dir   Function                                  Edge
+================== ===== ========================================= ==========
+clk_w              in    Mode W clock, 140 MHz                     North
+clk_n              in    Mode N clock, 105 MHz                     North
+scan_clk           in    Scan clock, 25 MHz                        North
+rst_n              in    Core reset, active low                    North
+rx_valid           in    Received sample valid                     North
+rx_i[15:0]         in    Received sample I                         North
+rx_q[15:0]         in    Received sample Q                         North
+ref_valid          in    Reference sample valid                    South
+ref_i[15:0]        in    Reference sample I                        South
+ref_q[15:0]        in    Reference sample Q                        South
+can_valid          out   Cancelled sample valid                    South
+can_i[15:0]        out   Cancelled sample I                        South
+can_q[15:0]        out   Cancelled sample Q                        South
+gain_alarm         out   Reduce gain                               South
+clk_ring           in    Ring clock, 25 MHz                        West
+ring_rst_n         in    Ring reset, active low                    West
+ring_in_data[7:0]  in    Ring bytes in                             West
+ring_in_frame      in    First byte of a ring packet               West
+ring_out_data[7:0] out   Ring bytes out                            East
+ring_out_frame     out   First byte of a ring packet               East
+scan_mode          in    Test mode                                 West
+scan_en            in    Scan shift enable                         West
+scan_in[7:0]       in    Scan chain inputs                         West
+scan_out[7:0]      out   Scan chain outputs                        East
+================== ===== ========================================= ==========
 
 Ring packets
 ------------

@@ -2,7 +2,7 @@
 // triangulum.sv - top level of the feedback canceller
 // ============================================================================
 module triangulum #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_w,
   input  logic        clk_n,

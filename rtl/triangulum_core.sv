@@ -2,7 +2,7 @@
 // triangulum_core.sv - core domain below the clock mux
 // ============================================================================
 module triangulum_core #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
