@@ -4,7 +4,7 @@
 # =============================================================================
 """Write the test cases of the top-level testbench into tests/cases/.
 
-    python3 model/gen_cases.py [--out tests/cases] [--only NAME ...]
+    python3 model/gen_cases.py [--lanes 1|2] [--out tests/cases] [--only NAME ...]
 """
 
 import argparse
@@ -39,9 +39,9 @@ def power_db(values, reference_power):
     return 10.0 * math.log10(max(power, 1e-3) / reference_power)
 
 
-def closed_loop(blocks, echoes, donor, amplification, processing_delay, settings):
+def closed_loop(blocks, echoes, donor, amplification, processing_delay, settings, lanes):
     """Repeater loop in which ref is the amplified output and rx holds its echoes."""
-    model = tm.Canceller(settings["mu"], settings["nmin"], settings["margin"], settings["alarm_hold"])
+    model = tm.Canceller(settings["mu"], settings["nmin"], settings["margin"], settings["alarm_hold"], lanes)
     received = []
     reference = []
     cancelled = []
@@ -82,7 +82,7 @@ def open_loop(reference, echoes, donor):
 # =============================================================================
 
 
-def case_converge():
+def case_converge(lanes):
     rng = random.Random(1001)
     blocks = 150
     donor_sigma = 600.0
@@ -92,8 +92,11 @@ def case_converge():
         (118, -0.20),
         (165, 0.12j),
     ]
-    settings = {"mu": 4, "nmin": 8, "margin": 0x4000, "alarm_hold": 8}
-    received, reference = closed_loop(blocks, echoes, donor, 3.0, 5, settings)
+    # One lane updates in every second block only, so its step is doubled.
+    # At MU = 4 the one-lane loop falls behind the growing reference and
+    # saturates instead of converging.
+    settings = {"mu": 3 if lanes == 1 else 4, "nmin": 8, "margin": 0x4000, "alarm_hold": 8}
+    received, reference = closed_loop(blocks, echoes, donor, 3.0, 5, settings, lanes)
     return {
         "settings": settings,
         "rx": received,
@@ -103,7 +106,7 @@ def case_converge():
     }
 
 
-def case_two_echo():
+def case_two_echo(lanes):
     rng = random.Random(2002)
     blocks = 80
     offset = 21
@@ -123,7 +126,7 @@ def full_scale(rng):
     return rng.choice((-32768, 32767, rng.randint(-32768, 32767)))
 
 
-def case_saturation():
+def case_saturation(lanes):
     rng = random.Random(3003)
     blocks = 64
     flip = 40
@@ -163,7 +166,7 @@ def case_saturation():
     }
 
 
-def case_short():
+def case_short(lanes):
     rng = random.Random(4004)
     blocks = 8
     reference = []
@@ -267,13 +270,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the top-level test cases.")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--only", nargs="*", default=None, choices=list(CASES))
-    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2))
+    parser.add_argument("--lanes", type=int, default=tm.BUILD_LANES, choices=(1, 2))
     arguments = parser.parse_args()
     print("model runs LANES = %d" % arguments.lanes)
     total = 0
     failed = False
     for name in arguments.only or list(CASES):
-        case = CASES[name]()
+        case = CASES[name](arguments.lanes)
         settings = case["settings"]
         result = tm.run(case["rx"], case["ref"], settings["mu"], settings["nmin"],
                         settings["margin"], settings["alarm_hold"], arguments.lanes)

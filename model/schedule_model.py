@@ -478,7 +478,7 @@ def print_trace(simulation):
 
 def main():
     parser = argparse.ArgumentParser(description="Cycle model of the per-block schedule.")
-    parser.add_argument("--lanes", type=int, nargs="+", default=[2, 1], choices=(1, 2))
+    parser.add_argument("--lanes", type=int, nargs="+", default=[1, 2], choices=(1, 2))
     parser.add_argument("--latency", type=int, default=8, help="engine read-to-write latency L")
     parser.add_argument("--queue-depth", type=int, default=4)
     parser.add_argument("--prefetch-depth", type=int, default=2, help="estimates read ahead")

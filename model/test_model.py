@@ -239,9 +239,32 @@ def test_lanes_one_updates_every_second_block():
     assert all(snapshots[4::2])
 
 
+def test_lanes_one_filter_only_blocks():
+    rng = random.Random(25)
+    model = tm.Canceller(mu=3, nmin=4, lanes=1)
+    cancelled = {}
+    for block in range(10):
+        received = [(rng.randint(-9000, 9000), rng.randint(-9000, 9000)) for _ in range(tm.HALF)]
+        reference = [(rng.randint(-9000, 9000), rng.randint(-9000, 9000)) for _ in range(tm.HALF)]
+        cancelled[block] = model.cancel(block, received)
+        if block % 2 == 0 and block > 0:
+            expected = tm.transform([tm.ZERO] * tm.HALF + cancelled[block - 1], zero_low=True)
+            assert model.error_bins == expected.bins(), block
+            assert model.error_exponent == expected.exponent, block
+        power = list(model.power)
+        model.process(block, reference)
+        entry = model.trace[-1]
+        assert model.power != power, block
+        if block % 2:
+            assert entry["e_exponent"] is not None
+            assert entry["peak"] == tm.peak_of(model.coefficients)
+        else:
+            assert entry["e_exponent"] is None
+
+
 def test_lanes_two_constrains_block_modulo_four():
     rng = random.Random(24)
-    model = tm.Canceller(mu=4, nmin=8)
+    model = tm.Canceller(mu=4, nmin=8, lanes=2)
     for block in range(6):
         model.cancel(block, [(rng.randint(-900, 900), 0) for _ in range(tm.HALF)])
         model.process(block, [(rng.randint(-900, 900), 0) for _ in range(tm.HALF)])
@@ -250,10 +273,9 @@ def test_lanes_two_constrains_block_modulo_four():
 
 
 def test_generated_cases_match_model():
-    folders = sorted(path for path in (ROOT / "tests" / "cases").iterdir() if path.is_dir())
-    assert folders
-    for folder in folders:
-        assert tm.check_case(folder) == [], folder.name
+    for name in tm.CASES:
+        folder = ROOT / "tests" / "cases" / name
+        assert tm.check_case(folder, tm.BUILD_LANES) == [], name
 
 
 # =============================================================================

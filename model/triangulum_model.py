@@ -4,13 +4,14 @@
 # =============================================================================
 """Bit-accurate model of the Triangulum-ICS datapath and sample path.
 
-Run as a script it checks a generated test case against the model:
+Run as a script it checks generated test cases against the model:
 
-    python3 model/triangulum_model.py tests/cases/short
+    python3 model/triangulum_model.py [--lanes 1|2] [tests/cases/short ...]
 """
 
 import argparse
 import math
+import os
 import sys
 from pathlib import Path
 
@@ -18,6 +19,7 @@ POINTS = 64
 HALF = 32
 PARTITIONS = 4
 SLOTS = 8
+BUILD_LANES = 1
 
 ZERO = (0, 0)
 
@@ -251,7 +253,7 @@ def estimate_from(y16, statistics=None):
 class Canceller:
     """Block-level state of the core from one init onwards."""
 
-    def __init__(self, mu=4, nmin=8, margin=0x4000, alarm_hold=8, lanes=2):
+    def __init__(self, mu=4, nmin=8, margin=0x4000, alarm_hold=8, lanes=BUILD_LANES):
         if lanes not in (1, 2, 3):
             raise ValueError("LANES must be 1, 2 or 3")
         self.lanes = 1 if lanes == 1 else 2
@@ -354,10 +356,15 @@ class Canceller:
             self.constrained_ifft = (constrained, transform(w16, inverse=True, statistics=statistics))
 
         # FFT of the error frame e(k)
+        # With one lane only filter-only blocks run it, since an update block
+        # takes E(k-1) of the filter-only block before it.
         error_frame = [ZERO] * HALF + self.errors.pop(block)
-        error_result = transform(error_frame, zero_low=True, statistics=statistics)
-        self.error_bins = error_result.bins()
-        self.error_exponent = error_result.exponent
+        error_exponent = None
+        if self.lanes == 2 or not update_enable:
+            error_result = transform(error_frame, zero_low=True, statistics=statistics)
+            self.error_bins = error_result.bins()
+            self.error_exponent = error_result.exponent
+            error_exponent = error_result.exponent
 
         self.trace.append({
             "block": block,
@@ -366,7 +373,7 @@ class Canceller:
             "corrected": correction[0] if correction is not None else None,
             "x_exponent": self.history[block][1],
             "y_exponent": y_result.exponent,
-            "e_exponent": error_result.exponent,
+            "e_exponent": error_exponent,
             "y16": y16,
             "peak": peak,
         })
@@ -543,7 +550,7 @@ def gain_alarm_after_pass(block, peak, margin, alarm_hold):
     return int(valid_blocks < alarm_hold or peak >= margin)
 
 
-def run(received, reference, mu=4, nmin=8, margin=0x4000, alarm_hold=8, lanes=2):
+def run(received, reference, mu=4, nmin=8, margin=0x4000, alarm_hold=8, lanes=BUILD_LANES):
     """Model a whole sample sequence after pairing.
 
     Returns the cancelled samples, PEAK after every pass, the alarm condition
@@ -576,6 +583,10 @@ def run(received, reference, mu=4, nmin=8, margin=0x4000, alarm_hold=8, lanes=2)
 # =============================================================================
 
 
+CASES = ("converge", "two_echo", "saturation", "short")
+CASE_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
 def read_hex(path):
     return [int(line, 16) for line in Path(path).read_text().split()]
 
@@ -593,7 +604,7 @@ def read_case(folder):
     }
 
 
-def check_case(folder, lanes=2):
+def check_case(folder, lanes=BUILD_LANES):
     case = read_case(folder)
     count, ref_count, mu, nmin, margin, alarm_hold, block_count, step_word = case["meta"][:8]
     errors = []
@@ -614,14 +625,15 @@ def check_case(folder, lanes=2):
 
 def main():
     parser = argparse.ArgumentParser(description="Check test cases against the model.")
-    parser.add_argument("cases", nargs="+", help="case folders")
-    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("cases", nargs="*", default=[str(CASE_FOLDER / name) for name in CASES],
+                        help="case folders (default: the four cases of tests/cases)")
+    parser.add_argument("--lanes", type=int, default=BUILD_LANES, choices=(1, 2, 3))
     arguments = parser.parse_args()
     failed = 0
     for folder in arguments.cases:
         errors = check_case(folder, arguments.lanes)
         status = "ok" if not errors else "FAIL " + "; ".join(errors)
-        print("%-30s LANES = %d  %s" % (folder, 1 if arguments.lanes == 1 else 2, status))
+        print("%-30s LANES = %d  %s" % (os.path.relpath(folder), 1 if arguments.lanes == 1 else 2, status))
         failed += bool(errors)
     return 1 if failed else 0
 
