@@ -270,8 +270,10 @@ Spare                                                          15
 
 The estimate for received block ``k+2`` is therefore complete 358 cycles
 after the last sample of reference block ``k``, against the limit of 448.
-The engine's read-to-write latency must stay at 11 cycles or less, or the
-steps outlast the block.
+The engine's read-to-write latency is 8 cycles. A job of two transforms
+takes 102 cycles plus that latency, so 8 is also its largest value within
+the 110 cycles of the table; the schedule model shows the block itself
+outlasting 448 cycles only from a latency of 12.
 
 With ``LANES = 1`` blocks alternate after the init between update blocks
 (even block numbers) and filter-only blocks. An update block runs one tap

@@ -40,25 +40,34 @@ module fft_engine
   output logic [127:0] hb_write_data
 );
 
-  // Stages count from the read request. Data returns in stage 3, scaled legs
-  // are registered in stage 4 and butterfly outputs in stage 5, the twiddle
-  // products take stages 5 and 6, and the write request leaves in stage 7.
-  localparam int LATENCY = 7;
+  // Stages count from the read request. Data returns in stage 3, and the
+  // scaled legs, butterfly outputs, twiddle products, leg results and write
+  // data are registered in stages 4 to 8. The write request leaves in stage 8.
+  localparam int LATENCY = 8;
 
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
-  function automatic logic [2:0] block_shift(input logic [15:0] maximum);
-    if (maximum[15]) begin
+  // Smallest s with m < 2^(12+s), from bits 15:12 of m
+  function automatic logic [2:0] block_shift(input logic [3:0] top);
+    if (top[3]) begin
       return 3'd4;
-    end else if (maximum[14]) begin
+    end else if (top[2]) begin
       return 3'd3;
-    end else if (maximum[13]) begin
+    end else if (top[1]) begin
       return 3'd2;
-    end else if (maximum[12]) begin
+    end else if (top[0]) begin
       return 3'd1;
     end
     return 3'd0;
+  endfunction
+
+  // Bits 15:12 of |value|
+  function automatic logic [3:0] magnitude_top(input logic [15:0] value);
+    if (value[15]) begin
+      return 4'(~value[15:12]) + 4'(value[11:0] == 12'd0);
+    end
+    return value[15:12];
   endfunction
 
   function automatic logic [15:0] magnitude(input logic [15:0] value);
@@ -127,6 +136,11 @@ module fft_engine
   logic [1:0] slot_pass;
   logic [3:0] butterfly;
 
+  logic       running_read;
+  logic       running_over;
+  logic       running_transform;
+  logic [1:0] running_pass;
+  logic [3:0] running_butterfly;
   logic       read_next;
   logic       reads_over_next;
   logic       transform_next;
@@ -152,34 +166,36 @@ module fft_engine
   assign slot_last  = (slot_pass == 2'd2) && (slot_transform == pair);
   assign slot_ready = (slot_pass == 2'd0) || !pending[slot_transform];
 
+  // Next read of a running job
   always_comb begin
-    read_next       = 1'b0;
-    reads_over_next = reads_over;
-    transform_next  = slot_transform;
-    pass_next       = slot_pass;
-    butterfly_next  = butterfly;
-    if (start) begin
-      read_next       = 1'b1;
-      reads_over_next = 1'b0;
-      transform_next  = 1'b0;
-      pass_next       = 2'd0;
-      butterfly_next  = 4'd0;
-    end else if (tag_valid[0]) begin
-      butterfly_next = butterfly + 4'd1;
+    running_read      = 1'b0;
+    running_over      = reads_over;
+    running_transform = slot_transform;
+    running_pass      = slot_pass;
+    running_butterfly = butterfly;
+    if (tag_valid[0]) begin
+      running_butterfly = butterfly + 4'd1;
       if (butterfly != 4'd15) begin
-        read_next = 1'b1;
+        running_read = 1'b1;
       end else if (slot_last) begin
-        reads_over_next = 1'b1;
+        running_over = 1'b1;
       end else if (pair && !slot_transform) begin
-        transform_next = 1'b1;
+        running_transform = 1'b1;
       end else begin
-        transform_next = 1'b0;
-        pass_next      = slot_pass + 2'd1;
+        running_transform = 1'b0;
+        running_pass      = slot_pass + 2'd1;
       end
     end else if (busy && !reads_over && slot_ready) begin
-      read_next = 1'b1;
+      running_read = 1'b1;
     end
   end
+
+  // A start comes only while the engine is idle and begins at butterfly 0
+  assign read_next       = start || running_read;
+  assign reads_over_next = !start && running_over;
+  assign transform_next  = !start && running_transform;
+  assign pass_next       = start ? 2'd0 : running_pass;
+  assign butterfly_next  = start ? 4'd0 : running_butterfly;
 
   assign job_end = tag_valid[LATENCY] && (tag_butterfly[LATENCY] == 4'd15) && (tag_pass[LATENCY] == 2'd2) && (tag_transform[LATENCY] == pair);
 
@@ -223,42 +239,51 @@ module fft_engine
   // ==========================================================================
   // Read request
   // ==========================================================================
-  logic       read_source;
-  logic [7:0] read_base_low;
-  logic [7:0] read_base_high;
-  logic [1:0] read_rotation;
-  logic       read_reverse;
-  logic [7:0] source_low;
-  logic [7:0] source_high;
-  logic [1:0] source_rotation;
-  logic       source_reverse;
-  logic [7:0] frame_base;
-  logic [31:0] read_words;
+  logic        read_source;
+  logic [7:0]  read_base_low;
+  logic [7:0]  read_base_high;
+  logic [1:0]  read_rotation;
+  logic        read_reverse;
+  logic [7:0]  frame_base;
+  logic [31:0] running_words;
+  logic [1:0]  running_bank;
+  logic [31:0] first_words;
+  logic [1:0]  first_bank;
 
-  // The first read of a job takes its descriptor from the ports
-  assign source_low      = start ? src_base_lo[7:0] : src_base_lo_r[8*transform_next +: 8];
-  assign source_high     = start ? src_base_hi[7:0] : src_base_hi_r[8*transform_next +: 8];
-  assign source_rotation = start ? src_rot[1:0] : src_rot_r[2*transform_next +: 2];
-  assign source_reverse  = start ? digitrev_in[0] : digitrev_r[transform_next];
-  assign frame_base      = dst_base_r[8*transform_next +: 8];
-
-  assign read_source    = (pass_next == 2'd0);
-  assign read_base_low  = read_source ? source_low : frame_base;
-  assign read_base_high = read_source ? source_high : frame_base + 8'd8;
-  assign read_rotation  = read_source ? source_rotation : dst_rot_r[2*transform_next +: 2];
-  assign read_reverse   = read_source && source_reverse;
+  // Reads of a running job use the registered descriptors
+  assign frame_base     = dst_base_r[8*running_transform +: 8];
+  assign read_source    = (running_pass == 2'd0);
+  assign read_base_low  = read_source ? src_base_lo_r[8*running_transform +: 8] : frame_base;
+  assign read_base_high = read_source ? src_base_hi_r[8*running_transform +: 8] : frame_base + 8'd8;
+  assign read_rotation  = read_source ? src_rot_r[2*running_transform +: 2] : dst_rot_r[2*running_transform +: 2];
+  assign read_reverse   = read_source && digitrev_r[running_transform];
 
   fft_address u_read_address (
-    .stage         (pass_next),
-    .butterfly     (butterfly_next),
+    .stage         (running_pass),
+    .butterfly     (running_butterfly),
     .digit_reverse (read_reverse),
     .base_low      (read_base_low),
     .base_high     (read_base_high),
     .rotation      (read_rotation),
     .history       (1'b0),
     .slot          (3'd0),
-    .words         (read_words),
-    .first_bank    ()
+    .words         (running_words),
+    .first_bank    (running_bank)
+  );
+
+  // The first read of a job takes its descriptor from the ports, on a short
+  // path of its own
+  fft_address u_first_address (
+    .stage         (2'd0),
+    .butterfly     (4'd0),
+    .digit_reverse (digitrev_in[0]),
+    .base_low      (src_base_lo[7:0]),
+    .base_high     (src_base_hi[7:0]),
+    .rotation      (src_rot[1:0]),
+    .history       (1'b0),
+    .slot          (3'd0),
+    .words         (first_words),
+    .first_bank    (first_bank)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -267,46 +292,38 @@ module fft_engine
       wb_read_word <= '0;
     end else begin
       wb_read      <= read_next;
-      wb_read_word <= read_words;
+      wb_read_word <= start ? first_words : running_words;
     end
   end
 
   // ==========================================================================
   // Block floating point state
   // ==========================================================================
-  logic [1:0][2:0]       shift_r;
-  logic [1:0][3:0]       exponent_r;
-  logic [15:0]           low_max [0:1];
-  logic [15:0]           high_max [0:1];
-  logic [15:0]           low_leg_max;
-  logic [15:0]           high_leg_max;
-  logic                  pass_end;
-  logic                  pass_end_transform;
-  logic [1:0]            pass_end_pass;
-  logic [2:0]            next_shift;
+  // The shift of a later pass needs only the highest set bit of m, which is
+  // that of the OR of bits 15:12 of every magnitude written by the pass
+  // before.
+  logic             started;
+  logic [1:0][3:0]  input_top;
+  logic [1:0][2:0]  shift_r;
+  logic [1:0][3:0]  exponent_r;
+  logic [1:0][3:0]  written_top;
+  logic [3:0][15:0] result_i;
+  logic [3:0][15:0] result_q;
+  logic [3:0]       result_top;
+  logic             pass_end;
+  logic             pass_end_transform;
+  logic [1:0]       pass_end_pass;
+  logic [2:0]       next_shift;
 
-  logic [1:0]            write_first_bank;
-  logic [3:0][15:0]      bank_max;
-  logic [3:0][15:0]      leg_max;
-  logic [1:0]            leg_bank;
-
-  // Largest magnitude of each leg of the word being written
+  // Taken from the leg results, one stage ahead of the write data
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_max[b] = larger(magnitude(wb_write_data[32*b+16 +: 16]), magnitude(wb_write_data[32*b +: 16]));
-    end
+    result_top = '0;
     for (int k = 0; k < 4; k++) begin
-      leg_bank = write_first_bank + 2'(k);
-      leg_max[k] = bank_max[leg_bank];
+      result_top = result_top | magnitude_top(result_i[k]) | magnitude_top(result_q[k]);
     end
   end
 
-  // Legs 2 and 3 of the last pass hold the second half of the time samples
-  assign low_leg_max  = larger(leg_max[0], leg_max[1]);
-  assign high_leg_max = larger(leg_max[2], leg_max[3]);
-
-  // The highest set bit of the maximum is that of the bitwise OR
-  assign next_shift = block_shift(low_max[pass_end_transform] | high_max[pass_end_transform]);
+  assign next_shift = block_shift(written_top[pass_end_transform]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,36 +337,131 @@ module fft_engine
     end
   end
 
-  // Shifts and exponents: the first pass from the producer's maximum, the
-  // later ones from the outputs of the pass before
+  // The first shift is set in the cycle after the start, from bits 15:12 of
+  // the producer's maximum, and reaches the scaling two cycles ahead of need.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started   <= 1'b0;
+      input_top <= '0;
+    end else begin
+      started <= start;
+      if (start) begin
+        input_top[0] <= input_max[15:12];
+        input_top[1] <= input_max[31:28];
+      end
+    end
+  end
+
+  // Shifts and exponents, of later passes from the outputs of the pass before
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_r     <= '0;
       exponent_r  <= '0;
-      low_max[0]  <= '0;
-      low_max[1]  <= '0;
-      high_max[0] <= '0;
-      high_max[1] <= '0;
-    end else if (start) begin
+      written_top <= '0;
+    end else if (started) begin
       for (int t = 0; t < 2; t++) begin
-        shift_r[t]    <= block_shift(input_max[16*t +: 16]);
-        exponent_r[t] <= 4'(block_shift(input_max[16*t +: 16]));
+        shift_r[t]    <= block_shift(input_top[t]);
+        exponent_r[t] <= 4'(block_shift(input_top[t]));
       end
+      written_top <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        if (pass_end && (pass_end_transform == 1'(t)) && (pass_end_pass != 2'd2)) begin
+          shift_r[t]     <= next_shift;
+          exponent_r[t]  <= exponent_r[t] + 4'(next_shift);
+          written_top[t] <= '0;
+        end else if (tag_valid[LATENCY-1] && (tag_transform[LATENCY-1] == 1'(t))) begin
+          written_top[t] <= written_top[t] | result_top;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Butterfly
+  // ==========================================================================
+  logic             scale_transform;
+  logic             scale_first;
+  logic [1:0]       scale_rotation;
+  logic [3:0][1:0]  scale_bank;
+  logic [3:0]       scale_exchange;
+  logic [1:0]       scale_zero;
+  logic [3:0][2:0]  scale_shift;
+
+  logic [3:0][15:0] butterfly_i;
+  logic [3:0][15:0] butterfly_q;
+  logic [3:1][16:0] butterfly_sum;
+
+  // Controls for the data returning in the next cycle, one copy per leg to
+  // keep the fan-out of each register low
+  assign scale_transform = tag_transform[2];
+  assign scale_first     = (tag_pass[2] == 2'd0);
+  assign scale_rotation  = scale_first ? src_rot_r[2*scale_transform +: 2] : dst_rot_r[2*scale_transform +: 2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      scale_bank[k]     <= tag_butterfly[2][1:0] + tag_butterfly[2][3:2] + scale_rotation + 2'(k);
+      scale_exchange[k] <= scale_first && inverse_r[scale_transform];
+      scale_shift[k]    <= shift_r[scale_transform];
+    end
+    scale_zero[0] <= scale_first && zero_low_r[scale_transform];
+    scale_zero[1] <= scale_first && zero_low_r[scale_transform];
+  end
+
+  fft_butterfly u_butterfly (
+    .clk      (clk),
+    .read_data (wb_read_data),
+    .leg_bank (scale_bank),
+    .exchange (scale_exchange),
+    .zero_low (scale_zero),
+    .shift    (scale_shift),
+    .out_i    (butterfly_i),
+    .out_q    (butterfly_q),
+    .out_sum  (butterfly_sum)
+  );
+
+  // ==========================================================================
+  // Output maxima
+  // ==========================================================================
+  // The last pass multiplies by twiddle 0, so its outputs are the butterfly
+  // outputs, and their maxima are taken there, ahead of the write. Legs 2 and
+  // 3 of the last pass hold the second half of the time samples.
+  logic [15:0] leg_peak [0:3];
+  logic [15:0] low_peak;
+  logic [15:0] high_peak;
+  logic [15:0] low_max [0:1];
+  logic [15:0] high_max [0:1];
+  logic        peak_valid;
+  logic        peak_transform;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      leg_peak[k] = larger(magnitude(butterfly_i[k]), magnitude(butterfly_q[k]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_peak  <= larger(leg_peak[0], leg_peak[1]);
+    high_peak <= larger(leg_peak[2], leg_peak[3]);
+  end
+
+  assign peak_valid     = tag_valid[6] && (tag_pass[6] == 2'd2);
+  assign peak_transform = tag_transform[6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       low_max[0]  <= '0;
       low_max[1]  <= '0;
       high_max[0] <= '0;
       high_max[1] <= '0;
-    end else begin
-      if (tag_valid[LATENCY]) begin
-        low_max[tag_transform[LATENCY]]  <= larger(low_max[tag_transform[LATENCY]], low_leg_max);
-        high_max[tag_transform[LATENCY]] <= larger(high_max[tag_transform[LATENCY]], high_leg_max);
-      end
-      if (pass_end && (pass_end_pass != 2'd2)) begin
-        shift_r[pass_end_transform]    <= next_shift;
-        exponent_r[pass_end_transform] <= exponent_r[pass_end_transform] + 4'(next_shift);
-        low_max[pass_end_transform]    <= '0;
-        high_max[pass_end_transform]   <= '0;
-      end
+    end else if (started) begin
+      low_max[0]  <= '0;
+      low_max[1]  <= '0;
+      high_max[0] <= '0;
+      high_max[1] <= '0;
+    end else if (peak_valid) begin
+      low_max[peak_transform]  <= larger(low_max[peak_transform], low_peak);
+      high_max[peak_transform] <= larger(high_max[peak_transform], high_peak);
     end
   end
 
@@ -363,62 +475,25 @@ module fft_engine
   end
 
   // ==========================================================================
-  // Butterfly
-  // ==========================================================================
-  logic        scale_transform;
-  logic        scale_first;
-  logic [1:0]  scale_bank;
-  logic        scale_exchange;
-  logic        scale_zero;
-  logic [2:0]  scale_shift;
-
-  logic [3:0][15:0] butterfly_i;
-  logic [3:0][15:0] butterfly_q;
-  logic [3:1][16:0] butterfly_sum;
-
-  // Controls for the data returning in the next cycle
-  assign scale_transform = tag_transform[2];
-  assign scale_first     = (tag_pass[2] == 2'd0);
-
-  always_ff @(posedge clk) begin
-    scale_bank     <= tag_butterfly[2][1:0] + tag_butterfly[2][3:2] + (scale_first ? src_rot_r[2*scale_transform +: 2] : dst_rot_r[2*scale_transform +: 2]);
-    scale_exchange <= scale_first && inverse_r[scale_transform];
-    scale_zero     <= scale_first && zero_low_r[scale_transform];
-    scale_shift    <= shift_r[scale_transform];
-  end
-
-  fft_butterfly u_butterfly (
-    .clk        (clk),
-    .read_data  (wb_read_data),
-    .first_bank (scale_bank),
-    .exchange   (scale_exchange),
-    .zero_low   (scale_zero),
-    .shift      (scale_shift),
-    .out_i      (butterfly_i),
-    .out_q      (butterfly_q),
-    .out_sum    (butterfly_sum)
-  );
-
-  // ==========================================================================
   // Twiddle products
   // ==========================================================================
-  logic [3:0]             twiddle_step;
-  logic [3:1][5:0]        twiddle_index;
-  logic [3:1][15:0]       rom_cos;
-  logic [3:1][15:0]       rom_sin;
-  logic [3:1][15:0]       twiddle_diff;
-  logic [3:1][15:0]       twiddle_sum;
-  logic [15:0]            leg0_i;
-  logic [15:0]            leg0_q;
-  logic [3:0][15:0]       result_i;
-  logic [3:0][15:0]       result_q;
+  logic [3:0]       twiddle_step;
+  logic [3:1][5:0]  twiddle_index;
+  logic [3:1][15:0] rom_cos;
+  logic [3:1][15:0] rom_diff;
+  logic [3:1][15:0] rom_sum;
+  logic [3:1][15:0] twiddle_cos;
+  logic [3:1][15:0] twiddle_diff;
+  logic [3:1][15:0] twiddle_sum;
+  logic [15:0]      leg0_i;
+  logic [15:0]      leg0_q;
 
   // Twiddle T(k j) of a group of size G sits at table index k j 64 / G. The
-  // table is read in the stage of the first partial products.
+  // table is read into registers a stage ahead of the products.
   always_comb begin
-    case (tag_pass[5])
-      2'd0:    twiddle_step = tag_butterfly[5];
-      2'd1:    twiddle_step = {tag_butterfly[5][1:0], 2'b00};
+    case (tag_pass[4])
+      2'd0:    twiddle_step = tag_butterfly[4];
+      2'd1:    twiddle_step = {tag_butterfly[4][1:0], 2'b00};
       default: twiddle_step = 4'd0;
     endcase
   end
@@ -427,20 +502,24 @@ module fft_engine
     assign twiddle_index[leg] = 6'(leg * twiddle_step);
 
     twiddle_rom u_rom (
-      .index  (twiddle_index[leg]),
-      .cosine (rom_cos[leg]),
-      .sine   (rom_sin[leg])
+      .index      (twiddle_index[leg]),
+      .cosine     (rom_cos[leg]),
+      .difference (rom_diff[leg]),
+      .total      (rom_sum[leg])
     );
 
-    assign twiddle_diff[leg] = rom_sin[leg] - rom_cos[leg];
-    assign twiddle_sum[leg]  = rom_cos[leg] + rom_sin[leg];
+    always_ff @(posedge clk) begin
+      twiddle_cos[leg]  <= rom_cos[leg];
+      twiddle_diff[leg] <= rom_diff[leg];
+      twiddle_sum[leg]  <= rom_sum[leg];
+    end
 
     complex_multiplier u_multiplier (
       .clk          (clk),
       .value_i      (butterfly_i[leg]),
       .value_q      (butterfly_q[leg]),
       .value_sum    (butterfly_sum[leg]),
-      .twiddle_cos  (rom_cos[leg]),
+      .twiddle_cos  (twiddle_cos[leg]),
       .twiddle_diff (twiddle_diff[leg]),
       .twiddle_sum  (twiddle_sum[leg]),
       .product_i    (result_i[leg]),
@@ -448,37 +527,38 @@ module fft_engine
     );
   end
 
-  // Leg 0 always takes twiddle 0
+  // Leg 0 always takes twiddle 0 and follows the multipliers' two stages
   always_ff @(posedge clk) begin
-    leg0_i <= butterfly_i[0];
-    leg0_q <= butterfly_q[0];
+    leg0_i      <= butterfly_i[0];
+    leg0_q      <= butterfly_q[0];
+    result_i[0] <= leg0_i;
+    result_q[0] <= leg0_q;
   end
-
-  assign result_i[0] = leg0_i;
-  assign result_q[0] = leg0_q;
 
   // ==========================================================================
   // Write request
   // ==========================================================================
-  logic        write_transform;
-  logic        write_last;
-  logic        write_history;
-  logic        write_exchange;
-  logic [31:0] write_words;
-  logic [1:0]  write_bank_next;
-  logic [7:0]  write_base;
-  logic [1:0]  write_leg;
-  logic [127:0] write_data_next;
+  logic            write_transform;
+  logic            write_last;
+  logic            write_history;
+  logic [7:0]      write_base;
+  logic [31:0]     write_words;
+  logic [1:0]      write_bank;
+  logic [31:0]     write_words_r;
+  logic            write_history_r;
+  logic [3:0][1:0] write_leg;
+  logic [3:0]      write_exchange;
+  logic [127:0]    write_data_next;
 
-  assign write_transform = tag_transform[LATENCY-1];
-  assign write_last      = (tag_pass[LATENCY-1] == 2'd2);
+  // Words, leg and exchange of each bank one stage ahead of the request
+  assign write_transform = tag_transform[LATENCY-2];
+  assign write_last      = (tag_pass[LATENCY-2] == 2'd2);
   assign write_history   = write_last && to_history_r[write_transform];
-  assign write_exchange  = write_last && inverse_r[write_transform];
   assign write_base      = dst_base_r[8*write_transform +: 8];
 
   fft_address u_write_address (
-    .stage         (tag_pass[LATENCY-1]),
-    .butterfly     (tag_butterfly[LATENCY-1]),
+    .stage         (tag_pass[LATENCY-2]),
+    .butterfly     (tag_butterfly[LATENCY-2]),
     .digit_reverse (1'b0),
     .base_low      (write_base),
     .base_high     (write_base + 8'd8),
@@ -486,32 +566,39 @@ module fft_engine
     .history       (write_history),
     .slot          (history_slot_r[3*write_transform +: 3]),
     .words         (write_words),
-    .first_bank    (write_bank_next)
+    .first_bank    (write_bank)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_words_r   <= '0;
+      write_history_r <= 1'b0;
+      write_leg       <= '0;
+      write_exchange  <= '0;
+      wb_write        <= 1'b0;
+      hb_write        <= 1'b0;
+      wb_write_word   <= '0;
+    end else begin
+      write_words_r   <= write_words;
+      write_history_r <= write_history;
+      for (int b = 0; b < 4; b++) begin
+        write_leg[b]      <= 2'(b) - write_bank;
+        write_exchange[b] <= write_last && inverse_r[write_transform];
+      end
+      wb_write        <= tag_valid[LATENCY-1] && !write_history_r;
+      hb_write        <= tag_valid[LATENCY-1] && write_history_r;
+      wb_write_word   <= write_words_r;
+    end
+  end
 
   // I/Q exchange of the last pass of an inverse transform, then legs to banks
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      write_leg = 2'(b) - write_bank_next;
-      if (write_exchange) begin
-        write_data_next[32*b +: 32] = {result_q[write_leg], result_i[write_leg]};
+      if (write_exchange[b]) begin
+        write_data_next[32*b +: 32] = {result_q[write_leg[b]], result_i[write_leg[b]]};
       end else begin
-        write_data_next[32*b +: 32] = {result_i[write_leg], result_q[write_leg]};
+        write_data_next[32*b +: 32] = {result_i[write_leg[b]], result_q[write_leg[b]]};
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wb_write         <= 1'b0;
-      hb_write         <= 1'b0;
-      wb_write_word    <= '0;
-      write_first_bank <= '0;
-    end else begin
-      wb_write         <= tag_valid[LATENCY-1] && !write_history;
-      hb_write         <= tag_valid[LATENCY-1] && write_history;
-      wb_write_word    <= write_words;
-      write_first_bank <= write_bank_next;
     end
   end
 
@@ -522,5 +609,8 @@ module fft_engine
   // The history port shares the write word and data registers
   assign hb_write_word = wb_write_word;
   assign hb_write_data = wb_write_data;
+
+  logic unused;
+  assign unused = active[0] ^ (^input_max[27:16]) ^ (^input_max[11:0]) ^ (^running_bank) ^ (^first_bank);
 
 endmodule
