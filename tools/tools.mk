@@ -21,6 +21,9 @@ SYNTHESIS = gatesyn $(TOOLS_DIR)/synth.tcl
 LAYOUT    = laypnr -exit -no_init -no_splash -threads $(THREADS)
 LOG_CHECK = $(TOOLS_DIR)/log_check.sh
 
+# The tree builder spends skew on timing unless it is bounded.
+CTS_ARGS  ?= -max_skew 0.3
+
 # $(call layout_run,SCRIPT,LOG)
 layout_run = $(LAYOUT) -log $(2) $(1) > /dev/null && $(LOG_CHECK) $(2)
 
