@@ -61,7 +61,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place timing early check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place timing cts route final early check-floorplan check-floorplan-bad \
         equivalence equivalence-run picture signoff-checks ci clean
 
 # ----------------------------------------------------------------------------
@@ -99,6 +99,42 @@ timing-%: place
 	$(call stage,timing-$*,$(FLOW_DIR)/placed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/timing.tcl tools/tools.mk,,$(FLOW_DIR)/timing_$*.rpt,\
 	    MODE=$* $(call layout_run,flow/timing.tcl,$(FLOW_DIR)/timing_$*.log) && \
 	    grep -E "^worst slack|^tns" $(FLOW_DIR)/timing_$*.log | sed 's/^/$*: /')
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+FINAL_DIR := $(FLOW_DIR)/final
+
+export LIB_FAST MACRO_LIBS_FAST CORE_CLOCK_PIN CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_TRUNK_LAYERS CTS_ARGS
+export CLOCK_MAX_INSERTION CLOCK_MAX_SKEW SOURCE_CLOCK_PORTS SOURCE_CLOCK_BUFFER REPAIR_MODES SETUP_MARGIN HOLD_MARGIN
+export GRT_LAYER_ADJUSTMENTS ROUTE_HOLD_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN RCX_RULES FILL_CELLS
+
+# Settings that the command line can override are part of each stamp.
+CTS_SETTINGS   = CTS_ARGS=$(CTS_ARGS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS=$(GRT_LAYER_ADJUSTMENTS) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
+
+cts: place
+	$(call stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/clock.tcl tools/tools.mk,$(CTS_SETTINGS),$(FLOW_DIR)/cts.odb,\
+	    FLOW_SDC=constraints/func_w.sdc \
+	    $(call layout_run,flow/clock.tcl,$(FLOW_DIR)/cts.log) && \
+	    grep -E "^clock: " $(FLOW_DIR)/cts.log)
+
+route: cts
+	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/route.tcl tools/tools.mk,$(ROUTE_SETTINGS),$(FLOW_DIR)/routed.odb,\
+	    FLOW_SDC=constraints/func_w.sdc \
+	    $(call layout_run,flow/route.tcl,$(FLOW_DIR)/route.log) && \
+	    grep -E "^(route|global_route|routed): " $(FLOW_DIR)/route.log)
+
+final: route
+	$(call stage,final,$(FLOW_DIR)/routed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/final.tcl flow/gds.py tools/tools.mk,,$(FINAL_DIR)/$(TOP).gds,\
+	    FLOW_SDC=constraints/func_w.sdc \
+	    $(call layout_run,flow/final.tcl,$(FLOW_DIR)/final.log) && \
+	    klayout -zz -r flow/gds.py \
+	        -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$(FINAL_DIR)/$(TOP).gds \
+	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	        -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	        > $(FLOW_DIR)/gds.log 2>&1 && \
+	    grep -E "^gds: " $(FLOW_DIR)/gds.log)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -91,3 +91,63 @@ TIE_HIGH_CELL   := sg13g2_tiehi
 SCAN_BUFFER     := sg13g2_buf_4
 # Clock roots whose flops scan, in chain order: clk_ring, then clk_core
 SCAN_CLOCK_ROOTS := clk_ring u_clock_mux/u_clk_out
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# clk_core starts on the output of the test mux, whose cells are sized by
+# hand. Leaves drive eight pins at most, the fanout limit of the kit's
+# Liberty, and the upper levels keep to Metal4 and Metal5.
+CORE_CLOCK_PIN      := u_clock_mux/u_clk_out/X
+CTS_CLUSTER_SIZE    := 8
+CTS_TRUNK_LAYERS    := Metal4-Metal5
+
+# The tree is built from the two largest buffers alone, whose rise and fall
+# delays are close. With buf_4 in the mix the tree took 80 ps off the high
+# phase of clk_core at the slow corner, where 40 ps are allowed to it.
+CTS_BUF_LIST        := sg13g2_buf_8 sg13g2_buf_16
+
+# Limits of the specification in every mode and corner, in ns: insertion of
+# clk_core from its port, and skew of each tree over all of its sinks
+CLOCK_MAX_INSERTION := 3.0
+CLOCK_MAX_SKEW      := clk_core 0.6 clk_ring 0.8
+
+# Each source clock gets one buffer between its port and the mux flops.
+SOURCE_CLOCK_PORTS  := clk_w clk_n
+SOURCE_CLOCK_BUFFER := sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# Repairs time the flow's mode and these at both corners. Hold is repaired
+# with 0.1 ns in hand, which the inputs of the macros need at sign-off.
+REPAIR_MODES        := func_n shift
+SETUP_MARGIN        := 0.0
+HOLD_MARGIN         := 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Capacity that global routing leaves to the detailed router, by layer
+# Reserving tracks (0.65, 0.5, 0.15) overflowed over the inner coefficient
+# tier, where the channel nets climb over CB1 and CB3; without it the
+# detailed route was clean.
+GRT_LAYER_ADJUSTMENTS := Metal2-TopMetal1:0
+
+# Estimates on global routes read hold up to 0.16 ns better than extraction
+# on the short scan paths from the ports, hence the wider margin there.
+ROUTE_HOLD_MARGIN     := 0.2
+ANTENNA_DIODE         := sg13g2_antennanp
+ANTENNA_RATIO_MARGIN  := 30
+RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+FILL_CELLS      := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+GDS_TECH        := $(PLATFORM_DIR)/sg13g2.lyt
+CELL_GDS        := $(call kit_view,gds/sg13g2_stdcell.gds,sg13g2_stdcell) \
+                   $(foreach m,$(MACRO_MASTERS),$(call kit_view,gds/$(m).gds,sg13g2_sram))
+
+# The macros' layouts place empty bit-cell frames.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

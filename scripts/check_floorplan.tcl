@@ -82,7 +82,9 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $start_area / ($core_area - $macro_area)}]
+# Utilization counts cells and macros over the core, as the sign-off's
+# placement figure does.
+set utilization [expr {100.0 * ($start_area + $macro_area) / $core_area}]
 set target      $::env(TARGET_UTILIZATION)
 verdict utilization [expr {abs($utilization - $target) <= $::env(UTILIZATION_MARGIN)}] \
     [format "%.1f%% at the start of placement against %s%% +/- %s (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
