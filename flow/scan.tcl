@@ -268,13 +268,13 @@ proc insert_lockup {launch data_net name} {
     set master [expr {$inverted ? "sg13g2_dlhrq_1" : $::env(LOCKUP_CELL)}]
     set latch [odb::dbInst_create $block [$db findMaster $master] $name]
     set tie   [odb::dbInst_create $block [$db findMaster $::env(TIE_HIGH_CELL)] ${name}_tie]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_tie_net]
     [output_of $tie] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
     [$latch findITerm D] connect $data_net
     set gate [expr {$inverted ? "GATE" : "GATE_N"}]
     [$latch findITerm $gate] connect [[$launch findITerm CLK] getNet]
-    set out_net [odb::dbNet_create $block $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
     [$latch findITerm Q] connect $out_net
     place_near $latch [centre_of $launch]
     place_near $tie [centre_of $launch]
@@ -377,7 +377,7 @@ proc scan_enable_tree {} {
         foreach group [split_loads $loads $limit] {
             set name "scan_en_tree_$level\_$index"
             set inst [odb::dbInst_create $block $buffer $name]
-            set net  [odb::dbNet_create $block $name]
+            set net  [odb::dbNet_create $block ${name}_net]
             [output_of $inst] connect $net
             set sum_x 0
             set sum_y 0

@@ -109,6 +109,6 @@ module coef_banks (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_single_access : assert property (@(posedge clk) (read_enable & write_enable) == '0);
+  a_single_access : assert property (@(posedge clk) disable iff (!rst_n) (read_enable & write_enable) == '0);
 
 endmodule

@@ -218,9 +218,9 @@ module fft_engine
   end
 
   // A job starts only while the engine is idle
-  always_ff @(posedge clk) begin
-    assert (!(start && busy));
-  end
+  start_while_idle : assert property (
+    @(posedge clk) disable iff (!rst_n) !(start && busy)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -102,6 +102,6 @@ module history_banks (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_no_read_during_write : assert property (@(posedge clk) (clear | write_enable) |-> read_enable == '0);
+  a_no_read_during_write : assert property (@(posedge clk) disable iff (!rst_n) (clear | write_enable) |-> read_enable == '0);
 
 endmodule
