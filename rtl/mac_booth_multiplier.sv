@@ -4,7 +4,8 @@
 module mac_booth_multiplier #(
   parameter int MULTIPLIER_W   = 16,
   parameter int MULTIPLICAND_W = 24,
-  parameter int PRODUCT_W      = MULTIPLIER_W + MULTIPLICAND_W
+  parameter int PRODUCT_W      = MULTIPLIER_W + MULTIPLICAND_W,
+  parameter bit REGISTERED     = 1'b1
 ) (
   input  logic                      clk,
   input  logic [MULTIPLIER_W-1:0]   multiplier,
@@ -140,9 +141,19 @@ module mac_booth_multiplier #(
   // ==========================================================================
   // Output stage
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    product_sum   <= g_level[LEVELS].rows[0];
-    product_carry <= g_level[LEVELS].rows[1];
+  // Without the register the rows go on to a reader that adds more of them
+  // in the same stage.
+  if (REGISTERED) begin : g_register
+    always_ff @(posedge clk) begin
+      product_sum   <= g_level[LEVELS].rows[0];
+      product_carry <= g_level[LEVELS].rows[1];
+    end
+  end else begin : g_direct
+    logic unused;
+
+    assign product_sum   = g_level[LEVELS].rows[0];
+    assign product_carry = g_level[LEVELS].rows[1];
+    assign unused        = clk;
   end
 
 endmodule

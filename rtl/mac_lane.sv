@@ -9,7 +9,7 @@ module mac_lane
   input  logic        clk,
   input  logic        rst_n,
 
-  // Operand bus
+  // Tap tags and operand registers
   input  logic        tap_valid,
   input  logic [1:0]  tap_partition,
   input  logic [5:0]  tap_bin,
@@ -23,7 +23,6 @@ module mac_lane
   // Shared bin operands
   input  logic [15:0] error_i,
   input  logic [15:0] error_q,
-  input  logic [16:0] error_sum,
   input  logic [4:0]  step_log,
   input  logic [24:0] correction_i,
   input  logic [24:0] correction_q,
@@ -89,26 +88,12 @@ module mac_lane
   end
 
   // ==========================================================================
-  // Operand registers and pre-adders
+  // Exponents
   // ==========================================================================
-  logic [15:0] x_i;
-  logic [15:0] x_q;
-  logic [16:0] x_sum;
-  logic [23:0] w_i;
-  logic [23:0] w_q;
-  logic [24:0] w_diff;
-  logic [24:0] w_sum;
-  logic [3:0]  x_exponent_held [FIRST_STAGE:5];
-  logic [3:0]  xg_exponent_held [FIRST_STAGE:5];
+  logic [3:0] x_exponent_held  [FIRST_STAGE:5];
+  logic [3:0] xg_exponent_held [FIRST_STAGE:5];
 
   always_ff @(posedge clk) begin
-    x_i     <= x_word[31:16];
-    x_q     <= x_word[15:0];
-    x_sum   <= 17'(signed'(x_word[31:16])) + 17'(signed'(x_word[15:0]));
-    w_i     <= w_word[47:24];
-    w_q     <= w_word[23:0];
-    w_diff  <= 25'(signed'(w_word[23:0])) - 25'(signed'(w_word[47:24]));
-    w_sum   <= 25'(signed'(w_word[47:24])) + 25'(signed'(w_word[23:0]));
     x_exponent_held[FIRST_STAGE]  <= x_exponent;
     x_exponent_held[5]            <= x_exponent_held[FIRST_STAGE];
     xg_exponent_held[FIRST_STAGE] <= xg_exponent;
@@ -118,99 +103,81 @@ module mac_lane
   // ==========================================================================
   // Complex products
   // ==========================================================================
-  // filter: x * w, with k1 = w.I (x.I + x.Q), k2 = x.I (w.Q - w.I) and
-  // k3 = x.Q (w.I + w.Q)
+  // The operand words are registers of the pass, selected in the cycle
+  // before, and go to the partial products as they are.
   logic [40:0] filter_real;
   logic [40:0] filter_imag;
 
+  // Only the filter term reads bits 40:33, a stage later
   mac_complex_multiplier #(
-    .FIRST_MULTIPLIER_W   (17),
-    .FIRST_MULTIPLICAND_W (24),
-    .OTHER_MULTIPLIER_W   (16),
-    .OTHER_MULTIPLICAND_W (25),
-    .PRODUCT_W            (41),
-    .SUBTRACT_SECOND      (1'b0),
-    .SUBTRACT_THIRD       (1'b1)
+    .MULTIPLIER_W   (16),
+    .MULTIPLICAND_W (24),
+    .PRODUCT_W      (41),
+    .LOW_W          (33),
+    .SUBTRACT_REAL  (1'b1),
+    .SUBTRACT_IMAG  (1'b0)
   ) u_filter_product (
-    .clk                 (clk),
-    .first_multiplier    (x_sum),
-    .first_multiplicand  (w_i),
-    .second_multiplier   (x_i),
-    .second_multiplicand (w_diff),
-    .third_multiplier    (x_q),
-    .third_multiplicand  (w_sum),
-    .real_part           (filter_real),
-    .imag_part           (filter_imag)
+    .clk            (clk),
+    .multiplier_i   (x_word[31:16]),
+    .multiplier_q   (x_word[15:0]),
+    .multiplicand_i (w_word[47:24]),
+    .multiplicand_q (w_word[23:0]),
+    .real_part      (filter_real),
+    .imag_part      (filter_imag)
   );
 
-  // gradient: conj(xg) * e, with k1 = xg.I (e.I + e.Q), k2 = e.I (xg.I + xg.Q)
-  // and k3 = e.Q (xg.I - xg.Q)
+  // gradient: conj(xg) * e
   logic [32:0] gradient_real;
   logic [32:0] gradient_imag;
 
   if (PAIRED_FILTER) begin : g_paired
     // The gradient product takes the widths of the filter product, so that a
-    // filter-only pass can use it for the paired partition. Its x then comes
-    // on the error inputs, with error_sum as x.I + x.Q. An update pass feeds
-    // it -(xg.I + xg.Q) as the k2 operand, because this adder adds k2.
+    // filter-only pass can use it for the paired partition, whose x comes on
+    // the error inputs. An update pass gets xg in place of the paired
+    // coefficient and e with its parts exchanged (e.Q on error_i, e.I on
+    // error_q), so the product returns gq as its real part and gr as its
+    // imaginary part.
     logic        pair_enable;
-    logic [23:0] pair_k1_multiplicand;
-    logic [24:0] pair_k2_multiplicand;
-    logic [24:0] pair_k3_multiplicand;
-    logic [23:0] pair_w_q;
     logic [47:0] pair_held [5:7];
     logic [40:0] second_real;
     logic [40:0] second_imag;
     logic [4:0]  pair_shift_i;
     logic [4:0]  pair_shift_q;
+    logic        unused;
 
     assign pair_enable = ~update_enable;
-
-    always_ff @(posedge clk) begin
-      if (pair_enable) begin
-        pair_k1_multiplicand <= pair_w_word[47:24];
-        pair_k2_multiplicand <= 25'(signed'(pair_w_word[23:0])) - 25'(signed'(pair_w_word[47:24]));
-        pair_k3_multiplicand <= 25'(signed'(pair_w_word[47:24])) + 25'(signed'(pair_w_word[23:0]));
-      end else begin
-        pair_k1_multiplicand <= 24'(signed'(xg_word[31:16]));
-        pair_k2_multiplicand <= -(25'(signed'(xg_word[31:16])) + 25'(signed'(xg_word[15:0])));
-        pair_k3_multiplicand <= 25'(signed'(xg_word[31:16])) - 25'(signed'(xg_word[15:0]));
-      end
-      pair_w_q <= pair_w_word[23:0];
-    end
+    assign unused      = ^xg_word;
 
     // The paired word goes to the monitor as read, and as zero in an update
     // pass, where the monitor sees one partition a cycle.
     always_ff @(posedge clk) begin
-      pair_held[5] <= pair_enable ? {pair_k1_multiplicand, pair_w_q} : '0;
+      pair_held[5] <= pair_enable ? pair_w_word : '0;
       pair_held[6] <= pair_held[5];
       pair_held[7] <= pair_held[6];
       pair_word    <= pair_held[7];
     end
 
+    // Only the paired term reads bits 40:33, a stage later
     mac_complex_multiplier #(
-      .FIRST_MULTIPLIER_W   (17),
-      .FIRST_MULTIPLICAND_W (24),
-      .OTHER_MULTIPLIER_W   (16),
-      .OTHER_MULTIPLICAND_W (25),
-      .PRODUCT_W            (41),
-      .SUBTRACT_SECOND      (1'b0),
-      .SUBTRACT_THIRD       (1'b1)
+      .MULTIPLIER_W   (16),
+      .MULTIPLICAND_W (24),
+      .PRODUCT_W      (41),
+      .LOW_W          (33),
+      .SUBTRACT_REAL  (1'b1),
+      .SUBTRACT_IMAG  (1'b0)
     ) u_gradient_product (
-      .clk                 (clk),
-      .first_multiplier    (error_sum),
-      .first_multiplicand  (pair_k1_multiplicand),
-      .second_multiplier   (error_i),
-      .second_multiplicand (pair_k2_multiplicand),
-      .third_multiplier    (error_q),
-      .third_multiplicand  (pair_k3_multiplicand),
-      .real_part           (second_real),
-      .imag_part           (second_imag)
+      .clk            (clk),
+      .multiplier_i   (error_i),
+      .multiplier_q   (error_q),
+      .multiplicand_i (pair_w_word[47:24]),
+      .multiplicand_q (pair_w_word[23:0]),
+      .real_part      (second_real),
+      .imag_part      (second_imag)
     );
 
     // The gradient fits in 33 bits, so the low bits of the wide sum are exact
-    assign gradient_real = second_real[32:0];
-    assign gradient_imag = second_imag[32:0];
+    assign gradient_real = second_imag[32:0];
+    assign gradient_imag = second_real[32:0];
 
     // The paired term is zero in an update pass, so the filter sum can
     // always add it.
@@ -226,46 +193,28 @@ module mac_lane
       end
     end
   end else begin : g_single
-    // The error word arrives late from the working banks, so its only
-    // pre-add sits here, ahead of the partial products.
-    logic [15:0] xg_i;
-    logic [16:0] xg_sum;
-    logic [16:0] xg_diff;
-    logic [16:0] error_sum_now;
-    logic        unused;
-
-    always_ff @(posedge clk) begin
-      xg_i    <= xg_word[31:16];
-      xg_sum  <= 17'(signed'(xg_word[31:16])) + 17'(signed'(xg_word[15:0]));
-      xg_diff <= 17'(signed'(xg_word[31:16])) - 17'(signed'(xg_word[15:0]));
-    end
-
-    assign error_sum_now = 17'(signed'(error_i)) + 17'(signed'(error_q));
+    logic unused;
 
     mac_complex_multiplier #(
-      .FIRST_MULTIPLIER_W   (16),
-      .FIRST_MULTIPLICAND_W (17),
-      .OTHER_MULTIPLIER_W   (16),
-      .OTHER_MULTIPLICAND_W (17),
-      .PRODUCT_W            (33),
-      .SUBTRACT_SECOND      (1'b1),
-      .SUBTRACT_THIRD       (1'b1)
+      .MULTIPLIER_W   (16),
+      .MULTIPLICAND_W (16),
+      .PRODUCT_W      (33),
+      .SUBTRACT_REAL  (1'b0),
+      .SUBTRACT_IMAG  (1'b1)
     ) u_gradient_product (
-      .clk                 (clk),
-      .first_multiplier    (xg_i),
-      .first_multiplicand  (error_sum_now),
-      .second_multiplier   (error_i),
-      .second_multiplicand (xg_sum),
-      .third_multiplier    (error_q),
-      .third_multiplicand  (xg_diff),
-      .real_part           (gradient_real),
-      .imag_part           (gradient_imag)
+      .clk            (clk),
+      .multiplier_i   (xg_word[31:16]),
+      .multiplier_q   (xg_word[15:0]),
+      .multiplicand_i (error_i),
+      .multiplicand_q (error_q),
+      .real_part      (gradient_real),
+      .imag_part      (gradient_imag)
     );
 
     assign pair_term_i = '0;
     assign pair_term_q = '0;
     assign pair_word   = '0;
-    assign unused      = ^{pair_w_word, error_sum};
+    assign unused      = ^pair_w_word;
   end
 
   // ==========================================================================
@@ -274,7 +223,7 @@ module mac_lane
   logic [47:0] w_held [5:7];
 
   always_ff @(posedge clk) begin
-    w_held[5] <= {w_i, w_q};
+    w_held[5] <= w_word;
     w_held[6] <= w_held[5];
     w_held[7] <= w_held[6];
   end

@@ -81,13 +81,39 @@ module mac_pass
     return (phase | 2'(paired)) == 2'(LAST_PHASE);
   endfunction
 
+  function automatic logic [3:0] one_hot(input logic [1:0] index);
+    return 4'b0001 << index;
+  endfunction
+
+  // AND-OR multiplexers with one select for each half of the word
+  function automatic logic [31:0] pick32(input logic [127:0] words, input logic [3:0] upper, input logic [3:0] lower);
+    logic [31:0] word;
+    word = '0;
+    for (int unit = 0; unit < 4; unit++) begin
+      word[31:16] = word[31:16] | (words[32*unit+16 +: 16] & {16{upper[unit]}});
+      word[15:0]  = word[15:0] | (words[32*unit +: 16] & {16{lower[unit]}});
+    end
+    return word;
+  endfunction
+
+  function automatic logic [47:0] pick48(input logic [191:0] words, input logic [3:0] upper, input logic [3:0] lower);
+    logic [47:0] word;
+    word = '0;
+    for (int unit = 0; unit < 4; unit++) begin
+      word[47:24] = word[47:24] | (words[48*unit+24 +: 24] & {24{upper[unit]}});
+      word[23:0]  = word[23:0] | (words[48*unit +: 24] & {24{lower[unit]}});
+    end
+    return word;
+  endfunction
+
   // ==========================================================================
   // Pass settings
   // ==========================================================================
   logic [2:0]  slot_k_held;
   logic [31:0] slot_exponent_held;
   logic [3:0]  error_exponent_held;
-  logic [1:0]  constrain_held;
+  logic [1:0]  constrain_phase;
+  logic        constrain_lane;
   logic        correction_valid_held;
   logic [1:0]  correction_partition_held;
   logic [4:0]  correction_exponent_held;
@@ -101,7 +127,8 @@ module mac_pass
       slot_k_held               <= slot_k;
       slot_exponent_held        <= slot_exponent;
       error_exponent_held       <= error_exponent;
-      constrain_held            <= constrain_partition;
+      constrain_phase           <= 2'(int'(constrain_partition) % PHASES);
+      constrain_lane            <= 1'(int'(constrain_partition) / PHASES);
       correction_valid_held     <= correction_valid & update_enable;
       correction_partition_held <= correction_partition;
       correction_exponent_held  <= correction_exponent;
@@ -295,114 +322,216 @@ module mac_pass
     return wb_bank(bin, 2'(ROT_P));
   endfunction
 
-  always_comb begin
-    wb_read      = '0;
-    wb_read_word = '0;
-    if (issue && issue_phase == '0) begin
-      wb_read[error_bank(issue_bin)]                  = 1'b1;
-      wb_read_word[8*error_bank(issue_bin) +: 8]      = wb_word(4'(AREA_E), digitrev4(issue_bin));
-      wb_read[correction_bank(issue_bin)]             = 1'b1;
-      wb_read_word[8*correction_bank(issue_bin) +: 8] = wb_word(4'(AREA_C), digitrev4(issue_bin));
-      wb_read[power_bank(issue_bin)]                  = 1'b1;
-      wb_read_word[8*power_bank(issue_bin) +: 8]      = wb_word(4'(AREA_P), issue_bin);
+  function automatic logic [3:0] read_enables(input logic [5:0] bin);
+    return one_hot(error_bank(bin)) | one_hot(correction_bank(bin)) | one_hot(power_bank(bin));
+  endfunction
+
+  function automatic logic [31:0] read_words(input logic [5:0] bin);
+    logic [31:0] words;
+    words                              = '0;
+    words[8*error_bank(bin) +: 8]      = wb_word(4'(AREA_E), digitrev4(bin));
+    words[8*correction_bank(bin) +: 8] = wb_word(4'(AREA_C), digitrev4(bin));
+    words[8*power_bank(bin) +: 8]      = wb_word(4'(AREA_P), bin);
+    return words;
+  endfunction
+
+  // The requests cross the die to the working banks, so they leave from
+  // registers loaded a cycle ahead, in the last phase of the bin before.
+  // Only bin 0 goes out in the start cycle, from constants. The tap after
+  // the start cycle is never a first phase, which keeps start off the
+  // registers.
+  logic [3:0]  read_ahead;
+  logic [31:0] read_ahead_word;
+  logic        read_next;
+  logic [5:0]  read_next_bin;
+
+  assign read_next     = active & last_phase(issue_phase, paired) & (issue_bin != 6'(LAST_BIN));
+  assign read_next_bin = issue_bin + 6'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ahead <= '0;
+    end else begin
+      read_ahead <= read_next ? read_enables(read_next_bin) : '0;
     end
   end
 
-  // ==========================================================================
-  // Operand buses
-  // ==========================================================================
-  // The selects of the history crossbar, the coefficient macros and the
-  // working banks are decoded a cycle ahead, so that only the multiplexers
-  // stand between the output registers of the macros and the lanes.
-  logic [5:0]  select_bin;
-  logic [1:0]  select_phase;
-  logic [5:0]  bus_bin;
-  logic        bus_first;
-  logic [1:0]  bus_error_bank;
-  logic [1:0]  bus_correction_bank;
-  logic [1:0]  bus_power_bank;
-  logic [31:0] bus_error;
-  logic [31:0] bus_correction;
-  logic [31:0] bus_power;
+  always_ff @(posedge clk) begin
+    read_ahead_word <= read_words(read_next_bin);
+  end
 
-  logic        lane_tap_valid     [2];
-  logic [1:0]  lane_tap_partition [2];
-  logic [1:0]  lane_x_unit        [2];
-  logic [1:0]  lane_xg_unit       [2];
-  logic [31:0] lane_x_word        [2];
-  logic [31:0] lane_xg_word       [2];
-  logic [47:0] lane_w_word        [2];
-  logic [3:0]  lane_x_exponent    [2];
-  logic [3:0]  lane_xg_exponent   [2];
-  logic [1:0]  pair_partition;
-  logic [47:0] pair_w_word;
+  assign wb_read      = read_ahead | (start ? read_enables(6'd0) : '0);
+  assign wb_read_word = start ? read_words(6'd0) : read_ahead_word;
+
+  // ==========================================================================
+  // Operand registers
+  // ==========================================================================
+  // The macro outputs are selected into the operand registers, which feed
+  // the partial products as they are, so that the wires from the macros at
+  // the die edges carry only a multiplexer. The selects are decoded one-hot
+  // a cycle ahead, with a copy for each half of a word.
+  logic [5:0] select_bin;
+  logic [1:0] select_phase;
+  logic [3:0] x_select    [2][2];
+  logic [3:0] xg_select   [2][2];
+  logic [3:0] w_select    [2][2];
 
   assign select_bin   = tag_count[2][COUNT_W-1:PHASE_W];
   assign select_phase = 2'(tag_count[2][PHASE_W-1:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_first <= 1'b0;
-      for (int lane = 0; lane < 2; lane++) begin
-        lane_tap_valid[lane] <= 1'b0;
+  logic [31:0] lane_x_word  [2];
+  logic [31:0] lane_xg_word [2];
+  logic [47:0] lane_w_word  [2];
+  logic [47:0] pair_w_word;
+  logic [31:0] lane_x_source;
+  logic [31:0] lane_xg_source;
+
+  // Lane 0's words also go to the normalizer and, in a paired pass, to the
+  // error registers, each of which takes its own register of them.
+  assign lane_x_source  = pick32(history_read_data, x_select[0][1], x_select[0][0]);
+  assign lane_xg_source = pick32(history_read_data, xg_select[0][1], xg_select[0][0]);
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_operand
+    if (lane < LANE_COUNT) begin : g_built
+      always_ff @(posedge clk) begin
+        for (int half = 0; half < 2; half++) begin
+          x_select[lane][half]  <= one_hot(hb_unit(filter_slot(slot_k_held, partition_of(lane, select_phase)), digitrev4(select_bin)));
+          xg_select[lane][half] <= one_hot(hb_unit(second_slot(slot_k_held, partition_of(lane, select_phase), paired), digitrev4(select_bin)));
+          w_select[lane][half]  <= one_hot(partition_of(lane, select_phase));
+        end
       end
-    end else begin
-      bus_first <= tag_valid[2] & (select_phase == '0);
-      for (int lane = 0; lane < 2; lane++) begin
-        lane_tap_valid[lane] <= tag_valid[2] & (lane < LANE_COUNT);
+
+      always_ff @(posedge clk) begin
+        lane_x_word[lane] <= pick32(history_read_data, x_select[lane][1], x_select[lane][0]);
+        lane_w_word[lane] <= pick48(coef_read_data, w_select[lane][1], w_select[lane][0]);
       end
+
+      // With one lane xg reaches the lane through the paired word
+      if (LANE_COUNT == 2) begin : g_xg
+        always_ff @(posedge clk) begin
+          lane_xg_word[lane] <= pick32(history_read_data, xg_select[lane][1], xg_select[lane][0]);
+        end
+      end else begin : g_no_xg
+        assign lane_xg_word[lane] = '0;
+      end
+    end else begin : g_absent
+      assign x_select[lane]     = '{default: '0};
+      assign xg_select[lane]    = '{default: '0};
+      assign w_select[lane]     = '{default: '0};
+      assign lane_x_word[lane]  = '0;
+      assign lane_xg_word[lane] = '0;
+      assign lane_w_word[lane]  = '0;
     end
   end
+
+  // The paired word of one lane is the coefficient of partition p+1 in a
+  // filter-only pass and xg, sign-extended, in an update pass. One of the
+  // two selects is zero.
+  function automatic logic [47:0] widen(input logic [31:0] word);
+    return {24'(signed'(word[31:16])), 24'(signed'(word[15:0]))};
+  endfunction
+
+  if (LANE_COUNT == 1) begin : g_pair_word
+    logic [3:0] pair_select   [2];
+    logic [3:0] pair_x_select [2];
+
+    always_ff @(posedge clk) begin
+      for (int half = 0; half < 2; half++) begin
+        pair_select[half]   <= paired ? one_hot(select_phase + 2'd1) : '0;
+        pair_x_select[half] <= paired ? '0 : one_hot(hb_unit(gradient_slot(slot_k_held, partition_of(0, select_phase)), digitrev4(select_bin)));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_w_word <= pick48(coef_read_data, pair_select[1], pair_select[0]) | widen(pick32(history_read_data, pair_x_select[1], pair_x_select[0]));
+    end
+  end else begin : g_no_pair_word
+    assign pair_w_word = '0;
+  end
+
+  // Tap tags of the lanes, a stage ahead of the operand registers
+  logic [5:0] bus_bin;
+  logic       lane_tap_valid     [2];
+  logic [1:0] lane_tap_partition [2];
+  logic [3:0] lane_x_exponent    [2];
+  logic [3:0] lane_xg_exponent   [2];
 
   always_ff @(posedge clk) begin
-    bus_bin             <= select_bin;
-    bus_error_bank      <= error_bank(select_bin);
-    bus_correction_bank <= correction_bank(select_bin);
-    bus_power_bank      <= power_bank(select_bin);
-    for (int lane = 0; lane < 2; lane++) begin
-      lane_tap_partition[lane] <= partition_of(lane, select_phase);
-      lane_x_unit[lane]        <= hb_unit(filter_slot(slot_k_held, partition_of(lane, select_phase)), digitrev4(select_bin));
-      lane_xg_unit[lane]       <= hb_unit(second_slot(slot_k_held, partition_of(lane, select_phase), paired), digitrev4(select_bin));
-      lane_x_exponent[lane]    <= slot_exponent_held[4*filter_slot(slot_k_held, partition_of(lane, select_phase)) +: 4];
-      lane_xg_exponent[lane]   <= slot_exponent_held[4*second_slot(slot_k_held, partition_of(lane, select_phase), paired) +: 4];
-    end
-    pair_partition <= select_phase + 2'd1;
+    bus_bin <= select_bin;
   end
 
-  assign bus_error      = wb_read_data[32*bus_error_bank +: 32];
-  assign bus_correction = wb_read_data[32*bus_correction_bank +: 32];
-  assign bus_power      = wb_read_data[32*bus_power_bank +: 32];
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_tag
+    if (lane < LANE_COUNT) begin : g_built
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lane_tap_valid[lane] <= 1'b0;
+        end else begin
+          lane_tap_valid[lane] <= tag_valid[2];
+        end
+      end
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      lane_x_word[lane]  = history_read_data[32*lane_x_unit[lane] +: 32];
-      lane_xg_word[lane] = history_read_data[32*lane_xg_unit[lane] +: 32];
-      lane_w_word[lane]  = coef_read_data[48*lane_tap_partition[lane] +: 48];
+      always_ff @(posedge clk) begin
+        lane_tap_partition[lane] <= partition_of(lane, select_phase);
+        lane_x_exponent[lane]    <= slot_exponent_held[4*filter_slot(slot_k_held, partition_of(lane, select_phase)) +: 4];
+        lane_xg_exponent[lane]   <= slot_exponent_held[4*second_slot(slot_k_held, partition_of(lane, select_phase), paired) +: 4];
+      end
+    end else begin : g_absent
+      assign lane_tap_valid[lane]     = 1'b0;
+      assign lane_tap_partition[lane] = '0;
+      assign lane_x_exponent[lane]    = '0;
+      assign lane_xg_exponent[lane]   = '0;
     end
   end
-
-  assign pair_w_word = coef_read_data[48*pair_partition +: 48];
 
   // ==========================================================================
   // Bin operands
   // ==========================================================================
+  // E, C and P are selected from the working bank data straight into
+  // registers, so they arrive 4 cycles after the request and the wire from
+  // the banks carries no adder.
+  logic        bus_first;
+  logic [3:0]  error_select;
+  logic [3:0]  correction_select;
+  logic [3:0]  power_select;
+  logic [31:0] bus_error;
+  logic [31:0] bus_correction;
+  logic [31:0] bus_power;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_first <= 1'b0;
+    end else begin
+      bus_first <= tag_valid[2] & (select_phase == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_select      <= one_hot(error_bank(select_bin));
+    correction_select <= one_hot(correction_bank(select_bin));
+    power_select      <= one_hot(power_bank(select_bin));
+  end
+
+  assign bus_error      = pick32(wb_read_data, error_select, error_select);
+  assign bus_correction = pick32(wb_read_data, correction_select, correction_select);
+  assign bus_power      = pick32(wb_read_data, power_select, power_select);
+
   // In a paired pass the error registers carry x of the paired partition
   // instead, one tap a cycle, because the lane multiplies it in the gradient
-  // product. The sum feeds that product from a register.
+  // product. With one lane an update pass loads e with its parts exchanged,
+  // as that product needs.
+  localparam bit EXCHANGE = (LANE_COUNT == 1);
+
   logic [15:0] error_i;
   logic [15:0] error_q;
-  logic [16:0] error_sum;
   logic [31:0] correction_word;
 
   always_ff @(posedge clk) begin
     if (paired) begin
-      error_i   <= lane_xg_word[0][31:16];
-      error_q   <= lane_xg_word[0][15:0];
-      error_sum <= 17'(signed'(lane_xg_word[0][31:16])) + 17'(signed'(lane_xg_word[0][15:0]));
+      error_i <= lane_xg_source[31:16];
+      error_q <= lane_xg_source[15:0];
     end else if (bus_first) begin
-      error_i   <= bus_error[31:16];
-      error_q   <= bus_error[15:0];
-      error_sum <= 17'(signed'(bus_error[31:16])) + 17'(signed'(bus_error[15:0]));
+      error_i <= EXCHANGE ? bus_error[15:0] : bus_error[31:16];
+      error_q <= EXCHANGE ? bus_error[31:16] : bus_error[15:0];
     end
   end
 
@@ -447,7 +576,7 @@ module mac_pass
   step_normalizer u_normalizer (
     .clk        (clk),
     .capture    (bus_first),
-    .x_word     (lane_x_word[0]),
+    .x_word     (lane_x_source),
     .power_word (bus_power),
     .x_exponent (slot_exponent_held[4*slot_k_held +: 4]),
     .nmin       (nmin_held),
@@ -481,7 +610,6 @@ module mac_pass
     .xg_exponent          (lane_xg_exponent[0]),
     .error_i              (error_i),
     .error_q              (error_q),
-    .error_sum            (error_sum),
     .step_log             (step_log),
     .correction_i         (correction_i),
     .correction_q         (correction_q),
@@ -519,7 +647,6 @@ module mac_pass
     .xg_exponent          (lane_xg_exponent[1]),
     .error_i              (error_i),
     .error_q              (error_q),
-    .error_sum            (error_sum),
     .step_log             (step_log),
     .correction_i         (correction_i),
     .correction_q         (correction_q),
@@ -543,6 +670,8 @@ module mac_pass
   // ==========================================================================
   // Filter sum
   // ==========================================================================
+  // The rounding constant of Y16 is the start value of the sum, which keeps
+  // the adder off the way to the output words.
   logic        sum_first;
   logic [35:0] filter_sum_i;
   logic [35:0] filter_sum_q;
@@ -554,8 +683,8 @@ module mac_pass
   end
 
   always_comb begin
-    filter_next_i = sum_first ? '0 : filter_sum_i;
-    filter_next_q = sum_first ? '0 : filter_sum_q;
+    filter_next_i = sum_first ? 36'd8 : filter_sum_i;
+    filter_next_q = sum_first ? 36'd8 : filter_sum_q;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       filter_next_i = filter_next_i + 36'(signed'(lane_term_i[lane]));
       filter_next_q = filter_next_q + 36'(signed'(lane_term_q[lane]));
@@ -574,87 +703,44 @@ module mac_pass
   end
 
   // ==========================================================================
-  // Write plan
-  // ==========================================================================
-  // The writes of a bin go out after its last phase. Their banks, words and
-  // enables are registered a cycle early because they fan out to every
-  // output register.
-  logic [5:0] plan_bin;
-  logic [1:0] plan_phase;
-  logic [1:0] plan_y_bank;
-  logic [1:0] plan_wc_bank;
-  logic [1:0] plan_p_bank;
-  logic [3:0] y_area;
-  logic [3:0] wc_area;
-  logic [1:0] constrain_phase;
-  logic       constrain_lane;
-  logic       write_now;
-  logic       constrain_capture;
-  logic [3:0] write_enable;
-  logic [3:0] select_y;
-  logic [3:0] select_wc;
-
-  assign plan_bin        = tag_count[7][COUNT_W-1:PHASE_W];
-  assign plan_phase      = 2'(tag_count[7][PHASE_W-1:0]);
-  assign plan_y_bank     = wb_bank(plan_bin, 2'(ROT_Y));
-  assign plan_wc_bank    = wb_bank(plan_bin, 2'(ROT_WC));
-  assign plan_p_bank     = wb_bank(plan_bin, 2'(ROT_P));
-  assign y_area          = area_select_held ? 4'(AREA_Y1) : 4'(AREA_Y0);
-  assign wc_area         = area_select_held ? 4'(AREA_WC1) : 4'(AREA_WC0);
-  assign constrain_phase = 2'(int'(constrain_held) % PHASES);
-  assign constrain_lane  = 1'(int'(constrain_held) / PHASES);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_now         <= 1'b0;
-      constrain_capture <= 1'b0;
-    end else begin
-      write_now         <= tag_valid[7] & last_phase(plan_phase, paired);
-      constrain_capture <= tag_valid[7] & (plan_phase == constrain_phase);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_valid[7] && last_phase(plan_phase, paired)) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        select_y[bank]     <= 2'(bank) == plan_y_bank;
-        select_wc[bank]    <= 2'(bank) == plan_wc_bank;
-        write_enable[bank] <= (2'(bank) == plan_y_bank) | (2'(bank) == plan_p_bank) | (update_enable_held & (2'(bank) == plan_wc_bank));
-        if (2'(bank) == plan_y_bank) begin
-          wb_write_word[8*bank +: 8] <= wb_word(y_area, plan_bin);
-        end else if (2'(bank) == plan_wc_bank) begin
-          wb_write_word[8*bank +: 8] <= wb_word(wc_area, plan_bin);
-        end else begin
-          wb_write_word[8*bank +: 8] <= wb_word(4'(AREA_P), plan_bin);
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
   // Output words of a bin
   // ==========================================================================
-  // W'(c) is kept from its own phase until the last phase of the bin.
-  logic [47:0] constrain_held_word;
+  // Y16 and P of a bin are registered after its last phase and go to the
+  // bank multiplexer in the next cycle. W16 is registered in the phase of
+  // W'(c) and held until then, because the next bin's W'(c) comes at least
+  // two cycles later.
+  logic [5:0]  word_bin;
+  logic [1:0]  word_phase;
+  logic        word_now;
+  logic        constrain_capture;
   logic [47:0] constrain_word;
   logic [31:0] y_word;
   logic [31:0] wc_word;
+  logic [31:0] p_word;
 
-  always_ff @(posedge clk) begin
-    if (constrain_capture) begin
-      constrain_held_word <= lane_update_word[constrain_lane];
+  assign word_bin        = tag_count[8][COUNT_W-1:PHASE_W];
+  assign word_phase      = 2'(tag_count[7][PHASE_W-1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_now          <= 1'b0;
+      constrain_capture <= 1'b0;
+    end else begin
+      word_now          <= tag_valid[7] & last_phase(word_phase, paired);
+      constrain_capture <= tag_valid[7] & (word_phase == constrain_phase);
     end
   end
 
-  assign constrain_word = (constrain_phase == 2'(LAST_PHASE)) ? lane_update_word[constrain_lane] : constrain_held_word;
+  // With one lane the lane index is a constant, so that lane 1 stays unread
+  assign constrain_word = (LANE_COUNT == 1) ? lane_update_word[0] : lane_update_word[constrain_lane];
 
   function automatic logic [15:0] filter_output(input logic [35:0] sum);
-    logic signed [35:0] rounded;
-    rounded = (signed'(sum) + 36'sd8) >>> Y_ROUND_SHIFT;
-    if (rounded[35:15] == {21{rounded[35]}}) begin
-      return rounded[15:0];
+    logic signed [35:0] shifted;
+    shifted = signed'(sum) >>> Y_ROUND_SHIFT;
+    if (shifted[35:15] == {21{shifted[35]}}) begin
+      return shifted[15:0];
     end
-    return rounded[35] ? 16'h8000 : 16'h7fff;
+    return shifted[35] ? 16'h8000 : 16'h7fff;
   endfunction
 
   function automatic logic [15:0] constrain_output(input logic [23:0] coefficient);
@@ -666,30 +752,74 @@ module mac_pass
     return rounded[24] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  assign y_word  = {filter_output(filter_sum_i), filter_output(filter_sum_q)};
-  assign wc_word = {constrain_output(constrain_word[47:24]), constrain_output(constrain_word[23:0])};
+  always_ff @(posedge clk) begin
+    if (word_now) begin
+      y_word <= {filter_output(filter_sum_i), filter_output(filter_sum_q)};
+      p_word <= power_new;
+    end
+    if (constrain_capture) begin
+      wc_word <= {constrain_output(constrain_word[47:24]), constrain_output(constrain_word[23:0])};
+    end
+  end
 
   // ==========================================================================
   // Working bank writes
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wb_write <= '0;
-    end else begin
-      wb_write <= write_now ? write_enable : '0;
+  // Banks, words and enables are planned with the output words, so that the
+  // cycle that follows holds only the bank multiplexer.
+  logic [1:0] plan_y_bank;
+  logic [1:0] plan_wc_bank;
+  logic [1:0] plan_p_bank;
+  logic [3:0] y_area;
+  logic [3:0] wc_area;
+  logic       write_now;
+  logic [3:0] write_enable;
+  logic [3:0] select_y;
+  logic [3:0] select_wc;
+
+  assign plan_y_bank  = wb_bank(word_bin, 2'(ROT_Y));
+  assign plan_wc_bank = wb_bank(word_bin, 2'(ROT_WC));
+  assign plan_p_bank  = wb_bank(word_bin, 2'(ROT_P));
+  assign y_area       = area_select_held ? 4'(AREA_Y1) : 4'(AREA_Y0);
+  assign wc_area      = area_select_held ? 4'(AREA_WC1) : 4'(AREA_WC0);
+
+  always_ff @(posedge clk) begin
+    if (word_now) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        select_y[bank]     <= 2'(bank) == plan_y_bank;
+        select_wc[bank]    <= 2'(bank) == plan_wc_bank;
+        write_enable[bank] <= (2'(bank) == plan_y_bank) | (2'(bank) == plan_p_bank) | (update_enable_held & (2'(bank) == plan_wc_bank));
+        if (2'(bank) == plan_y_bank) begin
+          wb_write_word[8*bank +: 8] <= wb_word(y_area, word_bin);
+        end else if (2'(bank) == plan_wc_bank) begin
+          wb_write_word[8*bank +: 8] <= wb_word(wc_area, word_bin);
+        end else begin
+          wb_write_word[8*bank +: 8] <= wb_word(4'(AREA_P), word_bin);
+        end
+      end
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_now <= 1'b0;
+      wb_write  <= '0;
+    end else begin
+      write_now <= word_now;
+      wb_write  <= write_now ? write_enable : '0;
+    end
+  end
+
+  // The data register loads in every cycle, because the banks read it only
+  // with wb_write, and no enable then fans out over its 128 bits.
   always_ff @(posedge clk) begin
-    if (write_now) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (select_y[bank]) begin
-          wb_write_data[32*bank +: 32] <= y_word;
-        end else if (select_wc[bank]) begin
-          wb_write_data[32*bank +: 32] <= wc_word;
-        end else begin
-          wb_write_data[32*bank +: 32] <= power_new;
-        end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (select_y[bank]) begin
+        wb_write_data[32*bank +: 32] <= y_word;
+      end else if (select_wc[bank]) begin
+        wb_write_data[32*bank +: 32] <= wc_word;
+      end else begin
+        wb_write_data[32*bank +: 32] <= p_word;
       end
     end
   end
@@ -705,8 +835,6 @@ module mac_pass
     return (absolute_i > absolute_q) ? absolute_i : absolute_q;
   endfunction
 
-  logic [31:0] y_written;
-  logic [31:0] wc_written;
   logic [15:0] y_level;
   logic [15:0] wc_level;
   logic [15:0] y_running;
@@ -718,12 +846,8 @@ module mac_pass
   logic        pass_end;
 
   always_ff @(posedge clk) begin
-    if (write_now) begin
-      y_written  <= y_word;
-      wc_written <= wc_word;
-    end
-    y_level  <= part_level(y_written);
-    wc_level <= part_level(wc_written);
+    y_level  <= part_level(y_word);
+    wc_level <= part_level(wc_word);
   end
 
   assign track_now       = tag_valid[DEPTH] & last_phase(2'(tag_count[DEPTH][PHASE_W-1:0]), paired);
@@ -809,5 +933,6 @@ module mac_pass
   a_history_quiet   : assert property (@(posedge clk) hb_write |-> !issue && !init_active);
   a_one_read_a_unit : assert property (@(posedge clk) (issue_requests[0] <= 3'd1) && (issue_requests[1] <= 3'd1) && (issue_requests[2] <= 3'd1) && (issue_requests[3] <= 3'd1));
   a_paired_no_write : assert property (@(posedge clk) paired |-> coef_write_enable == '0);
+  a_read_ahead_idle : assert property (@(posedge clk) start |-> read_ahead == '0);
 
 endmodule
