@@ -929,10 +929,10 @@ module mac_pass
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_start_idle      : assert property (@(posedge clk) start |-> !active && !init_active);
-  a_history_quiet   : assert property (@(posedge clk) hb_write |-> !issue && !init_active);
-  a_one_read_a_unit : assert property (@(posedge clk) (issue_requests[0] <= 3'd1) && (issue_requests[1] <= 3'd1) && (issue_requests[2] <= 3'd1) && (issue_requests[3] <= 3'd1));
-  a_paired_no_write : assert property (@(posedge clk) paired |-> coef_write_enable == '0);
-  a_read_ahead_idle : assert property (@(posedge clk) start |-> read_ahead == '0);
+  a_start_idle      : assert property (@(posedge clk) disable iff (!rst_n) start |-> !active && !init_active);
+  a_history_quiet   : assert property (@(posedge clk) disable iff (!rst_n) hb_write |-> !issue && !init_active);
+  a_one_read_a_unit : assert property (@(posedge clk) disable iff (!rst_n) (issue_requests[0] <= 3'd1) && (issue_requests[1] <= 3'd1) && (issue_requests[2] <= 3'd1) && (issue_requests[3] <= 3'd1));
+  a_paired_no_write : assert property (@(posedge clk) disable iff (!rst_n) paired |-> coef_write_enable == '0);
+  a_read_ahead_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> read_ahead == '0);
 
 endmodule

@@ -6,3 +6,4 @@
 lint_off -file "*/sg13g2_sram/verilog/*"
 lint_off -rule UNUSEDPARAM -file "*/triangulum_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/triangulum_pkg.sv"
+lint_off -rule SYNCASYNCNET -file "*/rtl/mac_pass.sv"
