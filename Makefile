@@ -62,7 +62,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place timing cts route final early check-floorplan check-floorplan-bad \
-        equivalence equivalence-run picture signoff-checks ci clean
+        equivalence equivalence-run picture picture-routed signoff-checks ci clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -169,6 +169,10 @@ equivalence-run:
 picture: place
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+picture-routed: final
+	mkdir -p runs
+	PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
 signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench

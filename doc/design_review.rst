@@ -115,9 +115,13 @@ The findings are listed below in the order in which they were raised.
      - Without a full-adder cell two lanes may synthesize above 40,000
        cells, so the sizing rule would select one lane.
      - Medium
-     - The rule stands. Complex products use three multipliers with
-       Booth recoding; schedule and floorplan are kept for both values.
-     - First-synthesis record with the cell counts for LANES = 1 and 2.
+     - The rule stands, and it picked one lane: 59,619 cells against
+       70,326 with two. The engine's twiddle products use three
+       multipliers; the lane products use four Booth multipliers, so
+       that no pre-adder sits at the end of the long buses from the
+       macros. Schedule and floorplan are kept for both values.
+     - First-synthesis record (runs, run 1) with the cell counts for
+       LANES = 1 and 2.
    * - DR-11
      - The cell ceiling of the limits (66,000, so 99,000 synthesized
        cells) is twice the planned size.

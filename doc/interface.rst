@@ -105,11 +105,14 @@ resource, and their outcome.
    * - A ring access while ``rst_n`` is low, during the init of the
        reset synchronizers or during a handover
      - NOT_READY; the access has no effect.
-   * - A ring access that is accepted by the core just before a handover
-       stops ``clk_core``
-     - The core completes it when the clock resumes. The response can
-       read NOT_READY although a write took effect, so a NOT_READY write
-       is read back.
+   * - A ring access offered while a MODE write starts a handover
+     - The MODE write is acknowledged before the old clock stops, and its
+       acknowledge stays high until the new clock runs, so no other
+       access starts during the handover. An access offered then is
+       answered NOT_READY and has no effect.
+   * - A ring write to a read-only register other than STATUS
+     - No effect; the status is OK. Bytes 13 to 16 of every response
+       other than a read answered OK are zero.
    * - ``ring_rst_n`` during an access
      - The core either completes the access with the held address and
        data or never sees it; a setting is never written with other

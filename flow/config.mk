@@ -40,8 +40,8 @@ SYNTH_SDC       := constraints/func_w.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 # Outline and margins in um; the specification derives them.
-DIE_WIDTH       := 3399.84
-DIE_HEIGHT      := 850.50
+DIE_WIDTH       := 3656.64
+DIE_HEIGHT      := 914.76
 CORE_MARGIN_X   := 9.6
 CORE_MARGIN_Y   := 7.56
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl - picture of the placed layout
+# picture.tcl - pictures of the placed and routed layout
 # ============================================================================
 # Runs in openroad, which draws offscreen.
 read_lef $::env(TECH_LEF)
@@ -7,6 +7,12 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-read_def $::env(FLOW_DIR)/placed.def
+# The routed picture is drawn when a final DEF exists.
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+if {$stage eq "routed"} {
+    read_def $::env(FLOW_DIR)/final/triangulum.def
+} else {
+    read_def $::env(FLOW_DIR)/placed.def
+}
 
-save_image -width 1600 runs/placed.png
+save_image -width 1600 runs/$stage.png
