@@ -26,6 +26,11 @@ estimate_parasitics -placement
 repair_design
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
+# Sizing and buffering for setup on the placed wires, so that the placed
+# timing is judged as the tree stage will start from.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
 # Global placement leaves the tie cells of the macros' test and delay pins on
 # the pins themselves, inside the keep-outs; legal rows move them out.
 detailed_placement
