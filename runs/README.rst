@@ -1,0 +1,58 @@
+==============
+Triangulum runs
+==============
+
+The table lists every run that decided something, with the stage it
+reached and its main figures. Setup and hold slacks are at the slow
+corner in func_w unless marked, with 5% derates and the specification's
+uncertainties. The records beside this file give the paths, causes and
+fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router violations
+     - Cells, std-cell area
+   * - 1
+     - 4eb4df4
+     - Synthesis, LANES = 1 and 2
+     - +0.21 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,619, 814,874 um2 (LANES = 1); 70,326, 958,891 um2 (LANES = 2)
+   * - 2
+     - 1f152e4
+     - Placement
+     - -3.54
+     - -366.7
+     - -0.70 (no hold repair)
+     - n/a
+     - n/a
+     - 65,889 placed, 1,745,403 um2 with macros
+   * - 3
+     - 21bb91f
+     - GDS, on the placement of run 2
+     - +0.280 (routed)
+     - 0
+     - +0.068 (fast)
+     - 0 (55 with track reservation)
+     - 0
+     - 96,979 fill cells
+   * - 4
+     - d0da9c7
+     - GDS, retimed RTL, 52% outline
+     - -1.29 placed, +0.290 routed
+     - -52.3 placed, 0 routed
+     - +0.080 (fast, routed)
+     - 0
+     - 0
+     - 60,038, 827,196 um2
