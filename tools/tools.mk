@@ -32,6 +32,24 @@ layout_run = $(LAYOUT) -log $(2) $(1) > /dev/null && $(LOG_CHECK) $(2)
 # ----------------------------------------------------------------------------
 SIMULATION = poppy sim --seed $(SEED)
 
+# Gate-level runs with delays from SDF. Time runs in steps of 1 ps, since
+# the kit's cell models are written at 10 ps. Timing-check violations are
+# listed beside the log (.tchk). Two lines are added to the log for the
+# checks: how much of the SDF was annotated, and how many timing checks
+# were violated.
+# $(call sdf_simulation,TOP,FILES,SCOPE,SDF,min|max,LOG)
+sdf_simulation = $(SIMULATION) --threads $(THREADS) --build-threads $(THREADS) \
+    --timescale-override 1ns/1ps --top $(1) \
+    -sdf $(5):$(3)=$(4) -tchk_report $(basename $(6)).tchk $(2) > $(6) 2>&1 && \
+    sed -nE \
+        -e 's/^\[sdf\] .*cells ([0-9]+)\/([0-9]+) matched.*IOPATH ([0-9]+) \(([0-9]+) applied\).*INTERCONNECT\/PORT ([0-9]+) \(([0-9]+) applied.*/delays: \1 of \2 cells, \4 of \3 paths, \6 of \5 wires annotated/p' \
+        -e 's/^\[tchk\] .*: ([0-9]+) violation.*/timing checks: \1 violations/p' \
+        $(6) > $(6).sum && cat $(6).sum >> $(6) && rm $(6).sum
+
+# A netlist runs in four states from X on the kit's cell models, without
+# their specify blocks, and on the macros' functional models.
+GATE_SIMULATION = $(SIMULATION) -nospecify -DFUNCTIONAL --threads $(THREADS) --build-threads $(THREADS)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
