@@ -40,7 +40,7 @@ export PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_M5_OFFSET
 export STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSET
 export PLACE_DENSITY TARGET_UTILIZATION UTILIZATION_MARGIN
-export SCAN_CHAINS SCAN_MAP SCAN_CLOCK_ROOTS LOCKUP_CELL TIE_HIGH_CELL SCAN_BUFFER
+export SCAN_CHAINS SCAN_MAP SCAN_CLOCK_ROOTS LOCKUP_CELL TIE_HIGH_CELL SCAN_BUFFER SCAN_OUTPUT_GATE
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -176,6 +176,127 @@ picture-routed: final
 
 signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Clock checks of the final layout
+# ----------------------------------------------------------------------------
+CLOCK_CHECK_DIR := $(BUILD)/clock_check
+HANDOVER_DIR    := $(BUILD)/handover
+
+export CLOCK_CHECK_DIR HANDOVER_DIR
+
+.PHONY: clock-check clock-check-bad handover handover-bad
+
+clock-check:
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	@$(call layout_run,scripts/clock_check.tcl,$(CLOCK_CHECK_DIR)/clock_check.log); \
+	status=$$?; \
+	grep -E "^(PASS|FAIL) |^clock_check: " $(CLOCK_CHECK_DIR)/clock_check.log; \
+	exit $$status
+
+# A register of the west half moved 3 mm east must break the skew of
+# clk_core in both modes.
+CLOCK_FAULT := u_registers/margin[9]$$_DFFE_PP0P_ 3000
+
+clock-check-bad:
+	@mkdir -p $(CLOCK_CHECK_DIR)/moved
+	@CLOCK_CHECK_DIR=$(CLOCK_CHECK_DIR)/moved CLOCK_CHECK_MOVE='$(CLOCK_FAULT)' \
+	    $(call layout_run,scripts/clock_check.tcl,$(CLOCK_CHECK_DIR)/moved/clock_check.log) && \
+	    { echo "clock-check-bad: the moved sink passed"; exit 1; }; \
+	log=$(CLOCK_CHECK_DIR)/moved/clock_check.log; \
+	grep -E "^FAIL|faulty copy" $$log; \
+	for mode in func_w func_n; do \
+	    grep -qE "^FAIL $$mode +clk_core +skew" $$log || \
+	        { echo "clock-check-bad: no skew failure in $$mode"; exit 1; }; \
+	done; \
+	echo "clock-check-bad: the moved sink was found"
+
+# The handover bench runs the clock mux and the clock path to the MODE flop,
+# cut out of the final netlist, on the delays of the layout at both corners.
+# HANDOVER_CUT_ARGS = --bypass-sync cuts a faulty copy whose synchronizers
+# are bypassed.
+CELL_MODELS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+HANDOVER_BENCH    := tests/handover/pulse_monitor.sv tests/handover/handover_tb.sv
+HANDOVER_SELECT   := u_registers/mode
+HANDOVER_OFFSETS  := 101
+HANDOVER_CUT_ARGS :=
+PULSE_LIMIT       := 3.5
+SLOW_PERIOD       := 9.523
+HANDOVER_CYCLES   := 6
+
+handover_files = $(HANDOVER_BENCH) $(HANDOVER_DIR)/cut.v $(CELL_MODELS) +offsets=$(HANDOVER_OFFSETS)
+
+handover:
+	@mkdir -p $(HANDOVER_DIR)
+	@$(call layout_run,scripts/handover.tcl,$(HANDOVER_DIR)/sdf.log)
+	@python3 scripts/handover.py cut --netlist $(FINAL_DIR)/$(TOP).v --models $(CELL_MODELS) \
+	    --select $(HANDOVER_SELECT) --out $(HANDOVER_DIR)/cut $(HANDOVER_CUT_ARGS) \
+	    --sdf $(HANDOVER_DIR)/$(TOP)_slow.sdf $(HANDOVER_DIR)/$(TOP)_fast.sdf
+	@$(call sdf_simulation,handover_tb,$(handover_files),handover_tb.dut,$(HANDOVER_DIR)/cut_slow.sdf,max,$(HANDOVER_DIR)/sim_slow.log)
+	@$(call sdf_simulation,handover_tb,$(handover_files),handover_tb.dut,$(HANDOVER_DIR)/cut_fast.sdf,min,$(HANDOVER_DIR)/sim_fast.log)
+	@python3 scripts/handover.py report --pulse-limit $(PULSE_LIMIT) --slow-period $(SLOW_PERIOD) \
+	    --handover-cycles $(HANDOVER_CYCLES) --offsets $(HANDOVER_OFFSETS) \
+	    $(HANDOVER_DIR)/sim_slow.log $(HANDOVER_DIR)/sim_fast.log
+
+# With the synchronizers bypassed the gates overlap, which must show as
+# short low phases of clk_core at both corners.
+handover-bad:
+	@mkdir -p $(HANDOVER_DIR)
+	@$(MAKE) --no-print-directory handover HANDOVER_CUT_ARGS=--bypass-sync \
+	    HANDOVER_DIR=$(HANDOVER_DIR)/bypass > $(HANDOVER_DIR)/bypass.log 2>&1 && \
+	    { echo "handover-bad: the faulty copy passed"; exit 1; }; \
+	grep -E "^FAIL|bypassed" $(HANDOVER_DIR)/bypass.log; \
+	for corner in slow fast; do \
+	    grep -qE "^FAIL $$corner +mux +shortest low" $(HANDOVER_DIR)/bypass.log || \
+	        { echo "handover-bad: no short low phase at the $$corner corner"; exit 1; }; \
+	done; \
+	echo "handover-bad: the bypassed synchronizers were found"
+
+# ----------------------------------------------------------------------------
+# Gate-level checks of the final netlist
+# ----------------------------------------------------------------------------
+SCAN_DIR    := $(BUILD)/scan
+XCHECK_DIR  := $(BUILD)/xcheck
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
+GATE_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(foreach m,$(MACRO_MASTERS),$(SRAM_MODELS)/$(m).v) \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+GATE_ARGS    = --netlist $(FINAL_DIR)/$(TOP).v --liberty "$(LIB_SLOW) $(MACRO_LIBS_SLOW)" \
+               --simulator "$(GATE_SIMULATION)" --models "$(GATE_MODELS)"
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+
+scan-shift: final
+	python3 scripts/scan_shift.py $(GATE_ARGS) --out $(SCAN_DIR)
+
+# Each fault must fail its own row: the swap cuts flops off the chains, and
+# the tied reset breaks the shift of chain 3.
+SCAN_FAULTS := swap:all reset:3
+
+scan-shift-bad: final
+	@mkdir -p $(SCAN_DIR)
+	@for pair in $(SCAN_FAULTS); do \
+	    fault=$${pair%%:*}; row=$${pair#*:}; \
+	    python3 scripts/scan_shift.py $(GATE_ARGS) --break $$fault --out $(SCAN_DIR)/$$fault \
+	        > $(SCAN_DIR)/$$fault.log 2>&1 && { echo "scan-shift-bad: the $$fault fault passed"; exit 1; }; \
+	    grep -E "faulty copy|FAIL|passed, " $(SCAN_DIR)/$$fault.log; \
+	    grep -qE "^$$row .*FAIL" $(SCAN_DIR)/$$fault.log || \
+	        { echo "scan-shift-bad: the $$fault fault did not fail row $$row"; exit 1; }; \
+	done; \
+	echo "scan-shift-bad: every fault was found"
+
+xcheck: final
+	python3 scripts/xcheck.py $(GATE_ARGS) --out $(XCHECK_DIR)
+
+xcheck-bad: final
+	@mkdir -p $(XCHECK_DIR)
+	@python3 scripts/xcheck.py $(GATE_ARGS) --break can_valid --out $(XCHECK_DIR)/can_valid \
+	    > $(XCHECK_DIR)/can_valid.log 2>&1 && { echo "xcheck-bad: the fault passed"; exit 1; }; \
+	grep -E "faulty copy|FAIL|passed, " $(XCHECK_DIR)/can_valid.log; \
+	grep -q "^output can_valid: FAIL" $(XCHECK_DIR)/can_valid.log && echo "xcheck-bad: the fault was found"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,217 @@
+# ============================================================================
+# clock_check.tcl - clock insertion and skew of the final layout
+# ============================================================================
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+set check_dir $::env(CLOCK_CHECK_DIR)
+file mkdir $check_dir
+
+read_db $flow_dir/final/$top.odb
+set_wire_values
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Faulty copy
+# ----------------------------------------------------------------------------
+# CLOCK_CHECK_MOVE names a sink and a distance in um along x. The sink is
+# moved, placed legally again and its nets routed again before extraction,
+# which shows that the figures fail on a stretched tree.
+if {[info exists ::env(CLOCK_CHECK_MOVE)] && $::env(CLOCK_CHECK_MOVE) ne ""} {
+    lassign $::env(CLOCK_CHECK_MOVE) sink_name distance
+    set sink [$block findInst $sink_name]
+    if {$sink eq "NULL"} {
+        error "clock_check: no instance $sink_name to move"
+    }
+
+    remove_fillers
+    lassign [$sink getLocation] x y
+    $sink setLocation [expr {$x + round($distance * [$block getDbUnitsPerMicron])}] $y
+    detailed_placement
+
+    foreach iterm [$sink getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route
+    detailed_route \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    puts "clock_check: faulty copy, $sink_name moved by $distance um"
+}
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+set insertion_limit $::env(CLOCK_MAX_INSERTION)
+set skew_limits     [dict create {*}$::env(CLOCK_MAX_SKEW)]
+set macro_count     10
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+set modes      {func_w func_n}
+set slow_views [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+
+set ::clock_tree_built 1
+foreach mode $modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_views
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $check_dir/$top.spef
+read_spef $check_dir/$top.spef
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# Register clock pins come from the timer, and the macro clock pins from the
+# database, so that a macro that the timer does not see as a register still
+# counts.
+set macro_pins {}
+set macros_found 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros_found
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+            lappend macro_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+
+set sink_names [dict create]
+foreach name $macro_pins {
+    dict set sink_names $name macro
+}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $sink_names $name]} {
+        dict set sink_names $name register
+    }
+}
+
+# The registers of the clock mux run on the source clocks and belong to
+# neither tree.
+proc in_clock_mux {name} {
+    foreach pattern $::env(CLOCK_MUX_CELLS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Late arrival of the rising clock edge at a sink, by clock. The arrivals
+# carry the late derate of the constraints.
+proc sink_arrivals {name scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $name]}
+    set arrivals [dict create]
+    foreach {- clock rise fall} [regexp -all -inline {\((\S+) \^\) r \S+:(\S+) f \S+:(\S+)} $text] {
+        foreach late [list $rise $fall] {
+            if {$late ne "---"} {
+                dict set arrivals $clock $late
+            }
+        }
+    }
+    return $arrivals
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+set failures 0
+
+proc verdict {ok text} {
+    global failures
+    puts [format "%-4s %s" [expr {$ok ? "PASS" : "FAIL"}] $text]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+proc spread {values} {
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+verdict [expr {$macros_found == $macro_count && [llength $macro_pins] > 0}] \
+    [format "%-7s %-9s %-10s %d macros with %d clock pins, %d macros expected" \
+        layout macros count $macros_found [llength $macro_pins] $macro_count]
+
+foreach mode $modes {
+    set scene ${mode}_slow
+    set_scene $scene
+    set core_arrivals  {}
+    set macro_arrivals {}
+    set ring_arrivals  {}
+    set missing {}
+    dict for {name kind} $sink_names {
+        set arrivals [sink_arrivals $name $scene]
+        if {[dict exists $arrivals clk_core]} {
+            lappend core_arrivals [dict get $arrivals clk_core]
+            if {$kind eq "macro"} {
+                lappend macro_arrivals [dict get $arrivals clk_core]
+            }
+        } elseif {[dict exists $arrivals clk_ring]} {
+            lappend ring_arrivals [dict get $arrivals clk_ring]
+        } elseif {$kind eq "macro" || ![in_clock_mux $name]} {
+            lappend missing $name
+        }
+    }
+
+    # A sink without an arrival leaves every figure of its mode undecided.
+    if {[llength $missing] > 0} {
+        verdict 0 [format "%-7s %-9s %-10s %d sinks without a clock arrival, first %s" \
+            $mode any sinks [llength $missing] [lindex $missing 0]]
+    }
+    set complete [expr {[llength $missing] == 0 && [llength $macro_arrivals] == [llength $macro_pins]}]
+    set partial [expr {$complete ? "" : ", sinks missing"}]
+
+    if {[llength $core_arrivals] > 0} {
+        lassign [spread $core_arrivals] first last
+        set macro_span none
+        if {[llength $macro_arrivals] > 0} {
+            set macro_span [format "%.3f to %.3f ns" {*}[spread $macro_arrivals]]
+        }
+        set core_skew [expr {$last - $first}]
+        set core_skew_limit [dict get $skew_limits clk_core]
+        verdict [expr {$complete && $last <= $insertion_limit}] \
+            [format "%-7s %-9s %-10s %6.3f ns, limit %5.3f ns (%d sinks, %d macro pins %s%s)" \
+                $mode clk_core insertion $last $insertion_limit \
+                [llength $core_arrivals] [llength $macro_arrivals] $macro_span $partial]
+        verdict [expr {$complete && $core_skew <= $core_skew_limit}] \
+            [format "%-7s %-9s %-10s %6.3f ns, limit %5.3f ns (arrivals %.3f to %.3f ns%s)" \
+                $mode clk_core skew $core_skew $core_skew_limit $first $last $partial]
+    } else {
+        verdict 0 [format "%-7s %-9s %-10s no sink has an arrival" $mode clk_core insertion]
+        verdict 0 [format "%-7s %-9s %-10s no sink has an arrival" $mode clk_core skew]
+    }
+
+    if {[llength $ring_arrivals] > 0} {
+        lassign [spread $ring_arrivals] first last
+        set ring_skew [expr {$last - $first}]
+        set ring_skew_limit [dict get $skew_limits clk_ring]
+        verdict [expr {$complete && $ring_skew <= $ring_skew_limit}] \
+            [format "%-7s %-9s %-10s %6.3f ns, limit %5.3f ns (%d sinks, arrivals %.3f to %.3f ns%s)" \
+                $mode clk_ring skew $ring_skew $ring_skew_limit [llength $ring_arrivals] $first $last $partial]
+    } else {
+        verdict 0 [format "%-7s %-9s %-10s no sink has an arrival" $mode clk_ring skew]
+    }
+}
+
+if {$failures > 0} {
+    puts "clock_check: $failures of the figures failed or are missing"
+    exit 1
+}
+puts "clock_check: every figure is within its limit"

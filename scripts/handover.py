@@ -1,0 +1,408 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handover.py - clock mux cut-out and handover figures
+# ============================================================================
+import argparse
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Cell views
+# ----------------------------------------------------------------------------
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
+
+# Synchronizer first stages, whose setup and hold windows the sources cross
+# by design
+FIRST_STAGES = (
+    "u_clock_mux/u_sync_w/stage1",
+    "u_clock_mux/u_sync_n/stage1",
+    "u_clock_mux/u_reset_n/u_sync/stage1",
+)
+
+# Flops that the faulty copy takes out, so that each side state follows its
+# request at once
+SYNC_STAGES = (
+    "u_clock_mux/u_sync_w/stage",
+    "u_clock_mux/u_sync_n/stage",
+)
+
+LEAF_NAME = "leaf_register"
+
+
+def read_outputs(models):
+    outputs = {}
+    module = None
+    for path in models:
+        for line in open(path):
+            found = re.match(r"\s*module\s+(\w+)", line)
+            if found:
+                module = found.group(1)
+                outputs[module] = set()
+                continue
+            found = re.match(r"\s*output\s+([^;]+);", line)
+            if found and module:
+                outputs[module].update(name.strip() for name in found.group(1).split(","))
+    return outputs
+
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# Nets keep the form in which the netlist writes them: a plain name, a bit
+# of a bus, or an escaped name with one space behind it. Instances are known
+# by their plain names.
+NAME = r"(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def written(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        return name + " "
+    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
+        return name
+    return "\\" + name + " "
+
+
+def read_netlist(path):
+    text = open(path).read()
+    header = re.search(r"module\s+(\w+)\s*\((.*?)\);", text, re.S)
+    body = text[header.end():]
+    inputs = set()
+    for found in re.finditer(r"^\s*input\s+(\[[^\]]*\]\s*)?([^;]+);", body, re.M):
+        for name in found.group(2).split(","):
+            inputs.add(written(name))
+    instances = {}
+    pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+" + NAME + r"\s*\((.*?)\);", re.M | re.S)
+    for found in pattern.finditer(body):
+        cell, name, connections = found.group(1), plain(found.group(2)), found.group(3)
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*" + NAME + r"?\s*\)", connections):
+            if pin.group(2):
+                pins[pin.group(1)] = written(pin.group(2))
+        instances[name] = (cell, pins)
+    return inputs, instances
+
+
+def cut(inputs, instances, outputs, select, bypass):
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in outputs.get(cell, ()):
+                drivers[net] = (name, pin)
+
+    select = written(select)
+    if select not in drivers:
+        sys.exit(f"handover: no driver of the select net {select}")
+    leaf = drivers[select][0]
+
+    # Backward cone of every clock mux pin and of the leaf's clock pin. The
+    # leaf's data, scan and reset pins are cut and driven by the bench.
+    kept = {}
+    ports = {}
+    pending = []
+    for name, (cell, pins) in instances.items():
+        if name.startswith("u_clock_mux/") or name == leaf:
+            kept[name] = cell
+            for pin, net in pins.items():
+                if pin in outputs.get(cell, ()):
+                    continue
+                if name == leaf and pin != "CLK":
+                    ports[net] = f"leaf_{pin}"
+                else:
+                    pending.append(net)
+
+    seen = set()
+    strangers = []
+    while pending:
+        net = pending.pop()
+        if net in seen or net in ports:
+            continue
+        seen.add(net)
+        if net in inputs:
+            ports[net] = net
+            continue
+        if net not in drivers:
+            strangers.append(f"{net} (no driver)")
+            continue
+        name, _ = drivers[net]
+        if name in kept:
+            continue
+        cell, pins = instances[name]
+        if SEQUENTIAL.match(cell) or not cell.startswith("sg13g2_"):
+            strangers.append(f"{net} (driven by {cell} {name})")
+            continue
+        kept[name] = cell
+        pending.extend(net for pin, net in pins.items() if pin not in outputs[cell])
+
+    if strangers:
+        sys.exit("handover: the cut-out reaches beyond the mux and the leaf: " + ", ".join(strangers))
+
+    assigns = []
+    if bypass:
+        for prefix in SYNC_STAGES:
+            first = next(name for name in kept if name.startswith(prefix + "1"))
+            last = next(name for name in kept if name.startswith(prefix + "2"))
+            request = instances[first][1]["D"]
+            state = instances[last][1]["Q"]
+            for name in [name for name in kept if name.startswith(prefix)]:
+                del kept[name]
+            assigns.append((state, request))
+
+    return leaf, kept, ports, assigns
+
+
+def write_cut(path, module, leaf, kept, ports, assigns, instances, outputs, monitors):
+    nets = set()
+    for name in kept:
+        nets.update(instances[name][1].values())
+    port_names = sorted(set(ports.values())) + sorted(monitors)
+    with open(path, "w") as stream:
+        stream.write(f"// Cut out of the final netlist; {LEAF_NAME} is {leaf}\n")
+        stream.write(f"module {module} (\n  " + ",\n  ".join(port_names) + "\n);\n\n")
+        for net, port in sorted(ports.items(), key=lambda item: item[1]):
+            stream.write(f"  input {port};\n")
+        for port in sorted(monitors):
+            stream.write(f"  output {port};\n")
+        stream.write("\n")
+        for net in sorted(nets | {state for state, _ in assigns}):
+            if ports.get(net) != net:
+                stream.write(f"  wire {net};\n")
+        stream.write("\n")
+        for net, port in sorted(ports.items(), key=lambda item: item[1]):
+            if net != port:
+                stream.write(f"  assign {net} = {port};\n")
+        for port, net in sorted(monitors.items()):
+            stream.write(f"  assign {port} = {net};\n")
+        for state, request in assigns:
+            stream.write(f"  assign {state} = {request};\n")
+        stream.write("\n")
+        for name in sorted(kept):
+            cell, pins = instances[name]
+            shown = LEAF_NAME if name == leaf else written(name)
+            connections = ",\n    ".join(f".{pin}({net})" for pin, net in sorted(pins.items()))
+            stream.write(f"  {cell} {shown} (\n    {connections}\n  );\n")
+        stream.write("\nendmodule\n")
+
+
+# ----------------------------------------------------------------------------
+# Delays
+# ----------------------------------------------------------------------------
+def sdf_plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def sdf_split(reference):
+    # The last divider that is not escaped separates instance and pin.
+    found = re.match(r"(.*[^\\])/(\w+)$", reference)
+    if not found:
+        return None, reference
+    return sdf_plain(found.group(1)), found.group(2)
+
+
+def sdf_name(name, leaf):
+    if name == leaf:
+        return LEAF_NAME
+    return re.sub(r"([^\w])", r"\\\1", name)
+
+
+def filter_sdf(source, target, module, leaf, kept, ports):
+    inputs = {port for net, port in ports.items() if net == port}
+    blocks = []
+    current = []
+    header = []
+    for line in open(source):
+        if line.startswith(" (CELL"):
+            if current:
+                blocks.append(current)
+            current = [line]
+        elif current:
+            current.append(line)
+        else:
+            header.append(line)
+    if current:
+        blocks.append(current)
+    # The last block ends with the file's closing bracket.
+    closing = blocks[-1].pop()
+
+    design = re.search(r'\(DESIGN "([^"]*)"\)', "".join(header)).group(1)
+    with open(target, "w") as stream:
+        for line in header:
+            stream.write(line.replace(f'"{design}"', f'"{module}"'))
+        for block in blocks:
+            instance = next((re.match(r"\s*\(INSTANCE\s*(\S*)\)", line) for line in block
+                             if line.lstrip().startswith("(INSTANCE")), None)
+            name = sdf_plain(instance.group(1)) if instance and instance.group(1) else ""
+            if name == "":
+                stream.write(top_block(block, design, module, leaf, kept, inputs))
+            elif name in kept:
+                stream.write(cell_block(block, name, leaf))
+        stream.write(closing)
+
+
+def top_block(block, design, module, leaf, kept, inputs):
+    lines = []
+    for line in block:
+        found = re.match(r"(\s*\(INTERCONNECT\s+)(\S+)\s+(\S+)(.*)", line)
+        if not found:
+            lines.append(line.replace(f'"{design}"', f'"{module}"'))
+            continue
+        ends = []
+        for reference in (found.group(2), found.group(3)):
+            instance, pin = sdf_split(reference)
+            if instance is None:
+                ends.append(pin if pin in inputs else None)
+            else:
+                ends.append(f"{sdf_name(instance, leaf)}/{pin}" if instance in kept else None)
+        if None not in ends:
+            lines.append(f"{found.group(1)}{ends[0]} {ends[1]}{found.group(4)}\n")
+    return "".join(lines)
+
+
+def cell_block(block, name, leaf):
+    lines = []
+    depth = 0
+    skipping = False
+    first_stage = any(name.startswith(stage) for stage in FIRST_STAGES)
+    for line in block:
+        if first_stage and line.lstrip().startswith("(TIMINGCHECK"):
+            skipping = True
+            depth = 0
+        if skipping:
+            depth += line.count("(") - line.count(")")
+            if depth <= 0:
+                skipping = False
+            continue
+        if line.lstrip().startswith("(INSTANCE"):
+            line = f"  (INSTANCE {sdf_name(name, leaf)})\n"
+        lines.append(line)
+    return "".join(lines)
+
+
+def command_cut(arguments):
+    outputs = read_outputs(arguments.models)
+    inputs, instances = read_netlist(arguments.netlist)
+    leaf, kept, ports, assigns = cut(inputs, instances, outputs, arguments.select, arguments.bypass_sync)
+
+    expected = {"clk_w", "clk_n", "scan_clk", "scan_mode", "rst_n",
+                "leaf_D", "leaf_SCD", "leaf_SCE", "leaf_RESET_B"}
+    if set(ports.values()) != expected:
+        sys.exit(f"handover: the cut-out has the inputs {sorted(ports.values())}, not {sorted(expected)}")
+
+    clock_out = instances["u_clock_mux/u_clk_out"][1]["X"]
+    monitors = {
+        "clk_core": clock_out,
+        "select": written(arguments.select),
+        "gated_w": instances["u_clock_mux/u_gate_w/u_cell"][1]["GCLK"],
+        "gated_n": instances["u_clock_mux/u_gate_n/u_cell"][1]["GCLK"],
+    }
+    write_cut(f"{arguments.out}.v", arguments.module, leaf, kept, ports, assigns, instances, outputs, monitors)
+    for sdf in arguments.sdf:
+        corner = re.search(r"_(\w+)\.sdf$", sdf).group(1)
+        filter_sdf(sdf, f"{arguments.out}_{corner}.sdf", arguments.module, leaf, kept, ports)
+    print(f"handover: cut-out of {len(kept)} cells, leaf {leaf}"
+          + (", synchronizers bypassed" if assigns else ""))
+
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+def read_log(path):
+    text = open(path).read()
+    figures = {"handover": {}, "pulse": {}}
+    for found in re.finditer(r"^handover: offset \S+ (\w+) (\S+)", text, re.M):
+        figures["handover"].setdefault(found.group(1), []).append(float(found.group(2)))
+    for found in re.finditer(r"^pulse: (\w+) (\w+) (\S+)", text, re.M):
+        figures["pulse"][(found.group(1), found.group(2))] = float(found.group(3))
+    for key, pattern in (("phases", r"^phases: W_to_N (\d+) N_to_W (\d+)"),
+                         ("faults", r"^faults: (\d+)"),
+                         ("checks", r"^timing checks: (\d+) violations"),
+                         ("delays", r"^delays: (\d+) of (\d+) cells, (\d+) of (\d+) paths, (\d+) of (\d+) wires")):
+        found = re.search(pattern, text, re.M)
+        figures[key] = [int(value) for value in found.groups()] if found else None
+    return figures
+
+
+def command_report(arguments):
+    pulse_limit = arguments.pulse_limit
+    handover_limit = arguments.handover_cycles * arguments.slow_period
+    failures = 0
+
+    def verdict(ok, corner, text):
+        nonlocal failures
+        print(f"{'PASS' if ok else 'FAIL'} {corner:4s} {text}")
+        failures += 0 if ok else 1
+
+    for log in arguments.logs:
+        corner = re.search(r"_(\w+)\.log$", log).group(1)
+        figures = read_log(log)
+
+        delays = figures["delays"]
+        verdict(delays is not None and delays[0::2] == delays[1::2], corner,
+                "delays " + ("missing" if delays is None else
+                             "{} of {} cells, {} of {} paths, {} of {} wires annotated".format(*delays)))
+
+        for point in ("mux", "leaf"):
+            for level in ("high", "low"):
+                value = figures["pulse"].get((point, level))
+                shown = "missing" if value is None else f"{value:6.3f} ns"
+                verdict(value is not None and value >= pulse_limit, corner,
+                        f"{point:4s} shortest {level:4s} {shown}, limit {pulse_limit:.3f} ns")
+
+        phases = figures["phases"] or [0, 0]
+        for index, direction in enumerate(("W_to_N", "N_to_W")):
+            values = figures["handover"].get(direction, [])
+            complete = len(values) == arguments.offsets and phases[index] >= arguments.least_phases
+            shown = "missing" if not values else f"{max(values):6.3f} ns"
+            least = "" if not values else f", least {min(values):.3f} ns"
+            verdict(complete and max(values) <= handover_limit, corner,
+                    f"{direction.replace('_', ' '):6s} handover {shown}, limit {handover_limit:.3f} ns"
+                    f" ({len(values)} offsets, {phases[index]} phases{least})")
+
+        faults = figures["faults"]
+        verdict(faults == [0], corner,
+                f"faults {'missing' if faults is None else faults[0]} (unknown clock, both gates open, no handover)")
+        checks = figures["checks"]
+        verdict(checks == [0], corner,
+                f"timing check violations {'missing' if checks is None else checks[0]}")
+
+    if failures:
+        print(f"handover: {failures} figures failed or are missing")
+        sys.exit(1)
+    print("handover: every figure is within its limit")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    cut_command = commands.add_parser("cut")
+    cut_command.add_argument("--netlist", required=True)
+    cut_command.add_argument("--models", nargs="+", required=True)
+    cut_command.add_argument("--select", required=True)
+    cut_command.add_argument("--sdf", nargs="*", default=[])
+    cut_command.add_argument("--module", default="handover_cut")
+    cut_command.add_argument("--out", required=True)
+    cut_command.add_argument("--bypass-sync", action="store_true")
+
+    report_command = commands.add_parser("report")
+    report_command.add_argument("--pulse-limit", type=float, required=True)
+    report_command.add_argument("--slow-period", type=float, required=True)
+    report_command.add_argument("--handover-cycles", type=float, required=True)
+    report_command.add_argument("--offsets", type=int, required=True)
+    report_command.add_argument("--least-phases", type=int, default=16)
+    report_command.add_argument("logs", nargs="+")
+
+    arguments = parser.parse_args()
+    if arguments.command == "cut":
+        command_cut(arguments)
+    else:
+        command_report(arguments)
+
+
+if __name__ == "__main__":
+    main()
