@@ -229,9 +229,17 @@ module mac_pass
         position  = digitrev4(issue_bin);
         unit      = hb_unit(slot, position);
         if (issue) begin
-          history_read_enable[unit]      = 1'b1;
-          history_read_word[8*unit +: 8] = hb_word(slot, position);
-          issue_requests[unit]           = issue_requests[unit] + 3'd1;
+          history_read_enable[unit] = 1'b1;
+          issue_requests[unit]      = issue_requests[unit] + 3'd1;
+        end
+
+        // Fields are written at constant positions. A part-select with a
+        // variable base on the left becomes a negative shift in the netlist,
+        // which the simulator evaluates wrongly.
+        for (int field = 0; field < 4; field++) begin
+          if (issue && unit == 2'(field)) begin
+            history_read_word[8*field +: 8] = hb_word(slot, position);
+          end
         end
       end
     end
@@ -278,17 +286,25 @@ module mac_pass
       logic [1:0] partition;
       partition = partition_of(lane, issue_phase);
       if (issue) begin
-        coef_read_enable[partition]      = 1'b1;
-        coef_read_word[6*partition +: 6] = issue_bin;
+        coef_read_enable[partition] = 1'b1;
       end
       if (issue && issue_paired) begin
-        coef_read_enable[partition + 2'd1]        = 1'b1;
-        coef_read_word[6*(partition + 2'd1) +: 6] = issue_bin;
+        coef_read_enable[partition + 2'd1] = 1'b1;
       end
       if (lane_write_valid[lane]) begin
-        coef_write_enable[lane_write_partition[lane]]        = 1'b1;
-        coef_write_word[6*lane_write_partition[lane] +: 6]   = lane_write_bin[lane];
-        coef_write_data[48*lane_write_partition[lane] +: 48] = lane_write_word[lane];
+        coef_write_enable[lane_write_partition[lane]] = 1'b1;
+      end
+      for (int field = 0; field < 4; field++) begin
+        if (issue && partition == 2'(field)) begin
+          coef_read_word[6*field +: 6] = issue_bin;
+        end
+        if (issue && issue_paired && 3'(partition) + 3'd1 == 3'(field)) begin
+          coef_read_word[6*field +: 6] = issue_bin;
+        end
+        if (lane_write_valid[lane] && lane_write_partition[lane] == 2'(field)) begin
+          coef_write_word[6*field +: 6]   = lane_write_bin[lane];
+          coef_write_data[48*field +: 48] = lane_write_word[lane];
+        end
       end
     end
   end
@@ -328,10 +344,18 @@ module mac_pass
 
   function automatic logic [31:0] read_words(input logic [5:0] bin);
     logic [31:0] words;
-    words                              = '0;
-    words[8*error_bank(bin) +: 8]      = wb_word(4'(AREA_E), digitrev4(bin));
-    words[8*correction_bank(bin) +: 8] = wb_word(4'(AREA_C), digitrev4(bin));
-    words[8*power_bank(bin) +: 8]      = wb_word(4'(AREA_P), bin);
+    words = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (error_bank(bin) == 2'(bank)) begin
+        words[8*bank +: 8] = wb_word(4'(AREA_E), digitrev4(bin));
+      end
+      if (correction_bank(bin) == 2'(bank)) begin
+        words[8*bank +: 8] = wb_word(4'(AREA_C), digitrev4(bin));
+      end
+      if (power_bank(bin) == 2'(bank)) begin
+        words[8*bank +: 8] = wb_word(4'(AREA_P), bin);
+      end
+    end
     return words;
   endfunction
 
