@@ -175,7 +175,7 @@ picture-routed: final
 	PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
 signoff-checks:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Clock checks of the final layout

@@ -81,6 +81,19 @@ PLACE_DENSITY       := 0.60
 TARGET_UTILIZATION  := 52
 UTILIZATION_MARGIN  := 2
 
+# Every port that switches meets a buffer. These ports are buffered by hand,
+# where buffer_ports leaves them out as clocks or as constant in the flow's
+# mode.
+PORT_BUFFER         := sg13g2_buf_4
+HAND_BUFFERED_PORTS := scan_clk scan_mode scan_out*
+
+# The registers of the sample ports and their buffers are placed within this
+# many um of the core edge under their pins.
+PORT_REGISTER_PORTS := rx_* ref_* can_*
+PORT_REGISTER_DEPTH := 40
+
+export PORT_BUFFER HAND_BUFFERED_PORTS PORT_REGISTER_PORTS PORT_REGISTER_DEPTH
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -89,6 +102,7 @@ SCAN_MAP        := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrb
 LOCKUP_CELL     := sg13g2_dllrq_1
 TIE_HIGH_CELL   := sg13g2_tiehi
 SCAN_BUFFER     := sg13g2_buf_4
+SCAN_OUTPUT_GATE := sg13g2_and2_1
 # Clock roots whose flops scan, in chain order: clk_ring, then clk_core
 SCAN_CLOCK_ROOTS := clk_ring u_clock_mux/u_clk_out
 
@@ -124,6 +138,15 @@ SOURCE_CLOCK_BUFFER := sg13g2_buf_2
 REPAIR_MODES        := func_n shift
 SETUP_MARGIN        := 0.0
 HOLD_MARGIN         := 0.1
+
+# Macro outputs whose load exceeds this on placement estimates, in pF, get a
+# buffer at the pin. Extraction read up to 37% above these estimates on such
+# nets, and sign-off's slow corner 10% above the flow's extraction, so 0.040
+# keeps them under the Liberty limit of 0.064.
+MACRO_OUTPUT_MAX_CAP := 0.040
+MACRO_OUTPUT_BUFFER  := sg13g2_buf_4
+
+export MACRO_OUTPUT_MAX_CAP MACRO_OUTPUT_BUFFER
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -45,6 +45,76 @@ foreach mode [concat $::env(REPAIR_MODES) $flow_mode] {
     set_propagated_clock [all_clocks]
 }
 
+# ----------------------------------------------------------------------------
+# Macro outputs
+# ----------------------------------------------------------------------------
+# The tree stage buffers every macro output over MACRO_OUTPUT_MAX_CAP at its
+# pin, and the loads are judged again once hold repair has added its cells.
+# Global-route estimates of these nets read 20 to 30% below extraction, and up
+# to half, so the judgement goes by placement estimates, as after the tree.
+
+# Load of each connected macro output: {pin load}
+proc macro_output_loads {} {
+    set loads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+            with_output_to_variable text {report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]}
+            regexp {Total capacitance: ([0-9.-]+)} $text -> range
+            lappend loads [list $iterm [lindex [split $range -] end]]
+        }
+    }
+    return $loads
+}
+
+# A pin over the limit gets a buffer just outside the keep-out, across the
+# macro edge that is nearest to the pin.
+proc buffer_macro_outputs {stage} {
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::env(MACRO_OUTPUT_BUFFER)]
+    set reach  [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+    set count  0
+    foreach entry [macro_output_loads] {
+        lassign $entry iterm load
+        if {$load <= $::env(MACRO_OUTPUT_MAX_CAP)} continue
+
+        set inst [$iterm getInst]
+        set box  [$inst getBBox]
+        lassign [$iterm getAvgXY] found x y
+        set gaps [dict create \
+            south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+            west  [expr {$x - [$box xMin]}] east  [expr {[$box xMax] - $x}]]
+        switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
+            south { set y [expr {[$box yMin] - $reach - [$master getHeight]}] }
+            north { set y [expr {[$box yMax] + $reach}] }
+            west  { set x [expr {[$box xMin] - $reach - [$master getWidth]}] }
+            east  { set x [expr {[$box xMax] + $reach}] }
+        }
+
+        set net [get_nets -of_objects [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"]]
+        insert_buffer -net $net -buffer_cell $::env(MACRO_OUTPUT_BUFFER) \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name macro_output_buffer -net_name macro_output
+        incr count
+    }
+    puts "$stage: $count macro outputs over $::env(MACRO_OUTPUT_MAX_CAP) pF buffered at their pins"
+}
+
+# Worst load over all macro outputs
+proc report_macro_outputs {stage} {
+    set worst {"" 0}
+    foreach entry [macro_output_loads] {
+        if {[lindex $entry 1] > [lindex $worst 1]} {
+            set worst $entry
+        }
+    }
+    lassign $worst iterm load
+    puts [format "%s: worst macro output load %.4f pF at %s/%s" $stage $load \
+        [plain_name [$iterm getInst]] [[$iterm getMTerm] getName]]
+}
+
 proc report_scenes {stage} {
     foreach scene [get_scenes *] {
         set name [get_name $scene]
@@ -106,6 +176,8 @@ check_overflow
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+estimate_parasitics -placement
+buffer_macro_outputs global_route
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental
@@ -150,6 +222,7 @@ foreach scene [get_scenes *] {
     read_spef -corner [get_name $scene] $flow_dir/routed.spef
 }
 report_scenes routed
+report_macro_outputs routed
 report_clock_latency -corner slow -clock {clk_core clk_ring}
 report_clock_latency -corner fast -clock {clk_core clk_ring}
 report_check_types -max_slew -max_capacitance -max_fanout

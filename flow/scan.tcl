@@ -329,11 +329,19 @@ proc scan_stitch_chains {} {
             set previous $entry
         }
 
-        # The RTL ties the scan output low; the chain's last flop takes over,
-        # and the cells that drove the port go.
+        # The RTL ties the scan output low. The chain's last flop takes over
+        # through an AND with scan_mode, so that the port stays low outside
+        # test mode as in the RTL, and is never unknown when the last flop
+        # has no reset. The cells that drove the port go.
         set port [$block findBTerm "scan_out\[$chain\]"]
         set tied [$port getNet]
-        $port connect $net
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUTPUT_GATE)] "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+        set out_net [odb::dbNet_create $block "scan_out_gate_$chain\_net"]
+        [output_of $gate] connect $out_net
+        $port connect $out_net
+        place_near $gate [centre_of [lindex $previous 0]]
         remove_unread $tied
         lappend lengths $size
     }
@@ -398,6 +406,14 @@ proc scan_enable_tree {} {
         }
         set loads $next
         incr level
+    }
+    # Timing repair would rebuild the tree from inverters, which a mode held
+    # by case analysis does not need.
+    $port_net setDoNotTouch 1
+    foreach net [$block getNets] {
+        if {[string match scan_en_tree_* [$net getName]]} {
+            $net setDoNotTouch 1
+        }
     }
     puts "scan: scan_en tree of $count buffers in $level levels"
 }

@@ -333,7 +333,8 @@ proc next_links {net} {
             set master [[$inst getMaster] getName]
             if {$pin eq "SCD" || ([is_lockup $inst] && $pin eq "D")} {
                 lappend found $inst
-            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                      || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend pending [$output getNet]

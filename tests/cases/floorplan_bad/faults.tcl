@@ -20,11 +20,24 @@ set die [$block getDieArea]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer 1000000 [expr {[$die yMax] - 400}] 1000400 [$die yMax]
 
-# Chain 3 cut after its first flop
+# Chain 3 cut after its first flop, which timing repair may have put
+# behind buffers on the scan input
 set first ""
-foreach iterm [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set first [$iterm getInst]
+set pending [list [[$block findBTerm "scan_in\[3\]"] getNet]]
+while {$first eq "" && [llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set first [$iterm getInst]
+        } else {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
     }
 }
 foreach iterm [[[$first findITerm Q] getNet] getITerms] {
