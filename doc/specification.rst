@@ -905,27 +905,33 @@ Standard-cell area               958,891 um2      814,874 um2
 Macro area                       779,556 um2      779,556 um2
 ================================ ================ ================
 
-Utilization is the standard-cell area at the start of placement, with the
-scan flops swapped in, over the core area less the macro footprints. With
-``LANES = 2`` the swap brings the cells to 1,062,582 um2, so 52%
-utilization needs a core of 1,062,582 / 0.52 + 779,556 = 2,822,983 um2.
-The core lies 9.6 um inside the die at the sides and 7.56 um at the top and
-bottom. A 4:1 die of that core area is 850.1 um high, which is rounded up
-to whole rows and sites as below.
+Utilization is counted as the sign-off placement figure counts it: the
+area of the cells at the start of placement, with the scan flops swapped
+in, plus the macro footprints, over the core. The retimed one-lane
+netlist has 922,087 um2 of cells at that point and the macros 779,556
+um2, so 52% needs a core of 3,272,000 um2. The core lies 9.6 um inside
+the die at the sides and 7.56 um at the top and bottom, and a 4:1 die of
+that core, rounded to whole rows and sites, is as below.
 
 =================== ================================================
 Item                Value
 =================== ================================================
-Die                 3399.84 x 850.50 um (aspect 3.997)
-Core                3380.64 x 835.38 um, 2,824,119 um2
-Rows                221 rows of 3.78 um, 7,043 sites of 0.48 um
+Die                 3656.64 x 914.76 um (aspect 3.997)
+Core                3637.44 x 899.64 um, 3,272,387 um2
+Rows                238 rows of 3.78 um, 7,578 sites of 0.48 um
 Utilization         52.0% at the start of placement
 =================== ================================================
 
-The south row needs 3164.9 um of core width for its four macros, two
-spacings and a 150 um pin gap, so the strip is set by the cell area and
-not by the row. A netlist whose utilization leaves 50% to 54% needs a new
-outline by the same derivation.
+A netlist whose utilization leaves 50% to 54% needs a new outline by the
+same derivation.
+
+Every port meets a buffer. The registers of the sample ports (``rx_*``,
+``ref_*``, ``can_*``) are held in regions 40 um deep along their edges,
+so that each lies beside its pin. Each macro output whose estimated load
+passes 40 fF after the clock tree gets a buffer facing its pin; extraction
+at sign-off reads up to 37% above the flow's estimate and another 10% at
+the slow corner, and 40 x 1.37 x 1.10 = 60 fF stays under the macros'
+limit of 64 fF.
 
 Macro rows
 ----------
@@ -937,16 +943,16 @@ stand 20.16 um apart, two keep-outs.
 ===== =================== =========== ============================================
 Name  Position            Orientation Place
 ===== =================== =========== ============================================
-WB0   214.08, 703.08      R0          North edge, pins south
-WB1   936.96, 703.08      R0          North edge, west of the pin gap
-WB2   1759.68, 703.08     R0          North edge, east of the pin gap
-WB3   2482.56, 703.08     R0          North edge
+WB0   342.24, 767.34      R0          North edge, pins south
+WB1   1065.12, 767.34     R0          North edge, west of the pin gap
+WB2   1887.84, 767.34     R0          North edge, east of the pin gap
+WB3   2610.72, 767.34     R0          North edge
 CB0   9.60, 7.56          MX          South edge, outer tier, pins north
 HB0   814.08, 7.56        MX          South edge, outer tier, west of the pin gap
-HB1   1882.08, 7.56       MX          South edge, outer tier, east of the pin gap
-CB2   2605.44, 7.56       MX          South edge, outer tier
+HB1   2138.88, 7.56       MX          South edge, outer tier, east of the pin gap
+CB2   2862.24, 7.56       MX          South edge, outer tier
 CB1   9.60, 113.40        MX          Inner tier over CB0
-CB3   2605.44, 113.40     MX          Inner tier over CB2
+CB3   2862.24, 113.40     MX          Inner tier over CB2
 ===== =================== =========== ============================================
 
 The north row is centred, with a pin gap of 119.9 um between WB1 and WB2

@@ -56,3 +56,12 @@ fixes.
      - 0
      - 0
      - 60,038, 827,196 um2
+   * - 5
+     - d0da9c7
+     - Whole sign-off run on run 4
+     - +0.250 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 0
+     - 0
+     - 60,028 synthesized, 1,026,300 um2 placed
