@@ -299,6 +299,27 @@ xcheck-bad: final
 	grep -q "^output can_valid: FAIL" $(XCHECK_DIR)/can_valid.log && echo "xcheck-bad: the fault was found"
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage to GDS, the sign-off command over all checks, and the
+# project's own checks of the final layout. Each step runs, and the target
+# fails if any of them failed.
+SIGNOFF_DIR   := $(BUILD)/signoff/triangulum
+OWN_CHECKS    := check-floorplan equivalence scan-shift xcheck clock-check handover
+
+.PHONY: signoff
+
+signoff: final
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	    echo "==== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := signoff-checks synth floorplan place timing equivalence early check-floorplan check-floorplan-bad

@@ -1,12 +1,13 @@
-==============
+===============
 Triangulum runs
-==============
+===============
 
 The table lists every run that decided something, with the stage it
 reached and its main figures. Setup and hold slacks are at the slow
 corner in func_w unless marked, with 5% derates and the specification's
 uncertainties. The records beside this file give the paths, causes and
-fixes.
+fixes. signoff.csv holds the figures of the last whole sign-off run, as
+the sign-off command's --record writes them.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +66,12 @@ fixes.
      - 0
      - 0
      - 60,028 synthesized, 1,026,300 um2 placed
+   * - 6
+     - 5af70ab
+     - GDS and whole sign-off run
+     - -0.44 placed, +0.139 sign-off
+     - -13.8 placed, 0 sign-off
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 60,021 synthesized, 1,023,970 um2 placed
