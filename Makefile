@@ -114,13 +114,13 @@ CTS_SETTINGS   = CTS_ARGS=$(CTS_ARGS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$
 ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS=$(GRT_LAYER_ADJUSTMENTS) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
 
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/clock.tcl tools/tools.mk,$(CTS_SETTINGS),$(FLOW_DIR)/cts.odb,\
+	$(call stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/clock.tcl flow/macro_outputs.tcl tools/tools.mk,$(CTS_SETTINGS),$(FLOW_DIR)/cts.odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/clock.tcl,$(FLOW_DIR)/cts.log) && \
 	    grep -E "^clock: " $(FLOW_DIR)/cts.log)
 
 route: cts
-	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/route.tcl tools/tools.mk,$(ROUTE_SETTINGS),$(FLOW_DIR)/routed.odb,\
+	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/route.tcl flow/macro_outputs.tcl tools/tools.mk,$(ROUTE_SETTINGS),$(FLOW_DIR)/routed.odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/route.tcl,$(FLOW_DIR)/route.log) && \
 	    grep -E "^(route|global_route|routed): " $(FLOW_DIR)/route.log)

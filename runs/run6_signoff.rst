@@ -35,8 +35,9 @@ passed. The rtl check still reported 353 registers of the MAC pass whose
 next states differ: synthesis joins the pass's equal valid-pipeline
 registers, which the register-by-register comparison cannot pair, while
 the equivalence checker proves the placed netlist equal to the RTL. The
-pass is listed under [[retimed]] with that reason, and the rtl check is
-run again.
+pass is listed under [[retimed]] with that reason; run alone again on the
+same layout, the rtl check passed, with 757 of 20,400 compare points
+resting on 20,000 random cycles (the coefficient macros' data inputs).
 
 The project's own checks on this layout: scan shift through all eight
 chains passed (9 of 9), the four-state run passed (5 of 5, scan outputs
