@@ -62,7 +62,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place timing cts route final early check-floorplan check-floorplan-bad \
-        equivalence equivalence-run picture picture-routed signoff-checks ci clean
+        equivalence equivalence-run equivalence-final picture picture-routed signoff-checks ci clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -165,6 +165,15 @@ equivalence: place
 
 equivalence-run:
 	$(equivalence_run)
+
+# The same proof on the routed netlist, which the rule reads in place of
+# the placed one.
+EQ_FINAL_DIR := $(BUILD)/equivalence_final
+
+equivalence-final: final
+	mkdir -p $(EQ_FINAL_DIR)/netlist
+	cp $(FINAL_DIR)/$(TOP).v $(EQ_FINAL_DIR)/netlist/placed.v
+	$(MAKE) --no-print-directory equivalence-run FLOW_DIR=$(EQ_FINAL_DIR)/netlist EQ_DIR=$(EQ_FINAL_DIR)
 
 picture: place
 	mkdir -p runs
@@ -305,7 +314,7 @@ xcheck-bad: final
 # project's own checks of the final layout. Each step runs, and the target
 # fails if any of them failed.
 SIGNOFF_DIR   := $(BUILD)/signoff/triangulum
-OWN_CHECKS    := check-floorplan equivalence scan-shift xcheck clock-check handover
+OWN_CHECKS    := check-floorplan equivalence equivalence-final scan-shift xcheck clock-check handover
 
 .PHONY: signoff
 

@@ -129,3 +129,18 @@ margin of the lockup latches are left to the timing of mode shift. Capture
 mode and the change from capture to shift are not simulated. The
 four-state run covers mode W alone, without a handover to mode N, and does
 not judge the sample outputs ``can_i`` and ``can_q``.
+
+Equivalence of the routed netlist
+=================================
+
+``make equivalence-final`` proves the routed netlist of the final layout
+equal to the RTL with scan held off (scan_en = 0) and the scan outputs
+taken off both sides, by the same rule as the placed netlist's check of
+continuous integration. On the layout of run 6 it printed:
+
+.. code-block:: text
+
+   No difference was found.
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants:
+   scan_en=0; control_rule: off (glitches on clocks and resets are not
+   looked for); boxes, compared at their pins alone: 10
