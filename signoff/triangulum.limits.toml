@@ -113,3 +113,9 @@ max = 4
 [[goal]]
 figure = "bench_ref_to_estimate_cycles"
 max = 448
+
+# Outline at the starting utilization of 52% (cells and macros over the
+# core), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3345000
