@@ -194,7 +194,7 @@ HANDOVER_DIR    := $(BUILD)/handover
 
 export CLOCK_CHECK_DIR HANDOVER_DIR
 
-.PHONY: clock-check clock-check-bad handover handover-bad
+.PHONY: clock-check clock-check-bad handover handover-bad handover-doc
 
 clock-check:
 	@mkdir -p $(CLOCK_CHECK_DIR)
@@ -246,6 +246,7 @@ handover:
 	@$(call sdf_simulation,handover_tb,$(handover_files),handover_tb.dut,$(HANDOVER_DIR)/cut_fast.sdf,min,$(HANDOVER_DIR)/sim_fast.log)
 	@python3 scripts/handover.py report --pulse-limit $(PULSE_LIMIT) --slow-period $(SLOW_PERIOD) \
 	    --handover-cycles $(HANDOVER_CYCLES) --offsets $(HANDOVER_OFFSETS) \
+	    --cut $(HANDOVER_DIR)/cut.v --table $(HANDOVER_DIR)/results.rst \
 	    $(HANDOVER_DIR)/sim_slow.log $(HANDOVER_DIR)/sim_fast.log
 
 # With the synchronizers bypassed the gates overlap, which must show as
@@ -261,6 +262,10 @@ handover-bad:
 	        { echo "handover-bad: no short low phase at the $$corner corner"; exit 1; }; \
 	done; \
 	echo "handover-bad: the bypassed synchronizers were found"
+
+# The datasheet includes the table of the last run.
+handover-doc:
+	cp $(HANDOVER_DIR)/results.rst doc/handover_results.rst
 
 # ----------------------------------------------------------------------------
 # Gate-level checks of the final netlist

@@ -4,106 +4,97 @@ Clock mux handover on the final layout
 
 .. sectnum::
 
-Bench
-=====
+The bench, its method and its limits are described in the datasheet
+Triangulum-ICS clock mux handover, which also holds the results table of
+the last run. This record keeps the runs that changed the bench. All of
+them used the final netlist with sha256 prefix ``437f023a3743``, cut down
+to 42 cells, and 101 offsets unless noted.
 
-The clock mux and the clock path from its output to the MODE flop of the
-register file were cut out of the final netlist (sha256 b262c6960550 of
-``triangulum.v``). The cut-out holds 38 cells: the mux with its
-synchronizers and request logic, the source buffers, the buffers of
-``rst_n`` and the eight tree buffers to the MODE flop. The layout tool
-extracted the routed wires and wrote SDF for the whole block at the slow
-corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), so every cell
-keeps the delays that its full load gives it. The simulator annotated the
-late values of the slow file and the early values of the fast file, in
-steps of 1 ps. Every cell, path and wire of the cut-out was annotated.
+Width violations at the start
+=============================
 
-``clk_w`` (Tw = 7.142 ns) and ``clk_n`` (Tn = 9.523 ns) were started with
-101 offsets of ``clk_n`` against ``clk_w``, Tn/101 apart. Because 4 Tw and
-3 Tn differ by 1 ps, the relation between the sources repeats every
-Tn/4, and an odd count of offsets gives each one a relation of its own in
-that interval, 24 ps apart. At each offset the D input of the MODE flop
-was set to N just after an edge at its clock pin, so that the flop took
-it at the next edge, and later back to W in the same way. This gives one
-handover in each direction.
+The bench of run 6 passed every figure but reported three width
+violations at each corner, all at the first rising edge that reached a
+flop, within 0.25 ns of the start. The slow-corner list is below.
 
-The handover time runs from the change at the output of the MODE flop to
-the rising edge at ``u_clock_mux/u_clk_out/X`` that starts the first pulse
-of the new gate. The pulse widths are the shortest phases over the whole
-run, at the mux output and at the clock pin of the MODE flop. The limits
-are 3.5 ns for every phase and 6 Tn = 57.138 ns for a handover.
+.. code-block:: text
 
-Results
-=======
+   t    instance                                       check   t_ref  t_event  limit
+   203  u_clock_mux/u_sync_w/stage2$_DFF_P_            $width  0      203      249
+   224  u_clock_mux/u_reset_n/u_sync/stage2$_DFF_PN0_  $width  0      224      279
+   224  u_clock_mux/u_sync_n/stage2$_DFF_PN0_          $width  0      224      279
 
-The handover times of ``make handover`` are below, with the number of
-distinct phases (in bins of 0.1 ns) that the new source had at the select
-change.
+The limits are the ``WIDTH (negedge CLK)`` entries of these flops in the
+SDF, so each check is on a low phase at a clock pin. A run of 1.5 ns at
+the slow corner with a VCD of those pins showed each pin at 0 from time 0
+and rising at 203 ps (``clk_w``) and 224 ps (``clk_n``). The bench raised
+each source at time 0, at the moment it was started, so the low phase
+before the first rising edge had no length at the port. At the pins it
+lasted only as long as the path from the port, which for ``clk_w`` is
+59 ps of wire and 144 ps through its source buffer. The mux output was
+still unknown at that time, and no short phase was found at the mux
+output or at the MODE flop during the sweep. The cause was therefore the
+start of the bench, not the mux.
 
-=========== ========== ============ ============= ============ ========
-Corner      Direction  Longest      Shortest      Phases       Result
-=========== ========== ============ ============= ============ ========
-slow        W to N     41.531 ns    32.031 ns     71           PASS
-slow        N to W     39.078 ns    32.030 ns     68           PASS
-fast        W to N     42.208 ns    32.755 ns     71           PASS
-fast        N to W     39.828 ns    32.780 ns     68           PASS
-=========== ========== ============ ============= ============ ========
+Each source cycle now begins with a whole low phase and ends with its
+falling edge, and the start is placed so that the first rising edges keep
+their offset. A VCD of the new start shows the first rising edges at
+4.761 ns (``clk_w``) and 4.762 ns (``clk_n``), and no check is violated.
+No check was masked or filtered. The figures before and after the change
+are compared below.
 
-The shortest phases of ``clk_core`` are below. The high phase is that of
-``clk_w`` (3.571 ns) less the difference between the rise and fall delays
-of the path.
+======================================== =============== ===============
+Figure                                   Before          After
+======================================== =============== ===============
+Timing-check violations, slow and fast   3 and 3         0 and 0
+Longest W to N, slow and fast            41.652, 42.292  41.653, 42.293
+Longest N to W, slow and fast            39.280, 39.922  39.279, 39.921
+Shortest W to N, slow and fast           32.198, 32.839  32.199, 32.840
+Shortest N to W, slow and fast           32.232, 32.874  32.231, 32.873
+Shortest phase of clk_core, slow         3.563 ns        3.563 ns
+Shortest phase of clk_core, fast         3.566 ns        3.566 ns
+Phases W to N and N to W, slow           72 and 69       72 and 69
+Phases W to N and N to W, fast           72 and 71       72 and 71
+Result                                   FAIL            PASS
+======================================== =============== ===============
 
-=========== ============== ============ ============ ========
-Corner      Point          High         Low          Result
-=========== ============== ============ ============ ========
-slow        mux output     3.531 ns     3.611 ns     PASS
-slow        MODE flop      3.528 ns     3.614 ns     PASS
-fast        mux output     3.560 ns     3.582 ns     PASS
-fast        MODE flop      3.568 ns     3.574 ns     PASS
-=========== ============== ============ ============ ========
-
-No clock was unknown after the reset, the two gates were never open
-together, and no timing check was violated at either corner.
+Handover times are in ns. They moved by 1 ps at most, because the new
+start rounds to the 1 ps step of the simulator in another place.
 
 Faulty copy
 ===========
 
-``make handover-bad`` runs the same bench on a copy of the cut-out whose
-two synchronizers are bypassed, so that each side state follows its
-request at once. The new gate then opens while the old one still passes
-its last pulse, and the run fails:
+The faulty copy, with the side synchronizers bypassed, failed as it must.
+The lines of the run are below.
 
 .. code-block:: text
 
-   FAIL slow mux  shortest low   0.238 ns, limit 3.500 ns
-   FAIL slow leaf shortest low   0.241 ns, limit 3.500 ns
-   FAIL slow faults 16 (unknown clock, both gates open, no handover)
-   FAIL slow timing check violations 1
-   FAIL fast mux  shortest low   0.109 ns, limit 3.500 ns
-   FAIL fast leaf shortest low   0.101 ns, limit 3.500 ns
-   FAIL fast faults 75 (unknown clock, both gates open, no handover)
-   FAIL fast timing check violations 1
+   FAIL slow mux  shortest low   0.201 ns, limit 3.500 ns
+   FAIL slow leaf shortest low   0.292 ns, limit 3.500 ns
+   FAIL slow faults 26 (unknown clock, both gates open, no handover)
+   FAIL fast mux  shortest low   0.094 ns, limit 3.500 ns
+   FAIL fast leaf shortest low   0.089 ns, limit 3.500 ns
+   FAIL fast faults 80 (unknown clock, both gates open, no handover)
+   FAIL fast timing check violations 3
+   handover-bad: the bypassed synchronizers were found
 
-The violations are a pulse width check at the MODE flop (slow) and a
-setup check on the enable of the side W gate (fast). The handovers of the
-faulty copy took 2 to 12 ns.
+The fast-corner violations are setup checks on the enables of both gates
+and a width check at the MODE flop. The handovers of the faulty copy took
+2.1 to 12.4 ns.
 
-Not covered
+First-stage checks
+==================
+
+The checks of the three synchronizer first stages are taken out of the
+SDF. To see that the sweep does cross their windows, a trial with the new
+start kept them in. It reported setup violations at ``u_sync_n/stage1``
+(2) and ``u_sync_w/stage1`` (1) at the slow corner and at
+``u_sync_w/stage1`` (1) at the fast corner, and none at any other cell.
+The reset synchronizer's first stage showed none, because its data input
+is tied high.
+
+Not checked
 ===========
 
-The simulation cannot show a metastable first stage. The timing checks
-of the three first stages (``u_sync_w``, ``u_sync_n`` and the reset
-synchronizer of side N) are taken out of the SDF, so each takes the value
-at its clock edge. In a trial run at the slow corner with them left in,
-three setup violations were reported at ``u_sync_n`` and ``u_sync_w`` and
-none elsewhere, so the sweep does cross their windows. The worst cases of
-the specification (52.4 ns and 47.6 ns) count a late resolution of a
-first stage, which is why the longest times seen here are about one cycle
-of the new source shorter.
-
-The layout tool writes the reset-to-output arcs of the flops as zero,
-because the timer leaves them out. They act only when ``rst_n`` is
-asserted, which no handover includes. Both corners use the one extraction
-of the routed wires, and the SDF carries no derates. The scan path of the
-test mux (``scan_mode`` = 1) was not simulated, and the MODE flop is the
-only leaf. The skew to the other leaves is covered by the clock check.
+The limits of the bench are listed in the datasheet. The scan path of the
+test mux and the leaves other than the MODE flop were not simulated.

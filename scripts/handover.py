@@ -3,8 +3,10 @@
 # handover.py - clock mux cut-out and handover figures
 # ============================================================================
 import argparse
+import hashlib
 import re
 import sys
+import textwrap
 
 # ----------------------------------------------------------------------------
 # Cell views
@@ -156,13 +158,14 @@ def cut(inputs, instances, outputs, select, bypass):
     return leaf, kept, ports, assigns
 
 
-def write_cut(path, module, leaf, kept, ports, assigns, instances, outputs, monitors):
+def write_cut(path, module, leaf, kept, ports, assigns, instances, outputs, monitors, digest):
     nets = set()
     for name in kept:
         nets.update(instances[name][1].values())
     port_names = sorted(set(ports.values())) + sorted(monitors)
     with open(path, "w") as stream:
-        stream.write(f"// Cut out of the final netlist; {LEAF_NAME} is {leaf}\n")
+        stream.write(f"// Cut out of the final netlist, sha256 {digest}, {len(kept)} cells\n")
+        stream.write(f"// {LEAF_NAME} is {leaf}\n")
         stream.write(f"module {module} (\n  " + ",\n  ".join(port_names) + "\n);\n\n")
         for net, port in sorted(ports.items(), key=lambda item: item[1]):
             stream.write(f"  input {port};\n")
@@ -286,6 +289,8 @@ def cell_block(block, name, leaf):
 def command_cut(arguments):
     outputs = read_outputs(arguments.models)
     inputs, instances = read_netlist(arguments.netlist)
+    with open(arguments.netlist, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()
     leaf, kept, ports, assigns = cut(inputs, instances, outputs, arguments.select, arguments.bypass_sync)
 
     expected = {"clk_w", "clk_n", "scan_clk", "scan_mode", "rst_n",
@@ -300,7 +305,8 @@ def command_cut(arguments):
         "gated_w": instances["u_clock_mux/u_gate_w/u_cell"][1]["GCLK"],
         "gated_n": instances["u_clock_mux/u_gate_n/u_cell"][1]["GCLK"],
     }
-    write_cut(f"{arguments.out}.v", arguments.module, leaf, kept, ports, assigns, instances, outputs, monitors)
+    write_cut(f"{arguments.out}.v", arguments.module, leaf, kept, ports, assigns, instances, outputs,
+              monitors, digest)
     for sdf in arguments.sdf:
         corner = re.search(r"_(\w+)\.sdf$", sdf).group(1)
         filter_sdf(sdf, f"{arguments.out}_{corner}.sdf", arguments.module, leaf, kept, ports)
@@ -327,31 +333,43 @@ def read_log(path):
     return figures
 
 
+def read_cut(path):
+    found = re.match(r"// Cut out of the final netlist, sha256 ([0-9a-f]{64}), (\d+) cells", open(path).readline())
+    if not found:
+        sys.exit(f"handover: {path} does not name the netlist it was cut from")
+    return found.group(1), int(found.group(2))
+
+
 def command_report(arguments):
     pulse_limit = arguments.pulse_limit
     handover_limit = arguments.handover_cycles * arguments.slow_period
     failures = 0
+    corners = []
 
     def verdict(ok, corner, text):
         nonlocal failures
         print(f"{'PASS' if ok else 'FAIL'} {corner:4s} {text}")
         failures += 0 if ok else 1
+        return ok
 
     for log in arguments.logs:
         corner = re.search(r"_(\w+)\.log$", log).group(1)
         figures = read_log(log)
+        results = {"corner": corner, "pulse": {}, "handover": {}}
 
         delays = figures["delays"]
-        verdict(delays is not None and delays[0::2] == delays[1::2], corner,
-                "delays " + ("missing" if delays is None else
-                             "{} of {} cells, {} of {} paths, {} of {} wires annotated".format(*delays)))
+        results["delays"] = verdict(delays is not None and delays[0::2] == delays[1::2], corner,
+                                    "delays " + ("missing" if delays is None else
+                                                 "{} of {} cells, {} of {} paths, {} of {} wires annotated"
+                                                 .format(*delays)))
 
         for point in ("mux", "leaf"):
             for level in ("high", "low"):
                 value = figures["pulse"].get((point, level))
                 shown = "missing" if value is None else f"{value:6.3f} ns"
-                verdict(value is not None and value >= pulse_limit, corner,
-                        f"{point:4s} shortest {level:4s} {shown}, limit {pulse_limit:.3f} ns")
+                ok = verdict(value is not None and value >= pulse_limit, corner,
+                             f"{point:4s} shortest {level:4s} {shown}, limit {pulse_limit:.3f} ns")
+                results["pulse"][(point, level)] = (value, ok)
 
         phases = figures["phases"] or [0, 0]
         for index, direction in enumerate(("W_to_N", "N_to_W")):
@@ -359,21 +377,110 @@ def command_report(arguments):
             complete = len(values) == arguments.offsets and phases[index] >= arguments.least_phases
             shown = "missing" if not values else f"{max(values):6.3f} ns"
             least = "" if not values else f", least {min(values):.3f} ns"
-            verdict(complete and max(values) <= handover_limit, corner,
-                    f"{direction.replace('_', ' '):6s} handover {shown}, limit {handover_limit:.3f} ns"
-                    f" ({len(values)} offsets, {phases[index]} phases{least})")
+            ok = verdict(complete and max(values) <= handover_limit, corner,
+                         f"{direction.replace('_', ' '):6s} handover {shown}, limit {handover_limit:.3f} ns"
+                         f" ({len(values)} offsets, {phases[index]} phases{least})")
+            results["handover"][direction] = (values, phases[index], ok)
 
         faults = figures["faults"]
-        verdict(faults == [0], corner,
-                f"faults {'missing' if faults is None else faults[0]} (unknown clock, both gates open, no handover)")
+        results["faults"] = verdict(faults == [0], corner,
+                                    f"faults {'missing' if faults is None else faults[0]}"
+                                    " (unknown clock, both gates open, no handover)")
         checks = figures["checks"]
-        verdict(checks == [0], corner,
-                f"timing check violations {'missing' if checks is None else checks[0]}")
+        results["checks"] = verdict(checks == [0], corner,
+                                    f"timing check violations {'missing' if checks is None else checks[0]}")
+        results["figures"] = figures
+        corners.append(results)
+
+    if arguments.table:
+        digest, cells = read_cut(arguments.cut)
+        write_table(arguments.table, corners, arguments, digest, cells, failures)
+        print(f"handover: results table {arguments.table}")
 
     if failures:
         print(f"handover: {failures} figures failed or are missing")
         sys.exit(1)
     print("handover: every figure is within its limit")
+
+
+# ----------------------------------------------------------------------------
+# Results table
+# ----------------------------------------------------------------------------
+def simple_table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule]) + "\n"
+
+
+def write_table(path, corners, arguments, digest, cells, failures):
+    period = arguments.slow_period
+    handover_limit = arguments.handover_cycles * period
+
+    def nanoseconds(value):
+        return "missing" if value is None else f"{value:.3f}"
+
+    def cycles(value):
+        return "missing" if value is None else f"{value / period:.2f}"
+
+    def result(ok):
+        return "PASS" if ok else "FAIL"
+
+    pulse_rows = []
+    for results in corners:
+        for point, shown in (("mux", "mux output"), ("leaf", "MODE flop")):
+            high, high_ok = results["pulse"][(point, "high")]
+            low, low_ok = results["pulse"][(point, "low")]
+            pulse_rows.append([results["corner"], shown, nanoseconds(high), nanoseconds(low),
+                               result(high_ok and low_ok)])
+
+    handover_rows = []
+    for results in corners:
+        for direction, (values, phases, ok) in results["handover"].items():
+            shortest = min(values) if values else None
+            longest = max(values) if values else None
+            handover_rows.append([results["corner"], direction.replace("_", " "), str(len(values)), str(phases),
+                                  nanoseconds(shortest), cycles(shortest), nanoseconds(longest), cycles(longest),
+                                  result(ok)])
+
+    check_rows = []
+    for results in corners:
+        figures = results["figures"]
+        delays = figures["delays"]
+        annotated = ["missing"] * 3 if delays is None else [f"{delays[i]}/{delays[i + 1]}" for i in (0, 2, 4)]
+        faults = "missing" if figures["faults"] is None else str(figures["faults"][0])
+        checks = "missing" if figures["checks"] is None else str(figures["checks"][0])
+        check_rows.append([results["corner"]] + annotated + [checks, faults,
+                          result(results["delays"] and results["checks"] and results["faults"])])
+
+    paragraphs = [
+        f"The run used the final netlist with sha256 prefix ``{digest[:12]}``, cut down to {cells} cells,"
+        f" and {arguments.offsets} offsets of ``clk_n`` against ``clk_w``. The slow corner takes the late"
+        " delays of the routed layout and the fast corner the early ones.",
+        "The shortest high and low phases of ``clk_core`` over each run are given below in ns, against a"
+        f" limit of {arguments.pulse_limit:.3f} ns.",
+        simple_table(["Corner", "Point", "High", "Low", "Result"], pulse_rows),
+        f"The handover times are given below in ns and in cycles of ``clk_n`` ({period:.3f} ns), against"
+        f" a limit of {arguments.handover_cycles:g} cycles ({handover_limit:.3f} ns). The phases are the"
+        " 0.1 ns bins of the new clock's phase in which the select changed.",
+        simple_table(["Corner", "Direction", "Offsets", "Phases", "Shortest (ns)", "Cycles",
+                      "Longest (ns)", "Cycles", "Result"], handover_rows),
+        "The cells, paths and wires annotated with delays, the timing-check violations and the faults"
+        " (an unknown clock, both gates open or a missing handover) are given below.",
+        simple_table(["Corner", "Cells", "Paths", "Wires", "Violations", "Faults", "Result"], check_rows),
+        "Every figure is within its limit." if failures == 0 else f"{failures} figures failed or are missing.",
+    ]
+    text = [".. This file is generated by scripts/handover.py from make handover and\n"
+            "   copied here by make handover-doc. It must not be edited by hand.\n"]
+    # Keep a value and its unit on one line
+    text += [paragraph if paragraph.startswith("=") else
+             textwrap.fill(paragraph.replace(" ns", "\u00a0ns"), 76).replace("\u00a0", " ") + "\n"
+             for paragraph in paragraphs]
+    with open(path, "w") as stream:
+        stream.write("\n".join(text))
 
 
 def main():
@@ -395,9 +502,13 @@ def main():
     report_command.add_argument("--handover-cycles", type=float, required=True)
     report_command.add_argument("--offsets", type=int, required=True)
     report_command.add_argument("--least-phases", type=int, default=16)
+    report_command.add_argument("--cut")
+    report_command.add_argument("--table")
     report_command.add_argument("logs", nargs="+")
 
     arguments = parser.parse_args()
+    if arguments.command == "report" and arguments.table and not arguments.cut:
+        parser.error("report --table needs --cut, which names the netlist")
     if arguments.command == "cut":
         command_cut(arguments)
     else:

@@ -48,30 +48,36 @@ module handover_tb;
   // --------------------------------------------------------------------------
   // Sources
   // --------------------------------------------------------------------------
-  // Each source ends its cycle before it parks low, so a stop cuts no phase.
+  // A cycle is a whole low phase and then a whole high phase, so neither a
+  // start nor a stop cuts a phase. A rising edge at time 0 would leave a
+  // first low phase at the flops' clock pins as short as the path delay.
   bit run_w = 1'b0;
   bit run_n = 1'b0;
 
   always begin
     wait (run_w);
+    #(PERIOD_W / 2.0);
     clk_w = 1'b1;
     #(PERIOD_W / 2.0);
     clk_w = 1'b0;
-    #(PERIOD_W / 2.0);
   end
 
   always begin
     wait (run_n);
+    #(PERIOD_N / 2.0);
     clk_n = 1'b1;
     #(PERIOD_N / 2.0);
     clk_n = 1'b0;
-    #(PERIOD_N / 2.0);
   end
 
+  // The first rising edge of clk_n follows that of clk_w by the offset, and
+  // the task returns at it.
   task automatic start_clocks(input realtime offset);
-    run_w = 1'b1;
-    #(offset);
-    run_n = 1'b1;
+    fork
+      #((PERIOD_N - PERIOD_W) / 2.0) run_w = 1'b1;
+      #(offset) run_n = 1'b1;
+      #(offset + PERIOD_N / 2.0);
+    join
   endtask
 
   task automatic stop_clocks();
