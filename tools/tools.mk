@@ -27,6 +27,21 @@ CTS_ARGS  ?= -max_skew 0.3
 # $(call layout_run,SCRIPT,LOG)
 layout_run = $(LAYOUT) -log $(2) $(1) > /dev/null && $(LOG_CHECK) $(2)
 
+# A read-back passes only where the run ends well and every line of its log
+# is known to be harmless: the banner, the notes of files read and written,
+# of LEF contents and of run times, the note that a netlist is linked from
+# Liberty alone, the note on a model pin without timing (which the view check
+# lists by itself), and the lines of the check itself, which OWN matches.
+LAYOUT_HARMLESS = ^generated-by: laypnr |^(read|wrote) .* generated-by: |^\[INFO (ODB-0227|LPN-0001)\] |^\[WARNING (LPN-0068|STA-9716)\]
+
+# $(call layout_read_back,SCRIPT,LOG,OWN)
+layout_read_back = $(LAYOUT) -log $(2) $(1) > /dev/null; status=$$?; \
+    test -s $(2) || status=1; \
+    if grep -vE '$(LAYOUT_HARMLESS)|$(3)' $(2); then \
+        echo "$(2): the lines above are not known to be harmless"; status=1; \
+    fi; \
+    test $$status -eq 0
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
