@@ -203,6 +203,21 @@ clock-check:
 	grep -E "^(PASS|FAIL) |^clock_check: " $(CLOCK_CHECK_DIR)/clock_check.log; \
 	exit $$status
 
+# The worst setup paths of func_w at the slow corner, with the units and
+# the distance that each crosses
+WORST_PATHS_DIR   := $(BUILD)/worst_paths
+WORST_PATHS_MODE  := func_w
+WORST_PATHS_COUNT := 20
+
+export WORST_PATHS_DIR WORST_PATHS_MODE WORST_PATHS_COUNT
+
+.PHONY: worst-paths
+
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR)
+	@$(call layout_run,scripts/worst_paths.tcl,$(WORST_PATHS_DIR)/worst_paths.log) && \
+	    column -t -s "$$(printf '\t')" $(WORST_PATHS_DIR)/worst_$(WORST_PATHS_MODE).tsv
+
 # A register of the west half moved 3 mm east must break the skew of
 # clk_core in both modes.
 CLOCK_FAULT := u_registers/margin[9]$$_DFFE_PP0P_ 3000
@@ -313,19 +328,102 @@ xcheck-bad: final
 	grep -q "^output can_valid: FAIL" $(XCHECK_DIR)/can_valid.log && echo "xcheck-bad: the fault was found"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEWS_DIR    := $(BUILD)/views
+VIEWS_WORK   := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow fast
+FINAL_FILES  := $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds
+
+export VIEWS_DIR VIEWS_WORK
+
+.PHONY: views views-check views-check-bad
+
+# The views read the final files alone, so the stages run first only where
+# one of those is missing.
+$(FINAL_FILES) &:
+	$(MAKE) --no-print-directory final
+
+views: $(FINAL_FILES)
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_WORK)
+	cp $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	@VIEW_STEP=layout $(call layout_run,flow/views.tcl,$(VIEWS_WORK)/layout.log) && \
+	    grep -E "^views: " $(VIEWS_WORK)/layout.log
+	@for mode in $(MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        VIEW_STEP=model MODE=$$mode CORNER=$$corner \
+	            $(call layout_run,flow/views.tcl,$(VIEWS_WORK)/model_$${mode}_$$corner.log) || exit 1; \
+	    done; \
+	    VIEW_STEP=sdc MODE=$$mode $(call layout_run,flow/views.tcl,$(VIEWS_WORK)/sdc_$$mode.log) && \
+	        grep -E "^views: " $(VIEWS_WORK)/sdc_$$mode.log || exit 1; \
+	done
+	@python3 scripts/views_manifest.py write $(VIEWS_DIR)
+	@$(MAKE) --no-print-directory views-check
+
+VIEWS_CHECK_DIR := $(VIEWS_WORK)/check
+
+export VIEWS_CHECK_DIR
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@python3 scripts/views_manifest.py check $(VIEWS_DIR) --same $(TOP).gds=$(FINAL_DIR)/$(TOP).gds
+	@python3 scripts/check_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --lef $(VIEWS_DIR)/$(TOP).lef --top $(TOP)
+	@for mode in $(MODES); do \
+	    log=$(VIEWS_CHECK_DIR)/abstract_$$mode.log; \
+	    CHECK_STEP=abstract MODE=$$mode $(call layout_read_back,scripts/check_views.tcl,$$log,^views-check: ); \
+	    status=$$?; grep -E "^views-check: " $$log; test $$status -eq 0 || exit 1; \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$(VIEWS_CHECK_DIR)/timing_$${mode}_$$corner.log; \
+	        CHECK_STEP=timing MODE=$$mode CORNER=$$corner \
+	            $(call layout_read_back,scripts/check_views.tcl,$$log,^views-check: ); \
+	        status=$$?; grep -E "^views-check: " $$log; test $$status -eq 0 || exit 1; \
+	    done; \
+	done
+	@log=$(VIEWS_CHECK_DIR)/physical.log; \
+	CHECK_STEP=physical $(call layout_read_back,scripts/check_views.tcl,$$log,^views-check: ); \
+	status=$$?; grep -E "^views-check: " $$log; test $$status -eq 0
+
+# A port name misspelt in the constraints and a pin taken out of the
+# abstract must each fail the read-back, on the fault itself.
+BAD_PORT := can_valid
+BAD_PIN  := rx_valid
+
+views-check-bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)/bad
+	@sed 's/{$(BAD_PORT)}/{$(BAD_PORT)x}/' $(VIEWS_DIR)/$(TOP)_func_w.sdc > $(VIEWS_CHECK_DIR)/bad/$(TOP)_func_w.sdc
+	@sed '/^  PIN $(BAD_PIN)$$/,/^  END $(BAD_PIN)$$/d' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_CHECK_DIR)/bad/$(TOP).lef
+	@log=$(VIEWS_CHECK_DIR)/bad/timing.log; \
+	CHECK_SDC=$(VIEWS_CHECK_DIR)/bad/$(TOP)_func_w.sdc CHECK_STEP=timing MODE=func_w CORNER=slow \
+	    $(call layout_read_back,scripts/check_views.tcl,$$log,^views-check: ) && \
+	    { echo "views-check-bad: the misspelt port passed"; exit 1; }; \
+	grep -E "^views-check: FAIL" $$log; \
+	grep -qE "$(BAD_PORT)x" $$log || { echo "views-check-bad: no finding on $(BAD_PORT)x"; exit 1; }; \
+	log=$(VIEWS_CHECK_DIR)/bad/abstract.log; \
+	CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/$(TOP).lef CHECK_STEP=abstract MODE=func_w \
+	    $(call layout_read_back,scripts/check_views.tcl,$$log,^views-check: ) && \
+	    { echo "views-check-bad: the abstract without $(BAD_PIN) passed"; exit 1; }; \
+	grep -E "^views-check: FAIL" $$log; \
+	grep -qE "^views-check: FAIL .*$(BAD_PIN)" $$log || { echo "views-check-bad: no finding on $(BAD_PIN)"; exit 1; }; \
+	echo "views-check-bad: both faults were found"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage to GDS, the sign-off command over all checks, and the
-# project's own checks of the final layout. Each step runs, and the target
-# fails if any of them failed.
+# Every stage to GDS, the sign-off command over all checks, the project's
+# own checks of the final layout and the hand-off views. Each step runs, and
+# the target fails if any of them failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which
+# later runs are compared with.
 SIGNOFF_DIR   := $(BUILD)/signoff/triangulum
-OWN_CHECKS    := check-floorplan equivalence equivalence-final scan-shift xcheck clock-check handover
+SIGNOFF_ARGS  ?=
+OWN_CHECKS    := check-floorplan equivalence equivalence-final scan-shift xcheck clock-check handover worst-paths views
 
 .PHONY: signoff
 
 signoff: final
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
