@@ -432,6 +432,20 @@ signoff: final
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Documents
+# ----------------------------------------------------------------------------
+# The header of the pin table names the layout that it was read from, so set
+# PIN_TABLE_SOURCE to the run and commit of the final DEF.
+PIN_TABLE_SOURCE ?= run 6 (layout of commit 5af70ab)
+
+.PHONY: pin-table
+
+pin-table: $(FINAL_DIR)/$(TOP).def
+	python3 scripts/pin_table.py --def $< --netlist $(FINAL_DIR)/$(TOP).v \
+	    --source "$(PIN_TABLE_SOURCE)" --out $(BUILD)/pins.rst
+	cp $(BUILD)/pins.rst doc/pins.rst
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := signoff-checks synth floorplan place timing equivalence early check-floorplan check-floorplan-bad

@@ -34,8 +34,9 @@ Transform engine             Memory-based radix-2^2 FFT and IFFT of 64
                              points in block floating point
 Working banks                Four two-port macros for transform data, sample
                              frames, spectra, power and the estimate
-MAC lanes                    ``LANES`` lanes (planned 2). Each filters with
-                             the current coefficients and updates them
+MAC lanes                    ``LANES`` lanes (planned 2, built with 1). Each
+                             filters with the current coefficients and
+                             updates them
 Step normalizer              Smooths per-bin power and turns it into a
                              power-of-two step
 Stability monitor            Forms the per-bin response bound of the
@@ -662,6 +663,54 @@ could overlap the last pulse of side N. In shift mode the test mux selects
 ``scan_clk`` and the reset synchronizers pass ``rst_n`` and ``ring_rst_n``
 straight through.
 
+Clock budgets
+-------------
+
+The clock trees must meet the limits below in both functional modes.
+Insertion counts from the ``clk_w`` or ``clk_n`` pin through the mux to a
+sink, and skew is the spread of the arrivals over every sink of one tree,
+the clock pins of the macros included.
+
+=============================== ========
+Limit                           Value
+=============================== ========
+Insertion of ``clk_core``       3.0 ns
+Skew of ``clk_core``            0.6 ns
+Skew of ``clk_ring``            0.8 ns
+Shortest phase of ``clk_core``  3.5 ns
+=============================== ========
+
+The insertion is divided as below. The budgets are slow-corner delays, so
+they hold at the other corners too. At the slow corner a
+``sg13g2_buf_16`` that drives 0.2 pF from a 0.1 ns input slew takes
+0.19 ns.
+
+================= ====== ====================================================
+Part              Budget Derivation
+================= ====== ====================================================
+Pin to mux output 0.8 ns Four cells in series (clock gate, inverter, NAND and
+                         test mux) at about 0.2 ns each
+Trunk             1.1 ns From the mux at the north centre to a far corner of
+                         the core is 1.82 + 0.90 = 2.7 mm, covered by five or
+                         six buffer stages about 0.5 mm apart
+Leaf levels       1.1 ns About 6,550 clock pins at eight a leaf buffer need
+                         820 leaf buffers. Two levels of fanout 8 above them
+                         start from 820 / 64 = 13 trunk taps, so three levels
+                         at about 0.35 ns each with their wires
+Total             3.0 ns
+================= ====== ====================================================
+
+In mode W the high phase of ``clk_w`` is 7.142 / 2 = 3.571 ns at the pin,
+taking a 50% duty cycle there, so the mux and the tree together may shorten
+a phase of ``clk_core`` by 71 ps at most. The mux is given 20 ps, which its
+rise and fall delays meet with 19 ps, and the tree 40 ps, which is why it
+is built from ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone, whose rise and
+fall delays are close. The remaining 11 ps are the margin of the budget.
+In mode N a phase lasts 9.523 / 2 = 4.762 ns and needs no budget. The
+constraints of mode W check the 3.5 ns at every sink, and the handover
+simulation checks it at the mux output and at a leaf through handovers at
+16 or more phase offsets between ``clk_w`` and ``clk_n``.
+
 Modes
 -----
 
@@ -907,11 +956,28 @@ Macro area                       779,556 um2      779,556 um2
 
 Utilization is counted as the sign-off placement figure counts it: the
 area of the cells at the start of placement, with the scan flops swapped
-in, plus the macro footprints, over the core. The retimed one-lane
-netlist has 922,087 um2 of cells at that point and the macros 779,556
-um2, so 52% needs a core of 3,272,000 um2. The core lies 9.6 um inside
-the die at the sides and 7.56 um at the top and bottom, and a 4:1 die of
-that core, rounded to whole rows and sites, is as below.
+in, plus the macro footprints, over the core. The outline was derived from
+the retimed one-lane netlist of run 4 as below.
+
+=============================== =========================================
+Step                            Area
+=============================== =========================================
+Synthesized standard cells      827,196 um2
+Scan swap                       94,891 um2 (about 14.5 um2 a flop, from
+                                48.99 um2 of ``sg13g2_dfrbpq_1`` to 63.50
+                                um2 of ``sg13g2_sdfrbpq_1``)
+Cells at the start of placement 922,087 um2
+Macros                          6 x 702.83 x 136.97 + 4 x 784.48 x 64.36
+                                = 779,556 um2
+Core at 52%                     (922,087 + 779,556) / 0.52 = 3,272,390 um2
+=============================== =========================================
+
+The core lies 9.6 um (20 sites) inside the die at the sides and 7.56 um
+(two rows) at the top and bottom. A die of aspect 4 then needs a core
+height ``h`` with (4 h + 4 x 15.12 - 19.2) h = 3,272,390 um2, so
+h = 899.3 um, which rounds up to 238 rows of 3.78 um (899.64 um). The
+width is 3,272,390 / 899.64 = 3637.44 um, exactly 7,578 sites of 0.48 um.
+The outline is below.
 
 =================== ================================================
 Item                Value
@@ -923,7 +989,9 @@ Utilization         52.0% at the start of placement
 =================== ================================================
 
 A netlist whose utilization leaves 50% to 54% needs a new outline by the
-same derivation.
+same derivation. The netlist frozen with run 6 has 826,744 um2 of cells
+from synthesis and 921,630 um2 at the start of placement, 52.0% of this
+core.
 
 Every port meets a buffer. The registers of the sample ports (``rx_*``,
 ``ref_*``, ``can_*``) are held in regions 40 um deep along their edges,
@@ -932,6 +1000,68 @@ passes 40 fF after the clock tree gets a buffer facing its pin; extraction
 at sign-off reads up to 37% above the flow's estimate and another 10% at
 the slow corner, and 40 x 1.37 x 1.10 = 60 fF stays under the macros'
 limit of 64 fF.
+
+Cell count
+----------
+
+The statement of work plans about 33,000 instances besides the ten
+macros. The block is close to twice that size. One lane synthesizes to
+about 60,000 cells and two lanes to about 70,000, and ``LANES`` = 1, the
+build nearest the planned size, is the one laid out.
+
+The table below counts the cells of the netlist frozen with run 6 (60,021
+cells, one lane) by the scope of their instance names. It was written by
+``scripts/unit_cells.py`` from the synthesized netlist (sha256
+909eae9df50b). The flat netlist names only the registers and the cells
+instantiated in the RTL by their hierarchy, so every other cell is counted
+with the scope of the cells that it feeds, and a scope under 1% of the
+cells is counted with its parent.
+
+================================================= ========= ====== ======
+Scope                                             Registers  Cells  Share
+================================================= ========= ====== ======
+u_alarm                                                  11    119   0.2%
+u_clock_mux                                               6     16   0.0%
+u_core/u_banks                                          348  4,829   8.0%
+u_core/u_banks/u_error_queue                            179    647   1.1%
+u_core/u_banks/u_prefetch                                90  1,716   2.9%
+u_core/u_banks/u_ref_queue                              179    623   1.0%
+u_core/u_engine                                         710  3,711   6.2%
+u_core/u_engine/g_twiddle[1].u_multiplier               122  3,639   6.1%
+u_core/u_engine/g_twiddle[2].u_multiplier               122  3,607   6.0%
+u_core/u_engine/g_twiddle[3].u_multiplier               122  3,609   6.0%
+u_core/u_engine/u_butterfly                             299  4,393   7.3%
+u_core/u_pass                                           987  5,517   9.2%
+u_core/u_pass/u_coef                                    416    782   1.3%
+u_core/u_pass/u_history                                 296    604   1.0%
+u_core/u_pass/u_lane0                                   776  4,095   6.8%
+u_core/u_pass/u_lane0/g_paired.u_gradient_product       346  6,995  11.7%
+u_core/u_pass/u_lane0/u_filter_product                  346  6,950  11.6%
+u_core/u_pass/u_monitor                                 160  1,485   2.5%
+u_core/u_pass/u_normalizer                              258  1,759   2.9%
+u_core/u_pass/u_normalizer/u_square_i                    64    960   1.6%
+u_core/u_pass/u_normalizer/u_square_q                    64    957   1.6%
+u_core/u_samples                                        294  1,582   2.6%
+u_core/u_sequencer                                      147    659   1.1%
+u_registers                                              81    348   0.6%
+u_reset_core                                              2      2   0.0%
+u_reset_ring                                              2      2   0.0%
+u_ring                                                  104    407   0.7%
+(top level)                                               0      8   0.0%
+Total                                                 6,531 60,021 100.0%
+================================================= ========= ====== ======
+
+The multipliers hold 26,717 cells, 44.5% of the block. The engine's three
+complex twiddle multipliers (``g_twiddle[1]`` to ``g_twiddle[3]``), each
+of three 16-bit multipliers, take 10,855 cells. The lane's two complex
+products (``u_filter_product`` and ``g_paired.u_gradient_product``), each
+of four 16 x 24 bit Booth multipliers, take 13,945, and the normalizer's
+two squares 1,917. The kit has no full-adder cell, so every adder of a
+partial-product tree is built from several gates, and one 16 x 24 bit
+multiplier comes to about 1,740 cells. The registers add 6,531 cells, so
+the multipliers and registers of one lane alone pass the planned size. A
+second lane brings eight more multipliers, and in the first synthesis (the
+table of the outline) two lanes came to 10,707 cells more than one.
 
 Macro rows
 ----------
@@ -955,11 +1085,35 @@ CB1   9.60, 113.40        MX          Inner tier over CB0
 CB3   2862.24, 113.40     MX          Inner tier over CB2
 ===== =================== =========== ============================================
 
-The north row is centred, with a pin gap of 119.9 um between WB1 and WB2
-under which the engine sits. The south pin gap between HB0 and HB1 is
-365.2 um. The channel between each coefficient macro of the outer tier and
-the one above it is 41.5 um high, and holds the capture and write registers
-of the outer macro, whose pins face it.
+The north row is centred, with a pin gap between WB1 and WB2 under which
+the engine sits. The channel between each coefficient macro of the outer
+tier and the one above it holds the capture and write registers of the
+outer macro, whose pins face it.
+
+The gaps that the floorplan settings leave are derived below. A two-port
+macro measures 702.83 x 136.97 um and a coefficient macro 784.48 x 64.36
+um, and every position is rounded down to the grid of sites (0.48 um) and
+rows (3.78 um) from the core origin.
+
+=================== ================================================= ==========
+Gap                 Derivation                                        Result
+=================== ================================================= ==========
+North row, west     (3637.44 - 4 x 702.83 - 2 x 20.16 - 120.0) / 2 =  332.64 um
+                    332.90, rounded to sites
+North row, east     3647.04 - 2610.72 - 702.83                        333.49 um
+North pin gap       1887.84 - 1065.12 - 702.83, from the setting of   119.89 um
+                    120 um
+North row, top      899.64 - 136.97 = 762.67, rounded down to 201     2.89 um
+                    rows (759.78)
+South pin gap       2138.88 - 814.08 - 702.83                         621.97 um
+Coefficient channel 64.36 + 40.0 + 3.78 = 108.14 above the core edge, 41.48 um
+                    rounded down to 28 rows (105.84), less 64.36
+Central rows        (767.34 - 10) - (113.40 + 64.36 + 10)             569.58 um
+=================== ================================================= ==========
+
+Of the coefficient channel, 21.48 um lie outside the keep-outs and hold
+five rows. The central rows, 150 of them, run the full width of the core
+between the keep-outs of the inner tier and of the north row.
 
 Every macro has a keep-out of 10 um on each side: the rows under it are cut
 and a placement blockage covers it. No standard cell stands in a keep-out
@@ -975,12 +1129,12 @@ south edges and on Metal3 on the west and east edges.
 ====== ============================= =========================================================
 Edge   Stretch                       Ports, in order
 ====== ============================= =========================================================
-North  1649.8 to 1749.7 um, WB1-WB2  rx_i, rx_valid, clk_w, clk_n, scan_clk, rst_n, rx_q
-South  1526.9 to 1872.1 um, HB0-HB1  ref_i, ref_q, ref_valid, gain_alarm, can_valid, can_i,
+North  1778.0 to 1877.8 um, WB1-WB2  rx_i, rx_valid, clk_w, clk_n, scan_clk, rst_n, rx_q
+South  1526.9 to 2128.9 um, HB0-HB1  ref_i, ref_q, ref_valid, gain_alarm, can_valid, can_i,
                                      can_q
-West   187.8 to 832.9 um             scan_in[0:3], scan_mode, scan_en, ring_rst_n, clk_ring,
+West   187.8 to 897.2 um             scan_in[0:3], scan_mode, scan_en, ring_rst_n, clk_ring,
                                      ring_in_frame, ring_in_data, scan_in[4:7]
-East   187.8 to 832.9 um             scan_out[0:3], ring_out_frame, ring_out_data,
+East   187.8 to 897.2 um             scan_out[0:3], ring_out_frame, ring_out_data,
                                      scan_out[4:7]
 ====== ============================= =========================================================
 
@@ -1007,6 +1161,38 @@ VDDARRAY! covers only the lowest 18.9 um of a flipped coefficient macro, so
 the offset of the Metal5 straps is chosen to cross it. Signals route on
 Metal2 to TopMetal1. The tracks of Metal1 to Metal5 follow the cell grid,
 with a pitch of 0.48 um across and 0.42 um along the rows.
+
+Supply drop
+-----------
+
+The static drop may take 3% of the 1.2 V supply on each rail, counted from
+the chip's supply to the cells. The block and the chip grid share this
+limit, because their drops add. The block is given 1%, from its TopMetal1
+straps to the cells, and the chip grid 2%, from its supply to the straps
+of the block. Sign-off measures the part of the block with the straps held
+at the supply.
+
+The calculation below bounds the current that the share of the block
+allows. Each Metal1 rail meets a TopMetal1 strap of its net every 75.6 um
+through a via stack (Via1 to Via4 and TopVia1), and each stack carries the
+current of half a piece of rail on either side. A piece with its load
+spread evenly drops I R / 8 at its middle.
+
+==================== ============================================ ==========
+Quantity             Derivation                                   Value
+==================== ============================================ ==========
+Limit of a rail      3% of 1.2 V                                  36 mV
+Share of the block   1% of 1.2 V                                  12 mV
+Share of the chip    2% of 1.2 V                                  24 mV
+Piece of rail        75.6 / 0.44 x 0.135 ohm                      23.2 ohm
+Via stack            4 x 20 + 4 ohm with single cuts              84 ohm
+Current of a piece   12 mV / (84 + 23.2 / 8) ohm                  0.14 mA
+Pieces of a net      120 rails of 48 pieces                       5,760
+Current of the block 5,760 x 0.14 mA, spread evenly               0.8 A
+==================== ============================================ ==========
+
+Spread evenly, the block could draw about 1 W within its share, which
+leaves a wide margin for local peaks such as those of the clock buffers.
 
 Scan chains
 -----------

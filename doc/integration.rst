@@ -1,0 +1,361 @@
+==========================================
+Triangulum-ICS integration notes
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+``triangulum`` is the adaptive feedback canceller of an on-channel
+broadcast gap-filler, delivered as one hard block in IHP SG13G2 with ten
+SRAM macros. It takes received and reference samples on the north and
+south edges, returns the cancelled samples and ``gain_alarm`` on the south
+edge, and is set up over an 8-bit register ring that enters on the west
+edge and leaves on the east. It runs at 140 MHz in mode W and 105 MHz in
+mode N, and its eight scan chains shift at 25 MHz.
+
+The function, the registers and the limits of the block are given in the
+specification (Triangulum-ICS feedback canceller). The measured figures
+below come from run 6, the layout of commit 5af70ab, with the sign-off
+report of that run (Run 6: layout with the electrical fixes, sign-off) and
+the project's own checks on the same layout. The block is not signed off
+yet, and the release run will replace these figures.
+
+Outline and pins
+================
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower left corner. Its
+sizes are below. The specification derives them in its section Outline.
+
+=================== ===============================================
+Item                Value
+=================== ===============================================
+Die                 3656.64 x 914.76 um, origin (0, 0)
+Core                (9.60, 7.56) to (3647.04, 907.20) um
+Layers used         Metal1 to TopMetal1
+Layer left free     TopMetal2, for the chip grid
+=================== ===============================================
+
+The working banks line the north edge and the history and coefficient
+banks the south edge. The chip should place the block with its north edge
+toward the down-converter, its south edge toward the up-converter and the
+gain stage, and the ring neighbours to the west and east.
+
+Pins
+----
+
+The pin table below is read from the final DEF. Positions are the centres
+of the pin shapes along their edge, as x on the north and south edges and
+as y on the west and east edges, in um from the origin. A bus whose bits
+lie in order on one edge and layer is one row, named from the bit at the
+first position to the bit at the last, so that ``can_i[0:15]`` has bit 0
+at the lower position. The supply pins are the TopMetal1 straps, whose x
+positions are given. Every signal pin touches the die edge.
+
+.. include:: pins.rst
+
+Edge and halo
+-------------
+
+The edge of the block holds the signal pins and nothing of the power
+grid. The block has no power ring. Its TopMetal1 straps run the height of
+the core and stop 6.93 um or more inside the north and south die edges,
+and its cell rows end at the core edge. The outer macros come closest to
+the die edge, at 7.56 um on the south side and 9.60 um on the west side.
+
+The chip should keep its own cells and macros 10 um clear of the block on
+every side. The pins can only be reached from outside the die, on Metal2
+from the north and south and on Metal3 from the west and east, and the
+densest stretch (37 pins in 100 um of the north edge) needs its tracks
+free up to the edge. A halo of 10 um matches the keep-out that the block
+keeps around its own macros. No routing halo is needed beyond the normal
+spacing rules, because no shape of the block lies outside its die. The
+chip may route across the block on TopMetal2 only.
+
+Supply
+======
+
+The block has one supply, VDD, at 1.2 V nominal, and one ground, VSS. Both
+are pins on TopMetal1, as vertical straps over the whole core that the
+chip grid joins from TopMetal2. The straps are set by the power grid
+settings of the flow as below, with the positions measured on the final
+DEF.
+
+=================== ===============================================
+Item                Value
+=================== ===============================================
+Layer               TopMetal1, vertical
+Width               2.2 um
+Pitch               75.6 um a net, VDD and VSS alternating 37.8 um
+                    apart
+First VDD strap     x = 23.20 um, 13.6 um from the core edge
+First VSS strap     x = 61.00 um
+Count               48 straps a net
+Extent              y = 7.34 to 907.42 um (VDD), 6.93 to 907.83 um at
+                    most (VSS)
+=================== ===============================================
+
+The specification shares the static drop limit of 3% between the block
+(1%) and the chip grid (2%), because their drops add (section Supply
+drop). Sign-off measures the drop of the block from its straps to the
+cells, with the straps held at the supply and the currents of the
+sustained workload. Run 6 gave the figures below.
+
+====== ================== ================ ============================
+Rail   Block drop         Worst point (um) Left to the chip grid of 3%
+====== ================== ================ ============================
+VDD    0.1125% (1.35 mV)  1291.6, 208.4    2.89% (34.65 mV)
+VSS    0.1003% (1.20 mV)  1300.3, 211.4    2.90% (34.80 mV)
+====== ================== ================ ============================
+
+The chip grid should still be designed to its 2% (24 mV), which holds for
+any later layout of the block that keeps within its own 1%.
+
+Clocks
+======
+
+Clock pins
+----------
+
+The block has four clock pins. ``clk_w`` and ``clk_n`` come from
+different generators and need no phase relation. Only the one that the
+mode selects drives the core, but both must run during a change of mode.
+``clk_ring`` is asynchronous to both. ``scan_clk`` runs only while
+shifting.
+
+The insertion delays are below, per mode. The slow-corner range and skew
+cover every sink of the tree, the macros' clock pins included, and come
+from the clock check of run 6 (nominal extraction with the 5% late
+derate). The mean arrivals at the port registers come from the sign-off
+report of run 6 (its own extraction and derates), and are the reference
+of the port budgets. No fast-corner range over all sinks was taken on the
+routed layout. The tree stage of run 6 estimated 0.770 to 0.893 ns for
+``clk_core`` in mode W at the fast corner, before routing.
+
+========= ======== ================= ======== ============ ============
+Pin       Mode     Slow, all sinks   Skew     Slow, port   Fast, port
+                                              registers    registers
+========= ======== ================= ======== ============ ============
+clk_w     func_w   1.650 to 2.018 ns 0.367 ns 1.971 ns     0.860 ns
+clk_n     func_n   1.662 to 2.030 ns 0.367 ns 1.980 ns     0.864 ns
+scan_clk  shift    not measured      none     1.602 ns     0.702 ns
+clk_ring  every    0.727 to 0.747 ns 0.020 ns 0.751 ns     0.348 ns
+========= ======== ================= ======== ============ ============
+
+Of the insertion of ``clk_w``, 0.77 ns lie between the pin and the output
+of the mux (run 6 sign-off, slow corner). For balancing with the chip's
+trees the port-register arrivals are the ones to use, because every port
+budget counts from them.
+
+Duty cycle
+----------
+
+The constraints of mode W take ``clk_w`` at the pin with a 50% duty
+cycle. In run 6 the shortest phase at a sink was 3.555 ns at the slow
+corner (a low phase at the clock pin of WB0), 55 ps above the 3.5 ns
+limit of the specification. The chip may therefore shorten a phase of
+``clk_w`` at the pin by 55 ps at most. The phases of ``clk_n``,
+``scan_clk`` and ``clk_ring`` are long enough to need no such limit.
+
+clk_ring and scan_clk while shifting
+------------------------------------
+
+Four of the eight chains start with flops on ``clk_ring`` and pass on to
+flops on ``clk_core``, which is ``scan_clk`` while shifting. Each passes
+through a lockup latch that is open while ``clk_ring`` is low, so the
+last ring flop's bit is held for half a ring cycle. The block assumes that
+the tester drives ``scan_clk`` and ``clk_ring`` at the same 40 ns period
+with their rising edges together at the pins, and mode shift times the
+paths between them on that assumption. The latch tolerates an offset
+between the two far larger than the difference of their insertions, but
+only the in-phase case was timed and simulated.
+
+Port timing
+===========
+
+The block is timed with the port budgets below. Each counts from the mean
+clock arrival at the port registers of its clock (see Clock pins). An
+input budget is the latest arrival at the pin after that edge, and an
+output budget is the time that the chip needs after the pin before the
+next edge. The minimum delays are 0, so the hold checks take every input
+as changing no earlier than that edge and every output as captured no
+later than it.
+
+======================== =============================== ======== ======== ========
+Interface                Ports                           Clock    func_w   func_n
+======================== =============================== ======== ======== ========
+Received samples         rx_valid, rx_i, rx_q            clk_core in 3.214 in 4.3
+Reference samples        ref_valid, ref_i, ref_q         clk_core in 3.6   in 4.8
+Cancelled samples, alarm can_valid, can_i, can_q,        clk_core out 2.9  out 3.81
+                         gain_alarm
+Ring in                  ring_in_data, ring_in_frame     clk_ring in 16.0  in 16.0
+Ring out                 ring_out_data, ring_out_frame   clk_ring out 18.0 out 18.0
+======================== =============================== ======== ======== ========
+
+All figures are in ns. The scan ports have no budget of their own. The
+block bounds every path from ``scan_in`` and to ``scan_out`` to 30 ns
+in every mode, so the tester may drive ``scan_in`` and strobe
+``scan_out`` 10 ns from the shift edge. In mode shift the tester holds the
+sample and ring ports, which are then bounded to 10 ns without a hold
+check. ``rst_n`` and ``ring_rst_n`` need no timing against any clock,
+because they are asserted asynchronously and released through
+synchronizers.
+
+The registers of the sample ports stand beside their pins, in regions
+40 um deep along the edge. In run 6 the regions were as below and held 99
+port registers and their buffers. The clock reached these registers
+within 0.034 ns of each other at the slow corner (run 6 sign-off).
+
+====== ======================================= =====================
+Edge   x (um)                                  y (um)
+====== ======================================= =====================
+North  1739.36 to 1916.32                      867.20 to 907.20
+South  1491.20 to 2164.48                      7.56 to 47.56
+====== ======================================= =====================
+
+The budgets were timed with the conditions below. The chip must meet the
+drive and the load at its side of the pins.
+
+======================= ===================================================
+Condition               Value
+======================= ===================================================
+Input drive             ``sg13g2_buf_4`` on every input
+Output load             20 fF on every output, about 95 um of signal wire
+                        at 0.17 fF/um and one ``sg13g2_buf_4`` input
+                        (3.5 fF)
+Fanout                  8 at most on every net
+Setup uncertainty       3% of the period of each clock
+Hold uncertainty        50 ps
+Derates                 0.95 early, 1.05 late
+======================= ===================================================
+
+Resets and mode changes
+=======================
+
+Resets
+------
+
+The two resets act alone as below. The specification gives the details
+in its sections Resets and Reset lengths.
+
+=========== ======= ========= =============================================
+Reset       Active  Minimum   What it does alone
+=========== ======= ========= =============================================
+rst_n       low     200 ns    Resets the core, the settings and the clock
+                              mux (MODE returns to W) and sets
+                              ``gain_alarm`` at once. The ring keeps
+                              forwarding bytes and answers NOT_READY.
+ring_rst_n  low     200 ns    Resets the ring transport only. The clock,
+                              the core and the settings keep running.
+=========== ======= ========= =============================================
+
+Both are asserted asynchronously and released through synchronizers. The
+minimum lengths count cycles of the receiving clocks, so the clocks must
+run while a reset is held.
+
+At power-up the block needs the steps below.
+
+#. Start ``clk_w`` and ``clk_ring`` with both resets low. ``clk_n`` must
+   run before the first change to mode N.
+#. Hold both resets low for at least 200 ns. While ``rst_n`` is low the
+   mux selects W, and ``clk_core`` runs on ``clk_w`` within four of its
+   cycles.
+#. Release the resets, in either order. The core clears its ten macros in
+   its init and then takes samples. Ring accesses that come before the
+   core is ready are answered NOT_READY.
+
+``gain_alarm`` is high from ``rst_n`` low until ``ALARM_HOLD`` blocks
+with valid estimates (received block 2 after the init and later) have
+passed, that is ``ALARM_HOLD`` + 2 blocks of 32 samples after the init.
+
+Mode change
+-----------
+
+A change between modes W and N is made over the ring, as the
+specification's section Mode change gives it:
+
+#. Write ``CTRL.RUN`` = 0. ``gain_alarm`` rises in the next cycle.
+#. Write ``CTRL.MODE``. Both source clocks must run from here until the
+   handover has ended.
+#. Read ``STATUS`` until ``STATUS.CLOCK`` shows the new mode and
+   ``STATUS.SWITCHING`` is 0. Accesses during the handover are answered
+   NOT_READY.
+#. Write ``CTRL.RUN`` = 1, which starts the init.
+
+``gain_alarm`` stays high through the handover and the init, until
+``ALARM_HOLD`` blocks with valid estimates have passed (section Gain
+alarm). A write of ``CTRL.MODE`` while ``CTRL.RUN`` is 1 is refused and
+changes nothing. The handover ends within 6 cycles of the slower clock
+(57.1 ns). The measured handover times and clock phases of the final
+layout are given in the handover report (Triangulum-ICS clock mux
+handover, section Results).
+
+Scan
+====
+
+The block has eight scan chains, each from ``scan_in[i]`` on the west
+edge to ``scan_out[i]`` on the east edge. The figures of run 6 are below,
+from the flow's scan stitch and the scan shift check.
+
+======================= ===================================================
+Item                    Value
+======================= ===================================================
+Scan flops              6,516, every flop of ``clk_core`` and ``clk_ring``
+                        except 15 (clock mux, synchronizer first stages,
+                        reset synchronizers)
+Chain lengths           815 flops (chains 0 to 3), 814 flops (chains 4 to
+                        7)
+Lockup latches          4, one in each of chains 4 to 7
+Shift clock             ``scan_clk`` at 40 ns (25 MHz), with ``clk_ring``
+                        at the same period and phase
+Shift mode              ``scan_mode`` = 1, ``scan_en`` = 1, ``rst_n`` and
+                        ``ring_rst_n`` held high
+Functional modes        ``scan_mode`` = 0, ``scan_en`` = 0
+Scan shift check        every chain shifted 831 or more bits intact
+======================= ===================================================
+
+While shifting, the reset synchronizers pass ``rst_n`` and
+``ring_rst_n`` straight through, so both must stay high. Outside test
+mode every ``scan_out`` is held low. Capture (``scan_mode`` = 1 with
+``scan_en`` = 0) is not a signed-off mode. Its timing and the change from
+capture to shift were neither timed nor simulated.
+
+Power
+=====
+
+Sign-off computes the power of the bench's sustained workload, one
+sample of each stream every 14 cycles, at the typical corner (1.20 V,
+25 C). In run 6 it ran in mode W with ``clk_w`` at 7.142 ns and gave the
+figures below. The activity comes from a simulation without cell delays,
+so glitch power is left out.
+
+=========================== ==============
+Part                        Power (mW)
+=========================== ==============
+Clock tree                  19.67
+Registers                   41.43
+Logic                       15.60
+Macros                      14.98
+Total                       91.69
+Of which leakage            0.014
+=========================== ==============
+
+Mode N and mode shift were not measured, and neither was the power at
+the slow or fast corner.
+
+Hand-off views
+==============
+
+``make views`` writes the views below into ``build/views``.
+
+* GDS of the block, with its fill
+* LEF abstract, with VDD and VSS pins on the TopMetal1 straps
+* Liberty timing models for each corner (slow at 1.08 V and 125 C, fast
+  at 1.32 V and -40 C) and each mode (func_w, func_n, shift)
+* Netlists with and without the physical cells
+* SPEF for each corner
+* Standalone SDC for each mode
