@@ -75,3 +75,12 @@ the sign-off command's --record writes them.
      - 0
      - 0
      - 60,021 synthesized, 1,023,970 um2 placed
+   * - 7
+     - fc5a836
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - -0.44 placed, +0.139 sign-off
+     - -13.8 placed, 0 sign-off
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 60,021 synthesized, 1,023,970 um2 placed
