@@ -90,7 +90,8 @@
       "+test=saturation",
       "+test=alarm",
       "+test=latency",
-      "+test=pairing"
+      "+test=pairing",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

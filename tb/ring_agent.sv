@@ -28,6 +28,7 @@ module ring_agent (
   // ==========================================================================
   int unsigned errors        = 0;
   bit          random_idle   = 1'b0;
+  bit          reset_bypass  = 1'b0;
   bit [31:0]   rng           = 32'h1234_5678;
   longint      ring_cycle    = 0;
   int          settled       = 0;
@@ -89,6 +90,12 @@ module ring_agent (
   // ==========================================================================
   // Ring reset tracking
   // ==========================================================================
+  // With the reset synchronizer bypassed (scan_mode) the segment must forward
+  // from the first clk_ring edge after ring_rst_n rises.
+  function automatic int settle_cycles();
+    return reset_bypass ? 0 : SETTLE_CYCLES;
+  endfunction
+
   // A packet that overlaps a ring reset, or its synchronizer, is not judged.
   // The sender is taken to be reset too, so the rest of a cut packet is
   // dropped and its caller returns.
@@ -141,7 +148,7 @@ module ring_agent (
         slot_c_status[last_slot] = core_cycle;
     end
 
-    judged = (settled >= SETTLE_CYCLES) && (last_slot < 0 || slot_clean[last_slot]);
+    judged = ring_rst_n && (settled >= settle_cycles()) && (last_slot < 0 || slot_clean[last_slot]);
     replaced = (last_slot >= 0) && slot_owned[last_slot] && (last_pos >= STATUS_BYTE);
     if (judged) begin
       if ($isunknown(seen))
@@ -181,7 +188,7 @@ module ring_agent (
 
     if (slot >= 0) begin
       if (position == 0)
-        slot_clean[slot] = ring_rst_n && !reset_seen && (settled >= SETTLE_CYCLES);
+        slot_clean[slot] = ring_rst_n && !reset_seen && (settled >= settle_cycles());
       if (position == 1)
         slot_c_address[slot] = core_cycle;
       if (position == 5) begin

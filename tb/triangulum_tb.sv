@@ -2234,6 +2234,64 @@ module triangulum_tb;
   endtask
 
   // ==========================================================================
+  // Test: scan
+  // ==========================================================================
+  // Scan capture (scan_mode 1, scan_en 0) with the core held in rst_n. The
+  // reset synchronizers pass the resets straight through, so every ring
+  // byte is judged from the first clk_ring edge after ring_rst_n rises.
+  task automatic test_scan();
+    reply_t    reply;
+    int        ticket;
+    bit [1:0]  operation;
+    bit [5:0]  node;
+    watchdog_ns = 2.0e5;
+    u_ring.random_idle = 1'b1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    note_core_reset();
+    #(60.0);
+    checks_on   = 1'b1;
+    checks_time = $realtime;
+    scan_mode   = 1'b1;
+    u_ring.reset_bypass = 1'b1;
+
+    for (int round = 0; round < 4; round++) begin
+      #(RESET_MIN_NS + real'(random_below(40000)) / 1000.0);
+      @(negedge clk_ring);
+      ring_rst_n = 1'b1;
+
+      // Foreign packets, then node 1
+      for (int index = 0; index < 2; index++) begin
+        node = 6'd2 + random_below(62);
+        operation = random_below(4);
+        ring_post(operation, node, random_below(16), random32(), random_below(3), ticket);
+        ring_wait(ticket, reply);
+      end
+      reg_read(A_ID, reply);
+      if (reply.status != ST_NOT_READY)
+        fail($sformatf("scan: read during rst_n answered %s", status_name(reply.status)));
+
+      repeat (2 + random_below(6))
+        @(posedge clk_ring);
+      @(negedge clk_ring);
+      ring_rst_n = 1'b0;
+    end
+
+    // Back to mode W
+    #(RESET_MIN_NS);
+    scan_mode = 1'b0;
+    u_ring.reset_bypass = 1'b0;
+    #(RESET_MIN_NS);
+    ring_rst_n = 1'b1;
+    #(real'(random_below(30)));
+    rst_n = 1'b1;
+    wait_running("after scan_mode");
+    check_settings("after scan_mode");
+    read_expect(A_ID, ID_VALUE, "after scan_mode");
+    short_traffic(3);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   task automatic finish_run();
@@ -2289,6 +2347,7 @@ module triangulum_tb;
       "alarm":      test_alarm();
       "latency":    test_latency();
       "pairing":    test_pairing();
+      "scan":       test_scan();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
