@@ -27,8 +27,12 @@ module history_banks (
   // ==========================================================================
   // Macro input registers
   // ==========================================================================
+  // All four ports take the same write enable. Each macro has one register
+  // of it, which both of its ports read. The two registers are equal and are
+  // kept apart because the macros are placed far apart.
   logic [3:0]  port_enable;
-  logic [3:0]  port_write;
+  (* keep *)
+  logic [1:0]  port_write;
   logic [7:0]  port_address [4];
   logic [31:0] port_data    [4];
 
@@ -38,7 +42,7 @@ module history_banks (
       port_write  <= '0;
     end else begin
       port_enable <= {4{clear | write_enable}} | read_enable;
-      port_write  <= {4{clear | write_enable}};
+      port_write  <= {2{clear | write_enable}};
     end
   end
 
@@ -70,7 +74,7 @@ module history_banks (
     .a_write_data (port_data[0]),
     .a_read_data  (macro_data[0]),
     .b_enable     (port_enable[1]),
-    .b_write      (port_write[1]),
+    .b_write      (port_write[0]),
     .b_address    (port_address[1]),
     .b_write_data (port_data[1]),
     .b_read_data  (macro_data[1])
@@ -79,12 +83,12 @@ module history_banks (
   sram_2p_256x32 u_hb1 (
     .clk          (clk),
     .a_enable     (port_enable[2]),
-    .a_write      (port_write[2]),
+    .a_write      (port_write[1]),
     .a_address    (port_address[2]),
     .a_write_data (port_data[2]),
     .a_read_data  (macro_data[2]),
     .b_enable     (port_enable[3]),
-    .b_write      (port_write[3]),
+    .b_write      (port_write[1]),
     .b_address    (port_address[3]),
     .b_write_data (port_data[3]),
     .b_read_data  (macro_data[3])

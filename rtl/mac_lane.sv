@@ -7,12 +7,8 @@ module mac_lane
   parameter bit PAIRED_FILTER = 1'b0
 ) (
   input  logic        clk,
-  input  logic        rst_n,
 
-  // Tap tags and operand registers
-  input  logic        tap_valid,
-  input  logic [1:0]  tap_partition,
-  input  logic [5:0]  tap_bin,
+  // Operand registers
   input  logic [31:0] x_word,
   input  logic [31:0] xg_word,
   input  logic [47:0] w_word,
@@ -30,9 +26,10 @@ module mac_lane
   // Pass settings
   input  logic [3:0]  error_exponent,
   input  logic [3:0]  mu,
-  input  logic        correction_valid,
-  input  logic [1:0]  correction_partition,
   input  logic        update_enable,
+
+  // The correction applies to the tap in the scaling stage
+  input  logic        correction_apply,
 
   // Filter terms
   output logic [33:0] term_i,
@@ -44,10 +41,7 @@ module mac_lane
   output logic [47:0] update_word,
   output logic [47:0] pair_word,
 
-  // Write-back bus
-  output logic        write_valid,
-  output logic [1:0]  write_partition,
-  output logic [5:0]  write_bin,
+  // Write-back word
   output logic [47:0] write_word
 );
 
@@ -55,41 +49,10 @@ module mac_lane
   localparam logic signed [7:0] MAX_RIGHT = 8'sd34;
 
   // ==========================================================================
-  // Tap tags
-  // ==========================================================================
-  localparam int FIRST_STAGE = 4;
-  localparam int LAST_STAGE  = 9;
-
-  logic       stage_valid     [FIRST_STAGE:LAST_STAGE];
-  logic [1:0] stage_partition [FIRST_STAGE:LAST_STAGE];
-  logic [5:0] stage_bin       [FIRST_STAGE:LAST_STAGE];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = FIRST_STAGE; stage <= LAST_STAGE; stage++) begin
-        stage_valid[stage] <= 1'b0;
-      end
-    end else begin
-      stage_valid[FIRST_STAGE] <= tap_valid;
-      for (int stage = FIRST_STAGE + 1; stage < LAST_STAGE; stage++) begin
-        stage_valid[stage] <= stage_valid[stage-1];
-      end
-      stage_valid[LAST_STAGE] <= stage_valid[LAST_STAGE-1] & update_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_partition[FIRST_STAGE] <= tap_partition;
-    stage_bin[FIRST_STAGE]       <= tap_bin;
-    for (int stage = FIRST_STAGE + 1; stage <= LAST_STAGE; stage++) begin
-      stage_partition[stage] <= stage_partition[stage-1];
-      stage_bin[stage]       <= stage_bin[stage-1];
-    end
-  end
-
-  // ==========================================================================
   // Exponents
   // ==========================================================================
+  localparam int FIRST_STAGE = 4;
+
   logic [3:0] x_exponent_held  [FIRST_STAGE:5];
   logic [3:0] xg_exponent_held [FIRST_STAGE:5];
 
@@ -141,7 +104,9 @@ module mac_lane
     logic [47:0] pair_held [5:7];
     logic [40:0] second_real;
     logic [40:0] second_imag;
+    (* keep *)
     logic [4:0]  pair_shift_i;
+    (* keep *)
     logic [4:0]  pair_shift_q;
     logic        unused;
 
@@ -180,7 +145,7 @@ module mac_lane
     assign gradient_imag = second_real[32:0];
 
     // The paired term is zero in an update pass, so the filter sum can
-    // always add it.
+    // always add it. Each part keeps its own copy of the shift amount.
     always_ff @(posedge clk) begin
       pair_shift_i <= 5'(FILTER_ALIGN) - 5'(xg_exponent_held[5]);
       pair_shift_q <= 5'(FILTER_ALIGN) - 5'(xg_exponent_held[5]);
@@ -232,10 +197,13 @@ module mac_lane
   // Step shift
   // ==========================================================================
   // sh = exg + ee + 5 - MU - n(f) becomes one right shift of g * 2^9. Each
-  // part keeps its own copy of the amount to halve the fan-out.
+  // part keeps its own copy of the amount to halve the fan-out, and the
+  // keep attribute stops synthesis from joining the two equal registers.
   logic signed [7:0] step_shift;
   logic [5:0]        right_shift_next;
+  (* keep *)
   logic [5:0]        right_shift_i;
+  (* keep *)
   logic [5:0]        right_shift_q;
 
   assign step_shift = 8'(xg_exponent_held[5]) + 8'(error_exponent) + 8'(GRAD_OFFSET) - 8'(mu) - 8'(step_log);
@@ -258,7 +226,10 @@ module mac_lane
   // ==========================================================================
   // Filter alignment
   // ==========================================================================
+  // One copy of the shift amount for each part, as for the step shift
+  (* keep *)
   logic [4:0] filter_shift_i;
+  (* keep *)
   logic [4:0] filter_shift_q;
 
   always_ff @(posedge clk) begin
@@ -301,7 +272,7 @@ module mac_lane
     delta_q <= clamp27(floor_q);
     round_i <= scaled_i[0];
     round_q <= scaled_q[0];
-    if (correction_valid && stage_partition[6] == correction_partition) begin
+    if (correction_apply) begin
       correction_i_applied <= correction_i;
       correction_q_applied <= correction_q;
     end else begin
@@ -343,9 +314,5 @@ module mac_lane
     end
     write_word <= update_word;
   end
-
-  assign write_valid      = stage_valid[LAST_STAGE];
-  assign write_partition  = stage_partition[LAST_STAGE];
-  assign write_bin        = stage_bin[LAST_STAGE];
 
 endmodule

@@ -179,14 +179,16 @@ module mac_pass
   // ==========================================================================
   // Tap tags
   // ==========================================================================
-  logic               tag_valid [1:DEPTH];
+  // The lanes and the monitor take their tags from this pipeline, which
+  // holds one valid bit for each stage. The valid bits form a packed vector
+  // because readers of the RTL number the elements of an unpacked array in
+  // different orders, which pairs registers under the wrong names.
+  logic [DEPTH:1]     tag_valid;
   logic [COUNT_W-1:0] tag_count [1:DEPTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= DEPTH; stage++) begin
-        tag_valid[stage] <= 1'b0;
-      end
+      tag_valid <= '0;
     end else begin
       tag_valid[1] <= issue;
       for (int stage = 2; stage <= DEPTH; stage++) begin
@@ -271,10 +273,22 @@ module mac_pass
   logic [191:0] coef_write_data;
   logic [191:0] coef_read_data;
 
-  logic        lane_write_valid     [2];
-  logic [1:0]  lane_write_partition [2];
-  logic [5:0]  lane_write_bin       [2];
-  logic [47:0] lane_write_word      [2];
+  logic        coef_write_valid;
+  logic [1:0]  coef_write_phase;
+  logic [5:0]  coef_write_bin;
+  logic [47:0] lane_write_word [2];
+
+  // Both lanes write back in the same cycle, tagged by stage 9
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_write_valid <= 1'b0;
+    end else begin
+      coef_write_valid <= tag_valid[8] & update_enable_held;
+    end
+  end
+
+  assign coef_write_phase = 2'(tag_count[9][PHASE_W-1:0]);
+  assign coef_write_bin   = tag_count[9][COUNT_W-1:PHASE_W];
 
   always_comb begin
     coef_read_enable  = '0;
@@ -291,8 +305,8 @@ module mac_pass
       if (issue && issue_paired) begin
         coef_read_enable[partition + 2'd1] = 1'b1;
       end
-      if (lane_write_valid[lane]) begin
-        coef_write_enable[lane_write_partition[lane]] = 1'b1;
+      if (coef_write_valid) begin
+        coef_write_enable[partition_of(lane, coef_write_phase)] = 1'b1;
       end
       for (int field = 0; field < 4; field++) begin
         if (issue && partition == 2'(field)) begin
@@ -301,8 +315,8 @@ module mac_pass
         if (issue && issue_paired && 3'(partition) + 3'd1 == 3'(field)) begin
           coef_read_word[6*field +: 6] = issue_bin;
         end
-        if (lane_write_valid[lane] && lane_write_partition[lane] == 2'(field)) begin
-          coef_write_word[6*field +: 6]   = lane_write_bin[lane];
+        if (coef_write_valid && partition_of(lane, coef_write_phase) == 2'(field)) begin
+          coef_write_word[6*field +: 6]   = coef_write_bin;
           coef_write_data[48*field +: 48] = lane_write_word[lane];
         end
       end
@@ -393,11 +407,15 @@ module mac_pass
   // The macro outputs are selected into the operand registers, which feed
   // the partial products as they are, so that the wires from the macros at
   // the die edges carry only a multiplexer. The selects are decoded one-hot
-  // a cycle ahead, with a copy for each half of a word.
+  // a cycle ahead, with a copy for each half of a word. The copies are equal
+  // and kept apart for their load.
   logic [5:0] select_bin;
   logic [1:0] select_phase;
+  (* keep *)
   logic [3:0] x_select    [2][2];
+  (* keep *)
   logic [3:0] xg_select   [2][2];
+  (* keep *)
   logic [3:0] w_select    [2][2];
 
   assign select_bin   = tag_count[2][COUNT_W-1:PHASE_W];
@@ -456,7 +474,9 @@ module mac_pass
   endfunction
 
   if (LANE_COUNT == 1) begin : g_pair_word
+    (* keep *)
     logic [3:0] pair_select   [2];
+    (* keep *)
     logic [3:0] pair_x_select [2];
 
     always_ff @(posedge clk) begin
@@ -473,37 +493,19 @@ module mac_pass
     assign pair_w_word = '0;
   end
 
-  // Tap tags of the lanes, a stage ahead of the operand registers
-  logic [5:0] bus_bin;
-  logic       lane_tap_valid     [2];
-  logic [1:0] lane_tap_partition [2];
-  logic [3:0] lane_x_exponent    [2];
-  logic [3:0] lane_xg_exponent   [2];
+  // Exponents of the lanes' operands, loaded with the operand registers
+  logic [3:0] lane_x_exponent  [2];
+  logic [3:0] lane_xg_exponent [2];
 
-  always_ff @(posedge clk) begin
-    bus_bin <= select_bin;
-  end
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_tag
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_exponent
     if (lane < LANE_COUNT) begin : g_built
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          lane_tap_valid[lane] <= 1'b0;
-        end else begin
-          lane_tap_valid[lane] <= tag_valid[2];
-        end
-      end
-
       always_ff @(posedge clk) begin
-        lane_tap_partition[lane] <= partition_of(lane, select_phase);
-        lane_x_exponent[lane]    <= slot_exponent_held[4*filter_slot(slot_k_held, partition_of(lane, select_phase)) +: 4];
-        lane_xg_exponent[lane]   <= slot_exponent_held[4*second_slot(slot_k_held, partition_of(lane, select_phase), paired) +: 4];
+        lane_x_exponent[lane]  <= slot_exponent_held[4*filter_slot(slot_k_held, partition_of(lane, select_phase)) +: 4];
+        lane_xg_exponent[lane] <= slot_exponent_held[4*second_slot(slot_k_held, partition_of(lane, select_phase), paired) +: 4];
       end
     end else begin : g_absent
-      assign lane_tap_valid[lane]     = 1'b0;
-      assign lane_tap_partition[lane] = '0;
-      assign lane_x_exponent[lane]    = '0;
-      assign lane_xg_exponent[lane]   = '0;
+      assign lane_x_exponent[lane]  = '0;
+      assign lane_xg_exponent[lane] = '0;
     end
   end
 
@@ -512,10 +514,15 @@ module mac_pass
   // ==========================================================================
   // E, C and P are selected from the working bank data straight into
   // registers, so they arrive 4 cycles after the request and the wire from
-  // the banks carries no adder.
+  // the banks carries no adder. The three banks differ only in rotation, so
+  // the selects hold the same bits in turn. Each gates a word of its own and
+  // is kept apart for that load.
   logic        bus_first;
+  (* keep *)
   logic [3:0]  error_select;
+  (* keep *)
   logic [3:0]  correction_select;
+  (* keep *)
   logic [3:0]  power_select;
   logic [31:0] bus_error;
   logic [31:0] bus_correction;
@@ -617,15 +624,20 @@ module mac_pass
   logic [33:0] lane_pair_term_q      [2];
   logic [47:0] lane_update_word      [2];
   logic [47:0] lane_pair_word        [2];
+  logic [1:0]  correction_phase;
+  logic        lane_correction       [2];
+
+  // The correction is applied in the scaling stage of a lane, stage 6
+  assign correction_phase = 2'(tag_count[6][PHASE_W-1:0]);
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_correction
+    assign lane_correction[lane] = correction_valid_held && (partition_of(lane, correction_phase) == correction_partition_held);
+  end
 
   mac_lane #(
     .PAIRED_FILTER (LANE_COUNT == 1)
   ) u_lane0 (
     .clk                  (clk),
-    .rst_n                (rst_n),
-    .tap_valid            (lane_tap_valid[0]),
-    .tap_partition        (lane_tap_partition[0]),
-    .tap_bin              (bus_bin),
     .x_word               (lane_x_word[0]),
     .xg_word              (lane_xg_word[0]),
     .w_word               (lane_w_word[0]),
@@ -639,57 +651,56 @@ module mac_pass
     .correction_q         (correction_q),
     .error_exponent       (error_exponent_held),
     .mu                   (mu_held),
-    .correction_valid     (correction_valid_held),
-    .correction_partition (correction_partition_held),
     .update_enable        (update_enable_held),
+    .correction_apply     (lane_correction[0]),
     .term_i               (lane_term_i[0]),
     .term_q               (lane_term_q[0]),
     .pair_term_i          (lane_pair_term_i[0]),
     .pair_term_q          (lane_pair_term_q[0]),
     .update_word          (lane_update_word[0]),
     .pair_word            (lane_pair_word[0]),
-    .write_valid          (lane_write_valid[0]),
-    .write_partition      (lane_write_partition[0]),
-    .write_bin            (lane_write_bin[0]),
     .write_word           (lane_write_word[0])
   );
 
-  // With one lane this instance gets no taps, and synthesis removes it.
-  mac_lane #(
-    .PAIRED_FILTER (1'b0)
-  ) u_lane1 (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .tap_valid            (lane_tap_valid[1]),
-    .tap_partition        (lane_tap_partition[1]),
-    .tap_bin              (bus_bin),
-    .x_word               (lane_x_word[1]),
-    .xg_word              (lane_xg_word[1]),
-    .w_word               (lane_w_word[1]),
-    .pair_w_word          (pair_w_word),
-    .x_exponent           (lane_x_exponent[1]),
-    .xg_exponent          (lane_xg_exponent[1]),
-    .error_i              (error_i),
-    .error_q              (error_q),
-    .step_log             (step_log),
-    .correction_i         (correction_i),
-    .correction_q         (correction_q),
-    .error_exponent       (error_exponent_held),
-    .mu                   (mu_held),
-    .correction_valid     (correction_valid_held),
-    .correction_partition (correction_partition_held),
-    .update_enable        (update_enable_held),
-    .term_i               (lane_term_i[1]),
-    .term_q               (lane_term_q[1]),
-    .pair_term_i          (lane_pair_term_i[1]),
-    .pair_term_q          (lane_pair_term_q[1]),
-    .update_word          (lane_update_word[1]),
-    .pair_word            (lane_pair_word[1]),
-    .write_valid          (lane_write_valid[1]),
-    .write_partition      (lane_write_partition[1]),
-    .write_bin            (lane_write_bin[1]),
-    .write_word           (lane_write_word[1])
-  );
+  // The second lane is built only where there are two. Its shift amounts
+  // are kept registers, which synthesis would leave in an unread lane.
+  if (LANE_COUNT == 2) begin : g_lane1
+    mac_lane #(
+      .PAIRED_FILTER (1'b0)
+    ) u_lane1 (
+      .clk                  (clk),
+      .x_word               (lane_x_word[1]),
+      .xg_word              (lane_xg_word[1]),
+      .w_word               (lane_w_word[1]),
+      .pair_w_word          (pair_w_word),
+      .x_exponent           (lane_x_exponent[1]),
+      .xg_exponent          (lane_xg_exponent[1]),
+      .error_i              (error_i),
+      .error_q              (error_q),
+      .step_log             (step_log),
+      .correction_i         (correction_i),
+      .correction_q         (correction_q),
+      .error_exponent       (error_exponent_held),
+      .mu                   (mu_held),
+      .update_enable        (update_enable_held),
+      .correction_apply     (lane_correction[1]),
+      .term_i               (lane_term_i[1]),
+      .term_q               (lane_term_q[1]),
+      .pair_term_i          (lane_pair_term_i[1]),
+      .pair_term_q          (lane_pair_term_q[1]),
+      .update_word          (lane_update_word[1]),
+      .pair_word            (lane_pair_word[1]),
+      .write_word           (lane_write_word[1])
+    );
+  end else begin : g_no_lane1
+    assign lane_term_i[1]      = '0;
+    assign lane_term_q[1]      = '0;
+    assign lane_pair_term_i[1] = '0;
+    assign lane_pair_term_q[1] = '0;
+    assign lane_update_word[1] = '0;
+    assign lane_pair_word[1]   = '0;
+    assign lane_write_word[1]  = '0;
+  end
 
   // ==========================================================================
   // Filter sum
@@ -919,7 +930,7 @@ module mac_pass
   ) u_monitor (
     .clk               (clk),
     .rst_n             (rst_n),
-    .coefficient_valid (tag_valid[8]),
+    .magnitude_valid   (tag_valid[9]),
     .bin_start         (monitor_phase == '0),
     .bin_end           (last_phase(monitor_phase, paired)),
     .pass_first        (monitor_bin == '0),

@@ -6,7 +6,10 @@ module stability_monitor #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                coefficient_valid,
+
+  // The valid bit comes a stage later than the words and the other tags,
+  // from the pass's tag pipeline
+  input  logic                magnitude_valid,
   input  logic                bin_start,
   input  logic                bin_end,
   input  logic                pass_first,
@@ -18,7 +21,6 @@ module stability_monitor #(
   // ==========================================================================
   // Tags
   // ==========================================================================
-  logic magnitude_valid;
   logic magnitude_start;
   logic magnitude_end;
   logic magnitude_first;
@@ -29,11 +31,9 @@ module stability_monitor #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_valid <= 1'b0;
-      bound_valid     <= 1'b0;
+      bound_valid <= 1'b0;
     end else begin
-      magnitude_valid <= coefficient_valid;
-      bound_valid     <= magnitude_valid & magnitude_end;
+      bound_valid <= magnitude_valid & magnitude_end;
     end
   end
 

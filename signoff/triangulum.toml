@@ -37,11 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
-# Joined registers
-[[retimed]]
-registers = ["u_core.u_pass.*"]
-reason = "synthesis joins the pass's equal valid-pipeline registers (stage_valid, tag_valid, lane_tap_valid), which the register-by-register comparison cannot pair; the equivalence checker proves the netlist equal to the RTL"
-
 # Lockup latches
 [[allow]]
 what = "latch"
