@@ -196,11 +196,17 @@ export CLOCK_CHECK_DIR HANDOVER_DIR
 
 .PHONY: clock-check clock-check-bad handover handover-bad handover-doc
 
+# Each corner runs in a session of its own.
+CLOCK_CORNERS := slow fast
+
 clock-check:
 	@mkdir -p $(CLOCK_CHECK_DIR)
-	@$(call layout_run,scripts/clock_check.tcl,$(CLOCK_CHECK_DIR)/clock_check.log); \
-	status=$$?; \
-	grep -E "^(PASS|FAIL) |^clock_check: " $(CLOCK_CHECK_DIR)/clock_check.log; \
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    log=$(CLOCK_CHECK_DIR)/clock_check_$$corner.log; \
+	    CLOCK_CHECK_CORNER=$$corner $(call layout_run,scripts/clock_check.tcl,$$log) || status=1; \
+	    grep -E "^(PASS|FAIL) |^clock_check: " $$log; \
+	done; \
 	exit $$status
 
 # The worst setup paths of func_w at the slow corner, with the units and
@@ -218,19 +224,21 @@ worst-paths:
 	@$(call layout_run,scripts/worst_paths.tcl,$(WORST_PATHS_DIR)/worst_paths.log) && \
 	    column -t -s "$$(printf '\t')" $(WORST_PATHS_DIR)/worst_$(WORST_PATHS_MODE).tsv
 
-# A register of the west half moved 3 mm east must break the skew of
-# clk_core in both modes.
-CLOCK_FAULT := u_registers/margin[9]$$_DFFE_PP0P_ 3000
+# A register at the west end moved 3 mm east, behind the weakest buffer of
+# the kit, must break the skew of clk_core in both modes.
+CLOCK_FAULT      := u_core/u_pass/u_coef/port_data[0][0]$$_DFF_P_ 3000
+CLOCK_FAULT_CELL := sg13g2_buf_1
 
 clock-check-bad:
 	@mkdir -p $(CLOCK_CHECK_DIR)/moved
-	@CLOCK_CHECK_DIR=$(CLOCK_CHECK_DIR)/moved CLOCK_CHECK_MOVE='$(CLOCK_FAULT)' \
+	@CLOCK_CHECK_DIR=$(CLOCK_CHECK_DIR)/moved CLOCK_CHECK_MOVE='$(CLOCK_FAULT)' CLOCK_CHECK_CORNER=slow \
+	    CLOCK_CHECK_WEAK_CELL=$(CLOCK_FAULT_CELL) \
 	    $(call layout_run,scripts/clock_check.tcl,$(CLOCK_CHECK_DIR)/moved/clock_check.log) && \
 	    { echo "clock-check-bad: the moved sink passed"; exit 1; }; \
 	log=$(CLOCK_CHECK_DIR)/moved/clock_check.log; \
 	grep -E "^FAIL|faulty copy" $$log; \
 	for mode in func_w func_n; do \
-	    grep -qE "^FAIL $$mode +clk_core +skew" $$log || \
+	    grep -qE "^FAIL $$mode +slow +clk_core +skew" $$log || \
 	        { echo "clock-check-bad: no skew failure in $$mode"; exit 1; }; \
 	done; \
 	echo "clock-check-bad: the moved sink was found"

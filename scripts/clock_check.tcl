@@ -15,8 +15,9 @@ set block [ord::get_db_block]
 # Faulty copy
 # ----------------------------------------------------------------------------
 # CLOCK_CHECK_MOVE names a sink and a distance in um along x. The sink is
-# moved, placed legally again and its nets routed again before extraction,
-# which shows that the figures fail on a stretched tree.
+# moved, placed legally again, its leaf buffer weakened and its nets routed
+# again before extraction, which shows that the figures fail on a stretched
+# tree.
 if {[info exists ::env(CLOCK_CHECK_MOVE)] && $::env(CLOCK_CHECK_MOVE) ne ""} {
     lassign $::env(CLOCK_CHECK_MOVE) sink_name distance
     set sink [$block findInst $sink_name]
@@ -28,6 +29,17 @@ if {[info exists ::env(CLOCK_CHECK_MOVE)] && $::env(CLOCK_CHECK_MOVE) ne ""} {
     lassign [$sink getLocation] x y
     $sink setLocation [expr {$x + round($distance * [$block getDbUnitsPerMicron])}] $y
     detailed_placement
+
+    # The leaf buffer that drives the moved sink is also made the weakest of
+    # the kit, so that the stretched branch is slow at both corners.
+    set clock_net [[$sink findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+            $leaf swapMaster [[ord::get_db] findMaster $::env(CLOCK_CHECK_WEAK_CELL)]
+            puts "clock_check: faulty copy, leaf [plain_name $leaf] made $::env(CLOCK_CHECK_WEAK_CELL)"
+        }
+    }
 
     foreach iterm [$sink getITerms] {
         set net [$iterm getNet]
@@ -54,13 +66,29 @@ set macro_count     10
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
-set modes      {func_w func_n}
-set slow_views [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+# One corner a session, since a generated clock's latency mixes the corners
+# of one session.
+set modes  {func_w func_n}
+set corner $::env(CLOCK_CHECK_CORNER)
+switch $corner {
+    slow {
+        set views [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+    }
+    fast {
+        set views [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]
+        foreach lib $views {
+            read_liberty $lib
+        }
+    }
+    default {
+        error "clock_check: no corner $corner"
+    }
+}
 
 set ::clock_tree_built 1
 foreach mode $modes {
     set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $slow_views
+    define_scene ${mode}_$corner -mode $mode -liberty $views
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
 }
@@ -70,8 +98,8 @@ foreach mode $modes {
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $check_dir/$top.spef
-read_spef $check_dir/$top.spef
+write_spef $check_dir/${top}_$corner.spef
+read_spef $check_dir/${top}_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Sinks
@@ -146,11 +174,11 @@ proc spread {values} {
 }
 
 verdict [expr {$macros_found == $macro_count && [llength $macro_pins] > 0}] \
-    [format "%-7s %-9s %-10s %d macros with %d clock pins, %d macros expected" \
-        layout macros count $macros_found [llength $macro_pins] $macro_count]
+    [format "%-7s %-4s %-9s %-10s %d macros with %d clock pins, %d macros expected" \
+        layout $corner macros count $macros_found [llength $macro_pins] $macro_count]
 
 foreach mode $modes {
-    set scene ${mode}_slow
+    set scene ${mode}_$corner
     set_scene $scene
     set core_arrivals  {}
     set macro_arrivals {}
@@ -172,8 +200,8 @@ foreach mode $modes {
 
     # A sink without an arrival leaves every figure of its mode undecided.
     if {[llength $missing] > 0} {
-        verdict 0 [format "%-7s %-9s %-10s %d sinks without a clock arrival, first %s" \
-            $mode any sinks [llength $missing] [lindex $missing 0]]
+        verdict 0 [format "%-7s %-4s %-9s %-10s %d sinks without a clock arrival, first %s" \
+            $mode $corner any sinks [llength $missing] [lindex $missing 0]]
     }
     set complete [expr {[llength $missing] == 0 && [llength $macro_arrivals] == [llength $macro_pins]}]
     set partial [expr {$complete ? "" : ", sinks missing"}]
@@ -187,15 +215,15 @@ foreach mode $modes {
         set core_skew [expr {$last - $first}]
         set core_skew_limit [dict get $skew_limits clk_core]
         verdict [expr {$complete && $last <= $insertion_limit}] \
-            [format "%-7s %-9s %-10s %6.3f ns, limit %5.3f ns (%d sinks, %d macro pins %s%s)" \
-                $mode clk_core insertion $last $insertion_limit \
+            [format "%-7s %-4s %-9s %-10s %6.3f ns, limit %5.3f ns (%d sinks, %d macro pins %s%s)" \
+                $mode $corner clk_core insertion $last $insertion_limit \
                 [llength $core_arrivals] [llength $macro_arrivals] $macro_span $partial]
         verdict [expr {$complete && $core_skew <= $core_skew_limit}] \
-            [format "%-7s %-9s %-10s %6.3f ns, limit %5.3f ns (arrivals %.3f to %.3f ns%s)" \
-                $mode clk_core skew $core_skew $core_skew_limit $first $last $partial]
+            [format "%-7s %-4s %-9s %-10s %6.3f ns, limit %5.3f ns (arrivals %.3f to %.3f ns%s)" \
+                $mode $corner clk_core skew $core_skew $core_skew_limit $first $last $partial]
     } else {
-        verdict 0 [format "%-7s %-9s %-10s no sink has an arrival" $mode clk_core insertion]
-        verdict 0 [format "%-7s %-9s %-10s no sink has an arrival" $mode clk_core skew]
+        verdict 0 [format "%-7s %-4s %-9s %-10s no sink has an arrival" $mode $corner clk_core insertion]
+        verdict 0 [format "%-7s %-4s %-9s %-10s no sink has an arrival" $mode $corner clk_core skew]
     }
 
     if {[llength $ring_arrivals] > 0} {
@@ -203,15 +231,15 @@ foreach mode $modes {
         set ring_skew [expr {$last - $first}]
         set ring_skew_limit [dict get $skew_limits clk_ring]
         verdict [expr {$complete && $ring_skew <= $ring_skew_limit}] \
-            [format "%-7s %-9s %-10s %6.3f ns, limit %5.3f ns (%d sinks, arrivals %.3f to %.3f ns%s)" \
-                $mode clk_ring skew $ring_skew $ring_skew_limit [llength $ring_arrivals] $first $last $partial]
+            [format "%-7s %-4s %-9s %-10s %6.3f ns, limit %5.3f ns (%d sinks, arrivals %.3f to %.3f ns%s)" \
+                $mode $corner clk_ring skew $ring_skew $ring_skew_limit [llength $ring_arrivals] $first $last $partial]
     } else {
-        verdict 0 [format "%-7s %-9s %-10s no sink has an arrival" $mode clk_ring skew]
+        verdict 0 [format "%-7s %-4s %-9s %-10s no sink has an arrival" $mode $corner clk_ring skew]
     }
 }
 
 if {$failures > 0} {
-    puts "clock_check: $failures of the figures failed or are missing"
+    puts "clock_check: $failures of the figures failed or are missing at the $corner corner"
     exit 1
 }
-puts "clock_check: every figure is within its limit"
+puts "clock_check: every figure is within its limit at the $corner corner"
