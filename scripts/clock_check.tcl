@@ -67,8 +67,9 @@ set macro_count     10
 # Modes
 # ----------------------------------------------------------------------------
 # One corner a session, since a generated clock's latency mixes the corners
-# of one session.
-set modes  {func_w func_n}
+# of one session. The specification limits insertion and skew in modes W and
+# N, and shift is held to the same limits.
+set modes  {func_w func_n shift}
 set corner $::env(CLOCK_CHECK_CORNER)
 switch $corner {
     slow {
