@@ -107,7 +107,7 @@ Limits
 ======
 
 The limits below are those of the specification (Triangulum-ICS feedback
-canceller, section 8.2, Glitch-free clock mux) and of the minimum pulse
+canceller, section Glitch-free clock mux) and of the minimum pulse
 width of ``clk_core`` in the func_w constraints. A run passes only when
 every figure of both corners is within its limit.
 
@@ -126,7 +126,7 @@ Delays annotated                Every cell, path and wire of the cut-out
 
 Half a period of ``clk_w`` is 3.571 ns, so the rise and fall delays from
 the source to a leaf may differ by 71 ps at most. The worst handover
-cases of the specification (section 8.3, Clock mux structure) are 52.4 ns
+cases of the specification (section Clock mux structure) are 52.4 ns
 from W to N and 47.6 ns from N to W, 4.7 ns and 9.5 ns inside the limit.
 Both count a late resolution of a first stage, which the simulation
 cannot produce, so the longest times measured are about one cycle of the

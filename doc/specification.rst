@@ -1009,10 +1009,10 @@ macros. The block is close to twice that size. One lane synthesizes to
 about 60,000 cells and two lanes to about 70,000, and ``LANES`` = 1, the
 build nearest the planned size, is the one laid out.
 
-The table below counts the cells of the netlist frozen with run 6 (60,021
-cells, one lane) by the scope of their instance names. It was written by
-``scripts/unit_cells.py`` from the synthesized netlist (sha256
-909eae9df50b). The flat netlist names only the registers and the cells
+The table below counts the cells of the one-lane netlist of commit
+c4ed077 (59,867 cells) by the scope of their instance names. It was
+written by ``scripts/unit_cells.py`` from the synthesized netlist (sha256
+2e7e78d69c4f). The flat netlist names only the registers and the cells
 instantiated in the RTL by their hierarchy, so every other cell is counted
 with the scope of the cells that it feeds, and a scope under 1% of the
 cells is counted with its parent.
@@ -1020,45 +1020,45 @@ cells is counted with its parent.
 ================================================= ========= ====== ======
 Scope                                             Registers  Cells  Share
 ================================================= ========= ====== ======
-u_alarm                                                  11    119   0.2%
+u_alarm                                                  11    116   0.2%
 u_clock_mux                                               6     16   0.0%
-u_core/u_banks                                          348  4,829   8.0%
-u_core/u_banks/u_error_queue                            179    647   1.1%
-u_core/u_banks/u_prefetch                                90  1,716   2.9%
-u_core/u_banks/u_ref_queue                              179    623   1.0%
-u_core/u_engine                                         710  3,711   6.2%
-u_core/u_engine/g_twiddle[1].u_multiplier               122  3,639   6.1%
-u_core/u_engine/g_twiddle[2].u_multiplier               122  3,607   6.0%
-u_core/u_engine/g_twiddle[3].u_multiplier               122  3,609   6.0%
-u_core/u_engine/u_butterfly                             299  4,393   7.3%
-u_core/u_pass                                           987  5,517   9.2%
-u_core/u_pass/u_coef                                    416    782   1.3%
-u_core/u_pass/u_history                                 296    604   1.0%
-u_core/u_pass/u_lane0                                   776  4,095   6.8%
-u_core/u_pass/u_lane0/g_paired.u_gradient_product       346  6,995  11.7%
-u_core/u_pass/u_lane0/u_filter_product                  346  6,950  11.6%
-u_core/u_pass/u_monitor                                 160  1,485   2.5%
-u_core/u_pass/u_normalizer                              258  1,759   2.9%
-u_core/u_pass/u_normalizer/u_square_i                    64    960   1.6%
-u_core/u_pass/u_normalizer/u_square_q                    64    957   1.6%
-u_core/u_samples                                        294  1,582   2.6%
-u_core/u_sequencer                                      147    659   1.1%
-u_registers                                              81    348   0.6%
+u_core/u_banks                                          348  4,891   8.2%
+u_core/u_banks/u_error_queue                            179    649   1.1%
+u_core/u_banks/u_prefetch                                90  1,659   2.8%
+u_core/u_banks/u_ref_queue                              179    630   1.1%
+u_core/u_engine                                         710  3,668   6.1%
+u_core/u_engine/g_twiddle[1].u_multiplier               122  3,602   6.0%
+u_core/u_engine/g_twiddle[2].u_multiplier               122  3,629   6.1%
+u_core/u_engine/g_twiddle[3].u_multiplier               122  3,612   6.0%
+u_core/u_engine/u_butterfly                             299  4,567   7.6%
+u_core/u_pass                                           979  5,346   8.9%
+u_core/u_pass/u_coef                                    416    783   1.3%
+u_core/u_pass/u_history                                 294    603   1.0%
+u_core/u_pass/u_lane0                                   722  4,010   6.7%
+u_core/u_pass/u_lane0/g_paired.u_gradient_product       346  6,986  11.7%
+u_core/u_pass/u_lane0/u_filter_product                  346  6,936  11.6%
+u_core/u_pass/u_monitor                                 159  1,501   2.5%
+u_core/u_pass/u_normalizer                              258  1,751   2.9%
+u_core/u_pass/u_normalizer/u_square_i                    64    949   1.6%
+u_core/u_pass/u_normalizer/u_square_q                    64    958   1.6%
+u_core/u_samples                                        294  1,576   2.6%
+u_core/u_sequencer                                      147    658   1.1%
+u_registers                                              81    349   0.6%
 u_reset_core                                              2      2   0.0%
 u_reset_ring                                              2      2   0.0%
-u_ring                                                  104    407   0.7%
+u_ring                                                  104    410   0.7%
 (top level)                                               0      8   0.0%
-Total                                                 6,531 60,021 100.0%
+Total                                                 6,466 59,867 100.0%
 ================================================= ========= ====== ======
 
-The multipliers hold 26,717 cells, 44.5% of the block. The engine's three
+The multipliers hold 26,672 cells, 44.6% of the block. The engine's three
 complex twiddle multipliers (``g_twiddle[1]`` to ``g_twiddle[3]``), each
-of three 16-bit multipliers, take 10,855 cells. The lane's two complex
+of three 16-bit multipliers, take 10,843 cells. The lane's two complex
 products (``u_filter_product`` and ``g_paired.u_gradient_product``), each
-of four 16 x 24 bit Booth multipliers, take 13,945, and the normalizer's
-two squares 1,917. The kit has no full-adder cell, so every adder of a
+of four 16 x 24 bit Booth multipliers, take 13,922, and the normalizer's
+two squares 1,907. The kit has no full-adder cell, so every adder of a
 partial-product tree is built from several gates, and one 16 x 24 bit
-multiplier comes to about 1,740 cells. The registers add 6,531 cells, so
+multiplier comes to about 1,740 cells. The registers add 6,466 cells, so
 the multipliers and registers of one lane alone pass the planned size. A
 second lane brings eight more multipliers, and in the first synthesis (the
 table of the outline) two lanes came to 10,707 cells more than one.

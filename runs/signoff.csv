@@ -2,16 +2,16 @@ name,figure,value
 triangulum,bench_cycles_per_sample,14
 triangulum,bench_ref_to_estimate_cycles,421
 triangulum,bench_rx_to_can_cycles,3
-triangulum,cell_area_um2,1.02397e+06
+triangulum,cell_area_um2,1.01855e+06
 triangulum,core_area_um2,3.27239e+06
 triangulum,die_area_um2,3.34495e+06
-triangulum,excepted_endpoints,3489
+triangulum,excepted_endpoints,3471
 triangulum,exceptions,34
-triangulum,hold_slack_ns,0.072537
+triangulum,hold_slack_ns,0.078792
 triangulum,max_delays_ns,45
 triangulum,period_ns,7.142
-triangulum,power_mw,91.689
-triangulum,setup_slack_ns,0.139115
-triangulum,synth_cells,60021
-triangulum,timed_endpoints,43825
-triangulum,wire_length_um,3.98149e+06
+triangulum,power_mw,90.837
+triangulum,setup_slack_ns,0.087443
+triangulum,synth_cells,59867
+triangulum,timed_endpoints,43408
+triangulum,wire_length_um,3.94581e+06
