@@ -19,7 +19,7 @@ the sign-off command's --record writes them.
      - TNS (ns)
      - Hold (ns)
      - Overflow
-     - Router violations
+     - Router and DRC violations
      - Cells, std-cell area
    * - 1
      - 4eb4df4
@@ -84,3 +84,12 @@ the sign-off command's --record writes them.
      - 0
      - 0
      - 60,021 synthesized, 1,023,970 um2 placed
+   * - 8
+     - b1e81e1
+     - make signoff from a clean checkout, SIGNOFF PASS, rtl register by register
+     - -0.031 after the tree, +0.087 sign-off
+     - -0.188 after the tree, 0 sign-off
+     - +0.079 (sign-off)
+     - 0
+     - 0
+     - 59,867 synthesized, 1,018,546 um2 placed
