@@ -93,3 +93,12 @@ the sign-off command's --record writes them.
      - 0
      - 0
      - 59,867 synthesized, 1,018,546 um2 placed
+   * - 9
+     - cfe4e8b
+     - Release run, make signoff from a clean checkout, SIGNOFF PASS
+     - -0.031 after the tree, +0.087 sign-off
+     - -0.188 after the tree, 0 sign-off
+     - +0.079 (sign-off)
+     - 0
+     - 0
+     - 59,867 synthesized, 1,018,546 um2 placed
