@@ -832,6 +832,40 @@ scan_in[7:0]       in    Scan chain inputs                         West
 scan_out[7:0]      out   Scan chain outputs                        East
 ================== ===== ========================================= ==========
 
+Timing budgets
+--------------
+
+The port budgets below are the statement of work's shares of each
+period. Where the share and the rounded figure differ, the stricter value
+is the budget. Every budget counts from the mean arrival of the port's
+clock at the port registers, so the clock tree of the block is part of
+the budget, and the minimum delay of every port is 0.
+
+=================== ======= =============== ============ ============
+Ports               Edge    Budget          Mode W       Mode N
+=================== ======= =============== ============ ============
+rx_*                North   Input, 45%      3.214 ns     4.3 ns
+ref_*               South   Input, 50%      3.6 ns       4.8 ns
+can_*, gain_alarm   South   Output, 40%     2.9 ns       3.81 ns
+ring_in_*           West    Input           16.0 ns      16.0 ns
+ring_out_*          East    Output          18.0 ns      18.0 ns
+=================== ======= =============== ============ ============
+
+Timing is closed with the margins below, in modes W, N and shift on one
+layout, at the slow corner (1.08 V, 125 C) for setup and hold and at the
+fast corner (1.32 V, -40 C) for hold.
+
+=========================== ================================================
+Margin                      Value
+=========================== ================================================
+Setup uncertainty           3% of the period of each clock
+Hold uncertainty            50 ps
+On-chip variation           Derates of 0.95 early and 1.05 late
+Received port to output     4 cycles of ``clk_core`` at most, from the
+                            cycle that takes ``rx_valid`` to the cycle that
+                            drives ``can_valid``
+=========================== ================================================
+
 Ring packets
 ------------
 
