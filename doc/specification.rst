@@ -1023,9 +1023,10 @@ Utilization         52.0% at the start of placement
 =================== ================================================
 
 A netlist whose utilization leaves 50% to 54% needs a new outline by the
-same derivation. The netlist frozen with run 6 has 826,744 um2 of cells
+same derivation. The netlist frozen with run 6 had 826,744 um2 of cells
 from synthesis and 921,630 um2 at the start of placement, 52.0% of this
-core.
+core. Without the equal registers of the MAC pass (run 9) it has 822,697
+um2 and 916,644 um2, 51.8%, and keeps the outline.
 
 Every port meets a buffer. The registers of the sample ports (``rx_*``,
 ``ref_*``, ``can_*``) are held in regions 40 um deep along their edges,
