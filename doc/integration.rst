@@ -17,10 +17,11 @@ mode N, and its eight scan chains shift at 25 MHz.
 
 The function, the registers and the limits of the block are given in the
 specification (Triangulum-ICS feedback canceller). The measured figures
-below come from run 6, the layout of commit 5af70ab, with the sign-off
-report of that run (Run 6: layout with the electrical fixes, sign-off) and
-the project's own checks on the same layout. The block is not signed off
-yet, and the release run will replace these figures.
+below come from run 9, the release run of commit cfe4e8b, with the
+sign-off report of that run (Run 9: release run) and the project's own
+checks on the same layout. Run 9 ended with SIGNOFF PASS and with every
+own check passed ("signoff: 0 steps failed"), so the block is signed off
+with this layout.
 
 Outline and pins
 ================
@@ -103,13 +104,13 @@ The specification shares the static drop limit of 3% between the block
 (1%) and the chip grid (2%), because their drops add (section Supply
 drop). Sign-off measures the drop of the block from its straps to the
 cells, with the straps held at the supply and the currents of the
-sustained workload. Run 6 gave the figures below.
+sustained workload. Run 9 gave the figures below.
 
 ====== ================== ================ ============================
 Rail   Block drop         Worst point (um) Left to the chip grid of 3%
 ====== ================== ================ ============================
-VDD    0.1125% (1.35 mV)  1291.6, 208.4    2.89% (34.65 mV)
-VSS    0.1003% (1.20 mV)  1300.3, 211.4    2.90% (34.80 mV)
+VDD    0.0989% (1.19 mV)  517.2, 200.0     2.90% (34.81 mV)
+VSS    0.0948% (1.14 mV)  535.9, 203.7     2.91% (34.86 mV)
 ====== ================== ================ ============================
 
 The chip grid should still be designed to its 2% (24 mV), which holds for
@@ -127,39 +128,48 @@ mode selects drives the core, but both must run during a change of mode.
 ``clk_ring`` is asynchronous to both. ``scan_clk`` runs only while
 shifting.
 
-The insertion delays are below, per mode. The slow-corner range and skew
-cover every sink of the tree, the macros' clock pins included, and come
-from the clock check of run 6 (nominal extraction with the 5% late
-derate). The mean arrivals at the port registers come from the sign-off
-report of run 6 (its own extraction and derates), and are the reference
-of the port budgets. No fast-corner range over all sinks was taken on the
-routed layout. The tree stage of run 6 estimated 0.770 to 0.893 ns for
-``clk_core`` in mode W at the fast corner, before routing.
+The insertion delays are below, per mode and corner. The range and skew
+over all sinks cover every sink of the tree, the macros' clock pins
+included, and come from the clock check of run 9. The check runs each
+corner in a session of its own, on the flow's nominal extraction at both
+corners, and takes the late arrivals with the 5% late derate of the
+constraints. The mean arrivals at the port registers come from the
+sign-off report of run 9 (its own extraction and derates), and are the
+reference of the port budgets. In mode shift ``clk_core`` follows
+``scan_clk``, so its row gives the tree from the ``scan_clk`` pin.
 
-========= ======== ================= ======== ============ ============
-Pin       Mode     Slow, all sinks   Skew     Slow, port   Fast, port
-                                              registers    registers
-========= ======== ================= ======== ============ ============
-clk_w     func_w   1.650 to 2.018 ns 0.367 ns 1.971 ns     0.860 ns
-clk_n     func_n   1.662 to 2.030 ns 0.367 ns 1.980 ns     0.864 ns
-scan_clk  shift    not measured      none     1.602 ns     0.702 ns
-clk_ring  every    0.727 to 0.747 ns 0.020 ns 0.751 ns     0.348 ns
-========= ======== ================= ======== ============ ============
+========= ======== ====== ================= ======== ==============
+Pin       Mode     Corner All sinks         Skew     Port registers
+========= ======== ====== ================= ======== ==============
+clk_w     func_w   slow   2.065 to 2.377 ns 0.312 ns 2.335 ns
+clk_w     func_w   fast   0.905 to 1.040 ns 0.135 ns 1.024 ns
+clk_n     func_n   slow   2.051 to 2.363 ns 0.312 ns 2.321 ns
+clk_n     func_n   fast   0.899 to 1.034 ns 0.135 ns 1.019 ns
+scan_clk  shift    slow   1.710 to 2.022 ns 0.312 ns 1.998 ns
+scan_clk  shift    fast   0.748 to 0.883 ns 0.135 ns 0.875 ns
+clk_ring  every    slow   0.458 to 0.469 ns 0.011 ns 0.462 ns
+clk_ring  every    fast   0.197 to 0.204 ns 0.006 ns 0.201 ns
+========= ======== ====== ================= ======== ==============
 
-Of the insertion of ``clk_w``, 0.77 ns lie between the pin and the output
-of the mux (run 6 sign-off, slow corner). For balancing with the chip's
-trees the port-register arrivals are the ones to use, because every port
-budget counts from them.
+Of the insertion of ``clk_w``, 0.78 ns lie between the pin and the output
+of the mux (run 9 sign-off, slow corner). The insertions above also hold
+the delay of the input drive of the constraints (see Port timing) into
+the net behind the pin, which the chip's own driver replaces. At the
+slow corner it is 0.29 ns into 205 fF for ``clk_w`` and 0.27 ns into
+192 fF for ``clk_n``. For balancing with the chip's trees the
+port-register arrivals are the ones to use, because every port budget
+counts from them.
 
 Duty cycle
 ----------
 
 The constraints of mode W take ``clk_w`` at the pin with a 50% duty
-cycle. In run 6 the shortest phase at a sink was 3.555 ns at the slow
-corner (a low phase at the clock pin of WB0), 55 ps above the 3.5 ns
-limit of the specification. The chip may therefore shorten a phase of
-``clk_w`` at the pin by 55 ps at most. The phases of ``clk_n``,
-``scan_clk`` and ``clk_ring`` are long enough to need no such limit.
+cycle. In run 9 the shortest phase at a sink was 3.523 ns at the slow
+corner (a high phase at the clock pin of a register of the error queue),
+23 ps above the 3.5 ns limit of the specification. The chip may therefore
+shorten a phase of ``clk_w`` at the pin by 23 ps at most. The phases of
+``clk_n``, ``scan_clk`` and ``clk_ring`` are long enough to need no such
+limit.
 
 clk_ring and scan_clk while shifting
 ------------------------------------
@@ -206,9 +216,10 @@ because they are asserted asynchronously and released through
 synchronizers.
 
 The registers of the sample ports stand beside their pins, in regions
-40 um deep along the edge. In run 6 the regions were as below and held 99
-port registers and their buffers. The clock reached these registers
-within 0.034 ns of each other at the slow corner (run 6 sign-off).
+40 um deep along the edge. In run 9 the regions were as below and held 99
+port registers and their buffers. The clock reached each of these
+registers within 0.026 ns of their mean arrival at the slow corner (run 9
+sign-off).
 
 ====== ======================================= =====================
 Edge   x (um)                                  y (um)
@@ -298,16 +309,16 @@ Scan
 ====
 
 The block has eight scan chains, each from ``scan_in[i]`` on the west
-edge to ``scan_out[i]`` on the east edge. The figures of run 6 are below,
+edge to ``scan_out[i]`` on the east edge. The figures of run 9 are below,
 from the flow's scan stitch and the scan shift check.
 
 ======================= ===================================================
 Item                    Value
 ======================= ===================================================
-Scan flops              6,516, every flop of ``clk_core`` and ``clk_ring``
-                        except 15 (clock mux, synchronizer first stages,
-                        reset synchronizers)
-Chain lengths           815 flops (chains 0 to 3), 814 flops (chains 4 to
+Scan flops              6,451, every flop of the block except 15 (clock
+                        mux, synchronizer first stages, reset
+                        synchronizers)
+Chain lengths           807 flops (chains 0 to 2), 806 flops (chains 3 to
                         7)
 Lockup latches          4, one in each of chains 4 to 7
 Shift clock             ``scan_clk`` at 40 ns (25 MHz), with ``clk_ring``
@@ -315,7 +326,7 @@ Shift clock             ``scan_clk`` at 40 ns (25 MHz), with ``clk_ring``
 Shift mode              ``scan_mode`` = 1, ``scan_en`` = 1, ``rst_n`` and
                         ``ring_rst_n`` held high
 Functional modes        ``scan_mode`` = 0, ``scan_en`` = 0
-Scan shift check        every chain shifted 831 or more bits intact
+Scan shift check        every chain shifted 823 or more bits intact
 ======================= ===================================================
 
 While shifting, the reset synchronizers pass ``rst_n`` and
@@ -329,18 +340,18 @@ Power
 
 Sign-off computes the power of the bench's sustained workload, one
 sample of each stream every 14 cycles, at the typical corner (1.20 V,
-25 C). In run 6 it ran in mode W with ``clk_w`` at 7.142 ns and gave the
+25 C). In run 9 it ran in mode W with ``clk_w`` at 7.142 ns and gave the
 figures below. The activity comes from a simulation without cell delays,
 so glitch power is left out.
 
 =========================== ==============
 Part                        Power (mW)
 =========================== ==============
-Clock tree                  19.67
-Registers                   41.43
-Logic                       15.60
-Macros                      14.98
-Total                       91.69
+Clock tree                  19.23
+Registers                   40.96
+Logic                       15.65
+Macros                      14.99
+Total                       90.84
 Of which leakage            0.014
 =========================== ==============
 
@@ -350,12 +361,61 @@ the slow or fast corner.
 Hand-off views
 ==============
 
-``make views`` writes the views below into ``build/views``.
+``make views`` writes the views into ``build/views``, with a manifest of
+their sizes and SHA-256 sums, and then reads each of them back. In run 9
+it wrote the files below.
 
-* GDS of the block, with its fill
-* LEF abstract, with VDD and VSS pins on the TopMetal1 straps
-* Liberty timing models for each corner (slow at 1.08 V and 125 C, fast
-  at 1.32 V and -40 C) and each mode (func_w, func_n, shift)
-* Netlists with and without the physical cells
-* SPEF for each corner
-* Standalone SDC for each mode
+=========================== =========== ==========================================
+File                        Bytes       Contents
+=========================== =========== ==========================================
+triangulum.gds               83,006,724 Layout of the block, with its fill
+triangulum.lef                   84,733 Abstract, with VDD and VSS pins on the
+                                        TopMetal1 straps
+triangulum.v                  9,208,022 Netlist without the physical cells
+triangulum_physical.v        18,727,537 Netlist with the fill, decap, tap and
+                                        end cells and the supply pins
+triangulum_slow.spef        107,012,582 Parasitics, slow corner
+triangulum_fast.spef        107,012,582 Parasitics, fast corner
+triangulum_func_w_slow.lib      468,979 Timing model, mode func_w, slow corner
+triangulum_func_w_fast.lib      475,142 Timing model, mode func_w, fast corner
+triangulum_func_n_slow.lib      468,571 Timing model, mode func_n, slow corner
+triangulum_func_n_fast.lib      475,071 Timing model, mode func_n, fast corner
+triangulum_shift_slow.lib       359,980 Timing model, mode shift, slow corner
+triangulum_shift_fast.lib       358,550 Timing model, mode shift, fast corner
+triangulum_func_w.sdc            76,175 Standalone constraints, mode func_w
+triangulum_func_n.sdc            76,124 Standalone constraints, mode func_n
+triangulum_shift.sdc             49,652 Standalone constraints, mode shift
+=========================== =========== ==========================================
+
+The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and
+-40 C. Every file was read back in run 9 with the results below.
+
+=========================== ===================================================
+View                        Read back
+=========================== ===================================================
+Manifest                    All 15 files match their sizes and sums, at commit
+                            cfe4e8b
+GDS                         Top cell ``triangulum`` of 3656.64 x 914.76 um, 334
+                            cells, 33 layers
+LEF                         142 signal pins, VDD and VSS, 3656.64 x 914.76 um,
+                            Metal1 to TopMetal1
+Liberty                     142 pins in each of the six models, the ports of
+                            the netlist. Every timed output (43 in modes func_w
+                            and func_n, 51 in mode shift) has a shorter clock
+                            to output delay in the fast model. The models of
+                            func_w and func_n leave ``scan_clk``, ``scan_en``,
+                            ``scan_mode`` and ``scan_out`` untimed, and those
+                            of shift ``scan_en`` and ``scan_mode``
+Netlist, SPEF and SDC       Timed in every mode at both corners with the kit's
+                            libraries. Setup slack is 0.109 ns or more (func_w,
+                            slow) and hold slack 0.078 ns or more (fast)
+Physical netlist            144 pins, 126,574 physical and 70,762 other cells,
+                            every supply pin on a net
+=========================== ===================================================
+
+The views have two limits. The SPEF of each corner is the same nominal
+extraction of the layout, with its capacitance scaled by 1.12 for the
+slow corner and by 0.88 for the fast corner and its resistance left as
+extracted. The Liberty models leave out the exceptions of the constraints
+that are given with ``-through`` or ``-to``, so a model can be tighter
+than the block on the paths that those exceptions relax.

@@ -26,7 +26,7 @@ Check               Result
 =================== =======================================================
 check-floorplan     11 of 11 (die 3656.64 x 914.76 um, 51.8%)
 equivalence         EQUIVALENT, placed and routed netlists
-scan-shift          9 of 9, chains of 814 and 815 flops
+scan-shift          9 of 9, chains of 806 and 807 flops (6,451 scan flops)
 xcheck              5 of 5
 clock-check         slow: insertion 2.377 / 2.363 / 2.022 ns (W / N /
                     shift), skew 0.312 ns, clk_ring 0.011 ns; fast: 1.040 /
