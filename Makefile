@@ -74,7 +74,7 @@ synth:
 	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
 	    CLOCK_MUX_CELLS="$(CLOCK_MUX_CELLS)" \
 	    $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 && \
-	    grep -E "FLOW-040" $(SYNTH_DIR)/synth.log)
+	    grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log)
 
 # ----------------------------------------------------------------------------
 # Layout through global placement
