@@ -102,3 +102,12 @@ the sign-off command's --record writes them.
      - 0
      - 0
      - 59,867 synthesized, 1,018,546 um2 placed
+   * - 10
+     - 6d50774
+     - Release 1.0, make signoff from a clean checkout, SIGNOFF PASS
+     - -0.031 after the tree, +0.087 sign-off
+     - -0.188 after the tree, 0 sign-off
+     - +0.079 (sign-off)
+     - 0
+     - 0
+     - 59,867 synthesized, 1,018,546 um2 placed
