@@ -416,6 +416,26 @@ views-check-bad:
 	echo "views-check-bad: both faults were found"
 
 # ----------------------------------------------------------------------------
+# ECO: CTRL.FREEZE on the routed database of release 1.0
+# ----------------------------------------------------------------------------
+# The released sources stay as they are. The RTL, model and bench change is
+# a patch that is applied to a copy below the build folder, whose design
+# description names the copy.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCH   := eco/freeze.patch
+ECO_SOURCES := rtl model tb tests design.json
+
+.PHONY: eco-source
+
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/relocate_design.py --prefix $(ECO_SRC) $(ECO_SRC)/design.json $(ECO_DIR)/design.json
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every stage to GDS, the sign-off command over all checks, the project's
