@@ -56,7 +56,9 @@ Output
 ------
 
 ``can = sat16(rx - est)`` on I and Q. Received blocks 0 and 1 after an
-init use a zero estimate, so ``can`` equals ``rx`` there.
+init use a zero estimate, so ``can`` equals ``rx`` there. If
+``CTRL.FREEZE`` is set when an init ends, the coefficients stay zero and
+``can`` equals ``rx`` in every block until FREEZE is cleared.
 
 Gain alarm
 ==========
@@ -96,8 +98,38 @@ resource, and their outcome.
        free. The value is never a mix of the two.
    * - A ring write of CTRL with a MODE different from the current one
        while RUN is 1
-     - REFUSED; no field of the write takes effect; STATUS.MODE_REFUSED
-       is set.
+     - REFUSED; no field of the write takes effect, FREEZE included;
+       STATUS.MODE_REFUSED is set.
+   * - A ring write of CTRL that changes MODE and FREEZE while RUN is 0
+     - Every field takes the written value and the handover starts. The
+       passes after the next init follow the new FREEZE.
+   * - A ring write of CTRL that changes FREEZE, accepted in the core
+       cycle in which a MAC pass starts
+     - That pass follows the old value and the pass of the next block the
+       new one.
+   * - A ring write of CTRL that changes FREEZE while a MAC pass runs
+     - The pass keeps the value that it started with, so it updates
+       either every coefficient word or none. The next pass follows the
+       new value.
+   * - A ring write of CTRL that sets RUN from 0 to 1 and FREEZE to 1
+     - The init clears the coefficients, and the passes after it are
+       frozen until FREEZE is cleared. Until then the estimate is zero
+       and ``can`` equals ``rx``, and afterwards the adaptation starts
+       from zero.
+   * - A ring write of CTRL that clears RUN and changes FREEZE
+     - Both fields are written, and the block in flight is abandoned as
+       for any clear of RUN. The passes after the next init follow the
+       new FREEZE.
+   * - ``rst_n`` while FREEZE is 1
+     - FREEZE returns to 0 with the other settings, so the block adapts
+       from the init that follows the reset. ``ring_rst_n`` alone leaves
+       FREEZE unchanged.
+   * - A ring read of CTRL after a write that changed FREEZE
+     - The read returns the written RUN, MODE and FREEZE in bits 2:0, and
+       bits 31:3 are zero. It does not show whether the pass in flight
+       has taken the new value. Reads of ``BLOCKS`` before and after the
+       write bound the blocks that followed the old and the new value
+       (specification, Freeze, Sampling).
    * - A ring write of CTRL that clears RUN while a block is processed
      - The block is abandoned, no further sample is taken, and
        ``gain_alarm`` rises in the next cycle. The next RUN = 1 starts an

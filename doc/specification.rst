@@ -85,7 +85,7 @@ one partition a block, ``c = k mod 4``, are constrained. After the pass
 has updated ``W(c)``, the pass also writes ``W(c)`` rounded to 16 bits
 into the working banks. The engine takes that frame through the IFFT,
 sets time samples 0 to 31 to zero, keeps the wrap-around half (32 to 63),
-and takes it back through the FFT. The pass of the next block subtracts
+and takes it back through the FFT. The next pass that updates subtracts
 this correction from ``W(c)``. Only the correction passes through the
 16-bit engine, so the coefficients keep 24 bits.
 
@@ -196,13 +196,13 @@ For bin ``f`` and partition ``p``, with ``xg = X(k-3-p)(f)`` of exponent
 * ``sh = exg + ee + 5 - MU - n(f)``, with ``MU`` from the register ``STEP``
 * ``dw = round_shift(g, min(-sh, 34))`` for ``sh < 0``, and
   ``dw = g << min(sh, 8)`` for ``sh >= 0``, on each of I and Q
-* for the partition ``c'`` constrained in the previous block,
+* for the partition ``c'`` constrained by the previous pass that updated,
   ``corr = sat25(C(f) << (bc + 2))``, with ``C`` the correction spectrum
   of exponent ``bc``; for the other partitions ``corr = 0``
 * ``W'(p)(f) = sat24(w + dw - corr)``
 
-Spectra of blocks before the first block after an init are zero. In the
-first block after an init there is no correction.
+Spectra of blocks before the first block after an init are zero. The
+first pass that updates after an init has no correction.
 
 The constrained partition's frame is
 ``W16(f) = sat16(round_shift(W'(c)(f), 8))``. The correction mantissas
@@ -280,10 +280,10 @@ With ``LANES = 1`` blocks alternate after the init between update blocks
 (even block numbers) and filter-only blocks. An update block runs one tap
 a cycle with the filter and the update. A filter-only block uses both
 multipliers of the lane for filter products, two a cycle, and writes no
-coefficient and no ``W16``. Update block ``u`` (counted over update
-blocks) constrains partition ``u mod 4``, and its correction is
-subtracted in update block ``u+1``. The steps are below, in cycles after
-the last reference sample of the block, from the schedule model.
+coefficient and no ``W16``. Update block ``k`` constrains partition
+``(k/2) mod 4``, and its correction is subtracted in the next update
+block. The steps are below, in cycles after the last reference sample of
+the block, from the schedule model.
 
 ============================================================ ===== =====
 Step                                                         Start End
@@ -300,6 +300,88 @@ Filter-only block: FFT of e(k)                               358   430
 The error frame of a filter-only block is taken through the FFT at the
 end of that block, so that ``E(k-1)`` is ready for the update block
 ``k`` that follows. The error frames of update blocks are not used.
+
+Freeze
+======
+
+Operation
+---------
+
+``CTRL.FREEZE`` stops the adaptation while the filter goes on cancelling.
+System software sets it while the adaptation should not follow the
+signals, for example while the donor channel is retuned or the gain stage
+is calibrated, and clears it afterwards. The coefficients keep their values
+meanwhile.
+
+A frozen pass filters with the stored coefficients, so the estimate and
+the cancelled samples go on as before. The step normalizer still smooths
+the power ``P``, the reference history and the error spectra are still
+written, ``PEAK`` and ``gain_alarm`` are still formed at the end of every
+pass, and ``BLOCKS`` still counts. ``PEAK`` is formed from the held
+coefficients and therefore keeps its value while FREEZE is set.
+
+A frozen pass writes no coefficient word, neither the update nor the
+correction of the gradient constraint. It writes no ``W16``, and the
+IFFT of ``W16`` is not started. A correction that is ready stays ready,
+and the next pass that updates subtracts it.
+
+Sampling
+--------
+
+FREEZE is sampled in the start cycle of every MAC pass, and the pass
+keeps that value until it ends. A pass that starts with FREEZE set is
+frozen. A pass that starts with FREEZE clear updates in full even if
+FREEZE is set while it runs, so a pass is never half updated. A CTRL
+write accepted in the start cycle of a pass is not seen by that pass,
+which follows the old value, and the pass of the next block follows the
+new one.
+
+A change of FREEZE thus reaches the pass of the next block at the latest.
+At the full sample rate a block lasts 448 cycles, and with one lane a pass
+starts 74 cycles after the last reference sample of its block, or 111
+cycles when the engine job before it also takes ``W16`` through its IFFT
+(see "Schedule"). The longest delay from an accepted CTRL write to the
+first pass that follows it is therefore 448 + 111 - 74 = 485 cycles, for
+a write that sets FREEZE in the start cycle of a pass that updates.
+
+Software that needs to know which blocks were frozen can read ``BLOCKS``
+before and after the CTRL write. If the reads return ``m`` and ``n``,
+the blocks before block ``m`` were processed with the old value and the
+blocks after block ``n`` with the new one.
+
+One lane
+--------
+
+With one lane only the even blocks update. The pass of a frozen even block
+runs as that of a filter-only block, two filter products a cycle, and is
+128 cycles shorter than the pass of an update block. The other steps of
+the block are unchanged, and the error spectrum is still formed in the odd
+blocks alone. Because a frozen block writes no ``W16``, the filter-only
+block after it runs neither the IFFT of ``W16`` nor the correction FFT.
+``LATENCY`` therefore reads lower while FREEZE is set.
+
+The constrained partition of an updated block ``k`` is ``(k/2) mod 4``,
+counted from the block number and not from the updates made, so a frozen
+update block skips its partition in the rotation. With two lanes every
+block that is not frozen updates and constrains partition ``k mod 4``.
+
+Init, resets and CTRL writes
+----------------------------
+
+An init clears the coefficients whatever the value of FREEZE, and FREEZE
+keeps its value through the init. If FREEZE is set when the init ends,
+the coefficients stay zero, the estimate is zero and the cancelled samples
+equal the received samples until FREEZE is cleared. Adaptation then starts
+from zero coefficients. The core reset clears FREEZE, so the block adapts
+after the init that follows it. ``ring_rst_n`` alone does not change
+FREEZE.
+
+A CTRL write writes RUN, MODE and FREEZE together. Software must
+therefore carry the current FREEZE in every CTRL write, each write of a
+mode change included, and normally writes CTRL by read-modify-write. A
+CTRL write that is refused for its MODE changes no field, FREEZE
+included. It is answered REFUSED and sets ``STATUS.MODE_REFUSED``, as
+any refused write does.
 
 Core structure
 ==============
@@ -449,7 +531,7 @@ W16 IFFT                Added to the correction FFT's exponent to give
                         ``bc``
 ======================= ===================================================
 
-The correction is valid from the second update block after an init.
+The correction is valid from the second pass that updates after an init.
 ``LATENCY`` counts from the port cycle of the last reference sample of a
 block to two cycles after the IFFT of ``Y(k)`` reports done, when its
 last write has landed. It saturates at 511.
@@ -909,7 +991,8 @@ handshake with the address and data held stable.
 ======= ============ ==== ===========================================================
 Address Name         Type Fields
 ======= ============ ==== ===========================================================
-0x00    CTRL         RW   bit 0 RUN (reset 1), bit 1 MODE (0 W, 1 N; reset 0)
+0x00    CTRL         RW   bit 0 RUN (reset 1), bit 1 MODE (0 W, 1 N; reset 0),
+                          bit 2 FREEZE (reset 0)
 0x01    STATUS       RO   bit 0 RUNNING, bit 1 INIT, bit 2 CLOCK (0 W, 1 N),
                           bit 3 SWITCHING, bit 4 MODE_REFUSED, bit 5 ALARM,
                           bit 6 RATE_ERROR; a write of 1 clears bits 4 and 6
@@ -922,6 +1005,13 @@ Address Name         Type Fields
 0x08    LATENCY      RO   bits 8:0, cycles from the last reference sample of
                           the last block to its estimate being complete
 ======= ============ ==== ===========================================================
+
+Bits outside the fields read 0 and are ignored on a write, so the
+reserved bits of CTRL start at bit 3.
+
+Note that FREEZE is new in release 1.1. Release 1.0 has no field at bit 2
+of CTRL, reads it as 0 and ignores a write to it. Release 1.1 adds FREEZE
+by a functional change to the routed layout of release 1.0.
 
 Ring handshake
 --------------
