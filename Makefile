@@ -435,6 +435,48 @@ eco-source:
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 scripts/relocate_design.py --prefix $(ECO_SRC) $(ECO_SRC)/design.json $(ECO_DIR)/design.json
 
+# The patched copy is synthesized as the release was, with the same script
+# and settings.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+.PHONY: eco-synth
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) STAMP_DIR=$(ECO_DIR)/stamps
+
+# The ECO edits the final database of the release: new cells in free sites,
+# none of the release's cells moved, changed nets routed again, fill again.
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_START     := $(FINAL_DIR)/$(TOP).odb
+
+export ECO_FINAL_DIR ECO_START
+
+.PHONY: eco-layout eco-equivalence
+
+eco-layout: $(FINAL_FILES)
+	$(call stage,eco-layout,$(ECO_START) $(SDC_FILES) flow/config.mk flow/setup.tcl flow/eco_freeze.tcl flow/gds.py tools/tools.mk,,$(ECO_FINAL_DIR)/$(TOP).gds,\
+	    mkdir -p $(ECO_FINAL_DIR) && \
+	    FLOW_SDC=constraints/func_w.sdc \
+	    $(call layout_run,flow/eco_freeze.tcl,$(ECO_DIR)/eco.log) && \
+	    grep -E "^eco: " $(ECO_DIR)/eco.log && \
+	    klayout -zz -r flow/gds.py \
+	        -rd def_file=$(ECO_FINAL_DIR)/$(TOP).def -rd gds_file=$(ECO_FINAL_DIR)/$(TOP).gds \
+	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	        -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	        > $(ECO_DIR)/gds.log 2>&1 && \
+	    grep -E "^gds: " $(ECO_DIR)/gds.log)
+
+# The ECO netlist against the patched RTL. Its names are the release's, so
+# the hints come from the release's synthesis.
+ECO_EQ_DIR := $(ECO_DIR)/equivalence
+
+eco-equivalence: eco-layout eco-source
+	mkdir -p $(ECO_EQ_DIR)/netlist
+	cp $(ECO_FINAL_DIR)/$(TOP).v $(ECO_EQ_DIR)/netlist/placed.v
+	$(MAKE) --no-print-directory equivalence-run DESIGN_JSON=$(ECO_DIR)/design.json \
+	    FLOW_DIR=$(ECO_EQ_DIR)/netlist EQ_DIR=$(ECO_EQ_DIR)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
