@@ -58,7 +58,9 @@ The findings are listed below in the order in which they were raised.
      - Medium
      - With one lane the constrained partition rotates on a count of
        update blocks, and the correction is subtracted in the next update
-       block.
+       block. From release 1.1 the rotation follows the block number,
+       ``(k/2) mod 4`` with one lane, which equals the count of update
+       blocks while FREEZE is never set.
      - Model with LANES = 1; an RTL run built with LANES = 1.
    * - DR-4
      - ``ring_rst_n`` alone returns MODE to W and switches the clock under
@@ -176,3 +178,85 @@ The findings are listed below in the order in which they were raised.
        of two.
      - Schedule model over every stream phase; queue overflow
        assertion; bench ``latency``.
+
+Release 1.1: FREEZE
+===================
+
+The FREEZE plan of release 1.1, in the specification and the interface
+document, was reviewed against the requirements alone. Its findings are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F-1
+     - An init that ends with FREEZE set keeps the coefficients at zero,
+       so ``can`` equals ``rx``, yet ``gain_alarm`` falls after
+       ALARM_HOLD blocks because PEAK is 0. The same happens when FREEZE
+       is set a few blocks after an init.
+     - High
+     - No RTL change. The monitor judges the estimated response exactly
+       as in release 1.0, where the alarm likewise falls on barely
+       adapted coefficients after ALARM_HOLD blocks. FREEZE is set by
+       the software that controls the gain stage, and a change of the
+       hold rule would change release 1.0 behaviour beyond the ECO. The
+       specification states the case, and software must hold the gain
+       while FREEZE is set and across an init with FREEZE set
+       (specification, Freeze, Gain alarm while frozen).
+     - Specification text; no test.
+   * - F-2
+     - The point at which ``BLOCKS`` steps is not defined, so the rule
+       that bounds the frozen blocks by two reads of ``BLOCKS`` is
+       ambiguous.
+     - Medium
+     - ``BLOCKS`` steps at the end of each block, after its pass and
+       engine jobs. With reads ``m`` and ``n`` around the write, blocks
+       before ``m`` follow the old value, blocks after ``n`` the new one,
+       and blocks ``m`` to ``n`` either (specification, Core
+       structure, Block sequencer, and Freeze, Sampling).
+     - Specification only.
+   * - F-3
+     - Whether ``BLOCKS`` wraps or saturates is not defined, so two
+       reads across the end of its range cannot be compared.
+     - Medium
+     - ``BLOCKS`` wraps modulo 2^16. Software compares the reads modulo
+       2^16, which holds while they are fewer than 65,536 blocks apart.
+     - Specification only.
+   * - F-4
+     - The delay of 485 cycles bounds only the wait for the next pass.
+       With one lane that pass can be filter-only, so the bound says
+       nothing about when the coefficients stop or resume changing.
+     - Low
+     - The bounds on the coefficient writes are added. With one lane a
+       set is followed by at most 266 cycles of writes and a clear by at
+       most 896 cycles to the first pass that updates. With two lanes
+       the figures are 138 and 448.
+     - Specification only.
+   * - F-5
+     - PEAK is said to keep its value while FREEZE is set, but an init
+       clears the coefficients, and the first pass after it loads a new
+       PEAK.
+     - Low
+     - PEAK keeps its value until an init. The init does not clear
+       PEAK, and the first pass after it loads PEAK again, with 0 while
+       the coefficients are zero.
+     - Specification text; no test.
+   * - F-6
+     - While FREEZE is set the monitor cannot see a change of the real
+       feedback path.
+     - Low
+     - Stated with F-1. Software holds the gain stage at a safe level
+       while FREEZE is set.
+     - Specification text; no test.
+   * - F-7
+     - The one-lane schedule says the correction is subtracted in the
+       next update block, which a frozen update block does not do.
+     - Low
+     - The text reads "in the next pass that updates".
+     - Specification text; no test.

@@ -115,7 +115,12 @@ resource, and their outcome.
      - The init clears the coefficients, and the passes after it are
        frozen until FREEZE is cleared. Until then the estimate is zero
        and ``can`` equals ``rx``, and afterwards the adaptation starts
-       from zero.
+       from zero. ``PEAK`` keeps its old value until the first pass
+       after the init ends and then reads 0. ``gain_alarm`` falls once
+       ``ALARM_HOLD`` blocks with valid estimates have passed (for any
+       MARGIN above 0), although nothing is cancelled. System software
+       must hold the gain stage meanwhile (specification, Freeze, Gain
+       alarm while frozen).
    * - A ring write of CTRL that clears RUN and changes FREEZE
      - Both fields are written, and the block in flight is abandoned as
        for any clear of RUN. The passes after the next init follow the

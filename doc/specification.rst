@@ -281,8 +281,8 @@ With ``LANES = 1`` blocks alternate after the init between update blocks
 a cycle with the filter and the update. A filter-only block uses both
 multipliers of the lane for filter products, two a cycle, and writes no
 coefficient and no ``W16``. Update block ``k`` constrains partition
-``(k/2) mod 4``, and its correction is subtracted in the next update
-block. The steps are below, in cycles after the last reference sample of
+``(k/2) mod 4``, and its correction is subtracted in the next pass that
+updates. The steps are below, in cycles after the last reference sample of
 the block, from the schedule model.
 
 ============================================================ ===== =====
@@ -318,7 +318,10 @@ the cancelled samples go on as before. The step normalizer still smooths
 the power ``P``, the reference history and the error spectra are still
 written, ``PEAK`` and ``gain_alarm`` are still formed at the end of every
 pass, and ``BLOCKS`` still counts. ``PEAK`` is formed from the held
-coefficients and therefore keeps its value while FREEZE is set.
+coefficients and therefore keeps its value while FREEZE is set, until an
+init. The init clears the coefficients but not ``PEAK``, which keeps its
+old value until the first pass after the init ends. That pass loads it
+again, with 0 while the coefficients are still zero.
 
 A frozen pass writes no coefficient word, neither the update nor the
 correction of the gradient constraint. It writes no ``W16``, and the
@@ -344,10 +347,44 @@ cycles when the engine job before it also takes ``W16`` through its IFFT
 first pass that follows it is therefore 448 + 111 - 74 = 485 cycles, for
 a write that sets FREEZE in the start cycle of a pass that updates.
 
+With one lane that next pass can be a filter-only pass, so the bounds
+that matter are those on the coefficient writes. A set is worst when it
+is accepted in the start cycle of a pass that updates, which still runs
+to its end. A clear is worst when it is accepted in the start cycle of a
+frozen pass that would otherwise update. With one lane the next pass
+that can update is that of the next even block, two blocks later, and
+both passes start 74 cycles after the last reference sample of their
+block, because the engine job before an even block never carries
+``W16``. With two lanes it is the pass of the next block, which starts
+no later in its block than the frozen pass did, because a frozen block
+leaves no correction FFT for the job that follows it.
+
+The bounds at the full sample rate are below.
+
+================================== ================================ ======
+Bound                              Derivation                       Cycles
+================================== ================================ ======
+Set to last coefficient write,     Update pass, 74 to 340           266
+one lane
+Clear to first pass that updates,  2 x 448 + 74 - 74                896
+one lane
+Set to last coefficient write,     MAC pass                         138
+two lanes
+Clear to first pass that updates,  One block, 448                   448
+two lanes
+================================== ================================ ======
+
 Software that needs to know which blocks were frozen can read ``BLOCKS``
-before and after the CTRL write. If the reads return ``m`` and ``n``,
-the blocks before block ``m`` were processed with the old value and the
-blocks after block ``n`` with the new one.
+before and after the CTRL write, with no init between the reads. The
+count steps at the end of each block (see "Block sequencer"), and the
+pass of a block starts only after the previous block has ended. If the
+reads return ``m`` and ``n``, blocks 0 to ``m - 1`` had ended before the
+write and were processed with the old value. Block ``n`` had not ended
+at the second read, so every block after it starts its pass after the
+write and follows the new value. Blocks ``m`` to ``n`` can have followed
+either. Because the count wraps, software compares the two reads modulo
+2^16, which holds while they are fewer than 65,536 blocks apart (0.21 s
+in mode W, 0.28 s in mode N).
 
 One lane
 --------
@@ -382,6 +419,23 @@ mode change included, and normally writes CTRL by read-modify-write. A
 CTRL write that is refused for its MODE changes no field, FREEZE
 included. It is answered REFUSED and sets ``STATUS.MODE_REFUSED``, as
 any refused write does.
+
+Gain alarm while frozen
+-----------------------
+
+The stability monitor judges the held coefficients and not the real
+feedback path. While FREEZE is set, ``PEAK`` and ``gain_alarm`` cannot
+follow a change of the path, and the monitor is blind to a path that
+grows. After an init that ends with FREEZE set, the coefficients stay
+zero and the first pass sets ``PEAK`` to 0. With any ``MARGIN`` above 0,
+``gain_alarm`` then falls once ``ALARM_HOLD`` blocks with valid
+estimates have passed, although nothing is cancelled. The same happens
+when FREEZE is set a few blocks after an init, with ``PEAK`` formed from
+barely adapted coefficients.
+
+System software must hold the gain stage at a safe level while FREEZE is
+set. It must not keep FREEZE set across an init unless it holds the gain
+in the same way. The alarm rules themselves are those of release 1.0.
 
 Core structure
 ==============
@@ -534,7 +588,10 @@ W16 IFFT                Added to the correction FFT's exponent to give
 The correction is valid from the second pass that updates after an init.
 ``LATENCY`` counts from the port cycle of the last reference sample of a
 block to two cycles after the IFFT of ``Y(k)`` reports done, when its
-last write has landed. It saturates at 511.
+last write has landed. It saturates at 511. ``BLOCKS`` steps by one at
+the end of each block, when the last engine job of the block reports
+done, after the block's pass. It is a plain 16-bit count that wraps from
+65,535 to 0, and the init clears it.
 
 Init and stop
 -------------
@@ -1000,7 +1057,7 @@ Address Name         Type Fields
 0x03    ALARM_HOLD   RW   bits 7:0, blocks, reset 8
 0x04    STEP         RW   bits 3:0 MU (reset 4), bits 12:8 NMIN (reset 8)
 0x05    PEAK         RO   bits 15:0
-0x06    BLOCKS       RO   bits 15:0, reference blocks processed since the init
+0x06    BLOCKS       RO   bits 15:0, blocks ended since the init, modulo 2^16
 0x07    ID           RO   0x54524901
 0x08    LATENCY      RO   bits 8:0, cycles from the last reference sample of
                           the last block to its estimate being complete
