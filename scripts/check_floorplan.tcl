@@ -281,7 +281,8 @@ verdict pins [expr {[llength $misplaced] == 0}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain runs from scan_in[i] through scan flops and lockup latches to
-# scan_out[i]. Buffers and inverters may stand between two links.
+# scan_out[i]. Buffers and inverters may stand between two links, and in a
+# routed layout the delay cells of hold repair too.
 proc is_scan_flop {inst} {
     expr {[$inst findITerm SCD] ne "NULL"}
 }
@@ -334,6 +335,7 @@ proc next_links {net} {
             if {$pin eq "SCD" || ([is_lockup $inst] && $pin eq "D")} {
                 lappend found $inst
             } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                      || [string match sg13g2_dlygate* $master]
                       || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
