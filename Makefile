@@ -480,25 +480,66 @@ eco-equivalence: eco-layout eco-source
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage to GDS, the sign-off command over all checks, the project's
-# own checks of the final layout and the hand-off views. Each step runs, and
-# the target fails if any of them failed.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which
+# Release 1.0 is built to GDS and judged by the sign-off command and the
+# project's own checks. The ECO of release 1.1 is then made on its final
+# database and judged in the same way under its own configuration, and the
+# hand-off views are written from the ECO layout. Each step runs, and the
+# target fails if any of them failed.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, which
 # later runs are compared with.
-SIGNOFF_DIR   := $(BUILD)/signoff/triangulum
-SIGNOFF_ARGS  ?=
-OWN_CHECKS    := check-floorplan equivalence equivalence-final scan-shift xcheck clock-check handover worst-paths views
+SIGNOFF_DIR     := $(BUILD)/signoff/triangulum
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/triangulum_eco_freeze
+ECO_CONFIG      := signoff/triangulum_eco_freeze.toml
+SIGNOFF_ARGS    ?=
+OWN_CHECKS      := check-floorplan equivalence equivalence-final scan-shift xcheck clock-check handover worst-paths
+ECO_OWN_CHECKS  := check-floorplan scan-shift xcheck clock-check handover worst-paths views
 
-.PHONY: signoff
+# The own checks read the ECO layout where their folders point below
+# build/eco. The release stages are taken as built, so that no check starts
+# them again on the ECO's folders. The floorplan check reads the ECO layout
+# before fill, beside the release floorplan from which its start
+# utilization is taken.
+ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_DIR)/xcheck \
+                  CLOCK_CHECK_DIR=$(ECO_DIR)/clock_check HANDOVER_DIR=$(ECO_DIR)/handover \
+                  WORST_PATHS_DIR=$(ECO_DIR)/worst_paths VIEWS_DIR=$(ECO_DIR)/views
 
-signoff: final
+.PHONY: signoff signoff-release signoff-eco eco-checks eco-signoff-checks
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 2 releases failed"; \
+	test $$failed -eq 0
+
+signoff-release: final
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
 	done; \
-	echo "signoff: $$failed steps failed"; \
+	echo "signoff-release: $$failed steps failed"; \
+	test $$failed -eq 0
+
+signoff-eco: eco-layout eco-synth
+	@failed=0; \
+	echo "==== eco-equivalence"; \
+	$(MAKE) --no-print-directory eco-equivalence || { failed=$$((failed + 1)); echo "==== eco-equivalence failed"; }; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \
+	echo "signoff-eco: $$failed steps failed"; \
+	test $$failed -eq 0
+
+eco-checks: eco-layout
+	@cp $(FLOW_DIR)/floorplan.def $(ECO_DIR)/floorplan.def
+	@failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    echo "==== $$check (ECO layout)"; \
+	    $(MAKE) --no-print-directory -o final -o place -o $(ECO_FINAL_DIR)/$(TOP).odb -o $(ECO_FINAL_DIR)/$(TOP).gds \
+	        $$check $(ECO_CHECK_VARS) || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	done; \
+	echo "eco-checks: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
@@ -518,7 +559,11 @@ pin-table: $(FINAL_DIR)/$(TOP).def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-checks synth floorplan place timing equivalence early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-checks eco-signoff-checks synth floorplan place timing equivalence early check-floorplan check-floorplan-bad
+
+# The ECO's patch must still apply, and the patched bench pass.
+eco-signoff-checks: eco-source
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco-checks
 
 ci:
 	@passed=0; failed=0; \

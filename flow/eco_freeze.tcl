@@ -298,7 +298,7 @@ connect $update_gate A2 $freeze
 take_loads $update_next $update_gate B1 X
 touch $pass_start
 
-set start_frozen [add_net eco_start_frozen]
+set start_frozen [add_net eco_start_frozen_n]
 set start_gate   [add_cell eco_start_frozen sg13g2_nand2_1]
 connect $start_gate A $pass_start
 connect $start_gate B $freeze
@@ -453,6 +453,9 @@ puts "eco: $violations routing violations, $antennas antenna violations"
 # ----------------------------------------------------------------------------
 # Fill, supplies and final views
 # ----------------------------------------------------------------------------
+# The floorplan check reads the layout before fill.
+write_def [file dirname $eco_dir]/placed.def
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -14,6 +14,24 @@ gds = "build/eco/final/triangulum.gds"
 [frozen]
 start = "build/flow/final/triangulum.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_registers.freeze$_DFFE_PP0P_"]
+reason = "the FREEZE flop is a new sink of the core tree, on an existing leaf buffer that had room under the fanout limit; the tree's cells and places are kept"
+
+# Targets of the ECO, set from its plan before the first run: seven gates
+# and one flop, one buffer on the long branch of FREEZE and up to three
+# diodes; no release cell moved; the 21 nets whose pins change and as many
+# again that the router may move aside.
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 42
 
 # Modes
 [[mode]]
