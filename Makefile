@@ -433,6 +433,7 @@ eco-source:
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_SOURCES) $(ECO_SRC)/
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 $(ECO_SRC)/model/gen_cases.py --only freeze freeze_start --out $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log
 	python3 scripts/relocate_design.py --prefix $(ECO_SRC) $(ECO_SRC)/design.json $(ECO_DIR)/design.json
 
 # The patched copy is synthesized as the release was, with the same script
@@ -503,7 +504,7 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
                   CLOCK_CHECK_DIR=$(ECO_DIR)/clock_check HANDOVER_DIR=$(ECO_DIR)/handover \
                   WORST_PATHS_DIR=$(ECO_DIR)/worst_paths VIEWS_DIR=$(ECO_DIR)/views
 
-.PHONY: signoff signoff-release signoff-eco eco-checks eco-signoff-checks
+.PHONY: signoff signoff-release signoff-eco eco-checks eco-signoff-checks eco-unit
 
 signoff:
 	@failed=0; \
@@ -559,11 +560,15 @@ pin-table: $(FINAL_DIR)/$(TOP).def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-checks eco-signoff-checks synth floorplan place timing equivalence early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-checks eco-signoff-checks eco-unit synth floorplan place timing equivalence early check-floorplan check-floorplan-bad
 
 # The ECO's patch must still apply, and the patched bench pass.
 eco-signoff-checks: eco-source
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco-checks
+
+# Unit test of FREEZE sampling at the pass start, on the patched core
+eco-unit: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SRC)/tests/unit/freeze ROOT=$(CURDIR)
 
 ci:
 	@passed=0; failed=0; \
