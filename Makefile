@@ -491,6 +491,9 @@ eco-equivalence: eco-layout eco-source
 SIGNOFF_DIR     := $(BUILD)/signoff/triangulum
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/triangulum_eco_freeze
 ECO_CONFIG      := signoff/triangulum_eco_freeze.toml
+# Power in mode N has a configuration of its own, run for power and drop.
+ECO_POWER_N_CONFIG := signoff/triangulum_eco_freeze_power_n.toml
+ECO_POWER_N_DIR    := $(BUILD)/signoff/triangulum_eco_freeze_power_n
 SIGNOFF_ARGS    ?=
 OWN_CHECKS      := check-floorplan equivalence equivalence-final scan-shift xcheck clock-check handover worst-paths
 ECO_OWN_CHECKS  := check-floorplan scan-shift xcheck clock-check handover worst-paths views
@@ -528,6 +531,8 @@ signoff-eco: eco-layout eco-synth
 	echo "==== eco-equivalence"; \
 	$(MAKE) --no-print-directory eco-equivalence || { failed=$$((failed + 1)); echo "==== eco-equivalence failed"; }; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	echo "==== power in mode N"; \
+	signoff run $(ECO_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(ECO_POWER_N_DIR) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \
 	echo "signoff-eco: $$failed steps failed"; \
 	test $$failed -eq 0
