@@ -125,10 +125,13 @@ route: cts
 	    $(call layout_run,flow/route.tcl,$(FLOW_DIR)/route.log) && \
 	    grep -E "^(route|global_route|routed): " $(FLOW_DIR)/route.log)
 
+# The GDS is a stage of its own, so that a change of its fill leaves the
+# final database as it is.
 final: route
-	$(call stage,final,$(FLOW_DIR)/routed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/final.tcl flow/gds.py tools/tools.mk,,$(FINAL_DIR)/$(TOP).gds,\
+	$(call stage,final,$(FLOW_DIR)/routed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/final.tcl tools/tools.mk,,$(FINAL_DIR)/$(TOP).odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
-	    $(call layout_run,flow/final.tcl,$(FLOW_DIR)/final.log) && \
+	    $(call layout_run,flow/final.tcl,$(FLOW_DIR)/final.log))
+	$(call stage,gds,$(FINAL_DIR)/$(TOP).def flow/gds.py flow/config.mk,,$(FINAL_DIR)/$(TOP).gds,\
 	    klayout -zz -r flow/gds.py \
 	        -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$(FINAL_DIR)/$(TOP).gds \
 	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
@@ -456,11 +459,12 @@ export ECO_FINAL_DIR ECO_START
 .PHONY: eco-layout eco-equivalence
 
 eco-layout: $(FINAL_FILES)
-	$(call stage,eco-layout,$(ECO_START) $(SDC_FILES) flow/config.mk flow/setup.tcl flow/eco_freeze.tcl flow/gds.py tools/tools.mk,,$(ECO_FINAL_DIR)/$(TOP).gds,\
+	$(call stage,eco-layout,$(ECO_START) $(SDC_FILES) flow/config.mk flow/setup.tcl flow/eco_freeze.tcl tools/tools.mk,,$(ECO_FINAL_DIR)/$(TOP).odb,\
 	    mkdir -p $(ECO_FINAL_DIR) && \
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/eco_freeze.tcl,$(ECO_DIR)/eco.log) && \
-	    grep -E "^eco: " $(ECO_DIR)/eco.log && \
+	    grep -E "^eco: " $(ECO_DIR)/eco.log)
+	$(call stage,eco-gds,$(ECO_FINAL_DIR)/$(TOP).def flow/gds.py flow/config.mk,,$(ECO_FINAL_DIR)/$(TOP).gds,\
 	    klayout -zz -r flow/gds.py \
 	        -rd def_file=$(ECO_FINAL_DIR)/$(TOP).def -rd gds_file=$(ECO_FINAL_DIR)/$(TOP).gds \
 	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \

@@ -1,5 +1,5 @@
 # ============================================================================
-# gds.py - block GDS from the final DEF and the cell layouts
+# gds.py - block GDS with density fill from the final DEF
 # ============================================================================
 import os
 import re
@@ -7,11 +7,32 @@ import sys
 
 import pya
 
-# GDS layers of Metal1 to TopMetal2, with the kit's datatypes of drawn metal
-# and of pins
+# GDS layers of Metal1 to TopMetal2, with the kit's datatypes of drawn metal,
+# of pins and of fill
 METAL_LAYERS = (8, 10, 30, 50, 67, 126, 134)
 DRAWN = 0
 PIN = 2
+FILLER = 22
+
+# Fill of Activ and the metals: clearance to drawn shapes and to the die
+# edge, fill box, space between boxes and the smaller box for what is left,
+# in um. The clearances are the kit's filler spacings (AFil.c, MFil.c). The
+# top metals take 3.05 um where TM1Fil.c asks 3.0, as the kit's own filler
+# does.
+ACTIV = 1
+FILL_LAYERS = (
+    (ACTIV, 1.1,  (3.4, 3.4),  0.8,  (1.4, 1.4)),
+    (8,     0.42, (5.0, 2.0),  0.6,  (1.0, 1.0)),
+    (10,    0.42, (2.0, 5.0),  0.6,  (1.0, 1.0)),
+    (30,    0.42, (5.0, 2.0),  0.6,  (1.0, 1.0)),
+    (50,    0.42, (2.0, 5.0),  0.6,  (1.0, 1.0)),
+    (67,    0.42, (5.0, 2.0),  0.6,  (1.0, 1.0)),
+    (126,   3.05, (5.0, 10.0), 3.05, None),
+    (134,   3.05, (10.0, 5.0), 3.05, None),
+)
+
+# Cells higher than this are macros.
+MACRO_MIN_HEIGHT = 20.0
 
 
 def fail(message):
@@ -79,6 +100,53 @@ for number in METAL_LAYERS:
         drawn.insert(shape)
         copied += 1
 print(f"gds: {copied} pin shapes copied to drawn metal")
+
+# ----------------------------------------------------------------------------
+# Density fill
+# ----------------------------------------------------------------------------
+# The kit's density rules count drawn and fill shapes over the die and over
+# every window of 800 um. Fill boxes go flat into the top cell. Activ fill
+# stays clear of every cell, because a device layer may not lie over one.
+# Metal fill keeps clear of the macros on the layers that they draw, since
+# the kit's macros are black boxes that the sign-off deck does not check
+# inside.
+def to_dbu(value):
+    return round(value / layout.dbu)
+
+
+def fill(free, size, space):
+    """Boxes of size, space apart, inside the region free."""
+    width, height, gap = (to_dbu(value) for value in (*size, space))
+    scratch = layout.insert_layer(pya.LayerInfo())
+    pattern = layout.create_cell("FILL")
+    pattern.shapes(scratch).insert(pya.Box(gap // 2, gap // 2, gap // 2 + width, gap // 2 + height))
+    top.fill_region(free.sized(gap // 2), pattern.cell_index(), pya.Box(0, 0, width + gap, height + gap), None)
+    boxes = pya.Region()
+    boxes.insert(top.begin_shapes_rec(scratch))
+    layout.delete_cell(pattern.cell_index())
+    layout.delete_layer(scratch)
+    return boxes
+
+
+die = pya.Region(top.bbox())
+cells = [inst for inst in top.each_inst()]
+macros = [inst for inst in cells if inst.bbox().height() > to_dbu(MACRO_MIN_HEIGHT)]
+
+for number, clearance, size, space, leftovers in FILL_LAYERS:
+    drawn = layout.layer(number, DRAWN)
+    keep_out = pya.Region(top.begin_shapes_rec(drawn))
+    keep_out += pya.Region(top.begin_shapes_rec(layout.layer(number, PIN)))
+    if number == ACTIV:
+        keep_out += pya.Region([inst.bbox() for inst in cells])
+    else:
+        keep_out += pya.Region([inst.bbox() for inst in macros if not inst.cell.bbox_per_layer(drawn).empty()])
+    free = die.sized(-to_dbu(clearance)) - keep_out.sized(to_dbu(clearance))
+
+    boxes = fill(free, size, space)
+    if leftovers:
+        boxes += fill(free - boxes.sized(to_dbu(space)), leftovers, space)
+    top.shapes(layout.layer(number, FILLER)).insert(boxes)
+    print(f"gds: layer {number}: {boxes.count()} fill boxes, {100 * boxes.area() / die.area():.2f}% of the die")
 
 layout.write(gds_file)
 print(f"gds: wrote {gds_file}")
