@@ -111,3 +111,12 @@ the sign-off command's --record writes them.
      - 0
      - 0
      - 59,867 synthesized, 1,018,546 um2 placed
+   * - 11
+     - 46c4c7e to 4cab394
+     - ECO of CTRL.FREEZE on release 1.0's database, ECO sign-off (bench, frozen clock tree and record open), density on the release GDS
+     - +0.087 sign-off
+     - 0 sign-off
+     - +0.079 (sign-off)
+     - 0
+     - 0
+     - 8 cells added, 0 moved, 31 nets rerouted; 59,795 synthesized
