@@ -120,3 +120,12 @@ the sign-off command's --record writes them.
      - 0
      - 0
      - 8 cells added, 0 moved, 31 nets rerouted; 59,795 synthesized
+   * - 12
+     - 51ce021
+     - Release 1.1, make signoff from a clean checkout: release 1.0 rebuilt bit for bit and the ECO, SIGNOFF PASS for both
+     - +0.087 sign-off
+     - 0 sign-off
+     - +0.079 (sign-off)
+     - 0
+     - 0
+     - 8 cells added, 0 moved, 31 nets rerouted; 59,795 synthesized, 1,018,702 um2 placed

@@ -15,3 +15,19 @@ triangulum,setup_slack_ns,0.087443
 triangulum,synth_cells,59867
 triangulum,timed_endpoints,43408
 triangulum,wire_length_um,3.94581e+06
+triangulum_eco_freeze,bench_cycles_per_sample,14
+triangulum_eco_freeze,bench_ref_to_estimate_cycles,421
+triangulum_eco_freeze,bench_rx_to_can_cycles,3
+triangulum_eco_freeze,cell_area_um2,1.0187e+06
+triangulum_eco_freeze,core_area_um2,3.27239e+06
+triangulum_eco_freeze,die_area_um2,3.34495e+06
+triangulum_eco_freeze,excepted_endpoints,3482
+triangulum_eco_freeze,exceptions,34
+triangulum_eco_freeze,hold_slack_ns,0.078792
+triangulum_eco_freeze,max_delays_ns,45
+triangulum_eco_freeze,period_ns,7.142
+triangulum_eco_freeze,power_mw,90.8451
+triangulum_eco_freeze,setup_slack_ns,0.08747
+triangulum_eco_freeze,synth_cells,59795
+triangulum_eco_freeze,timed_endpoints,43417
+triangulum_eco_freeze,wire_length_um,3.94829e+06
