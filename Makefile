@@ -374,12 +374,17 @@ views: $(FINAL_FILES)
 
 VIEWS_CHECK_DIR := $(VIEWS_WORK)/check
 
+# TopMetal2 (GDS layer 134) belongs to the chip grid, so the stream must
+# hold nothing on it.
+CHIP_LAYER := 134
+
 export VIEWS_CHECK_DIR
 
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@python3 scripts/views_manifest.py check $(VIEWS_DIR) --same $(TOP).gds=$(FINAL_DIR)/$(TOP).gds
-	@python3 scripts/check_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --lef $(VIEWS_DIR)/$(TOP).lef --top $(TOP)
+	@python3 scripts/check_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --lef $(VIEWS_DIR)/$(TOP).lef --top $(TOP) \
+	    --free-layer $(CHIP_LAYER)
 	@for mode in $(MODES); do \
 	    log=$(VIEWS_CHECK_DIR)/abstract_$$mode.log; \
 	    CHECK_STEP=abstract MODE=$$mode $(call layout_read_back,scripts/check_views.tcl,$$log,^views-check: ); \

@@ -16,9 +16,10 @@ FILLER = 22
 
 # Fill of Activ and the metals: clearance to drawn shapes and to the die
 # edge, fill box, space between boxes and the smaller box for what is left,
-# in um. The clearances are the kit's filler spacings (AFil.c, MFil.c). The
-# top metals take 3.05 um where TM1Fil.c asks 3.0, as the kit's own filler
-# does.
+# in um. The clearances are the kit's filler spacings (AFil.c, MFil.c).
+# TopMetal1 takes 3.05 um where TM1Fil.c asks 3.0, as the kit's own filler
+# does. TopMetal2 belongs to the chip grid and gets no fill here, so its
+# density is left to the chip.
 ACTIV = 1
 FILL_LAYERS = (
     (ACTIV, 1.1,  (3.4, 3.4),  0.8,  (1.4, 1.4)),
@@ -28,7 +29,6 @@ FILL_LAYERS = (
     (50,    0.42, (2.0, 5.0),  0.6,  (1.0, 1.0)),
     (67,    0.42, (5.0, 2.0),  0.6,  (1.0, 1.0)),
     (126,   3.05, (5.0, 10.0), 3.05, None),
-    (134,   3.05, (10.0, 5.0), 3.05, None),
 )
 
 # Cells higher than this are macros.
