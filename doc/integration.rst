@@ -16,12 +16,19 @@ edge and leaves on the east. It runs at 140 MHz in mode W and 105 MHz in
 mode N, and its eight scan chains shift at 25 MHz.
 
 The function, the registers and the limits of the block are given in the
-specification (Triangulum-ICS feedback canceller). The measured figures
-below come from run 9, the release run of commit cfe4e8b, with the
-sign-off report of that run (Run 9: release run) and the project's own
-checks on the same layout. Run 9 ended with SIGNOFF PASS and with every
-own check passed ("signoff: 0 steps failed"), so the block is signed off
-with this layout.
+specification (Triangulum-ICS feedback canceller). These notes cover
+release 1.1, which adds ``CTRL.FREEZE`` to the routed layout of release
+1.0 as a functional ECO (Run 11: ECO of CTRL.FREEZE). The measured figures
+below come from run 13, a ``make signoff`` from a clean checkout of
+commit 127f410, and are those of the ECO layout, from its sign-off report
+and the project's own checks on it. Run 13 ended with SIGNOFF OPEN under
+the ECO's configuration (``triangulum_eco_freeze``): every check passed
+but the kit's global TopMetal2 density rule, which the block cannot meet
+because TopMetal2 is left to the chip grid, and which stands open as a
+fault of the sign-off command. Every own check passed on both layouts
+("signoff: 0 of 2 releases failed"). Run 12 gave the same figures with
+SIGNOFF PASS, on a GDS that still carried fill on TopMetal2 (Run 12:
+release 1.1).
 
 Outline and pins
 ================
@@ -104,14 +111,17 @@ The specification shares the static drop limit of 3% between the block
 (1%) and the chip grid (2%), because their drops add (section Supply
 drop). Sign-off measures the drop of the block from its straps to the
 cells, with the straps held at the supply and the currents of the
-sustained workload. Run 9 gave the figures below.
+sustained workload (see Power). Run 13 gave the figures below, in mode W
+from the sign-off of the ECO layout and in mode N from its power run.
 
-====== ================== ================ ============================
-Rail   Block drop         Worst point (um) Left to the chip grid of 3%
-====== ================== ================ ============================
-VDD    0.0989% (1.19 mV)  517.2, 200.0     2.90% (34.81 mV)
-VSS    0.0948% (1.14 mV)  535.9, 203.7     2.91% (34.86 mV)
-====== ================== ================ ============================
+====== ==== ================== ================ ============================
+Rail   Mode Block drop         Worst point (um) Left to the chip grid of 3%
+====== ==== ================== ================ ============================
+VDD    W    0.0989% (1.19 mV)  517.2, 200.0     2.90% (34.81 mV)
+VSS    W    0.0948% (1.14 mV)  535.9, 203.7     2.91% (34.86 mV)
+VDD    N    0.0746% (0.895 mV) 517.2, 200.0     2.93% (35.11 mV)
+VSS    N    0.0714% (0.857 mV) 535.9, 203.7     2.93% (35.14 mV)
+====== ==== ================== ================ ============================
 
 The chip grid should still be designed to its 2% (24 mV), which holds for
 any later layout of the block that keeps within its own 1%.
@@ -130,13 +140,14 @@ shifting.
 
 The insertion delays are below, per mode and corner. The range and skew
 over all sinks cover every sink of the tree, the macros' clock pins
-included, and come from the clock check of run 9. The check runs each
-corner in a session of its own, on the flow's nominal extraction at both
-corners, and takes the late arrivals with the 5% late derate of the
-constraints. The mean arrivals at the port registers come from the
-sign-off report of run 9 (its own extraction and derates), and are the
-reference of the port budgets. In mode shift ``clk_core`` follows
-``scan_clk``, so its row gives the tree from the ``scan_clk`` pin.
+included, and come from the clock check of the ECO layout in run 13. The
+check runs each corner in a session of its own, on the flow's nominal
+extraction at both corners, and takes the late arrivals with the 5% late
+derate of the constraints. The mean arrivals at the port registers come
+from the sign-off report of the ECO layout in run 13 (its own extraction
+and derates), and are the reference of the port budgets. In mode shift
+``clk_core`` follows ``scan_clk``, so its row gives the tree from the
+``scan_clk`` pin.
 
 ========= ======== ====== ================= ======== ==============
 Pin       Mode     Corner All sinks         Skew     Port registers
@@ -145,14 +156,14 @@ clk_w     func_w   slow   2.065 to 2.377 ns 0.312 ns 2.335 ns
 clk_w     func_w   fast   0.905 to 1.040 ns 0.135 ns 1.024 ns
 clk_n     func_n   slow   2.051 to 2.363 ns 0.312 ns 2.321 ns
 clk_n     func_n   fast   0.899 to 1.034 ns 0.135 ns 1.019 ns
-scan_clk  shift    slow   1.710 to 2.022 ns 0.312 ns 1.998 ns
+scan_clk  shift    slow   1.711 to 2.022 ns 0.312 ns 1.998 ns
 scan_clk  shift    fast   0.748 to 0.883 ns 0.135 ns 0.875 ns
 clk_ring  every    slow   0.458 to 0.469 ns 0.011 ns 0.462 ns
 clk_ring  every    fast   0.197 to 0.204 ns 0.006 ns 0.201 ns
 ========= ======== ====== ================= ======== ==============
 
 Of the insertion of ``clk_w``, 0.78 ns lie between the pin and the output
-of the mux (run 9 sign-off, slow corner). The insertions above also hold
+of the mux (run 13 sign-off, slow corner). The insertions above also hold
 the delay of the input drive of the constraints (see Port timing) into
 the net behind the pin, which the chip's own driver replaces. At the
 slow corner it is 0.29 ns into 205 fF for ``clk_w`` and 0.27 ns into
@@ -164,7 +175,7 @@ Duty cycle
 ----------
 
 The constraints of mode W take ``clk_w`` at the pin with a 50% duty
-cycle. In run 9 the shortest phase at a sink was 3.523 ns at the slow
+cycle. In run 13 the shortest phase at a sink was 3.523 ns at the slow
 corner (a high phase at the clock pin of a register of the error queue),
 23 ps above the 3.5 ns limit of the specification. The chip may therefore
 shorten a phase of ``clk_w`` at the pin by 23 ps at most. The phases of
@@ -216,9 +227,10 @@ because they are asserted asynchronously and released through
 synchronizers.
 
 The registers of the sample ports stand beside their pins, in regions
-40 um deep along the edge. In run 9 the regions were as below and held 99
+40 um deep along the edge. The ECO moved no cell of release 1.0, so the
+regions are those of release 1.0. In run 13 they were as below and held 99
 port registers and their buffers. The clock reached each of these
-registers within 0.026 ns of their mean arrival at the slow corner (run 9
+registers within 0.026 ns of their mean arrival at the slow corner (run 13
 sign-off).
 
 ====== ======================================= =====================
@@ -305,21 +317,30 @@ changes nothing. The handover ends within 6 cycles of the slower clock
 layout are given in the handover report (Triangulum-ICS clock mux
 handover, section Results).
 
+Release 1.1 adds ``CTRL.FREEZE`` (bit 2, reset 0), which stops the
+adaptation while the filter goes on cancelling with the held
+coefficients. A CTRL write writes RUN, MODE and FREEZE together, so every
+write of the steps above must carry the current FREEZE. While FREEZE is
+set the gain alarm judges the held coefficients and not the feedback
+path, and system software must hold the gain stage at a safe level. The
+rules are given in the specification's section Freeze.
+
 Scan
 ====
 
 The block has eight scan chains, each from ``scan_in[i]`` on the west
-edge to ``scan_out[i]`` on the east edge. The figures of run 9 are below,
-from the flow's scan stitch and the scan shift check.
+edge to ``scan_out[i]`` on the east edge. The figures of the ECO layout in
+run 13 are below, from the flow's scan stitch and the scan shift check.
+The ECO stitched the new FREEZE flop into chain 5.
 
 ======================= ===================================================
 Item                    Value
 ======================= ===================================================
-Scan flops              6,451, every flop of the block except 15 (clock
+Scan flops              6,452, every flop of the block except 15 (clock
                         mux, synchronizer first stages, reset
                         synchronizers)
-Chain lengths           807 flops (chains 0 to 2), 806 flops (chains 3 to
-                        7)
+Chain lengths           807 flops (chains 0, 1, 2 and 5), 806 flops
+                        (chains 3, 4, 6 and 7)
 Lockup latches          4, one in each of chains 4 to 7
 Shift clock             ``scan_clk`` at 40 ns (25 MHz), with ``clk_ring``
                         at the same period and phase
@@ -340,63 +361,76 @@ Power
 
 Sign-off computes the power of the bench's sustained workload, one
 sample of each stream every 14 cycles, at the typical corner (1.20 V,
-25 C). In run 9 it ran in mode W with ``clk_w`` at 7.142 ns and gave the
-figures below. The activity comes from a simulation without cell delays,
-so glitch power is left out.
+25 C). The activity comes from a simulation without cell delays, so
+glitch power is left out. In run 13 the sign-off of the ECO layout ran
+the workload in mode W (``test=workload``, ``clk_w`` at 7.142 ns),
+counted over 493.2 us. Mode N was measured on the same layout by a
+configuration of its own (``triangulum_eco_freeze_power_n``), which runs
+only the power and IR drop checks. Its run (``+test=workload +mode=n``)
+changes to mode N and runs the workload on ``clk_n`` at 9.523 ns. It is
+counted from the end of the alarm hold after the mode change, at 52.3 us,
+to the last reference sample, at 653.9 us. The figures are below.
 
-=========================== ==============
-Part                        Power (mW)
-=========================== ==============
-Clock tree                  19.23
-Registers                   40.96
-Logic                       15.65
-Macros                      14.99
-Total                       90.84
-Of which leakage            0.014
-=========================== ==============
+=========================== ============== ==============
+Part                        Mode W (mW)    Mode N (mW)
+=========================== ============== ==============
+Clock tree                  19.23          14.46
+Registers                   40.97          31.07
+Logic                       15.65          12.27
+Macros                      14.99          11.60
+Total                       90.85          69.39
+Of which leakage            0.014          0.014
+=========================== ============== ==============
 
-Mode N and mode shift were not measured, and neither was the power at
-the slow or fast corner.
+Mode shift was not measured, and neither was the power at the slow or
+fast corner.
 
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views``, with a manifest of
-their sizes and SHA-256 sums, and then reads each of them back. In run 9
-it wrote the files below.
+``make views`` writes the views into ``build/views`` (for the ECO layout,
+``build/eco/views``), with a manifest of their sizes and SHA-256 sums, and
+then reads each of them back. In run 13 it wrote the files below for the
+ECO layout.
 
 =========================== =========== ==========================================
 File                        Bytes       Contents
 =========================== =========== ==========================================
-triangulum.gds               83,006,724 Layout of the block, with its fill
+triangulum.gds              150,784,208 Layout of the block, with its density
+                                        fill
 triangulum.lef                   84,733 Abstract, with VDD and VSS pins on the
                                         TopMetal1 straps
-triangulum.v                  9,208,022 Netlist without the physical cells
-triangulum_physical.v        18,727,537 Netlist with the fill, decap, tap and
+triangulum.v                  9,209,342 Netlist without the physical cells
+triangulum_physical.v        18,728,747 Netlist with the fill, decap, tap and
                                         end cells and the supply pins
-triangulum_slow.spef        107,012,582 Parasitics, slow corner
-triangulum_fast.spef        107,012,582 Parasitics, fast corner
-triangulum_func_w_slow.lib      468,979 Timing model, mode func_w, slow corner
-triangulum_func_w_fast.lib      475,142 Timing model, mode func_w, fast corner
-triangulum_func_n_slow.lib      468,571 Timing model, mode func_n, slow corner
-triangulum_func_n_fast.lib      475,071 Timing model, mode func_n, fast corner
-triangulum_shift_slow.lib       359,980 Timing model, mode shift, slow corner
-triangulum_shift_fast.lib       358,550 Timing model, mode shift, fast corner
+triangulum_slow.spef        107,042,594 Parasitics, slow corner
+triangulum_fast.spef        107,042,594 Parasitics, fast corner
+triangulum_func_w_slow.lib      468,755 Timing model, mode func_w, slow corner
+triangulum_func_w_fast.lib      475,143 Timing model, mode func_w, fast corner
+triangulum_func_n_slow.lib      468,776 Timing model, mode func_n, slow corner
+triangulum_func_n_fast.lib      475,106 Timing model, mode func_n, fast corner
+triangulum_shift_slow.lib       359,895 Timing model, mode shift, slow corner
+triangulum_shift_fast.lib       358,595 Timing model, mode shift, fast corner
 triangulum_func_w.sdc            76,175 Standalone constraints, mode func_w
 triangulum_func_n.sdc            76,124 Standalone constraints, mode func_n
 triangulum_shift.sdc             49,652 Standalone constraints, mode shift
 =========================== =========== ==========================================
 
+The density fill of the GDS is drawn as boxes on the kit's fill datatype
+of Activ and Metal1 to TopMetal1, flat in the top cell. TopMetal2 holds
+no shape of the block, so the chip grid and the chip's own TopMetal2
+fill are free over it; the read-back fails on any TopMetal2 shape.
+
 The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and
--40 C. Every file was read back in run 9 with the results below.
+-40 C. Every file was read back in run 13 with the results below.
 
 =========================== ===================================================
 View                        Read back
 =========================== ===================================================
 Manifest                    All 15 files match their sizes and sums, at commit
-                            cfe4e8b
+                            127f410
 GDS                         Top cell ``triangulum`` of 3656.64 x 914.76 um, 334
-                            cells, 33 layers
+                            cells, 40 layers
 LEF                         142 signal pins, VDD and VSS, 3656.64 x 914.76 um,
                             Metal1 to TopMetal1
 Liberty                     142 pins in each of the six models, the ports of
@@ -409,7 +443,7 @@ Liberty                     142 pins in each of the six models, the ports of
 Netlist, SPEF and SDC       Timed in every mode at both corners with the kit's
                             libraries. Setup slack is 0.109 ns or more (func_w,
                             slow) and hold slack 0.078 ns or more (fast)
-Physical netlist            144 pins, 126,574 physical and 70,762 other cells,
+Physical netlist            144 pins, 126,568 physical and 70,770 other cells,
                             every supply pin on a net
 =========================== ===================================================
 

@@ -122,10 +122,19 @@ the sign-off command's --record writes them.
      - 8 cells added, 0 moved, 31 nets rerouted; 59,795 synthesized
    * - 12
      - 51ce021
-     - Release 1.1, make signoff from a clean checkout: release 1.0 rebuilt bit for bit and the ECO, SIGNOFF PASS for both
+     - make signoff from a clean checkout: release 1.0 rebuilt bit for bit and the ECO, SIGNOFF PASS for both, with fill on TopMetal2 (withdrawn)
      - +0.087 sign-off
      - 0 sign-off
      - +0.079 (sign-off)
      - 0
      - 0
+     - 8 cells added, 0 moved, 31 nets rerouted; 59,795 synthesized, 1,018,702 um2 placed
+   * - 13
+     - 127f410
+     - Release 1.1, make signoff from a clean checkout: release 1.0 rebuilt bit for bit and the ECO; SIGNOFF OPEN for both on TM2.c alone (pending, tool)
+     - +0.087 sign-off
+     - 0 sign-off
+     - +0.079 (sign-off)
+     - 0
+     - 0 router; drc: TM2.c only
      - 8 cells added, 0 moved, 31 nets rerouted; 59,795 synthesized, 1,018,702 um2 placed

@@ -65,3 +65,13 @@ The run wrote its figures to ``runs/signoff.csv`` (the release's rows
 and the new rows of the ECO), so its record check printed N/A, not a
 comparison. Later runs are compared with these rows. The extra rules of
 the kit's DRC deck were not run, as in every run since run 5.
+
+Fill on TopMetal2
+=================
+
+The GDS of this run carried density fill on TopMetal2 as well (31,527
+boxes, 47% of the die), although TopMetal2 belongs to the chip grid,
+which runs over the block and joins its TopMetal1 straps. The SIGNOFF
+PASS of this run rests on that fill for the rule TM2.c. Commit 127f410
+takes the fill off TopMetal2, and run 13 gives the verdict of release
+1.1.
