@@ -493,8 +493,10 @@ eco-equivalence: eco-layout eco-source
 # Release 1.0 is built to GDS and judged by the sign-off command and the
 # project's own checks. The ECO of release 1.1 is then made on its final
 # database and judged in the same way under its own configuration, and the
-# hand-off views are written from the ECO layout. Each step runs, and the
-# target fails if any of them failed.
+# hand-off views are written from the ECO layout (those of release 1.0 in
+# build/views, those of the ECO in build/eco/views). The kit's density rules
+# are judged on each filled GDS under a configuration of their own. Each
+# step runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, which
 # later runs are compared with.
 SIGNOFF_DIR     := $(BUILD)/signoff/triangulum
@@ -503,8 +505,14 @@ ECO_CONFIG      := signoff/triangulum_eco_freeze.toml
 # Power in mode N has a configuration of its own, run for power and drop.
 ECO_POWER_N_CONFIG := signoff/triangulum_eco_freeze_power_n.toml
 ECO_POWER_N_DIR    := $(BUILD)/signoff/triangulum_eco_freeze_power_n
+# The kit's density rules are judged on each filled GDS by a configuration
+# of its own, run for drc alone; the block's configurations judge the rest.
+DENSITY_CONFIG     := signoff/triangulum_density.toml
+DENSITY_DIR        := $(BUILD)/signoff/triangulum_density
+ECO_DENSITY_CONFIG := signoff/triangulum_eco_freeze_density.toml
+ECO_DENSITY_DIR    := $(BUILD)/signoff/triangulum_eco_freeze_density
 SIGNOFF_ARGS    ?=
-OWN_CHECKS      := check-floorplan equivalence equivalence-final scan-shift xcheck clock-check handover worst-paths
+OWN_CHECKS      := check-floorplan equivalence equivalence-final scan-shift xcheck clock-check handover worst-paths views
 ECO_OWN_CHECKS  := check-floorplan scan-shift xcheck clock-check handover worst-paths views
 
 # The own checks read the ECO layout where their folders point below
@@ -528,6 +536,8 @@ signoff:
 signoff-release: final
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	echo "==== density"; \
+	signoff run $(DENSITY_CONFIG) -j $(THREADS) --only drc --out $(DENSITY_DIR) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
@@ -540,6 +550,8 @@ signoff-eco: eco-layout eco-synth
 	echo "==== eco-equivalence"; \
 	$(MAKE) --no-print-directory eco-equivalence || { failed=$$((failed + 1)); echo "==== eco-equivalence failed"; }; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	echo "==== density"; \
+	signoff run $(ECO_DENSITY_CONFIG) -j $(THREADS) --only drc --out $(ECO_DENSITY_DIR) || failed=$$((failed + 1)); \
 	echo "==== power in mode N"; \
 	signoff run $(ECO_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(ECO_POWER_N_DIR) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \

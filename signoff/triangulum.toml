@@ -93,7 +93,7 @@ reason = "held by the register file from before the acknowledge rises until the 
 # The extra rules of the kit's deck run on one core for most of an hour on
 # this die. They passed on the layout of run 5 and are left out from there
 # on, as a release of over 10,000 cells does.
-# The density rules run on the GDS with the fill that the flow draws.
+# Density is judged by a configuration of its own (NAME_density.toml): its
+# TopMetal2 rule is the die's, and this block leaves TopMetal2 to the chip.
 [decks]
 extra_rules = false
-density = true
