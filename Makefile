@@ -23,6 +23,14 @@ MODES          := func_w func_n shift
 include flow/config.mk
 include tools/tools.mk
 
+# A derivative level adds its own settings over those of the block. Its
+# file is part of every stage's inputs.
+LEVEL_MK    ?=
+ifneq ($(LEVEL_MK),)
+include $(LEVEL_MK)
+endif
+FLOW_CONFIG := flow/config.mk $(LEVEL_MK)
+
 # The sources are those that the design description lists, or else every RTL
 # file with the package first.
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),\
@@ -68,7 +76,7 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 synth:
-	$(call stage,synth-lanes$(LANES),$(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.mk,LANES=$(LANES),$(SYNTH_DIR)/$(TOP).v,\
+	$(call stage,synth-lanes$(LANES),$(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(FLOW_CONFIG),LANES=$(LANES),$(SYNTH_DIR)/$(TOP).v,\
 	    mkdir -p $(SYNTH_DIR) && \
 	    TOP=$(TOP) LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" \
 	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
@@ -79,7 +87,7 @@ synth:
 # ----------------------------------------------------------------------------
 # Layout through global placement
 # ----------------------------------------------------------------------------
-FLOOR_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/config.mk flow/setup.tcl \
+FLOOR_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl \
                flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
 
 floorplan: synth
@@ -89,14 +97,14 @@ floorplan: synth
 	    $(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log))
 
 place: floorplan
-	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/place.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
+	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/place.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/place.tcl,$(FLOW_DIR)/place.log))
 
 timing: $(addprefix timing-,$(MODES))
 
 timing-%: place
-	$(call stage,timing-$*,$(FLOW_DIR)/placed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/timing.tcl tools/tools.mk,,$(FLOW_DIR)/timing_$*.rpt,\
+	$(call stage,timing-$*,$(FLOW_DIR)/placed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/timing.tcl tools/tools.mk,,$(FLOW_DIR)/timing_$*.rpt,\
 	    MODE=$* $(call layout_run,flow/timing.tcl,$(FLOW_DIR)/timing_$*.log) && \
 	    grep -E "^worst slack|^tns" $(FLOW_DIR)/timing_$*.log | sed 's/^/$*: /')
 
@@ -114,13 +122,13 @@ CTS_SETTINGS   = CTS_ARGS=$(CTS_ARGS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$
 ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS=$(GRT_LAYER_ADJUSTMENTS) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
 
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/clock.tcl flow/macro_outputs.tcl tools/tools.mk,$(CTS_SETTINGS),$(FLOW_DIR)/cts.odb,\
+	$(call stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/clock.tcl flow/macro_outputs.tcl tools/tools.mk,$(CTS_SETTINGS),$(FLOW_DIR)/cts.odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/clock.tcl,$(FLOW_DIR)/cts.log) && \
 	    grep -E "^clock: " $(FLOW_DIR)/cts.log)
 
 route: cts
-	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/route.tcl flow/macro_outputs.tcl tools/tools.mk,$(ROUTE_SETTINGS),$(FLOW_DIR)/routed.odb,\
+	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/route.tcl flow/macro_outputs.tcl tools/tools.mk,$(ROUTE_SETTINGS),$(FLOW_DIR)/routed.odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/route.tcl,$(FLOW_DIR)/route.log) && \
 	    grep -E "^(route|global_route|routed): " $(FLOW_DIR)/route.log)
@@ -128,10 +136,10 @@ route: cts
 # The GDS is a stage of its own, so that a change of its fill leaves the
 # final database as it is.
 final: route
-	$(call stage,final,$(FLOW_DIR)/routed.odb $(SDC_FILES) flow/config.mk flow/setup.tcl flow/final.tcl tools/tools.mk,,$(FINAL_DIR)/$(TOP).odb,\
+	$(call stage,final,$(FLOW_DIR)/routed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/final.tcl tools/tools.mk,,$(FINAL_DIR)/$(TOP).odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/final.tcl,$(FLOW_DIR)/final.log))
-	$(call stage,gds,$(FINAL_DIR)/$(TOP).def flow/gds.py flow/config.mk,,$(FINAL_DIR)/$(TOP).gds,\
+	$(call stage,gds,$(FINAL_DIR)/$(TOP).def flow/gds.py $(FLOW_CONFIG),,$(FINAL_DIR)/$(TOP).gds,\
 	    klayout -zz -r flow/gds.py \
 	        -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$(FINAL_DIR)/$(TOP).gds \
 	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
@@ -464,12 +472,12 @@ export ECO_FINAL_DIR ECO_START
 .PHONY: eco-layout eco-equivalence
 
 eco-layout: $(FINAL_FILES)
-	$(call stage,eco-layout,$(ECO_START) $(SDC_FILES) flow/config.mk flow/setup.tcl flow/eco_freeze.tcl tools/tools.mk,,$(ECO_FINAL_DIR)/$(TOP).odb,\
+	$(call stage,eco-layout,$(ECO_START) $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/eco_freeze.tcl tools/tools.mk,,$(ECO_FINAL_DIR)/$(TOP).odb,\
 	    mkdir -p $(ECO_FINAL_DIR) && \
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/eco_freeze.tcl,$(ECO_DIR)/eco.log) && \
 	    grep -E "^eco: " $(ECO_DIR)/eco.log)
-	$(call stage,eco-gds,$(ECO_FINAL_DIR)/$(TOP).def flow/gds.py flow/config.mk,,$(ECO_FINAL_DIR)/$(TOP).gds,\
+	$(call stage,eco-gds,$(ECO_FINAL_DIR)/$(TOP).def flow/gds.py $(FLOW_CONFIG),,$(ECO_FINAL_DIR)/$(TOP).gds,\
 	    klayout -zz -r flow/gds.py \
 	        -rd def_file=$(ECO_FINAL_DIR)/$(TOP).def -rd gds_file=$(ECO_FINAL_DIR)/$(TOP).gds \
 	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
@@ -486,6 +494,34 @@ eco-equivalence: eco-layout eco-source
 	cp $(ECO_FINAL_DIR)/$(TOP).v $(ECO_EQ_DIR)/netlist/placed.v
 	$(MAKE) --no-print-directory equivalence-run DESIGN_JSON=$(ECO_DIR)/design.json \
 	    FLOW_DIR=$(ECO_EQ_DIR)/netlist EQ_DIR=$(ECO_EQ_DIR)
+
+# ----------------------------------------------------------------------------
+# Two-lane derivative triangulum_two_lane
+# ----------------------------------------------------------------------------
+# The derivative is the design of release 1.1 with two lanes. Its RTL, model
+# and bench are the ECO's sources with a patch of their own, applied to a
+# copy; its layout settings add to those of the block, and every stage runs
+# in a build folder of its own. make two-lane-TARGET runs any target of the
+# block on the derivative.
+TWO_LANE_DIR    := $(BUILD)/two_lane
+TWO_LANE_SRC    := $(TWO_LANE_DIR)/src
+TWO_LANE_PATCH  := derivative/two_lane.patch
+TWO_LANE_CONFIG := signoff/triangulum_two_lane.toml
+TWO_LANE_VARS    = BUILD=$(TWO_LANE_DIR) LANES=2 LEVEL_MK=flow/two_lane.mk \
+                   DESIGN_JSON=$(TWO_LANE_DIR)/design.json SYNTH_DIR=$(TWO_LANE_DIR)/synth \
+                   SIGNOFF_CONFIG=$(TWO_LANE_CONFIG)
+
+.PHONY: two-lane-source
+
+two-lane-source: eco-source
+	rm -rf $(TWO_LANE_SRC)
+	mkdir -p $(TWO_LANE_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_SOURCES)) $(TWO_LANE_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(TWO_LANE_SRC) < $(TWO_LANE_PATCH)
+	python3 scripts/relocate_design.py --prefix $(TWO_LANE_SRC) $(TWO_LANE_SRC)/design.json $(TWO_LANE_DIR)/design.json
+
+two-lane-%: two-lane-source
+	$(MAKE) --no-print-directory $* $(TWO_LANE_VARS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
