@@ -21,14 +21,14 @@ release 1.1, which adds ``CTRL.FREEZE`` to the routed layout of release
 1.0 as a functional ECO (Run 11: ECO of CTRL.FREEZE). The measured figures
 below come from run 13, a ``make signoff`` from a clean checkout of
 commit 127f410, and are those of the ECO layout, from its sign-off report
-and the project's own checks on it. Run 13 ended with SIGNOFF OPEN under
-the ECO's configuration (``triangulum_eco_freeze``): every check passed
-but the kit's global TopMetal2 density rule, which the block cannot meet
-because TopMetal2 is left to the chip grid, and which stands open as a
-fault of the sign-off command. Every own check passed on both layouts
-("signoff: 0 of 2 releases failed"). Run 12 gave the same figures with
-SIGNOFF PASS, on a GDS that still carried fill on TopMetal2 (Run 12:
-release 1.1).
+and the project's own checks on it. Every own check passed on both
+layouts ("signoff: 0 of 2 releases failed"). The sign-off command gives
+SIGNOFF PASS under the ECO's configuration (``triangulum_eco_freeze``)
+on that layout (Run 14: density under its own configuration). The kit's
+density rules are judged on the filled GDS by a configuration of their
+own, where every rule passes but the global TopMetal2 rule TM2.c, which
+the block cannot meet because TopMetal2 is left to the chip grid, and
+which stands open as a fault of the sign-off command.
 
 Outline and pins
 ================

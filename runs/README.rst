@@ -138,3 +138,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; drc: TM2.c only
      - 8 cells added, 0 moved, 31 nets rerouted; 59,795 synthesized, 1,018,702 um2 placed
+   * - 14
+     - 6775894
+     - Density under its own configurations, on the layouts of run 13 rebuilt bit for bit: SIGNOFF PASS for release 1.0 and the ECO; the density configurations open on TM2.c alone (pending, tool)
+     - +0.087 sign-off
+     - 0 sign-off
+     - +0.079 (sign-off)
+     - 0
+     - 0 router; density: TM2.c only
+     - as run 13
