@@ -511,14 +511,38 @@ TWO_LANE_VARS    = BUILD=$(TWO_LANE_DIR) LANES=2 LEVEL_MK=flow/two_lane.mk \
                    DESIGN_JSON=$(TWO_LANE_DIR)/design.json SYNTH_DIR=$(TWO_LANE_DIR)/synth \
                    SIGNOFF_CONFIG=$(TWO_LANE_CONFIG)
 
-.PHONY: two-lane-source
+.PHONY: two-lane-source two-lane-model two-lane-unit two-lane-signoff-checks
 
+# The bench of the copy reads its cases from tests/cases/two_lane, which the
+# patched model writes for two lanes.
 two-lane-source: eco-source
 	rm -rf $(TWO_LANE_SRC)
 	mkdir -p $(TWO_LANE_SRC)
 	cp -r $(addprefix $(ECO_SRC)/,$(ECO_SOURCES)) $(TWO_LANE_SRC)/
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(TWO_LANE_SRC) < $(TWO_LANE_PATCH)
+	python3 $(TWO_LANE_SRC)/model/gen_cases.py --lanes 2 --out $(TWO_LANE_SRC)/tests/cases/two_lane > $(TWO_LANE_DIR)/cases.log
 	python3 scripts/relocate_design.py --prefix $(TWO_LANE_SRC) $(TWO_LANE_SRC)/design.json $(TWO_LANE_DIR)/design.json
+
+# Checks of the patched model, the two-lane cases included
+two-lane-model: two-lane-source
+	python3 $(TWO_LANE_SRC)/model/test_model.py > $(TWO_LANE_DIR)/model.log 2>&1 || { grep -E "^FAIL" $(TWO_LANE_DIR)/model.log; exit 1; }
+	tail -1 $(TWO_LANE_DIR)/model.log
+
+# Unit tests of the pass, the core and the top on the patched copy
+two-lane-unit: two-lane-source
+	OUT=$(abspath $(TWO_LANE_DIR))/unit/mac_pass sh $(TWO_LANE_SRC)/tests/unit/mac_pass/run.sh > $(TWO_LANE_DIR)/unit_mac_pass.log 2>&1 || \
+	    { tail -5 $(TWO_LANE_DIR)/unit_mac_pass.log; exit 1; }
+	grep -E "^mac_pass: " $(TWO_LANE_DIR)/unit_mac_pass.log
+	mkdir -p $(TWO_LANE_DIR)/unit/core
+	$(MAKE) --no-print-directory -C $(TWO_LANE_SRC)/tests/unit/core ROOT=$(CURDIR) \
+	    BUILD=$(abspath $(TWO_LANE_DIR))/unit/core lint model verilator
+	bash $(TWO_LANE_SRC)/tests/unit/top/run_verilator.sh > $(TWO_LANE_DIR)/unit_top.log 2>&1 || \
+	    { tail -5 $(TWO_LANE_DIR)/unit_top.log; exit 1; }
+	grep -E "^top: " $(TWO_LANE_DIR)/unit_top.log | tail -1
+
+# The derivative's patch must still apply, and its bench pass.
+two-lane-signoff-checks: two-lane-source
+	signoff run $(TWO_LANE_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-two-lane-checks
 
 two-lane-%: two-lane-source
 	$(MAKE) --no-print-directory $* $(TWO_LANE_VARS)

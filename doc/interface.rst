@@ -60,6 +60,74 @@ init use a zero estimate, so ``can`` equals ``rx`` there. If
 ``CTRL.FREEZE`` is set when an init ends, the coefficients stay zero and
 ``can`` equals ``rx`` in every block until FREEZE is cleared.
 
+Lane count
+==========
+
+The block is built with one MAC lane (release 1.1) or with two (the
+two-lane derivative). The ports, the registers and the output rules are
+the same for both. The lane count changes the value of ``ID``, the step
+that converges and the delay with which FREEZE takes effect, as the table
+below gives. Cycles are ``clk_core`` cycles at the full sample rate.
+
+=============================================== ============ ============
+Item                                            LANES = 1    LANES = 2
+=============================================== ============ ============
+``ID``                                          0x54524901   0x54524902
+Blocks that update                              Even blocks  Every block
+``MU`` for the case ``converge``                3            4
+FREEZE set to the last coefficient write        266 cycles   139 cycles
+FREEZE cleared to the first pass that updates   896 cycles   448 cycles
+=============================================== ============ ============
+
+ID
+--
+
+Bits 31:8 of ``ID`` read 0x545249 in every build, and bits 7:0 give the
+lane count. Software reads ``ID`` to choose ``MU`` and to time FREEZE.
+
+Step size
+---------
+
+One lane updates the coefficients in every second block only, so it needs
+a step twice as large, which is ``MU`` one lower, to follow the same loop.
+The case ``converge`` of the testbench, a repeater loop of gain 2.0 with
+three echoes, was run in the model at each ``MU`` with ``NMIN`` = 8. The
+table gives the residual echo, the cancelled samples less the donor,
+relative to the donor power over blocks 30 to 39 and 140 to 149.
+
+==== ================== ==================
+MU   LANES = 1 (dB)     LANES = 2 (dB)
+==== ================== ==================
+2    29.1 / 27.8        30.2 / 30.2
+3    13.1 / -3.2        11.6 / -2.9
+4    13.9 / 21.8        -6.7 / -8.5
+5    20.5 / 29.2        -2.2 / -11.6
+6    24.0 / 26.7        13.6 / -7.6
+==== ================== ==================
+
+One lane converges at ``MU`` = 3 alone. Two lanes converge at 3, 4 and 5,
+fastest at the reset value of 4, while 5 settles lower but later. Note
+that the step that suits a given repeater depends on its loop gain, so
+these values are a starting point.
+
+FREEZE delays
+-------------
+
+A CTRL write that sets FREEZE can be accepted in the start cycle of a pass
+that updates, which then runs to its end. A write that clears it can be
+accepted in the start cycle of a frozen pass, which stays frozen. The
+specification (section Freeze, Sampling) derives the bounds of the table
+from the block schedule. With two lanes the pass lasts 139 cycles. It
+starts 111 cycles after the last reference sample of its block, or 74
+after a frozen block, so the pass of the next block starts at most 448
+cycles after that of a frozen pass. With one lane the update pass lasts
+266 cycles, and the next pass that can update is two blocks later. In a
+simulation of the one-lane RTL, and of the two-lane RTL before its
+central registers (specification, section Two-lane derivative), a pass
+wrote its first coefficient word 9 cycles after its start and its last 2
+cycles before its end. The central registers add one cycle after the
+last write, so the two-lane bound is taken as the whole pass.
+
 Gain alarm
 ==========
 

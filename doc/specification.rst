@@ -274,7 +274,8 @@ after the last sample of reference block ``k``, against the limit of 448.
 The engine's read-to-write latency is 8 cycles. A job of two transforms
 takes 102 cycles plus that latency, so 8 is also its largest value within
 the 110 cycles of the table; the schedule model shows the block itself
-outlasting 448 cycles only from a latency of 12.
+outlasting 448 cycles only from a latency of 12. In the two-lane derivative
+the pass takes 139 cycles, so 14 are spare (section Two-lane derivative).
 
 With ``LANES = 1`` blocks alternate after the init between update blocks
 (even block numbers) and filter-only blocks. An update block runs one tap
@@ -368,7 +369,7 @@ Set to last coefficient write,     Update pass, 74 to 340           266
 one lane
 Clear to first pass that updates,  2 x 448 + 74 - 74                896
 one lane
-Set to last coefficient write,     MAC pass                         138
+Set to last coefficient write,     MAC pass of the derivative       139
 two lanes
 Clear to first pass that updates,  One block, 448                   448
 two lanes
@@ -401,6 +402,21 @@ The constrained partition of an updated block ``k`` is ``(k/2) mod 4``,
 counted from the block number and not from the updates made, so a frozen
 update block skips its partition in the rotation. With two lanes every
 block that is not frozen updates and constrains partition ``k mod 4``.
+
+Two lanes
+---------
+
+With two lanes FREEZE can change at any block, and every pass lasts 139
+cycles, frozen or not. A frozen block writes no ``W16``, so its second
+engine job carries no IFFT of ``W16`` and the first engine job of the
+next block no correction FFT. The pass of the block after a frozen block
+therefore starts 74 cycles after its last reference sample instead of
+111. In a simulation of the two-lane RTL before its central registers
+``LATENCY`` read 367 cycles for an updated block after an updated one,
+330 for a frozen block after an updated one or the reverse, and 293 for a
+frozen block after a frozen one, so it reads lower while FREEZE is set.
+The central registers add one cycle to each, and the bench measured 368
+for updated blocks on the derivative.
 
 Init, resets and CTRL writes
 ----------------------------
@@ -606,6 +622,41 @@ maxima. Samples are taken again once both have reported done.
 When ``run`` falls the core takes no further sample from that cycle on,
 and the sequencer returns to idle at the next edge. A job in flight runs
 to its end, and the next init waits for it.
+
+Two-lane derivative
+-------------------
+
+The derivative ``triangulum_two_lane`` is this design with ``LANES = 2``.
+Its lanes stand at the two ends of the die beside their coefficient
+macros, about 3 mm apart, so every register that both lanes read in the
+same cycle has a copy beside each lane. A copy is loaded in the same cycle
+from the same source and adds no stage. The copies are listed below by
+instance name under ``u_core/u_pass``, with ``L`` the lane.
+
+============================================ ==============================
+Registers                                    Content
+============================================ ==============================
+``lane_error_i[L]``, ``lane_error_q[L]``     E of the bin
+``lane_correction_i[L]``,                    Scaled correction
+``lane_correction_q[L]``
+``u_normalizer/lane_step_log[L]``            Step exponent
+``lane_error_exponent[L]``, ``lane_mu[L]``,  Pass settings
+``lane_update_enable[L]``
+``lane_correction[L]``                       Correction select of stage 6
+============================================ ==============================
+
+Each lane's filter term and updated word is registered once more on the
+central side (``central_term_i[L]``, ``central_term_q[L]`` and
+``central_update_word[L]``) before the lanes meet in the filter sum, the
+stability monitor and the rounding of ``W16``. The write-back to the
+coefficient macros takes the lane's own register, so its latency stays at
+9 cycles. Every later step of the pass moves by one cycle, and ``P`` is
+still taken at its old time and held until the write. The history read
+data is registered beside each macro (``u_history/read_data``) and again at
+each lane (``lane_x_word[L]`` and ``lane_xg_word[L]``).
+
+The low byte of ``ID`` is the lane count, so the derivative reads
+0x54524902.
 
 Memories
 ========
@@ -1058,7 +1109,7 @@ Address Name         Type Fields
 0x04    STEP         RW   bits 3:0 MU (reset 4), bits 12:8 NMIN (reset 8)
 0x05    PEAK         RO   bits 15:0
 0x06    BLOCKS       RO   bits 15:0, blocks ended since the init, modulo 2^16
-0x07    ID           RO   0x54524901
+0x07    ID           RO   0x54524901; bits 7:0 are the lane count
 0x08    LATENCY      RO   bits 8:0, cycles from the last reference sample of
                           the last block to its estimate being complete
 ======= ============ ==== ===========================================================
