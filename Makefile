@@ -499,10 +499,11 @@ eco-equivalence: eco-layout eco-source
 # Two-lane derivative triangulum_two_lane
 # ----------------------------------------------------------------------------
 # The derivative is the design of release 1.1 with two lanes. Its RTL, model
-# and bench are the ECO's sources with a patch of their own, applied to a
-# copy; its layout settings add to those of the block, and every stage runs
-# in a build folder of its own. make two-lane-TARGET runs any target of the
-# block on the derivative.
+# and bench are the released sources with the ECO's patch and a patch of
+# their own, applied to a copy of their own, so that the derivative can be
+# built while the ECO's copy is in use. Its layout settings add to those of
+# the block, and every stage runs in a build folder of its own. make
+# two-lane-TARGET runs any target of the block on the derivative.
 TWO_LANE_DIR    := $(BUILD)/two_lane
 TWO_LANE_SRC    := $(TWO_LANE_DIR)/src
 TWO_LANE_PATCH  := derivative/two_lane.patch
@@ -515,11 +516,12 @@ TWO_LANE_VARS    = BUILD=$(TWO_LANE_DIR) LANES=2 LEVEL_MK=flow/two_lane.mk \
 
 # The bench of the copy reads its cases from tests/cases/two_lane, which the
 # patched model writes for two lanes.
-two-lane-source: eco-source
+two-lane-source:
 	rm -rf $(TWO_LANE_SRC)
 	mkdir -p $(TWO_LANE_SRC)
-	cp -r $(addprefix $(ECO_SRC)/,$(ECO_SOURCES)) $(TWO_LANE_SRC)/
-	patch -p1 --batch --forward --no-backup-if-mismatch -d $(TWO_LANE_SRC) < $(TWO_LANE_PATCH)
+	cp -r $(ECO_SOURCES) $(TWO_LANE_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(TWO_LANE_SRC) < $(ECO_PATCH) > $(TWO_LANE_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(TWO_LANE_SRC) < $(TWO_LANE_PATCH) >> $(TWO_LANE_DIR)/patch.log
 	python3 $(TWO_LANE_SRC)/model/gen_cases.py --lanes 2 --out $(TWO_LANE_SRC)/tests/cases/two_lane > $(TWO_LANE_DIR)/cases.log
 	python3 scripts/relocate_design.py --prefix $(TWO_LANE_SRC) $(TWO_LANE_SRC)/design.json $(TWO_LANE_DIR)/design.json
 
@@ -584,13 +586,21 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
                   CLOCK_CHECK_DIR=$(ECO_DIR)/clock_check HANDOVER_DIR=$(ECO_DIR)/handover \
                   WORST_PATHS_DIR=$(ECO_DIR)/worst_paths VIEWS_DIR=$(ECO_DIR)/views
 
-.PHONY: signoff signoff-release signoff-eco eco-checks eco-signoff-checks eco-unit
+.PHONY: signoff signoff-release signoff-eco signoff-two-lane eco-checks eco-signoff-checks eco-unit
 
+# The derivative shares no file with the other two parts, so it runs beside
+# them, with its log printed at the end.
 signoff:
+	@mkdir -p $(BUILD)
 	@failed=0; \
+	$(MAKE) --no-print-directory signoff-two-lane > $(BUILD)/signoff_two_lane.log 2>&1 & \
+	two_lane=$$!; \
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 2 releases failed"; \
+	wait $$two_lane || failed=$$((failed + 1)); \
+	echo "==== two-lane derivative"; \
+	cat $(BUILD)/signoff_two_lane.log; \
+	echo "signoff: $$failed of 3 levels failed"; \
 	test $$failed -eq 0
 
 signoff-release: final
@@ -627,6 +637,30 @@ eco-checks: eco-layout
 	        $$check $(ECO_CHECK_VARS) || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
 	done; \
 	echo "eco-checks: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# The derivative is built from synthesis to GDS in its own folder and judged
+# under its own configuration, its density configuration and its mode-N
+# power configuration, and by the own checks on its layout.
+TWO_LANE_SIGNOFF_DIR    := $(BUILD)/signoff/triangulum_two_lane
+TWO_LANE_DENSITY_CONFIG := signoff/triangulum_two_lane_density.toml
+TWO_LANE_DENSITY_DIR    := $(BUILD)/signoff/triangulum_two_lane_density
+TWO_LANE_POWER_N_CONFIG := signoff/triangulum_two_lane_power_n.toml
+TWO_LANE_POWER_N_DIR    := $(BUILD)/signoff/triangulum_two_lane_power_n
+TWO_LANE_OWN_CHECKS     := $(OWN_CHECKS)
+
+signoff-two-lane: two-lane-final
+	@failed=0; \
+	signoff run $(TWO_LANE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(TWO_LANE_SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	echo "==== density"; \
+	signoff run $(TWO_LANE_DENSITY_CONFIG) -j $(THREADS) --only drc --out $(TWO_LANE_DENSITY_DIR) || failed=$$((failed + 1)); \
+	echo "==== power in mode N"; \
+	signoff run $(TWO_LANE_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(TWO_LANE_POWER_N_DIR) || failed=$$((failed + 1)); \
+	for check in $(TWO_LANE_OWN_CHECKS); do \
+	    echo "==== $$check (two-lane derivative)"; \
+	    $(MAKE) --no-print-directory two-lane-$$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	done; \
+	echo "signoff-two-lane: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

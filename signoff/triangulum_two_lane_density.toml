@@ -1,0 +1,51 @@
+# ============================================================================
+# triangulum_two_lane_density.toml - the kit's density rules on the filled GDS
+# ============================================================================
+# Run with --only drc on the layout of the two-lane derivative, which
+# triangulum_two_lane.toml signs off. The block's own configuration judges
+# what the block owns; this one judges the kit's density rules on the GDS
+# with the fill that the flow draws. TopMetal2 is left empty for the chip
+# grid, so the die-level rule TM2.c stays open here (signoff/pending);
+# every other density rule must pass.
+include = "signoff/triangulum_two_lane.limits.toml"
+design = "build/two_lane/design.json"
+patience = 3
+
+[files]
+synth = "build/two_lane/synth/triangulum.v"
+def = "build/two_lane/flow/final/triangulum.def"
+gds = "build/two_lane/flow/final/triangulum.gds"
+
+# Modes
+[[mode]]
+name = "func_w"
+sdc = ["constraints/func_w.sdc"]
+
+[[mode]]
+name = "func_n"
+sdc = ["constraints/func_n.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Decks
+# The extra rules are left out as in the block's configuration; the density
+# rules run after fill.
+[decks]
+extra_rules = false
+density = true
