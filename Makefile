@@ -97,7 +97,7 @@ floorplan: synth
 	    $(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log))
 
 place: floorplan
-	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/place.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
+	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/place.tcl flow/regions.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/place.tcl,$(FLOW_DIR)/place.log))
 
@@ -144,6 +144,7 @@ final: route
 	        -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$(FINAL_DIR)/$(TOP).gds \
 	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	        -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	        -rd metal_fill_space=$(GDS_METAL_FILL_SPACE) \
 	        > $(FLOW_DIR)/gds.log 2>&1 && \
 	    grep -E "^gds: " $(FLOW_DIR)/gds.log)
 
@@ -156,11 +157,13 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-# The check must fail on a floorplan with known faults, on each of them.
-BAD_CHECKS := north_row pins scan_chains keepouts
+# The check must fail on a floorplan with known faults, on each of them. A
+# derivative level may name its own faults and checks.
+BAD_CHECKS  ?= north_row pins scan_chains keepouts
+FAULTS_FILE ?= tests/cases/floorplan_bad/faults.tcl
 
 check-floorplan-bad: place
-	@FLOORPLAN_FAULTS=tests/cases/floorplan_bad/faults.tcl \
+	@FLOORPLAN_FAULTS=$(FAULTS_FILE) \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
 	status=$$?; \
 	grep -E "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log; \
@@ -482,6 +485,7 @@ eco-layout: $(FINAL_FILES)
 	        -rd def_file=$(ECO_FINAL_DIR)/$(TOP).def -rd gds_file=$(ECO_FINAL_DIR)/$(TOP).gds \
 	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	        -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	        -rd metal_fill_space=$(GDS_METAL_FILL_SPACE) \
 	        > $(ECO_DIR)/gds.log 2>&1 && \
 	    grep -E "^gds: " $(ECO_DIR)/gds.log)
 
@@ -680,7 +684,9 @@ pin-table: $(FINAL_DIR)/$(TOP).def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-checks eco-signoff-checks eco-unit synth floorplan place timing equivalence early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-checks eco-signoff-checks eco-unit synth floorplan place timing equivalence early check-floorplan check-floorplan-bad \
+            two-lane-signoff-checks two-lane-unit two-lane-model two-lane-synth two-lane-place two-lane-timing \
+            two-lane-early two-lane-check-floorplan two-lane-check-floorplan-bad
 
 # The ECO's patch must still apply, and the patched bench pass.
 eco-signoff-checks: eco-source

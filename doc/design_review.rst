@@ -260,3 +260,84 @@ below.
      - Low
      - The text reads "in the next pass that updates".
      - Specification text; no test.
+
+Two-lane derivative
+===================
+
+The plan of the two-lane derivative ``triangulum_two_lane`` was reviewed
+against the requirements, the plan and the specification of the one-lane
+block, working concrete cases through the derivative. Its findings are
+below, numbered on from those of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-12
+     - The top defaults to one lane and the bench sets no parameter, so
+       sign-off would build one lane against a two-lane netlist. Built
+       with two lanes, the RTL fails the one-lane cases (the first
+       non-zero gradient reaches the estimate of received block 6, not
+       7), and the FREEZE cases change FREEZE at odd blocks only.
+     - Medium
+     - The derivative's patch sets ``LANES = 2`` at the top of its copy,
+       which the bench, synthesis and equivalence all read. Its cases are
+       generated for two lanes in ``tests/cases/two_lane``, and the FREEZE
+       cases change FREEZE at even and odd blocks.
+     - The derivative's bench (twelve runs, ``freeze`` bit-exact against
+       the two-lane model) and its equiv and rtl checks in sign-off;
+       ``make two-lane-signoff-checks`` in CI.
+   * - DR-13
+     - With two lanes the spare is 15 cycles, not 31, and a single stage
+       added inside the coefficient read-to-write loop moves the
+       write-back to an even stage, where it meets a read of the same
+       single-port macro.
+     - Medium
+     - The derivative adds one stage, on the central side of each lane,
+       outside the coefficient loop: the write-back keeps its latency of
+       9 cycles and the pass takes 139 cycles, 14 spare.
+     - Schedule model with ``--lanes 2 --pass-pipeline 11`` (estimate
+       ready 359 to 360 cycles after the last reference sample); bench
+       figure of 368 cycles against 448; the assertion on coefficient
+       bank port conflicts; the pass unit test at 139 cycles.
+   * - DR-14
+     - The channel under an inner coefficient macro has five rows, about
+       9,010 um2 at the placement density, while the capture and write
+       registers of one macro with their hold cells need about 8,400 um2,
+       so it cannot hold those of both macros.
+     - Medium
+     - The channel holds the registers of CB0 and CB2 through placement,
+       and those of CB1 and CB3 stand in a region 30 um deep directly
+       north of the inner tier, held through the whole flow.
+     - The derivative's floorplan check (``coef_registers``: 104 of 104
+       registers of each macro in its region, keep-outs clear) and the
+       global route with no overflow.
+   * - DR-15
+     - With each lane beside its coefficient stack, the lanes stand about
+       3 mm apart, while single error and step registers drive both
+       lanes' products and both lanes' filter terms meet in one
+       accumulator in every cycle.
+     - Medium
+     - Each lane has its own copy of the error, correction, step and
+       pass-setting registers, loaded in the same cycle, and each lane's
+       filter term and updated word is registered once more on the
+       central side. The history read data is registered beside its
+       macro and again at the lane. The floorplan with the lanes at the
+       centre was judged against this one (specification, Two-lane
+       derivative).
+     - Placed and sign-off timing of the derivative with its worst paths;
+       equivalence of the netlists with the patched RTL; the bench
+       against the model.
+   * - DR-16
+     - ``ID`` reads the same value in both builds, while the MU that
+       converges and the FREEZE delays differ with the lane count.
+     - Low
+     - The low byte of ``ID`` is the lane count. The interface gives MU
+       and the FREEZE delays for each lane count.
+     - The bench's ``ID`` read-back in runs ``ring`` and ``scan`` of each
+       build (0x54524901 and 0x54524902); the top unit test.

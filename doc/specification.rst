@@ -1458,3 +1458,96 @@ Chains                          8, of 904 or 905 flops
 Lockup latches                  2
 scan_en tree                    1,170 buffers in 4 levels
 =============================== ===========================
+
+Two-lane floorplan
+------------------
+
+The derivative ``triangulum_two_lane`` keeps the macro rows, pins, power
+grid and scan of the block on an outline derived in the same way from its
+first synthesis (72,009 cells, 7,279 registers, 976,415 um2 of standard
+cells, before its lane-local registers).
+
+=============================== =========================================
+Step                            Area
+=============================== =========================================
+Synthesized standard cells      976,415 um2
+Scan swap                       105,802 um2 (7,264 flops, 14.57 um2 a flop)
+Cells at the start of placement 1,082,217 um2
+Core at 52%                     (1,082,217 + 779,556) / 0.52 = 3,580,333 um2
+=============================== =========================================
+
+With the same margins, (4 h + 41.28) h = 3,580,333 um2 gives h = 940.9 um,
+which rounds up to 249 rows (941.22 um), and a width of
+3,580,333 / 941.22 = 3803.93 um, which rounds to 7,925 sites (3804.00 um).
+The die is then 3823.20 x 956.34 um (aspect 3.998, 3,656,279 um2), under
+the derivative's goal of 3,720,000 um2. The netlist with the lane-local
+registers (72,284 cells, 7,611 registers) starts placement at 52.6%,
+within 50% to 54%, so it keeps the outline.
+
+Each lane stands over the coefficient stack that it reads and writes, lane
+0 (``u_lane0``) over CB0 and CB1 at the west end and lane 1 (``u_lane1``)
+over CB2 and CB3 at the east end. The engine stands under the north pin
+gap, and the normalizer and the monitor between the lanes. Without
+regions the placer put both lanes at the west end and the engine at the
+east end, and drew the capture registers of CB2 and CB3 about 2.5 mm away
+from their macros, so the placement holds the units as below.
+
+============================ ================================= ================
+Unit                         Box                               Held
+============================ ================================= ================
+Registers of CB1, CB3        Macro width, 30 um north of the   Whole flow
+                             inner tier's keep-out
+Clock mux                    North pin gap, 20 um under the    Whole flow
+                             north row's keep-out
+Registers of CB0, CB2        Channel under the inner tier      Placement stage
+Lane 0, lane 1               Stack width and 300 um towards    First placement
+                             the centre, central rows
+Engine                       1000 um centred on the pin gap    First placement
+============================ ================================= ================
+
+A region is closed to every cell outside its group, clock and repair
+buffers included, so only the small boxes are held through the flow. The
+channel under the inner tier holds five rows, which cannot take the 104
+registers of both macros with their hold cells, so the registers of the
+inner macro go north of it. The channel is let go before the clock tree,
+because held further it is closed to the hold cells of its own registers,
+whose nets then overflowed its west end (571 nets for 566 tracks). A
+lane's box takes its registers, its operand registers and selects, its
+copies of the error and step registers, and every cell whose loads all
+lie in the lane. With a reach of 200 um, 7.1% of lane 1's registers stood
+up to 100 um past its box after the second placement, so the boxes reach
+300 um. The clock mux is held under the pin gap, since left free it fell
+at an end of the strip and the insertion of ``clk_core`` reached 3.01 ns.
+
+The alternative, with both lanes side by side at the centre and the
+history banks at the ends of the south row (HB0 CB0, pin gap, CB2 HB1),
+was laid out with the same flow and regions on the netlist with the
+lane-local registers, and compared with the lanes at their stacks. The
+table gives the figures of both at the slow corner, from placement to
+the flow's routed timing.
+
+==================================== =============== ===============
+Figure                               Lanes at stacks Lanes at centre
+==================================== =============== ===============
+Placed func_w WNS / TNS              -0.13 / -1.10   -0.06 / -0.06
+Placed func_n WNS                    +1.66           +1.42
+Legalized HPWL                       4.39 m          5.19 m
+Routed wire                          4.73 m          5.59 m
+Global route overflow                0               0
+``clk_core`` insertion, func_w       1.67 to 1.97    1.71 to 1.99
+``clk_core`` skew, func_w            0.30            0.28
+Routed func_w WNS (flow)             +0.53           +0.26
+==================================== =============== ===============
+
+Slacks and insertions are in ns, and both runs used lane boxes of 200 um.
+
+The lanes at their stacks are kept. Both placements are within 5% of the
+period before the tree, and the centre was 0.07 ns better there, but the
+lanes at their stacks need 15% less wire and routed with 0.27 ns more
+setup slack, for the same tree. At the centre each lane is 1.5 to 1.9 mm
+from the history bank at its end of the row, which both lanes read in
+every cycle, and from the engine's neighbours under the pin gap, which
+the lanes now share with the coefficient stacks. A first comparison on
+the netlist without the lane-local registers had favoured the centre with
+the clock mux free (+0.01 against -0.14 ns) and the stacks with it held
+(-0.17 against -1.40 ns).

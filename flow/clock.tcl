@@ -32,6 +32,12 @@ read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 
+# Regions that hold units through placement alone are let go before the
+# tree, so that hold cells can join their registers.
+if {[info exists ::env(UNIT_PLACE_REGIONS)] && $::env(UNIT_PLACE_REGIONS) ne ""} {
+    release_units $::env(UNIT_PLACE_REGIONS)
+}
+
 # ----------------------------------------------------------------------------
 # Trunk rule and layers
 # ----------------------------------------------------------------------------

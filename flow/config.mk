@@ -172,5 +172,8 @@ GDS_TECH        := $(PLATFORM_DIR)/sg13g2.lyt
 CELL_GDS        := $(call kit_view,gds/sg13g2_stdcell.gds,sg13g2_stdcell) \
                    $(foreach m,$(MACRO_MASTERS),$(call kit_view,gds/$(m).gds,sg13g2_sram))
 
+# Space between the density fill boxes of Metal1 to Metal5, in um
+GDS_METAL_FILL_SPACE := 0.6
+
 # The macros' layouts place empty bit-cell frames.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -92,16 +92,28 @@ foreach inst $work_banks x $north_xs {
 
 # South edge, outer tier: CB0 HB0, pin gap, HB1 CB2, pins facing north (MX)
 set south_y  $core_lly
+set cb0_x    $core_llx
 set cb2_x    [snap_x [expr {$core_urx - $cb_w}]]
 set hb0_x    [snap_x [expr {$core_llx + $cb_w + $spacing}]]
 set hb1_x    [snap_x [expr {$cb2_x - $spacing - $wb_w}]]
 set south_gap [expr {$hb1_x - $hb0_x - $wb_w}]
+
+# With COEF_STACKS = centre the history banks take the ends of the row and
+# the coefficient stacks stand on either side of the pin gap: HB0 CB0, pin
+# gap, CB2 HB1.
+if {[info exists ::env(COEF_STACKS)] && $::env(COEF_STACKS) eq "centre"} {
+    set hb0_x $core_llx
+    set cb0_x [snap_x [expr {$core_llx + $wb_w + $spacing}]]
+    set hb1_x [snap_x [expr {$core_urx - $wb_w}]]
+    set cb2_x [snap_x [expr {$hb1_x - $spacing - $cb_w}]]
+    set south_gap [expr {$cb2_x - $cb0_x - $cb_w}]
+}
 if {$south_gap < 100.0} {
     error "floorplan: the south pin gap is [format %.1f $south_gap] um, the core is too narrow"
 }
 lassign $history_banks hb0 hb1
 lassign $coef_banks cb0 cb1 cb2 cb3
-place_macro -macro_name [$cb0 getName] -location [list $core_llx $south_y] -orientation MX -exact
+place_macro -macro_name [$cb0 getName] -location [list $cb0_x $south_y]    -orientation MX -exact
 place_macro -macro_name [$hb0 getName] -location [list $hb0_x $south_y]    -orientation MX -exact
 place_macro -macro_name [$hb1 getName] -location [list $hb1_x $south_y]    -orientation MX -exact
 place_macro -macro_name [$cb2 getName] -location [list $cb2_x $south_y]    -orientation MX -exact
@@ -109,7 +121,7 @@ place_macro -macro_name [$cb2 getName] -location [list $cb2_x $south_y]    -orie
 # South edge, inner tier: CB1 over CB0 and CB3 over CB2, with the channel
 # that holds the capture and write registers of the outer macro below each
 set inner_y [snap_y [expr {$south_y + $cb_h + $::env(CHANNEL_HEIGHT) + $row_h}]]
-place_macro -macro_name [$cb1 getName] -location [list $core_llx $inner_y] -orientation MX -exact
+place_macro -macro_name [$cb1 getName] -location [list $cb0_x $inner_y]    -orientation MX -exact
 place_macro -macro_name [$cb3 getName] -location [list $cb2_x $inner_y]    -orientation MX -exact
 
 # ----------------------------------------------------------------------------

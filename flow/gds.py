@@ -20,15 +20,21 @@ FILLER = 22
 # TopMetal1 takes 3.05 um where TM1Fil.c asks 3.0, as the kit's own filler
 # does. TopMetal2 belongs to the chip grid and gets no fill here, so its
 # density is left to the chip.
+# The space between the boxes of Metal1 to Metal5 is a setting of the level
+# (metal_fill_space), at least the kit's 0.42 um (MFil.b).
 ACTIV = 1
+METAL_SPACE = float(metal_fill_space)
+if METAL_SPACE < 0.42:
+    print(f"gds: metal fill space {METAL_SPACE} um is under 0.42 um")
+    sys.exit(1)
 FILL_LAYERS = (
-    (ACTIV, 1.1,  (3.4, 3.4),  0.8,  (1.4, 1.4)),
-    (8,     0.42, (5.0, 2.0),  0.6,  (1.0, 1.0)),
-    (10,    0.42, (2.0, 5.0),  0.6,  (1.0, 1.0)),
-    (30,    0.42, (5.0, 2.0),  0.6,  (1.0, 1.0)),
-    (50,    0.42, (2.0, 5.0),  0.6,  (1.0, 1.0)),
-    (67,    0.42, (5.0, 2.0),  0.6,  (1.0, 1.0)),
-    (126,   3.05, (5.0, 10.0), 3.05, None),
+    (ACTIV, 1.1,  (3.4, 3.4),  0.8,         (1.4, 1.4)),
+    (8,     0.42, (5.0, 2.0),  METAL_SPACE, (1.0, 1.0)),
+    (10,    0.42, (2.0, 5.0),  METAL_SPACE, (1.0, 1.0)),
+    (30,    0.42, (5.0, 2.0),  METAL_SPACE, (1.0, 1.0)),
+    (50,    0.42, (2.0, 5.0),  METAL_SPACE, (1.0, 1.0)),
+    (67,    0.42, (5.0, 2.0),  METAL_SPACE, (1.0, 1.0)),
+    (126,   3.05, (5.0, 10.0), 3.05,        None),
 )
 
 # Cells higher than this are macros.

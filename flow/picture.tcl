@@ -15,4 +15,6 @@ if {$stage eq "routed"} {
     read_def $::env(FLOW_DIR)/placed.def
 }
 
-save_image -width 1600 runs/$stage.png
+# A derivative level names its pictures with a prefix of its own.
+set prefix [expr {[info exists ::env(PICTURE_PREFIX)] ? $::env(PICTURE_PREFIX) : ""}]
+save_image -width 1600 runs/$prefix$stage.png

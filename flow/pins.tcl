@@ -55,8 +55,15 @@ proc box_um {inst side} {
 }
 set north_from [expr {[box_um [lindex $work_banks 1] xMax] + $halo}]
 set north_to   [expr {[box_um [lindex $work_banks 2] xMin] - $halo}]
-set south_from [expr {[box_um $hb0 xMax] + $halo}]
-set south_to   [expr {[box_um $hb1 xMin] - $halo}]
+# The south pins take the gap between the macros of the middle of the row.
+set south_left  $hb0
+set south_right $hb1
+if {[info exists ::env(COEF_STACKS)] && $::env(COEF_STACKS) eq "centre"} {
+    set south_left  $cb0
+    set south_right $cb2
+}
+set south_from [expr {[box_um $south_left xMax] + $halo}]
+set south_to   [expr {[box_um $south_right xMin] - $halo}]
 set west_from  [expr {[box_um $cb1 yMax] + $halo}]
 set west_to    [expr {$core_ury - $halo}]
 set east_from  [expr {[box_um $cb3 yMax] + $halo}]

@@ -105,9 +105,19 @@ dict for {edge bterms} $port_edges {
 puts "place: $grouped port registers in regions along [join [dict keys $port_edges] {, }]"
 
 # ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
+    source [file join [file dirname [info script]] regions.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
 global_placement -density $::env(PLACE_DENSITY)
+if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
+    release_unit_guides
+}
 
 # ----------------------------------------------------------------------------
 # Scan

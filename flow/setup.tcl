@@ -54,3 +54,23 @@ proc find_macros {master pattern} {
     }
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
+
+# Takes away the unit regions of the names given, with their groups
+proc release_units {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set group [$block findGroup unit_$name]
+        if {$group eq "NULL"} {
+            error "no unit region $name to release"
+        }
+        set region [$group getRegion]
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    if {[llength $names] > 0} {
+        puts "unit regions [join $names {, }] released"
+    }
+}

@@ -2,3 +2,89 @@
 # two_lane.mk - layout settings of the two-lane derivative
 # ============================================================================
 # These settings replace those of config.mk for triangulum_two_lane.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+DIE_WIDTH       := 3823.20
+DIE_HEIGHT      := 956.34
+
+# Coefficient stacks at the ends of the south row (ends), or on either side
+# of its pin gap with the history banks at the ends (centre)
+COEF_STACKS     := ends
+
+export COEF_STACKS
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+PICTURE_PREFIX  := two_lane_
+
+export PICTURE_PREFIX
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The registers of CB1 and CB3 are held in the rows just north of the inner
+# tier, and the clock mux under the north pin gap beside the clock pins.
+# The registers of CB0 and CB2 are held in the channel under the inner tier
+# through placement and let go before the tree's hold repair. Held further,
+# the channel would be closed to the hold cells of its own registers, whose
+# nets would then cross its ends: 571 nets for 566 tracks at the west end.
+# Through the first placement alone, each lane is also held over the
+# coefficient stack that it reads and writes, with the selects of its
+# operands and its own copies of the error and step registers, and the
+# engine under the north pin gap.
+UNIT_REGIONS        := coef1 coef3 clock_mux
+UNIT_PLACE_REGIONS  := coef0 coef2
+UNIT_GUIDES         := lane0 lane1 engine
+LANE0_CELLS         := u_core/u_pass/u_lane0/* u_core/u_pass/lane_*\[0\]* u_core/u_pass/*x_select\[0\]* u_core/u_pass/w_select\[0\]* u_core/u_pass/u_normalizer/lane_step_log\[0\]*
+LANE1_CELLS         := u_core/u_pass/g_lane1.u_lane1/* u_core/u_pass/lane_*\[1\]* u_core/u_pass/*x_select\[1\]* u_core/u_pass/w_select\[1\]* u_core/u_pass/u_normalizer/lane_step_log\[1\]*
+ENGINE_CELLS        := u_core/u_engine/*
+LANE_REGION_REACH   := 300
+ENGINE_REGION_WIDTH := 1000
+COEF_REGISTER_DEPTH := 30
+CLOCK_MUX_DEPTH     := 20
+
+export UNIT_REGIONS UNIT_PLACE_REGIONS UNIT_GUIDES LANE0_CELLS LANE1_CELLS ENGINE_CELLS LANE_REGION_REACH ENGINE_REGION_WIDTH COEF_REGISTER_DEPTH CLOCK_MUX_DEPTH
+
+# Repair left rst_n on the flops of the core's reset synchronizer with no
+# buffer in between, so it is buffered by hand with the test ports.
+HAND_BUFFERED_PORTS := scan_clk scan_mode scan_out* rst_n
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# On the first routed derivative the sign-off extraction read up to 0.3 ns
+# less setup slack than the flow on paths that cross the die, so setup is
+# repaired with this much in hand.
+SETUP_MARGIN        := 0.3
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The first routed derivative left a ratio of 202 against 200 at a working
+# bank's address pin after repair with a margin of 30.
+ANTENNA_RATIO_MARGIN := 40
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+# Share of each lane's and the engine's registers that must stay in the box
+# of its guide, in percent
+UNIT_REGISTER_SHARE := 95
+
+export UNIT_REGISTER_SHARE
+
+# Faults that the check must find on the derivative, and the checks that
+# must fail on them
+FAULTS_FILE := tests/cases/floorplan_bad/two_lane_faults.tcl
+BAD_CHECKS  := north_row pins scan_chains keepouts coef_registers unit_regions
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# With the fill spaced as in the block, Metal2 came to 34.7% over the die
+# (drawn 14.2%, fill 20.5%) against the kit's 35% (M2.j), so the metal fill
+# boxes stand at the kit's least space.
+GDS_METAL_FILL_SPACE := 0.42

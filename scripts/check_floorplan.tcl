@@ -458,5 +458,158 @@ foreach net [$block getNets] {
 verdict routing_layers [expr {$lowest >= 1 && $highest <= $ceiling && [llength $top_two] == 0}] \
     "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), [llength [lsort -unique $top_two]] nets on TopMetal2"
 
+# ----------------------------------------------------------------------------
+# Unit regions of a derivative level
+# ----------------------------------------------------------------------------
+# Where a level holds units in regions (UNIT_REGIONS, and UNIT_GUIDES through
+# the first placement), their boxes are drawn again from the placed macros.
+# The registers on each coefficient macro's pins must lie in their box, and
+# most registers of each lane and of the engine in theirs.
+if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
+    proc master_name {inst} {
+        [$inst getMaster] getName
+    }
+
+    # The check reads no Liberty, so a register is a cell with a clock pin.
+    proc is_register {inst} {
+        expr {![[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm CLK] ne "NULL"}
+    }
+
+    # Registers on a macro's signal pins through buffers and delay cells,
+    # leaving out pins tied to a constant
+    proc pin_registers {macro} {
+        set found {}
+        set seen {}
+        set pending {}
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[string match sg13g2_tie* [master_name [$other getInst]]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                lappend pending $net
+            }
+        }
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if {$net in $seen} continue
+            lappend seen $net
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[is_register $inst]} {
+                    if {[[$iterm getMTerm] getName] in {D Q}} {
+                        lappend found $inst
+                    }
+                } elseif {[regexp {^sg13g2_(buf_|dlygate)} [master_name $inst]]} {
+                    foreach other [$inst getITerms] {
+                        if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+                            lappend pending [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+        lsort -unique $found
+    }
+
+    proc inside {inst box} {
+        lassign [box_of $inst] llx lly urx ury
+        lassign $box x1 y1 x2 y2
+        expr {$llx >= $x1 - 0.01 && $lly >= $y1 - 0.01 && $urx <= $x2 + 0.01 && $ury <= $y2 + 0.01}
+    }
+
+    proc registers_named {patterns} {
+        global block
+        set found {}
+        foreach inst [$block getInsts] {
+            if {![is_register $inst]} continue
+            foreach pattern $patterns {
+                if {[string match $pattern [string map {\\[ [ \\] ]} [plain_name $inst]]]} {
+                    lappend found $inst
+                    break
+                }
+            }
+        }
+        return $found
+    }
+
+    set depth  $::env(COEF_REGISTER_DEPTH)
+    set reach  $::env(LANE_REGION_REACH)
+    lassign [box_of $cb0] cb0_llx cb0_lly cb0_urx cb0_ury
+    lassign [box_of $cb1] cb1_llx cb1_lly cb1_urx cb1_ury
+    lassign [box_of $cb2] cb2_llx cb2_lly cb2_urx cb2_ury
+    lassign [box_of $cb3] cb3_llx cb3_lly cb3_urx cb3_ury
+    set central_low  [expr {$cb1_ury + $halo + $depth}]
+    set central_high [expr {[lindex [box_of [lindex $work_banks 0]] 1] - $halo}]
+    set gap_centre   [expr {([lindex $wb_gap 0] + [lindex $wb_gap 1]) / 2}]
+    set engine_half  [expr {$::env(ENGINE_REGION_WIDTH) / 2.0}]
+    set unit_boxes [dict create \
+        coef0  [list $cb0_llx [expr {$cb0_ury + $halo}] $cb0_urx [expr {$cb1_lly - $halo}]] \
+        coef1  [list $cb1_llx [expr {$cb1_ury + $halo}] $cb1_urx [expr {$cb1_ury + $halo + $depth}]] \
+        coef2  [list $cb2_llx [expr {$cb2_ury + $halo}] $cb2_urx [expr {$cb3_lly - $halo}]] \
+        coef3  [list $cb3_llx [expr {$cb3_ury + $halo}] $cb3_urx [expr {$cb3_ury + $halo + $depth}]] \
+        lane0  [list $cb1_llx $central_low [expr {$cb1_urx + $reach}] $central_high] \
+        lane1  [list [expr {$cb3_llx - $reach}] $central_low $cb3_urx $central_high] \
+        engine [list [expr {$gap_centre - $engine_half}] $central_low [expr {$gap_centre + $engine_half}] $central_high]]
+
+    # Every register of a coefficient macro in its box
+    set coef_text {}
+    set coef_ok 1
+    foreach macro [list $cb0 $cb1 $cb2 $cb3] name {coef0 coef1 coef2 coef3} {
+        set registers [pin_registers $macro]
+        set held 0
+        foreach inst $registers {
+            incr held [inside $inst [dict get $unit_boxes $name]]
+        }
+        if {$held != [llength $registers] || [llength $registers] == 0} {
+            set coef_ok 0
+        }
+        lappend coef_text "CB[string index $name end] $held of [llength $registers]"
+    }
+    verdict coef_registers $coef_ok \
+        "registers of each coefficient macro in the channel (CB0, CB2) or north of the inner tier (CB1, CB3): [join $coef_text {, }]"
+
+    # Nearly all registers of each lane and of the engine in their boxes. A
+    # guide holds them through the first placement alone, and the repairs
+    # move a few across its edge.
+    set share_limit $::env(UNIT_REGISTER_SHARE)
+    set unit_text {}
+    set unit_ok 1
+    foreach name {lane0 lane1 engine} {
+        set registers [registers_named [regexp -all -inline {\S+} $::env([string toupper $name]_CELLS)]]
+        set held 0
+        foreach inst $registers {
+            incr held [inside $inst [dict get $unit_boxes $name]]
+        }
+        set share [expr {[llength $registers] ? 100.0 * $held / [llength $registers] : 0.0}]
+        if {$share < $share_limit} {
+            set unit_ok 0
+        }
+        lappend unit_text [format "%s %.1f%% of %d" $name $share [llength $registers]]
+    }
+    verdict unit_regions $unit_ok "registers in their unit's box, at least $share_limit%: [join $unit_text {, }]"
+
+    # No region box reaches into a keep-out.
+    set crossing {}
+    dict for {name box} $unit_boxes {
+        lassign $box x1 y1 x2 y2
+        foreach keepout $keepouts {
+            lassign [lmap value $keepout {um $value}] k1 l1 k2 l2
+            if {$x2 > $k1 + 0.01 && $x1 < $k2 - 0.01 && $y2 > $l1 + 0.01 && $y1 < $l2 - 0.01} {
+                lappend crossing $name
+                break
+            }
+        }
+    }
+    verdict region_keepouts [expr {[llength $crossing] == 0}] \
+        "[dict size $unit_boxes] unit boxes clear of the keep-outs[expr {[llength $crossing] ? ", crossing: [join $crossing {, }]" : ""}]"
+}
+
 puts [expr {$failures ? "check_floorplan: $failures checks failed" : "check_floorplan: all checks passed"}]
 exit [expr {$failures ? 1 : 0}]

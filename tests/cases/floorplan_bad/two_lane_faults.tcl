@@ -1,0 +1,33 @@
+# ============================================================================
+# two_lane_faults.tcl - derivative floorplan faults for check_floorplan
+# ============================================================================
+# Sourced by the floorplan check after it has read the placed layout of the
+# two-lane derivative. The faults of the block come first.
+source [file join [file dirname [info script]] faults.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Names as written in the netlist, without the escapes of the DEF
+proc netlist_name {inst} {
+    string map {\\/ / \\[ [ \\] ]} [$inst getName]
+}
+
+# One capture register of CB3 moved 100 um north, out of its rows over the
+# inner tier
+set moved ""
+foreach inst [$block getInsts] {
+    if {[string match {u_core/u_pass/u_coef/read_data\[150\]*} [netlist_name $inst]]} {
+        set moved $inst
+    }
+}
+lassign [$moved getLocation] x y
+$moved setLocation $x [expr {$y + 100 * $dbu}]
+
+# Lane 1's registers moved 2 mm west, away from CB2 and CB3
+foreach inst [$block getInsts] {
+    if {[string match u_core/u_pass/g_lane1.u_lane1/* [netlist_name $inst]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x - 2000 * $dbu}] $y
+    }
+}
