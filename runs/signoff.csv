@@ -31,3 +31,19 @@ triangulum_eco_freeze,setup_slack_ns,0.08747
 triangulum_eco_freeze,synth_cells,59795
 triangulum_eco_freeze,timed_endpoints,43417
 triangulum_eco_freeze,wire_length_um,3.94829e+06
+triangulum_two_lane,bench_cycles_per_sample,14
+triangulum_two_lane,bench_ref_to_estimate_cycles,368
+triangulum_two_lane,bench_rx_to_can_cycles,3
+triangulum_two_lane,cell_area_um2,1.21602e+06
+triangulum_two_lane,core_area_um2,3.5804e+06
+triangulum_two_lane,die_area_um2,3.65628e+06
+triangulum_two_lane,excepted_endpoints,3484
+triangulum_two_lane,exceptions,34
+triangulum_two_lane,hold_slack_ns,0.074603
+triangulum_two_lane,max_delays_ns,45
+triangulum_two_lane,period_ns,7.142
+triangulum_two_lane,power_mw,113.712
+triangulum_two_lane,setup_slack_ns,0.419887
+triangulum_two_lane,synth_cells,72274
+triangulum_two_lane,timed_endpoints,50212
+triangulum_two_lane,wire_length_um,4.87559e+06
