@@ -147,3 +147,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density: TM2.c only
      - as run 13
+   * - 15
+     - 513a909 to 94bc00e
+     - Two-lane derivative: first layout (cross-die select paths), lanes at the stacks against the centre, SIGNOFF PASS on the fixed layout; density open on TM2.c alone
+     - +0.420 sign-off (first layout -0.050)
+     - 0 sign-off
+     - +0.075 (sign-off)
+     - 0
+     - 0 router; density: TM2.c only
+     - 72,274 synthesized, 68,210 logic cells; die 3823.20 x 956.34 um
