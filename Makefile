@@ -514,7 +514,8 @@ TWO_LANE_PATCH  := derivative/two_lane.patch
 TWO_LANE_CONFIG := signoff/triangulum_two_lane.toml
 TWO_LANE_VARS    = BUILD=$(TWO_LANE_DIR) LANES=2 LEVEL_MK=flow/two_lane.mk \
                    DESIGN_JSON=$(TWO_LANE_DIR)/design.json SYNTH_DIR=$(TWO_LANE_DIR)/synth \
-                   SIGNOFF_CONFIG=$(TWO_LANE_CONFIG)
+                   SIGNOFF_CONFIG=$(TWO_LANE_CONFIG) \
+                   PIN_TABLE_DOC=doc/pins_two_lane.rst PIN_TABLE_TARGET=two-lane-pin-table
 
 .PHONY: two-lane-source two-lane-model two-lane-unit two-lane-signoff-checks
 
@@ -676,10 +677,13 @@ PIN_TABLE_SOURCE ?= run 6 (layout of commit 5af70ab)
 
 .PHONY: pin-table
 
+PIN_TABLE_DOC    ?= doc/pins.rst
+PIN_TABLE_TARGET ?= pin-table
+
 pin-table: $(FINAL_DIR)/$(TOP).def
 	python3 scripts/pin_table.py --def $< --netlist $(FINAL_DIR)/$(TOP).v \
-	    --source "$(PIN_TABLE_SOURCE)" --out $(BUILD)/pins.rst
-	cp $(BUILD)/pins.rst doc/pins.rst
+	    --source "$(PIN_TABLE_SOURCE)" --target $(PIN_TABLE_TARGET) --out $(BUILD)/pins.rst
+	cp $(BUILD)/pins.rst $(PIN_TABLE_DOC)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
