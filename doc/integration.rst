@@ -453,3 +453,40 @@ slow corner and by 0.88 for the fast corner and its resistance left as
 extracted. The Liberty models leave out the exceptions of the constraints
 that are given with ``-through`` or ``-to``, so a model can be tighter
 than the block on the paths that those exceptions relax.
+
+Two-lane derivative
+===================
+
+The derivative ``triangulum_two_lane`` has the ports, the pin order on
+each edge, the clocks, modes, resets, port budgets, scan chains and power
+grid of the block, and the same integration rules. It differs in the
+items below, measured on its layout in run 16 (commit d9bf064). Its pins
+are listed in ``doc/pins_two_lane.rst``, and ``make two-lane-views``
+writes its hand-off views into ``build/two_lane/views``.
+
+=========================== ===================================================
+Item                        Two-lane derivative
+=========================== ===================================================
+Die                         3823.20 x 956.34 um, origin (0, 0)
+Core                        3804.00 x 941.22 um, 249 rows of 3.78 um
+Pin stretches               North 1862.88 to 1959.84 um (WB1 to WB2), south
+                            1532.64 to 2289.60 um (HB0 to HB1), west and east
+                            about 205 to 921 um
+``ID``                      0x54524902
+clk_core insertion, slow    2.060 ns (W), 2.084 ns (N), skew 0.359 ns
+clk_core insertion, fast    0.868 ns (W), 0.877 ns (N), skew 0.135 ns
+clk_ring skew               0.012 ns slow, 0.008 ns fast
+Static IR drop, mode W      0.103% on VDD (1.24 mV), 0.086% on VSS (1.03 mV)
+Static IR drop, mode N      0.081% on VDD (0.97 mV), 0.065% on VSS (0.78 mV)
+Power, typical corner       113.7 mW in mode W, 87.0 mW in mode N
+Setup slack, sign-off       +0.420 ns (func_w), +2.279 ns (func_n and shift)
+Hold slack, sign-off        +0.248 ns slow, +0.075 ns fast
+Views read back             GDS of 335 cells and 41 layers with no shape on
+                            TopMetal2, LEF of 142 signal pins, six Liberty
+                            models, netlist, SPEF and SDC timed in every mode
+                            at both corners (setup 0.333 ns or more, hold
+                            0.075 ns or more)
+=========================== ===================================================
+
+The MU that converges and the delays with which FREEZE takes effect
+depend on the lane count; the interface document gives both.

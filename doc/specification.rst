@@ -1240,7 +1240,10 @@ Cell count
 The statement of work plans about 33,000 instances besides the ten
 macros. The block is close to twice that size. One lane synthesizes to
 about 60,000 cells and two lanes to about 70,000, and ``LANES`` = 1, the
-build nearest the planned size, is the one laid out.
+build nearest the planned size, is the block that is laid out. The
+two-lane derivative synthesizes to 72,284 cells with its lane-local
+registers (72,274 as the sign-off command counts them, of which 68,210
+are logic cells, buffers and ties aside, in run 16), and is laid out as a level of its own (section Two-lane floorplan).
 
 The table below counts the cells of the one-lane netlist of commit
 c4ed077 (59,867 cells) by the scope of their instance names. It was

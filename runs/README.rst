@@ -156,3 +156,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density: TM2.c only
      - 72,274 synthesized, 68,210 logic cells; die 3823.20 x 956.34 um
+   * - 16
+     - d9bf064
+     - Release 1.2, make signoff from a clean checkout: release 1.0 and the ECO rebuilt bit for bit, the derivative built; SIGNOFF PASS for all three, density open on TM2.c alone (pending, tool)
+     - +0.087 (block), +0.420 (derivative) sign-off
+     - 0 sign-off
+     - +0.079 (block), +0.075 (derivative)
+     - 0
+     - 0 router; density: TM2.c only
+     - as runs 13 and 15
