@@ -1,6 +1,6 @@
-=====================================
+===========================================
 Run 14: density under its own configuration
-=====================================
+===========================================
 
 The block's configurations (``triangulum.toml`` and
 ``triangulum_eco_freeze.toml``) went back to the sign-off command's block

@@ -1,6 +1,6 @@
-=====================================
+===========================
 Run 15: two-lane derivative
-=====================================
+===========================
 
 The derivative ``triangulum_two_lane`` was laid out and signed off in the
 working build over commits 513a909 to 94bc00e, on four threads a run. The

@@ -1,6 +1,6 @@
-=====================================
+===================
 Run 16: release 1.2
-=====================================
+===================
 
 Commit d9bf064 was cloned into an empty folder beside the locked limits,
 with an empty build folder, and ``make signoff SIGNOFF_ARGS=--record``
