@@ -132,8 +132,10 @@ Gain alarm
 ==========
 
 ``gain_alarm`` is a level output on ``clk_core``. The cases in which it
-is high are given in the specification's section on the gain alarm.
-While ``rst_n`` is low it is high without a clock.
+is high are given in the specification's section on the gain alarm,
+and on the two-lane derivative from release 1.3 also in its section on
+the gain alarm while frozen. While ``rst_n`` is low it is high without a
+clock.
 
 Ring
 ====
@@ -184,11 +186,20 @@ resource, and their outcome.
        frozen until FREEZE is cleared. Until then the estimate is zero
        and ``can`` equals ``rx``, and afterwards the adaptation starts
        from zero. ``PEAK`` keeps its old value until the first pass
-       after the init ends and then reads 0. ``gain_alarm`` falls once
-       ``ALARM_HOLD`` blocks with valid estimates have passed (for any
-       MARGIN above 0), although nothing is cancelled. System software
-       must hold the gain stage meanwhile (specification, Freeze, Gain
-       alarm while frozen).
+       after the init ends and then reads 0. On the one-lane block
+       ``gain_alarm`` falls once ``ALARM_HOLD`` blocks with valid
+       estimates have passed (for any MARGIN above 0), although nothing
+       is cancelled, and system software must hold the gain stage
+       meanwhile. On the two-lane derivative from release 1.3 it stays
+       high until FREEZE is cleared and 8 passes have updated
+       (specification, Freeze, Gain alarm while frozen).
+   * - On the two-lane derivative from release 1.3, a ring write of
+       CTRL that sets FREEZE after fewer than 8 passes have updated since
+       the init, or clears it before the eighth
+     - ``gain_alarm`` is high from the second cycle after the write that
+       set FREEZE until 8 passes have updated; a pass counts when it
+       started with FREEZE clear, whatever a write in its last cycle.
+       After 8 updated passes FREEZE changes nothing in the alarm.
    * - A ring write of CTRL that clears RUN and changes FREEZE
      - Both fields are written, and the block in flight is abandoned as
        for any clear of RUN. The passes after the next init follow the

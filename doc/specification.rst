@@ -442,16 +442,77 @@ Gain alarm while frozen
 The stability monitor judges the held coefficients and not the real
 feedback path. While FREEZE is set, ``PEAK`` and ``gain_alarm`` cannot
 follow a change of the path, and the monitor is blind to a path that
-grows. After an init that ends with FREEZE set, the coefficients stay
-zero and the first pass sets ``PEAK`` to 0. With any ``MARGIN`` above 0,
-``gain_alarm`` then falls once ``ALARM_HOLD`` blocks with valid
-estimates have passed, although nothing is cancelled. The same happens
-when FREEZE is set a few blocks after an init, with ``PEAK`` formed from
-barely adapted coefficients.
+grows. In release 1.0 and its ECO the hazard is left to software: after
+an init that ends with FREEZE set, the coefficients stay zero, the first
+pass sets ``PEAK`` to 0, and with any ``MARGIN`` above 0 ``gain_alarm``
+falls once ``ALARM_HOLD`` blocks with valid estimates have passed,
+although nothing is cancelled. The same happens when FREEZE is set a few
+blocks after an init, with ``PEAK`` formed from barely adapted
+coefficients. On that block, system software must hold the gain stage at
+a safe level while FREEZE is set.
 
-System software must hold the gain stage at a safe level while FREEZE is
-set. It must not keep FREEZE set across an init unless it holds the gain
-in the same way. The alarm rules themselves are those of release 1.0.
+The two-lane derivative from release 1.3 closes the hazard in the block,
+by a metal-only ECO (see "Spare cells"). The alarm rules of the section
+"Gain alarm" still hold, and one case is added:
+
+* ``gain_alarm`` is high while fewer than ``ADAPT_PASSES`` = 8 passes
+  have updated since the last init and FREEZE has been set at any time
+  since that init.
+
+A pass has updated when it started with FREEZE clear, so it wrote its
+coefficient words. The count of updated passes is cleared in every cycle
+in which the core is not running (after ``rst_n``, from the clear of
+``CTRL.RUN`` through the init), as the count of valid blocks is, and
+stops at 8. The mark that FREEZE has been set is cleared with it, and is
+set in every running cycle in which ``CTRL.FREEZE`` reads 1. The case is
+judged on the register values of the cycle before, so the alarm rises in
+the second cycle after a CTRL write that sets FREEZE, and the alarm
+output itself stays a register.
+
+The count is taken from the two-lane convergence case of the bench
+(``MU`` = 4, ``NMIN`` = 8). Each updated pass of the derivative updates
+all 256 taps, and the gradient constraint reaches every partition once
+in four updated blocks, so after eight every partition has been
+constrained twice. ``PEAK`` read 0.32 of its value at block 149 after the
+first pass that formed it from updated coefficients, 0.73 after the
+fifth, and 0.87 after the eighth, after which it stays within 15%. A
+larger count would need one flop more for each doubling, and a smaller
+one leaves ``PEAK`` below two thirds of its value.
+
+The mark keeps the alarm high after FREEZE is cleared until the count is
+reached, because the coefficients are then still those of the init and
+the first blocks of adaptation. Without FREEZE the alarm rules are those
+of release 1.0, so a block that is never frozen sees no change. Once
+eight passes have updated, FREEZE no longer raises the alarm, and the
+monitor is again blind while FREEZE is set, as before. The ECO adds
+three count flops, the full flag and the mark, five spare flops, with
+their gates (see "Spare cells").
+
+The cases in which the new rule meets other events are below.
+
+============================================ ===================================================
+Event                                        Outcome
+============================================ ===================================================
+Init that ends with FREEZE set               Count 0 and mark set from the first running cycle,
+                                             so ``gain_alarm`` stays high from the clear of RUN
+                                             until FREEZE is cleared and 8 passes have updated
+FREEZE set after 1 to 7 updated passes       ``gain_alarm`` is high from the second cycle after
+                                             the write until 8 passes have updated, FREEZE
+                                             cleared in between
+FREEZE cleared before 8 updated passes       The alarm stays high; the passes after the clear
+                                             update and count, and the case ends at the eighth
+FREEZE set after 8 updated passes            No change: the rules of release 1.0
+Pass that ends in the cycle of a FREEZE      The pass counts if it started with FREEZE clear,
+write                                        whatever the write
+Clear of ``CTRL.RUN``, mode change           Count and mark cleared while the core is stopped;
+                                             FREEZE keeps its value through the init, so a
+                                             frozen mode change raises the alarm again after it
+``rst_n``                                    Count, mark and FREEZE cleared; ``gain_alarm``
+                                             high from the reset as before
+``ring_rst_n``                               No effect on the count, the mark or FREEZE
+Raise of ``ALARM_HOLD``                      Independent: the alarm is high while either case
+                                             holds
+============================================ ===================================================
 
 Core structure
 ==============
@@ -1554,3 +1615,63 @@ the lanes now share with the coefficient stacks. A first comparison on
 the netlist without the lane-local registers had favoured the centre with
 the clock mux free (+0.01 against -0.14 ns) and the stacks with it held
 (-0.17 against -1.40 ns).
+
+Spare cells
+-----------
+
+From release 1.3 the two-lane derivative carries spare cells, so that a
+change after hand-off needs new wiring on the metal layers alone. The
+spares stand in islands, each a small group of cells on two or three
+adjacent rows, placed with the design at placement and fixed there.
+
+Every register must lie within about 150 um of an island. A lattice of
+200 um in x and 190 um in y over the core, starting half a pitch inside
+its lower left corner, gives at most 138 um from any point to the nearest
+lattice point. A lattice point whose island would touch a forbidden area
+moves north or south to the nearest free place within half a pitch, and
+is dropped where there is none. The forbidden areas are the macros with
+their 10 um keep-outs, the channels under the inner tiers, the bands 25 um
+deep along the west and east edges and along the south and north pin
+gaps, and the boxes held for the registers of CB1 and CB3, the clock mux
+and the sample ports. On the layout of release 1.2 this gives 95 lattice
+islands, with every register within 148 um of one.
+
+Control logic changes most often after hand-off, so each control unit has
+a second, larger island at the centre of its cells after the first
+placement: the block sequencer, the register file with the ring's core
+side, the alarm with the stability monitor, and the control of each lane
+(its operand selects and its copies of the error and step registers).
+
+The mix covers what small logic fixes use: a gating term, an enable, a
+select, an inversion, and a counter bit (flop, XOR and an AND). Each
+lattice island holds the cells below. A control island holds twice as
+many gates, four flops and five tie cells.
+
+=================== ======= ===========================================
+Cell                Count   Use
+=================== ======= ===========================================
+sg13g2_nand2_1      1       Gate, NAND and inverted inputs
+sg13g2_nor2_1       1       Gate, NOR and inverted inputs
+sg13g2_and2_1       1       Enable or gating term
+sg13g2_or2_1        1       Set term, merge of conditions
+sg13g2_inv_1        2       Inversion
+sg13g2_xor2_1       1       Counter bit, compare
+sg13g2_mux2_1       1       Select, or AND with one input held low
+sg13g2_sdfrbp_1     1       Register with reset, Q and Q_N
+sg13g2_tielo        2       Holds the inputs low, at most 8 each
+=================== ======= ===========================================
+
+A lattice island is 159.7 um2 and a control island 464.5 um2, so 95
+lattice and 5 control islands take 17,500 um2 in 1,170 cells with 115
+flops, 1.6% of the cells at the start of placement.
+
+Every input of a spare gate is tied low through one of the island's tie
+cells, and its output is left unconnected. The spare flops are
+``clk_core`` registers like any other: their clock pin joins the core
+clock before the tree is built, so each sits on a leaf of the tree, and
+their reset pin joins the core's reset. Their D input is tied low. They
+are scan flops and are stitched into the chains by location with the
+others, so a change that uses one rewires D alone, adds no clock sink, no
+reset load and no chain link, and keeps the chains whole. The floorplan
+check holds the count and mix of each island, the distance from every
+register to its nearest island and the forbidden areas.
