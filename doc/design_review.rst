@@ -10,7 +10,9 @@ Result
 The plan was reviewed against the requirements alone in three
 independent reads: ordinary operation, limits with errors and mode
 changes, and the budgets. A second read of the plan added cases R-1 to
-R-5. Each row below gives the failing case, its
+R-5. The two-lane derivative (DR-12 to DR-16) and the plan of its spare
+cells and gain alarm change (DR-17 to DR-21) were each read in the same
+way against the requirements alone. Each row below gives the failing case, its
 severity, the fix or the reason for none, and the test or run that
 covers it. The run names are those of the top-level bench
 (``+test=NAME``) and of the reference model.
@@ -341,3 +343,76 @@ below, numbered on from those of the block.
        and the FREEZE delays for each lane count.
      - The bench's ``ID`` read-back in runs ``ring`` and ``scan`` of each
        build (0x54524901 and 0x54524902); the top unit test.
+   * - DR-17
+     - The count of eight updated passes was first counted across
+       freezes. After seven passes FREEZE is set while the donor channel
+       is retuned, and one pass after the clear ends the case, so
+       ``PEAK`` is formed from one update on the changed path (0.32 of
+       its value in the convergence case). Eight passes at half the
+       bench's step also adapt less than four at the bench's step.
+     - High
+     - The count restarts in every cycle in which FREEZE reads 1, so
+       eight passes in a row must update after the last freeze. The
+       count holds for the step of the two-lane MU guidance; the
+       specification says that at a smaller step, or with many bins
+       limited by ``NMIN``, software must still hold the gain stage.
+       The derivation now says that eight passes constrain every
+       partition at least once (seven corrections), not twice.
+     - The bench's freeze cases against the patched model (FREEZE set
+       after seven updated passes, then cleared); equivalence of the ECO
+       netlist with the patched RTL.
+   * - DR-18
+     - The lattice points over the coefficient stacks find no place
+       within half a pitch, because the stack, its channel and the
+       registers over the inner tier fill the south 208 um, so the
+       capture registers in the channels lie about 190 um from the
+       nearest island, and the plan's 95 islands and 148 um were read
+       from a layout without islands.
+     - Medium
+     - A row of islands at a pitch of 100 um stands along the north
+       edge of the registers over each inner tier. The counts and
+       distances are those of the base layout.
+     - The derivative's floorplan check (``spare_islands``,
+       ``spare_reach``, ``spare_clear``) on the base layout, and its
+       run with a faulty copy.
+   * - DR-19
+     - The plan did not say on which database the ECO is made. Spares
+       added in the placement flow are a new layout, and a metal-only
+       change needs a base whose cells and fill stay as they are.
+     - Medium
+     - The derivative with spares is the base. It is rebuilt by make
+       from its own scripts and signed off under the derivative's
+       configuration, and the ECO is a script on its final database,
+       with its RTL and testbench change as a patch in eco/ and a
+       configuration whose [frozen] table keeps the base layers,
+       placement, clock tree, pins and outline.
+     - Sign-off of the base under ``triangulum_two_lane.toml`` and of
+       the ECO under ``triangulum_two_lane_eco_alarm.toml``.
+   * - DR-20
+     - If the full flag set one cycle before the alarm compares the new
+       ``PEAK``, the alarm would fall for a cycle on the old ``PEAK`` at
+       the eighth pass. The plan also gave two different latencies for
+       the rise after a FREEZE write, and said the mark was set in the
+       first running cycle.
+     - Medium
+     - The pass counts in the cycle in which the core reports its end,
+       and the full flag and the alarm's ``PEAK`` comparison change in
+       the same cycle after it. The term reads FREEZE itself beside the
+       mark, so the alarm rises in the second cycle after the write. The
+       mark reads 1 from the second running cycle.
+     - The bench's check of ``gain_alarm`` in every cycle against the
+       patched model in the freeze cases, with a case whose ``PEAK``
+       crosses ``MARGIN`` at the eighth pass.
+   * - DR-21
+     - The change needs five flops and about nineteen two-input gates,
+       more than the control island of the register file and the alarm
+       holds, and spare cells of the smallest drive cannot take a net of
+       more than about 1.7 mm at the 0.3 pF limit.
+     - Low
+     - The ECO takes the flops and gates of the nearest islands beside
+       the control island, which is the purpose of the lattice. Each
+       control island also holds two buffers, and an inverter pair of
+       any island serves as a repeater. The ECO's nets are judged by
+       the sign-off command's slew, capacitance and fanout checks.
+     - Sign-off of the ECO layout (electrical checks); the ECO run
+       record with the length of its longest net.

@@ -455,55 +455,78 @@ The two-lane derivative from release 1.3 closes the hazard in the block,
 by a metal-only ECO (see "Spare cells"). The alarm rules of the section
 "Gain alarm" still hold, and one case is added:
 
-* ``gain_alarm`` is high while fewer than ``ADAPT_PASSES`` = 8 passes
-  have updated since the last init and FREEZE has been set at any time
-  since that init.
+* ``gain_alarm`` is high while FREEZE has been set since the last init
+  and fewer than ``ADAPT_PASSES`` = 8 passes in a row have updated since
+  FREEZE was last set.
 
 A pass has updated when it started with FREEZE clear, so it wrote its
-coefficient words. The count of updated passes is cleared in every cycle
-in which the core is not running (after ``rst_n``, from the clear of
-``CTRL.RUN`` through the init), as the count of valid blocks is, and
-stops at 8. The mark that FREEZE has been set is cleared with it, and is
-set in every running cycle in which ``CTRL.FREEZE`` reads 1. The case is
-judged on the register values of the cycle before, so the alarm rises in
-the second cycle after a CTRL write that sets FREEZE, and the alarm
-output itself stays a register.
+coefficient words, and it counts in the cycle in which the core reports
+its end (the cycle before the alarm compares the new ``PEAK``). The count
+is cleared in every cycle in which the core is not running (after
+``rst_n``, from the clear of ``CTRL.RUN`` through the init), as the count
+of valid blocks is, and in every cycle in which ``CTRL.FREEZE`` reads 1.
+It stops at 8, and a full flag keeps that until the core stops. The mark
+that FREEZE has been set is cleared while the core is not running, and is
+set in every running cycle in which ``CTRL.FREEZE`` reads 1. The added
+term is (FREEZE or mark) and not full, on the register values of the
+cycle, and ``gain_alarm`` stays a register. The alarm thus rises in the
+second cycle after a CTRL write that sets FREEZE, and at the end of the
+eighth updated pass the full flag and the new ``PEAK`` reach the alarm in
+the same cycle, so the alarm cannot fall for one cycle on the old
+``PEAK``.
 
-The count is taken from the two-lane convergence case of the bench
-(``MU`` = 4, ``NMIN`` = 8). Each updated pass of the derivative updates
-all 256 taps, and the gradient constraint reaches every partition once
-in four updated blocks, so after eight every partition has been
-constrained twice. ``PEAK`` read 0.32 of its value at block 149 after the
-first pass that formed it from updated coefficients, 0.73 after the
-fifth, and 0.87 after the eighth, after which it stays within 15%. A
-larger count would need one flop more for each doubling, and a smaller
-one leaves ``PEAK`` below two thirds of its value.
+The count is taken from the two-lane convergence case of the bench at the
+step of the two-lane MU guidance (``MU`` = 4, ``NMIN`` = 8). Each updated
+pass of the derivative updates all 256 taps, and the gradient constraint
+follows the block number, so eight updated passes in a row constrain
+every partition at least once and subtract the corrections of seven of
+them. ``PEAK`` read 0.32 of its value at block 149 after the first pass
+that formed it from updated coefficients, 0.73 after the fifth, and 0.87
+after the eighth, after which it stays within 15%. A larger count would
+need one flop more for each doubling, and a smaller one leaves ``PEAK``
+below two thirds of its value. The count holds for that step. At a
+smaller ``MU``, or where the step of many bins is limited by ``NMIN``,
+eight passes adapt less, and software that freezes soon after an init at
+such a setting must still hold the gain stage itself.
 
-The mark keeps the alarm high after FREEZE is cleared until the count is
-reached, because the coefficients are then still those of the init and
-the first blocks of adaptation. Without FREEZE the alarm rules are those
-of release 1.0, so a block that is never frozen sees no change. Once
-eight passes have updated, FREEZE no longer raises the alarm, and the
-monitor is again blind while FREEZE is set, as before. The ECO adds
-three count flops, the full flag and the mark, five spare flops, with
-their gates (see "Spare cells").
+The count restarts at every FREEZE, so that the passes after a freeze
+must adapt on their own: a path that changed while the block was frozen
+is learnt again before the alarm may fall. The mark keeps the alarm high
+after FREEZE is cleared until the count is reached. Without FREEZE the
+alarm rules are those of release 1.0, so a block that is never frozen
+sees no change. Once eight passes in a row have updated, FREEZE no longer
+raises the alarm, because the full flag is cleared only when the core
+stops, and the monitor is again blind while FREEZE is set, as before.
+
+The change is made on the layout of the two-lane derivative with spare
+cells, which release 1.3 signs off first under the derivative's own
+configuration. The ECO is then a script on that layout's final database,
+and the RTL, model and testbench change is a patch in eco/ applied to a
+copy. The five registers (three count bits, the full flag and the mark)
+are spare flops, and the logic between them takes spare gates. Their
+inputs are register outputs of the base netlist: ``CTRL.RUN``, ``CTRL.FREEZE``,
+the sequencer's state and its registered pass end, the pass's update
+enable, and the data input of ``gain_alarm``.
 
 The cases in which the new rule meets other events are below.
 
 ============================================ ===================================================
 Event                                        Outcome
 ============================================ ===================================================
-Init that ends with FREEZE set               Count 0 and mark set from the first running cycle,
-                                             so ``gain_alarm`` stays high from the clear of RUN
-                                             until FREEZE is cleared and 8 passes have updated
+Init that ends with FREEZE set               Count held at 0 and mark set from the second
+                                             running cycle, so ``gain_alarm`` stays high from the
+                                             clear of RUN until FREEZE is cleared and 8 passes
+                                             in a row have updated
 FREEZE set after 1 to 7 updated passes       ``gain_alarm`` is high from the second cycle after
-                                             the write until 8 passes have updated, FREEZE
-                                             cleared in between
+                                             the write; the count restarts, and the case ends
+                                             at the eighth updated pass after the clear
 FREEZE cleared before 8 updated passes       The alarm stays high; the passes after the clear
                                              update and count, and the case ends at the eighth
 FREEZE set after 8 updated passes            No change: the rules of release 1.0
 Pass that ends in the cycle of a FREEZE      The pass counts if it started with FREEZE clear,
-write                                        whatever the write
+write                                        since FREEZE reads the new value a cycle later. A
+                                             pass that ends while FREEZE reads 1 does not count,
+                                             because the count is cleared
 Clear of ``CTRL.RUN``, mode change           Count and mark cleared while the core is stopped;
                                              FREEZE keeps its value through the init, so a
                                              frozen mode change raises the alarm again after it
@@ -1621,31 +1644,39 @@ Spare cells
 
 From release 1.3 the two-lane derivative carries spare cells, so that a
 change after hand-off needs new wiring on the metal layers alone. The
-spares stand in islands, each a small group of cells on two or three
-adjacent rows, placed with the design at placement and fixed there.
+spares stand in islands, each a small group of cells on two to six
+adjacent rows, placed with the design after the first placement and
+fixed there, so the rest of the placement flows round them. This layout,
+the base, is signed off under the derivative's configuration before any
+change is made on it.
 
 Every register must lie within about 150 um of an island. A lattice of
 200 um in x and 190 um in y over the core, starting half a pitch inside
-its lower left corner, gives at most 138 um from any point to the nearest
-lattice point. A lattice point whose island would touch a forbidden area
-moves north or south to the nearest free place within half a pitch, and
-is dropped where there is none. The forbidden areas are the macros with
-their 10 um keep-outs, the channels under the inner tiers, the bands 25 um
-deep along the west and east edges and along the south and north pin
-gaps, and the boxes held for the registers of CB1 and CB3, the clock mux
-and the sample ports. On the layout of release 1.2 this gives 95 lattice
-islands, with every register within 148 um of one.
+its lower left corner, puts every point within 138 um of a lattice point
+(141 um in the last columns at the east edge). A lattice point whose
+island would touch a forbidden area moves north or south to the nearest
+free place within half a pitch, and is dropped where there is none. The
+forbidden areas are the macros with their 10 um keep-outs, the channels
+under the inner tiers, bands 25 um deep along the pins of each edge, and
+every placement region (the sample-port registers, the registers of CB1
+and CB3, the clock mux). Over the coefficient stacks no lattice point
+finds a place, because the stack, its channel and the registers over the
+inner tier fill the south 208 um. A row of islands at a pitch of 100 um
+therefore stands along the north edge of the registers over each inner
+tier, which keeps the capture registers in the channels within reach.
 
 Control logic changes most often after hand-off, so each control unit has
 a second, larger island at the centre of its cells after the first
-placement: the block sequencer, the register file with the ring's core
-side, the alarm with the stability monitor, and the control of each lane
-(its operand selects and its copies of the error and step registers).
+placement: the block sequencer, the register file with the alarm, the
+stability monitor, and the control of each lane (its operand selects and
+its copies of the error and step registers).
 
 The mix covers what small logic fixes use: a gating term, an enable, a
 select, an inversion, and a counter bit (flop, XOR and an AND). Each
-lattice island holds the cells below. A control island holds twice as
-many gates, four flops and five tie cells.
+lattice and stack island holds the cells below. A control island holds
+twice as many gates, four flops, two buffers (sg13g2_buf_2) to drive a
+long net, and five tie cells. Where a fix needs a repeater elsewhere, an
+inverter pair serves.
 
 =================== ======= ===========================================
 Cell                Count   Use
@@ -1661,9 +1692,21 @@ sg13g2_sdfrbp_1     1       Register with reset, Q and Q_N
 sg13g2_tielo        2       Holds the inputs low, at most 8 each
 =================== ======= ===========================================
 
-A lattice island is 159.7 um2 and a control island 464.5 um2, so 95
-lattice and 5 control islands take 17,500 um2 in 1,170 cells with 115
-flops, 1.6% of the cells at the start of placement.
+On the base layout the flow placed the islands below. A lattice or stack
+island is 159.7 um2 and a control island 482.6 um2.
+
+=================== ======= ===========================================
+Islands             Count   Note
+=================== ======= ===========================================
+Lattice             87      8 lattice points over the stacks dropped
+Stack rows          15      8 over the west stack, 7 over the east
+                            (the last place falls in the east pin band)
+Control             5       Sequencer, register file and alarm, monitor,
+                            lane 0, lane 1
+Cells               1,257   18,699 um2, 1.7% of the 1,104,135 um2 of
+                            cells at the start of placement
+Spare flops         122
+=================== ======= ===========================================
 
 Every input of a spare gate is tied low through one of the island's tie
 cells, and its output is left unconnected. The spare flops are
