@@ -97,7 +97,7 @@ floorplan: synth
 	    $(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log))
 
 place: floorplan
-	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/place.tcl flow/regions.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
+	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/place.tcl,$(FLOW_DIR)/place.log))
 

@@ -369,7 +369,7 @@ below, numbered on from those of the block.
        nearest island, and the plan's 95 islands and 148 um were read
        from a layout without islands.
      - Medium
-     - A row of islands at a pitch of 100 um stands along the north
+     - A row of islands at a pitch of 80 um stands along the north
        edge of the registers over each inner tier. The counts and
        distances are those of the base layout.
      - The derivative's floorplan check (``spare_islands``,

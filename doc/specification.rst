@@ -1661,7 +1661,7 @@ under the inner tiers, bands 25 um deep along the pins of each edge, and
 every placement region (the sample-port registers, the registers of CB1
 and CB3, the clock mux). Over the coefficient stacks no lattice point
 finds a place, because the stack, its channel and the registers over the
-inner tier fill the south 208 um. A row of islands at a pitch of 100 um
+inner tier fill the south 208 um. A row of islands at a pitch of 80 um
 therefore stands along the north edge of the registers over each inner
 tier, which keeps the capture registers in the channels within reach.
 
@@ -1699,13 +1699,13 @@ island is 159.7 um2 and a control island 482.6 um2.
 Islands             Count   Note
 =================== ======= ===========================================
 Lattice             87      8 lattice points over the stacks dropped
-Stack rows          15      8 over the west stack, 7 over the east
+Stack rows          19      10 over the west stack, 9 over the east
                             (the last place falls in the east pin band)
 Control             5       Sequencer, register file and alarm, monitor,
                             lane 0, lane 1
-Cells               1,257   18,699 um2, 1.7% of the 1,104,135 um2 of
+Cells               1,301   19,338 um2, 1.8% of the 1,104,135 um2 of
                             cells at the start of placement
-Spare flops         122
+Spare flops         126
 =================== ======= ===========================================
 
 Every input of a spare gate is tied low through one of the island's tie

@@ -120,6 +120,15 @@ if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The islands are fixed before the chains are stitched, so their flops join
+# the chains by location.
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 scan_stitch_chains

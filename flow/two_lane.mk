@@ -48,6 +48,36 @@ CLOCK_MUX_DEPTH     := 20
 
 export UNIT_REGIONS UNIT_PLACE_REGIONS UNIT_GUIDES LANE0_CELLS LANE1_CELLS ENGINE_CELLS LANE_REGION_REACH ENGINE_REGION_WIDTH COEF_REGISTER_DEPTH CLOCK_MUX_DEPTH
 
+# Spare islands on a lattice of SPARE_PITCH_X by SPARE_PITCH_Y um and one at
+# the centre of each control unit, and a row along the north edge of the
+# registers over each inner tier. A lattice island holds the cells of
+# SPARE_MIX; a control island twice the gates, four flops and two buffers
+# for long nets. The spare flops take the clock and reset of
+# SPARE_REFERENCE.
+SPARE_MIX           := sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+                       sg13g2_inv_1 2 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbp_1 1
+SPARE_FLOP          := sg13g2_sdfrbp_1
+SPARE_TIE           := sg13g2_tielo
+SPARE_CONTROL_GATES := 2
+SPARE_CONTROL_FLOPS := 4
+SPARE_CONTROL_EXTRA := sg13g2_buf_2 2
+SPARE_EDGE_REGIONS  := coef1 coef3
+SPARE_EDGE_PITCH    := 80
+SPARE_PITCH_X       := 200
+SPARE_PITCH_Y       := 190
+SPARE_ROW_WIDTH     := 24
+SPARE_ISLAND_SPACE  := 2
+SPARE_PIN_BAND      := 25
+SPARE_CHANNEL_MAX   := 60
+SPARE_REFERENCE     := u_alarm/count\[0\]*
+SPARE_CONTROL_UNITS := {sequencer u_core/u_sequencer/*} {settings u_registers/* u_alarm/*} \
+                       {monitor u_core/u_pass/u_monitor/*} \
+                       {lane0 u_core/u_pass/lane_*\[0\]* u_core/u_pass/*x_select\[0\]* u_core/u_pass/w_select\[0\]*} \
+                       {lane1 u_core/u_pass/lane_*\[1\]* u_core/u_pass/*x_select\[1\]* u_core/u_pass/w_select\[1\]*}
+
+export SPARE_MIX SPARE_FLOP SPARE_TIE SPARE_CONTROL_GATES SPARE_CONTROL_FLOPS SPARE_PITCH_X SPARE_PITCH_Y
+export SPARE_CONTROL_EXTRA SPARE_EDGE_REGIONS SPARE_EDGE_PITCH SPARE_ROW_WIDTH SPARE_ISLAND_SPACE SPARE_PIN_BAND SPARE_CHANNEL_MAX SPARE_REFERENCE SPARE_CONTROL_UNITS
+
 # Repair left rst_n on the flops of the core's reset synchronizer with no
 # buffer in between, so it is buffered by hand with the test ports.
 HAND_BUFFERED_PORTS := scan_clk scan_mode scan_out* rst_n
@@ -74,12 +104,16 @@ ANTENNA_RATIO_MARGIN := 40
 # of its guide, in percent
 UNIT_REGISTER_SHARE := 95
 
-export UNIT_REGISTER_SHARE
+# Distance from any register to the centre of its nearest spare island, in
+# um
+SPARE_REACH         := 150
+
+export UNIT_REGISTER_SHARE SPARE_REACH
 
 # Faults that the check must find on the derivative, and the checks that
 # must fail on them
 FAULTS_FILE := tests/cases/floorplan_bad/two_lane_faults.tcl
-BAD_CHECKS  := north_row pins scan_chains keepouts coef_registers unit_regions
+BAD_CHECKS  := north_row pins scan_chains keepouts coef_registers unit_regions spare_islands spare_reach spare_clear spare_wiring
 
 # ----------------------------------------------------------------------------
 # Final views

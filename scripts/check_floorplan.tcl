@@ -611,5 +611,264 @@ if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
         "[dict size $unit_boxes] unit boxes clear of the keep-outs[expr {[llength $crossing] ? ", crossing: [join $crossing {, }]" : ""}]"
 }
 
+# ----------------------------------------------------------------------------
+# Spare cells of a derivative level
+# ----------------------------------------------------------------------------
+# Where a level carries spare islands (SPARE_MIX), each island must hold its
+# mix, every register must lie within SPARE_REACH of an island, no spare may
+# stand in a forbidden area, and every spare must be tied, unloaded and, for
+# a flop, on the core clock and reset.
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
+    set spare_flop $::env(SPARE_FLOP)
+    set spare_tie  $::env(SPARE_TIE)
+    set control_names [lmap unit $::env(SPARE_CONTROL_UNITS) {lindex $unit 0}]
+
+    # Expected cells of an island kind, with one tie cell for eight inputs
+    proc expected_mix {kind} {
+        global db spare_flop spare_tie
+        set mix [dict create]
+        foreach {master count} $::env(SPARE_MIX) {
+            if {$kind eq "control"} {
+                set count [expr {$master eq $spare_flop ? $::env(SPARE_CONTROL_FLOPS) : $count * $::env(SPARE_CONTROL_GATES)}]
+            }
+            dict incr mix $master $count
+        }
+        if {$kind eq "control"} {
+            foreach {master count} $::env(SPARE_CONTROL_EXTRA) {
+                dict incr mix $master $count
+            }
+        }
+        set inputs 0
+        dict for {master count} $mix {
+            foreach mterm [[$db findMaster $master] getMTerms] {
+                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                if {$master eq $spare_flop && [$mterm getName] ne "D"} continue
+                incr inputs $count
+            }
+        }
+        dict set mix $spare_tie [expr {($inputs + 7) / 8}]
+        return $mix
+    }
+
+    # Islands by name: spare_ISLAND_CELL_INDEX
+    set islands [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        set short [string map {sg13g2_ ""} [[$inst getMaster] getName]]
+        if {![regexp "^spare_(.+)_${short}_\[0-9\]+\$" $name -> island]} {
+            set island "?"
+        }
+        dict lappend islands $island $inst
+    }
+
+    # Count and mix of each island
+    set mix_faults {}
+    set kinds [dict create lattice 0 control 0]
+    set spare_area 0.0
+    set spare_total 0
+    dict for {island insts} $islands {
+        set kind [expr {$island in $control_names ? "control" : "lattice"}]
+        dict incr kinds $kind
+        set found [dict create]
+        foreach inst $insts {
+            dict incr found [[$inst getMaster] getName]
+            set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+            incr spare_total
+        }
+        set want [expected_mix $kind]
+        foreach master [lsort -unique [concat [dict keys $found] [dict keys $want]]] {
+            set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+            set need [expr {[dict exists $want $master] ? [dict get $want $master] : 0}]
+            if {$have != $need} {
+                lappend mix_faults "$island $master $have of $need"
+            }
+        }
+    }
+    set missing_control [lmap name $control_names {expr {[dict exists $islands $name] ? [continue] : $name}}]
+    verdict spare_islands [expr {[llength $mix_faults] == 0 && [llength $missing_control] == 0 && [dict size $islands] > 0}] \
+        [format "%d islands (%d lattice and stack, %d control), %d cells, %.1f um2%s%s" [dict size $islands] \
+            [dict get $kinds lattice] [dict get $kinds control] $spare_total $spare_area \
+            [expr {[llength $mix_faults] ? ", wrong mix: [join [lrange $mix_faults 0 4] {, }]" : ""}] \
+            [expr {[llength $missing_control] ? ", no island for [join $missing_control {, }]" : ""}]]
+
+    # Utilization with and without the spares, cells as placed
+    set placed_area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set placed_area [expr {$placed_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+    puts [format "INFO spare_area     placed cells and macros %.1f%% of the core with the spares, %.1f%% without (spares %.1f um2)" \
+        [expr {100.0 * ($placed_area + $macro_area) / $core_area}] \
+        [expr {100.0 * ($placed_area - $spare_area + $macro_area) / $core_area}] $spare_area]
+
+    # Distance from every register to the centre of its nearest island
+    set centres {}
+    dict for {island insts} $islands {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $insts {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + [um [$box xMin]] / 2.0 + [um [$box xMax]] / 2.0}]
+            set sum_y [expr {$sum_y + [um [$box yMin]] / 2.0 + [um [$box yMax]] / 2.0}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+    }
+    set reach $::env(SPARE_REACH)
+    set farthest 0.0
+    set farthest_name ""
+    set beyond 0
+    set registers 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+        if {[string match spare_* [$inst getName]]} continue
+        incr registers
+        set box [$inst getBBox]
+        set x [expr {[um [$box xMin]] / 2.0 + [um [$box xMax]] / 2.0}]
+        set y [expr {[um [$box yMin]] / 2.0 + [um [$box yMax]] / 2.0}]
+        set nearest ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest eq "" || $nearest > $reach} {
+            incr beyond
+        }
+        if {$nearest ne "" && $nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [plain_name $inst]
+        }
+    }
+    verdict spare_reach [expr {$beyond == 0 && $registers > 0}] \
+        [format "%d registers, %d beyond %s um of an island, farthest %.1f um (%s)" $registers $beyond $reach $farthest $farthest_name]
+
+    # Forbidden areas: keep-outs, channels under the inner tiers, pin bands
+    # and placement regions
+    set forbidden $keepouts
+    foreach {outer inner} [list $cb0 $cb1 $cb2 $cb3] {
+        set o [$outer getBBox]
+        set i [$inner getBBox]
+        lappend forbidden [list [$o xMin] [$o yMax] [$o xMax] [$i yMin]]
+    }
+    set band [expr {round($::env(SPARE_PIN_BAND) * [$block getDbUnitsPerMicron])}]
+    set edges [dict create]
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        set distances [dict create \
+            west  [expr {[$box xMin] - [$die xMin]}] east  [expr {[$die xMax] - [$box xMax]}] \
+            south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+        dict lappend edges [lindex [lsort -stride 2 -index 1 -integer $distances] 0] [list [$box xCenter] [$box yCenter]]
+    }
+    dict for {edge centres_of_pins} $edges {
+        set xs [lmap centre $centres_of_pins {lindex $centre 0}]
+        set ys [lmap centre $centres_of_pins {lindex $centre 1}]
+        set x1 [expr {[tcl::mathfunc::min {*}$xs] - $band}]
+        set x2 [expr {[tcl::mathfunc::max {*}$xs] + $band}]
+        set y1 [expr {[tcl::mathfunc::min {*}$ys] - $band}]
+        set y2 [expr {[tcl::mathfunc::max {*}$ys] + $band}]
+        switch $edge {
+            west  { lappend forbidden [list [$die xMin] $y1 [expr {[$core xMin] + $band}] $y2] }
+            east  { lappend forbidden [list [expr {[$core xMax] - $band}] $y1 [$die xMax] $y2] }
+            south { lappend forbidden [list $x1 [$die yMin] $x2 [expr {[$core yMin] + $band}]] }
+            north { lappend forbidden [list $x1 [expr {[$core yMax] - $band}] $x2 [$die yMax]] }
+        }
+    }
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend forbidden [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set inside {}
+    dict for {island insts} $islands {
+        foreach inst $insts {
+            set box [$inst getBBox]
+            foreach area $forbidden {
+                lassign $area x1 y1 x2 y2
+                if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                    lappend inside $island
+                    break
+                }
+            }
+        }
+    }
+    set inside [lsort -unique $inside]
+    verdict spare_clear [expr {[llength $inside] == 0}] \
+        "[llength $forbidden] forbidden areas, [llength $inside] islands inside one[expr {[llength $inside] ? ": [join [lrange $inside 0 4] {, }]" : ""}]"
+
+    # Ties, loads, clock and reset
+    set reference ""
+    foreach inst [$block getInsts] {
+        if {[string match $::env(SPARE_REFERENCE) [string map {\\[ [ \\] ]} [plain_name $inst]]]} {
+            set reference $inst
+            break
+        }
+    }
+    proc root_of {net} {
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+                return $net
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        return $net
+    }
+    proc driver_master {net} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        return ""
+    }
+    set wiring_faults {}
+    if {$reference eq ""} {
+        lappend wiring_faults "no register matches $::env(SPARE_REFERENCE)"
+    } else {
+        set clock_net [clock_root $reference]
+        set reset_net [root_of [[$reference findITerm RESET_B] getNet]]
+    }
+    dict for {island insts} $islands {
+        foreach inst $insts {
+            set master [[$inst getMaster] getName]
+            if {$master eq $spare_tie} continue
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                set pin [$mterm getName]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                if {$master eq $spare_flop} {
+                    switch $pin {
+                        CLK     { set ok [expr {$reference ne "" && [clock_root $inst] eq $clock_net}] }
+                        RESET_B { set ok [expr {$reference ne "" && $net ne "NULL" && [root_of $net] eq $reset_net}] }
+                        D       { set ok [expr {[driver_master $net] eq $spare_tie}] }
+                        default { set ok 1 }
+                    }
+                } elseif {[$mterm getIoType] eq "INPUT"} {
+                    set ok [expr {[driver_master $net] eq $spare_tie}]
+                } else {
+                    set ok [expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1}]
+                }
+                if {!$ok} {
+                    lappend wiring_faults "[$inst getName]/$pin"
+                }
+            }
+        }
+    }
+    verdict spare_wiring [expr {[llength $wiring_faults] == 0}] \
+        "gate inputs on tie cells, outputs unloaded, flops on the core clock and reset with D tied[expr {[llength $wiring_faults] ? ", faults: [join [lrange $wiring_faults 0 4] {, }]" : ""}]"
+}
+
 puts [expr {$failures ? "check_floorplan: $failures checks failed" : "check_floorplan: all checks passed"}]
 exit [expr {$failures ? 1 : 0}]

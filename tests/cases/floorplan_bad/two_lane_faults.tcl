@@ -31,3 +31,32 @@ foreach inst [$block getInsts] {
         $inst setLocation [expr {$x - 2000 * $dbu}] $y
     }
 }
+
+# Spare island c00r1 moved into the channel under CB1
+foreach inst [$block getInsts] {
+    if {[string match spare_c00r1_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {85 * $dbu}]
+    }
+}
+
+# The XOR of island c05r3 taken away, and the clock of its flop cut
+foreach inst [$block getInsts] {
+    if {[string match spare_c05r3_xor2_1_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_c05r3_sdfrbp_1_* [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+    }
+}
+
+# Islands c09r2 and c10r2 taken away, so that the registers between them
+# lie beyond reach
+foreach inst [$block getInsts] {
+    if {[string match spare_c09r2_* [$inst getName]] || [string match spare_c10r2_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
