@@ -35,12 +35,26 @@ done
 echo "lint: LANES 1, 2 and 3 clean"
 
 # Simulation
+# The simulation is not piped through tee, because sh has no pipefail and
+# the pipe would return the status of tee.
+FAILED=""
 for LANES in 2 1 3; do
   RUN=$OUT/lanes$LANES
   mkdir -p "$RUN"
   python3 "$HERE/gen_vectors.py" --lanes $LANES --passes $PASSES --seed $((SEED + LANES)) --out "$RUN/vectors"
   verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL -GLANES=$LANES -GPASSES=$PASSES --top-module tb_mac_pass -Mdir "$RUN/obj" \
-    $RTL $MACROS "$HERE/tb_mac_pass.sv" > "$RUN/build.log" 2>&1
-  "$RUN/obj/Vtb_mac_pass" +vectors="$RUN/vectors" | tee "$RUN/sim.log"
+    $RTL $MACROS "$HERE/tb_mac_pass.sv" > "$RUN/build.log" 2>&1 || { tail -20 "$RUN/build.log"; exit 1; }
+  STATUS=0
+  "$RUN/obj/Vtb_mac_pass" +vectors="$RUN/vectors" > "$RUN/sim.log" 2>&1 || STATUS=$?
+  cat "$RUN/sim.log"
+  if [ $STATUS -ne 0 ]; then
+    echo "mac_pass: LANES $LANES failed with status $STATUS"
+    FAILED="$FAILED $LANES"
+  fi
 done
+
+if [ -n "$FAILED" ]; then
+  echo "mac_pass: simulation failed for LANES$FAILED"
+  exit 1
+fi
