@@ -1,0 +1,466 @@
+==========================================
+Triangulum-ICS release notes
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+Triangulum-ICS is released as two flat levels in IHP SG13G2. The block
+``triangulum`` has one MAC lane and carries releases 1.0 and 1.1, the
+second as a functional ECO on the routed database of the first. The
+derivative ``triangulum_two_lane`` has two lanes, one beside each of its
+coefficient stacks, and carries release 1.2. Release 1.3 adds spare cells
+to the derivative and a metal-only ECO on it. Each release is a layout
+built by the code of one commit and judged by one ``make signoff`` from a
+clean checkout with an empty build folder.
+
+The releases are listed below. Figures that are not yet measured read
+(run 17).
+
+======= ======================================== ========== ========= ====================================
+Release Layout                                   Commit     Run       Verdict
+======= ======================================== ========== ========= ====================================
+1.0     ``triangulum``                           6d50774    10        SIGNOFF PASS
+1.1     ECO of ``CTRL.FREEZE`` on release 1.0    127f410    13        SIGNOFF OPEN on TM2.c alone, SIGNOFF
+                                                                      PASS with density apart (run 14)
+1.2     ``triangulum_two_lane``, beside 1.0 and  d9bf064    16        SIGNOFF PASS for all three
+        1.1
+1.3     ``triangulum_two_lane`` with spare       (run 17)   (run 17)  (run 17)
+        cells, and its ECO of the gain alarm
+======= ======================================== ========== ========= ====================================
+
+The integration notes, the pin table and the handover results give the
+figures of run 13 on the ECO layout of release 1.1. A section of the
+integration notes and the derivative's own pin table give those of run 16
+on the derivative. The specification and the interface document describe
+release 1.1, FREEZE included, and the derivative in sections or columns
+of their own.
+
+Release 1.3
+===========
+
+Changes
+-------
+
+Against release 1.2, release 1.3 changes the derivative alone. The block
+and the ECO layout of release 1.1 are unchanged.
+
+* The derivative carries spare cells in islands on a lattice of 200 um by
+  190 um, with a larger island at each control unit, placed with the
+  design and fixed there (specification, section Spare cells). The plan
+  on the layout of release 1.2 gives 95 lattice and 5 control islands of
+  1,170 cells with 115 flops, and every register within 148 um of an
+  island.
+* A metal-only ECO on the spare-cell layout holds ``gain_alarm`` high
+  while fewer than ``ADAPT_PASSES`` = 8 passes have updated since the
+  last init and FREEZE has been set at any time since that init
+  (specification, section Gain alarm while frozen). It takes five spare
+  flops, for the three count bits, the full flag and the mark, with their
+  gates.
+* The unit test script of the MAC pass returns the status of each
+  simulation and keeps its output in ``sim.log``. The derivative's patch
+  no longer changes the script.
+
+Record
+------
+
+The layouts of release 1.3 are those that the code of commit (run 17)
+builds, judged by (run 17). The final netlists and databases of the
+spare-cell layout and of its ECO are (run 17).
+
+Figures
+-------
+
+The table gives each target against the result of (run 17) on the ECO
+layout of the derivative. Slacks are at the slow corner (1.08 V, 125 C)
+with 5% OCV unless marked, and the fast corner is 1.32 V, -40 C.
+
+======================================================= ============================== ==========
+Target                                                  Limit                          Result
+======================================================= ============================== ==========
+Setup, func_w / func_n / shift                          >= 0                           (run 17)
+Hold, every mode, slow / fast                           >= 0                           (run 17)
+clk_core insertion, pin through the mux, W / N, slow    <= 3.0 ns                      (run 17)
+clk_core insertion, W / N, fast                         <= 3.0 ns                      (run 17)
+clk_core skew, every sink with the macros, slow / fast  <= 0.6 ns                      (run 17)
+clk_ring skew, slow / fast                              <= 0.8 ns                      (run 17)
+Received port to output port                            <= 4 cycles                    (run 17)
+Sustained rate                                          14 cycles a sample             (run 17)
+Last reference sample to its first estimate             <= 448 cycles                  (run 17)
+Handover, shortest clk_core phase                       >= 3.5 ns                      (run 17)
+Handover time                                           <= 57.138 ns                   (run 17)
+Starting utilization                                    52%                            (run 17)
+Static IR drop, VDD / VSS                               <= 3% per rail                 (run 17)
+Logic cells                                             at most 99,000                 (run 17)
+Spare islands, lattice and control                      95 and 5 planned               (run 17)
+Register to its nearest island                          about 150 um                   (run 17)
+ECO: cells added, moved                                 0, 0 (metal layers alone)      (run 17)
+ECO: spare flops used                                   5, with their gates            (run 17)
+ECO: ports, pins, outline, placement, clock tree        unchanged against the          (run 17)
+                                                        spare-cell layout
+Density of TopMetal2                                    the kit's rule TM2.c, 25%      (run 17)
+Power, mode W / mode N, typical corner                  measured only                  (run 17)
+======================================================= ============================== ==========
+
+Release 1.2
+===========
+
+Changes
+-------
+
+Against release 1.1, release 1.2 adds the items below. The block's
+sources, scripts and layout are unchanged.
+
+* The derivative's RTL, model and bench change is
+  ``derivative/two_lane.patch``, applied over the ECO's patch to a copy
+  below ``build/two_lane``. It sets ``LANES = 2``, gives each lane its own
+  copy of the error, step and pass-setting registers, registers each
+  lane's filter term and updated word once more on the central side (the
+  pass takes 139 cycles), limits each lane's coefficient select to its own
+  partitions, and makes ``ID`` carry the lane count (0x54524902). The
+  bench runs on two-lane cases in ``tests/cases/two_lane``.
+* The derivative's outline (3823.20 x 956.34 um) is derived from its first
+  synthesis, and its floorplan holds each lane over the coefficient stack
+  that it owns (``flow/two_lane.mk``, ``flow/regions.tcl``). The
+  specification gives the derivation and the comparison with both lanes
+  at the centre (section Two-lane floorplan).
+* ``signoff/triangulum_two_lane.toml`` signs it off with the locked
+  limits of the derivative, and its density and mode-N power have
+  configurations of their own.
+* The interface gives ``ID``, the step size and the FREEZE delays for
+  each lane count, and the integration notes and the derivative's pin
+  table cover the derivative.
+* Each sign-off configuration of the block judges what the block owns,
+  and the kit's density rules are judged on each filled GDS by a
+  configuration of their own (Run 14: density under its own
+  configuration).
+
+Record
+------
+
+The layouts of release 1.2 are those that the code of commit d9bf064
+builds, judged by run 16 (Run 16: release 1.2). The commits after d9bf064
+change documents, run records and the pin-table target, which writes the
+derivative's pin table to a file of its own.
+
+One ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an
+empty build folder gave SIGNOFF PASS for release 1.0 (29 checks), for the
+ECO layout of release 1.1 (30 checks, with the frozen table and the ECO's
+goals) and for the derivative (29 checks), with the density
+configurations open on TM2.c alone. Every own check passed on the three
+layouts ("signoff: 0 of 3 levels failed"). The final netlists and
+databases are listed below.
+
+=================== ================== ================== ================
+Layout              Final netlist      Final database     Earlier run
+=================== ================== ================== ================
+Release 1.0         3675f74d1ba0       6c5055aec589       13
+ECO, release 1.1    4539070dd369                          13
+Two-lane derivative 1f04eaa71e26       37139276d251       15
+=================== ================== ================== ================
+
+The derivative gave SIGNOFF PASS under ``signoff/triangulum_two_lane.toml``
+(lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, power,
+ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions and goals, and the record was written). Every own
+check passed on its layout. These are the floorplan check with the
+derivative's region checks, equivalence of the placed and routed netlists
+with the patched RTL, scan shift through all eight chains, the four-state
+run after reset, clock insertion and skew at both corners in every mode,
+the handover bench over 101 offsets at both corners, the worst paths, and
+the hand-off views with their read-back, which finds no shape on
+TopMetal2. In the same run release 1.0 was rebuilt bit for bit and the
+ECO of release 1.1 made on it again, and both gave SIGNOFF PASS with
+every own check. ``signoff/pending`` holds TM2.c under the three density
+configurations.
+
+Figures
+-------
+
+The table gives each target against the result of run 16 (commit
+d9bf064) on the layout of ``triangulum_two_lane``. The derivative's
+limits are the block's but for its own die-area goal. Slacks are at the
+slow corner (1.08 V, 125 C) with 5% OCV unless marked, and the fast
+corner is 1.32 V, -40 C. Run 15 (Run 15: two-lane derivative) gives the
+layouts that led to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 28 16
+
+   * - Target
+     - Limit
+     - Result
+     - Check
+   * - Setup, func_w / func_n / shift
+     - >= 0
+     - +0.420 / +2.279 / +2.279 ns
+     - sign-off slack
+   * - Hold, every mode, slow / fast
+     - >= 0
+     - +0.248 / +0.075 ns
+     - sign-off slack
+   * - clk_core insertion, pin through the mux, W / N, slow
+     - <= 3.0 ns
+     - 2.060 / 2.084 ns
+     - clock-check
+   * - clk_core insertion, W / N, fast
+     - <= 3.0 ns
+     - 0.868 / 0.877 ns
+     - clock-check
+   * - clk_core skew, every sink with the macros, slow / fast
+     - <= 0.6 ns
+     - 0.359 / 0.135 ns
+     - clock-check
+   * - clk_ring skew, slow / fast
+     - <= 0.8 ns
+     - 0.012 / 0.008 ns
+     - clock-check
+   * - Received port to output port
+     - <= 4 cycles
+     - 3 cycles
+     - sign-off bench
+   * - Sustained rate
+     - 14 cycles a sample
+     - 14 cycles
+     - sign-off bench
+   * - Last reference sample to its first estimate
+     - <= 448 cycles
+     - 368 cycles
+     - sign-off bench
+   * - Handover, shortest clk_core phase at the mux and at a leaf
+     - >= 3.5 ns
+     - 3.545 ns (slow, leaf)
+     - handover, 101 offsets
+   * - Handover time
+     - <= 6 cycles of clk_n (57.138 ns)
+     - 42.349 ns, 4.45 cycles (fast, W to N)
+     - handover, 101 offsets
+   * - Starting utilization
+     - 52% at the first synthesis
+     - 52.6% with the lane-local registers, on the outline derived at 52.0% (die 3823.20 x 956.34 um, 3,656,279 um2 against the goal of 3,720,000 um2)
+     - check-floorplan, sign-off goals
+   * - Static IR drop, VDD / VSS
+     - <= 3% per rail
+     - 0.103% (1.24 mV) / 0.086% (1.03 mV)
+     - sign-off ir
+   * - Cells
+     - 66,000 planned in the limits, at most 99,000 logic cells
+     - 72,274 synthesized; 68,210 logic cells (buffers and ties aside)
+     - sign-off size
+   * - Registers of each coefficient macro in its region, lanes beside their stacks
+     - 104 of 104; 95% of each lane's and the engine's registers in their boxes
+     - 104 of 104 for each macro; lane 0 97.3%, lane 1 98.2%, engine 96.3%
+     - check-floorplan
+   * - Density of Activ and Metal1 to TopMetal1
+     - the kit's density rules
+     - met, with fill in the GDS at the kit's least metal fill space
+     - sign-off drc, density configuration
+   * - Density of TopMetal2
+     - the kit's rule TM2.c, 25% over the die
+     - 0%: TopMetal2 is left to the chip grid; pending, reason starting with 'tool:'
+     - sign-off drc, density configuration
+
+At the same workload as release 1.1 the derivative takes 113.7 mW in
+mode W and 87.0 mW in mode N (``signoff/triangulum_two_lane_power_n.toml``),
+at the typical corner.
+
+The specification corrects the planned size (section Cell count). One
+lane synthesizes to about 60,000 cells and two to about 72,000, because
+the kit has no full-adder cell and the multipliers take 44.6% of the
+block. The limits plan 66,000 cells and allow 1.5 times that, 99,000, of
+logic cells. The block is built with one lane, the nearer to the planned
+size, which runs the updates every second block. The derivative is built
+with the two lanes that the statement of work plans, and its logic cells
+(68,210) pass the planned 66,000 while staying under the ceiling.
+
+Release 1.1
+===========
+
+Changes
+-------
+
+Against release 1.0, release 1.1 changes the items below.
+
+* ``CTRL`` bit 2 is ``FREEZE`` (reset 0). A pass that starts with it set
+  writes no coefficient word, neither the update nor the correction of
+  the gradient constraint, and the estimate, the cancelled samples,
+  ``PEAK``, the gain alarm, the step normalizer's power and the history go
+  on. The specification (section Freeze) and the interface document give
+  the rules, the meeting cases included.
+* The RTL, model and bench change is ``eco/freeze.patch``, which the
+  make file applies to a copy below ``build/eco``. The released sources
+  and scripts are unchanged, so the release 1.0 database is rebuilt bit
+  for bit (final netlist SHA-256 3675f74d1ba0).
+* ``flow/eco_freeze.tcl`` adds eight cells to the release's final
+  database in free sites, moves no release cell, routes 21 nets again
+  and fills again. The gate change was written by hand from the netlist
+  and is proved equal to the patched RTL (Run 11: ECO of CTRL.FREEZE).
+* The GDS carries density fill on Activ and Metal1 to TopMetal1, and the
+  kit's density rules run in sign-off for both layouts. TopMetal2 stays
+  empty for the chip grid.
+* Power is also measured in mode N.
+
+Record
+------
+
+Release 1.1 is the ECO layout made by the code of commit 127f410 on the
+database of release 1.0, judged by run 13 (Run 13: release 1.1). The
+commits after 127f410 change documents and run records only.
+
+One ``make signoff`` from a clean checkout with an empty build folder
+gave SIGNOFF OPEN under the ECO's configuration and under release 1.0's
+configuration, in 74 min on four threads. Under the ECO's configuration
+29 checks passed, with the lock, the frozen table against release 1.0's
+DEF and the goals of the ECO in force, and drc's rule TM2.c failed and is
+pending. Release 1.0's configuration failed on the same rule. Every own
+check passed on both layouts. The run recorded its figures in
+``runs/signoff.csv``, against which later runs are compared.
+
+The frozen figures are 8 cells added, none moved, removed or resized, and
+31 nets rerouted. Ports, pins, pin order, outline and placement are
+unchanged, and the clock tree's cells and places are unchanged with the
+FREEZE flop as a new sink (Run 11: ECO of CTRL.FREEZE).
+
+Run 14, on the layouts of run 13 rebuilt bit for bit, moved the kit's
+density rules to configurations of their own. The ECO layout then gave
+SIGNOFF PASS under ``signoff/triangulum_eco_freeze.toml`` (lock, design,
+size, bench, coverage, mutants, gatesim, equiv, rtl, structure,
+crossings, frozen, placement, macros, grid, routing, antenna, power, ir,
+drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, goals and record), with the frozen table and the
+ECO's goals in force, and release 1.0 gave SIGNOFF PASS under
+``signoff/triangulum.toml``. Run 13 closed the project's own checks on
+the same layouts, and run 14 repeated the read-back on release 1.0's
+views. ``signoff/pending`` has held TM2.c under the density configurations
+alone since run 14. Run 12 had given SIGNOFF PASS with density in the
+block's configuration only because its GDS then carried fill on
+TopMetal2, which would have blocked the chip grid.
+
+Figures
+-------
+
+The table gives each target of the specification against the result of
+run 13 (commit 127f410) on the ECO layout of release 1.1, and the check
+that measured it. Slacks are at the slow corner (1.08 V, 125 C) with 5%
+OCV unless marked, and the fast corner is 1.32 V, -40 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 28 16
+
+   * - Target
+     - Limit
+     - Result
+     - Check
+   * - Setup, func_w / func_n / shift
+     - >= 0
+     - +0.087 / +2.006 / +1.599 ns
+     - sign-off slack
+   * - Hold, every mode, slow / fast
+     - >= 0
+     - +0.257 / +0.079 ns
+     - sign-off slack
+   * - clk_core insertion, pin through the mux, W / N, slow
+     - <= 3.0 ns
+     - 2.377 / 2.363 ns
+     - clock-check
+   * - clk_core insertion, W / N, fast
+     - <= 3.0 ns
+     - 1.040 / 1.034 ns
+     - clock-check
+   * - clk_core skew, every sink with the macros, slow / fast
+     - <= 0.6 ns
+     - 0.312 / 0.135 ns
+     - clock-check
+   * - clk_ring skew, slow / fast
+     - <= 0.8 ns
+     - 0.011 / 0.006 ns
+     - clock-check
+   * - Received port to output port
+     - <= 4 cycles
+     - 3 cycles
+     - sign-off bench
+   * - Sustained rate
+     - 14 cycles a sample
+     - 14 cycles
+     - sign-off bench
+   * - Last reference sample to its first estimate
+     - <= 448 cycles
+     - 421 cycles
+     - sign-off bench
+   * - Handover, shortest clk_core phase at the mux and at a leaf
+     - >= 3.5 ns
+     - 3.528 ns (slow, leaf)
+     - handover, 101 offsets
+   * - Handover time
+     - <= 6 cycles of clk_n (57.138 ns)
+     - 42.345 ns, 4.45 cycles (fast, W to N)
+     - handover, 101 offsets
+   * - Starting utilization
+     - 52%
+     - 51.8% (die 3656.64 x 914.76 um, 3,344,948 um2 against the goal of 3,345,000)
+     - check-floorplan, sign-off goals
+   * - Static IR drop, VDD / VSS
+     - <= 3% per rail
+     - 0.099% (1.19 mV) / 0.095% (1.14 mV)
+     - sign-off ir
+   * - Cells
+     - about 33,000 in the statement of work; 66,000 planned in the limits, at most 99,000 logic cells
+     - 59,795 synthesized from the patched RTL; the ECO netlist has 56,912 logic cells (buffers and ties aside) and 6,467 registers
+     - sign-off size
+   * - ECO: cells added, moved, nets rerouted
+     - at most 12, 0, 42 (the ECO's own goals)
+     - 8, 0, 31 (no cell removed or resized)
+     - sign-off frozen and goals
+   * - ECO: frozen ports, pins, pin order, outline, placement, clock tree
+     - unchanged against release 1.0
+     - unchanged; the FREEZE flop is a new sink of an existing leaf
+     - sign-off frozen
+   * - Density of Activ and Metal1 to TopMetal1
+     - the kit's density rules
+     - met, with fill in the GDS (global Metal2 36.5%, Activ 36.0% against 35%, an own count on the release GDS of run 11)
+     - sign-off drc, density configuration (run 14)
+   * - Density of TopMetal2
+     - the kit's rule TM2.c, 25% over the die
+     - 0%: TopMetal2 is left to the chip grid; pending, reason starting with 'tool:'
+     - sign-off drc, density configuration (run 14)
+
+The power at the bench's sustained workload (typical corner, activity
+from the RTL bench without cell delays) is 90.8 mW in mode W (``clk_w`` at
+7.142 ns), of which 19.2 mW is in the clock tree and 15.0 mW in the
+macros, and 69.4 mW in mode N (``clk_n`` at 9.523 ns), of which 14.5 mW is
+in the clock tree and 11.6 mW in the macros. Mode W is measured by the
+sign-off configuration of the ECO, mode N by a second configuration
+(``signoff/triangulum_eco_freeze_power_n.toml``) that runs the sign-off
+command's power and drop checks on the same layout, on the workload run
+in mode N from the end of the alarm hold after the mode change. Mode
+shift was not measured.
+
+Release 1.0
+===========
+
+Changes
+-------
+
+Release 1.0 is the block of commit 6d50774, signed off by run 10 (Run 10:
+release 1.0). Since the first full pass (run 6) the MAC pass has no equal
+registers and its valid pipeline is a packed vector, so the rtl check
+compares it register by register. The handover bench starts each source
+clock with a whole phase, the bench has a scan-capture run of the ring,
+and the clock check runs at both corners in every mode. The hand-off
+views, the integration notes and the handover results are new.
+
+Record
+------
+
+One ``make signoff`` from a clean checkout gave SIGNOFF PASS (30 checks,
+with the lock, the die-area goal and the record of run 8 compared), and
+every own check and the read-back of the hand-off views passed. On the
+same layout (run 9) the sign-off command with its release bars
+(``--release``) also gave SIGNOFF PASS. ``signoff/pending`` was empty, so
+nothing stood open with a figure. The limits that still stand are listed
+in the top-level document (Triangulum-ICS, section Status).
