@@ -22,6 +22,7 @@ MODES          := func_w func_n shift
 
 include flow/config.mk
 include tools/tools.mk
+include tools/activity.mk
 
 # A derivative level adds its own settings over those of the block. Its
 # file is part of every stage's inputs.
@@ -350,6 +351,60 @@ xcheck-bad: final
 	grep -q "^output can_valid: FAIL" $(XCHECK_DIR)/can_valid.log && echo "xcheck-bad: the fault was found"
 
 # ----------------------------------------------------------------------------
+# Power and supply drop in shift
+# ----------------------------------------------------------------------------
+# The bench of the sign-off command cannot shift, because the RTL has no
+# chains. The shift of every chain on the final netlist gives the activity
+# instead, and the layout tool prices it at the typical corner on extracted
+# wires. The drop limit is the block's share of the supply.
+POWER_SHIFT_DIR      := $(BUILD)/power_shift
+POWER_SHIFT_ACTIVITY ?= $(POWER_SHIFT_DIR)/shift.saif
+POWER_SHIFT_SCOPE    := scan_shift_tb/dut
+POWER_SHIFT_MAX_MW   ?=
+DROP_SHIFT_MAX_PCT   ?= 1
+LIB_TYP              := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP       := $(foreach m,$(MACRO_MASTERS),$(call kit_view,lib/$(m)_typ_1p20V_25C.lib,sg13g2_sram))
+SUPPLY_TYP           := 1.20
+
+export POWER_SHIFT_DIR POWER_SHIFT_ACTIVITY POWER_SHIFT_SCOPE POWER_SHIFT_MAX_MW DROP_SHIFT_MAX_PCT
+export LIB_TYP MACRO_LIBS_TYP SUPPLY_TYP
+
+.PHONY: power-shift power-shift-activity power-shift-run power-shift-bad
+
+power-shift-activity: final
+	python3 scripts/scan_shift.py $(GATE_ARGS) --out $(POWER_SHIFT_DIR)/shift \
+	    --activity $(POWER_SHIFT_ACTIVITY) --activity-args "$(GATE_ACTIVITY_ARGS)"
+
+power-shift: power-shift-activity
+	@$(MAKE) --no-print-directory power-shift-run
+
+power-shift-run:
+	@mkdir -p $(POWER_SHIFT_DIR)
+	@log=$(POWER_SHIFT_DIR)/power_shift.log; \
+	$(call layout_run,scripts/power_shift.tcl,$$log); status=$$?; \
+	grep -E "^(PASS|FAIL) |^power-shift: " $$log; \
+	test $$status -eq 0
+
+# A missing activity file and a drop limit below the measured drop must
+# each fail.
+power-shift-bad:
+	@mkdir -p $(POWER_SHIFT_DIR)/bad
+	@$(MAKE) --no-print-directory power-shift-run POWER_SHIFT_ACTIVITY=$(POWER_SHIFT_DIR)/bad/none.saif \
+	    POWER_SHIFT_DIR=$(POWER_SHIFT_DIR)/bad/missing > $(POWER_SHIFT_DIR)/bad/missing.log 2>&1 && \
+	    { echo "power-shift-bad: the run without activity passed"; exit 1; }; \
+	grep -qE "no activity file" $(POWER_SHIFT_DIR)/bad/missing/power_shift.log || \
+	    { echo "power-shift-bad: no finding on the missing activity"; exit 1; }; \
+	$(MAKE) --no-print-directory power-shift-run DROP_SHIFT_MAX_PCT=0.01 POWER_SHIFT_ACTIVITY=$(POWER_SHIFT_ACTIVITY) \
+	    POWER_SHIFT_DIR=$(POWER_SHIFT_DIR)/bad/limit > $(POWER_SHIFT_DIR)/bad/limit.log 2>&1 && \
+	    { echo "power-shift-bad: the drop over its limit passed"; exit 1; }; \
+	grep -E "^FAIL " $(POWER_SHIFT_DIR)/bad/limit.log; \
+	for net in VDD VSS; do \
+	    grep -qE "^FAIL drop +$$net " $(POWER_SHIFT_DIR)/bad/limit.log || \
+	        { echo "power-shift-bad: no drop failure on $$net"; exit 1; }; \
+	done; \
+	echo "power-shift-bad: both faults were found"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 VIEWS_DIR    := $(BUILD)/views
@@ -645,14 +700,16 @@ eco-checks: eco-layout
 	test $$failed -eq 0
 
 # The derivative is built from synthesis to GDS in its own folder and judged
-# under its own configuration, its density configuration and its mode-N
-# power configuration, and by the own checks on its layout.
-TWO_LANE_SIGNOFF_DIR    := $(BUILD)/signoff/triangulum_two_lane
-TWO_LANE_DENSITY_CONFIG := signoff/triangulum_two_lane_density.toml
-TWO_LANE_DENSITY_DIR    := $(BUILD)/signoff/triangulum_two_lane_density
-TWO_LANE_POWER_N_CONFIG := signoff/triangulum_two_lane_power_n.toml
-TWO_LANE_POWER_N_DIR    := $(BUILD)/signoff/triangulum_two_lane_power_n
-TWO_LANE_OWN_CHECKS     := $(OWN_CHECKS)
+# under its own configuration, its density configuration and its power
+# configurations of modes N and shift, and by the own checks on its layout.
+TWO_LANE_SIGNOFF_DIR        := $(BUILD)/signoff/triangulum_two_lane
+TWO_LANE_DENSITY_CONFIG     := signoff/triangulum_two_lane_density.toml
+TWO_LANE_DENSITY_DIR        := $(BUILD)/signoff/triangulum_two_lane_density
+TWO_LANE_POWER_N_CONFIG     := signoff/triangulum_two_lane_power_n.toml
+TWO_LANE_POWER_N_DIR        := $(BUILD)/signoff/triangulum_two_lane_power_n
+TWO_LANE_POWER_SHIFT_CONFIG := signoff/triangulum_two_lane_power_shift.toml
+TWO_LANE_POWER_SHIFT_DIR    := $(BUILD)/signoff/triangulum_two_lane_power_shift
+TWO_LANE_OWN_CHECKS         := $(OWN_CHECKS) power-shift
 
 signoff-two-lane: two-lane-final
 	@failed=0; \
@@ -661,6 +718,8 @@ signoff-two-lane: two-lane-final
 	signoff run $(TWO_LANE_DENSITY_CONFIG) -j $(THREADS) --only drc --out $(TWO_LANE_DENSITY_DIR) || failed=$$((failed + 1)); \
 	echo "==== power in mode N"; \
 	signoff run $(TWO_LANE_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(TWO_LANE_POWER_N_DIR) || failed=$$((failed + 1)); \
+	echo "==== power in mode shift"; \
+	signoff run $(TWO_LANE_POWER_SHIFT_CONFIG) -j $(THREADS) --only power,ir --out $(TWO_LANE_POWER_SHIFT_DIR) || failed=$$((failed + 1)); \
 	for check in $(TWO_LANE_OWN_CHECKS); do \
 	    echo "==== $$check (two-lane derivative)"; \
 	    $(MAKE) --no-print-directory two-lane-$$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \

@@ -12,6 +12,9 @@ from pathlib import Path
 ROOT  = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
 
+# Shift period of the bench, in ps
+BENCH_PERIOD = 40000
+
 
 # ----------------------------------------------------------------------------
 # Liberty
@@ -458,9 +461,25 @@ def simulate(arguments, netlist_path, chains, out):
     command = (shlex.split(arguments.simulator) + ["--top", "scan_shift_tb", str(BENCH),
                str(netlist_path.resolve())] + [str(Path(model).resolve()) for model in arguments.models.split()]
                + plusargs)
+
+    # The bench shifts an alternating run and then a random run, each 16
+    # bits longer than the longest chain. Activity is counted from the edge
+    # after which every chain holds random bits alone, to the end of the run.
+    # An activity file of an earlier run is removed first, so that a run that
+    # writes none leaves none behind.
+    if arguments.activity:
+        activity = Path(arguments.activity).resolve()
+        activity.unlink(missing_ok=True)
+        longest = max(len(chain.flops) for chain in chains)
+        start = (2 * longest + 16 + 2) * BENCH_PERIOD
+        command += shlex.split(arguments.activity_args.format(file=activity, from_ps=start))
+        print(f"scan-shift: activity from {start / 1000:.0f} ns into {arguments.activity}")
     (out / "command.txt").write_text(shlex.join(command) + "\n")
     with open(out / "simulation.log", "w") as log:
         status = subprocess.run(command, cwd=out, stdout=log, stderr=subprocess.STDOUT).returncode
+    if arguments.activity and not activity.is_file():
+        print(f"scan-shift: the simulator wrote no activity into {arguments.activity}")
+        status = status or 1
     results = {}
     for line in (out / "simulation.log").read_text().splitlines():
         match = re.match(r"chain (\d+): (PASS|FAIL) (.*)", line)
@@ -485,7 +504,12 @@ def main():
     parser.add_argument("--break", dest="fault", choices=["swap", "reset"],
                         help="check a copy of the netlist with this fault in one chain")
     parser.add_argument("--break-chain", type=int, default=3)
+    parser.add_argument("--activity", help="write the switching activity of the shift to this file")
+    parser.add_argument("--activity-args", default="",
+                        help="simulator options that write it, with {file} and {from_ps}")
     arguments = parser.parse_args()
+    if arguments.activity and not arguments.activity_args:
+        parser.error("--activity needs --activity-args")
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
