@@ -71,7 +71,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place timing cts route final early check-floorplan check-floorplan-bad \
-        equivalence equivalence-run equivalence-final picture picture-routed signoff-checks ci clean
+        equivalence equivalence-run equivalence-final picture picture-routed signoff-checks ci ci-group clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -610,6 +610,147 @@ two-lane-%: two-lane-source
 	$(MAKE) --no-print-directory $* $(TWO_LANE_VARS)
 
 # ----------------------------------------------------------------------------
+# Gain alarm ECO of the two-lane derivative
+# ----------------------------------------------------------------------------
+# From release 1.3 the derivative holds gain_alarm while fewer than 8 passes
+# have updated since an init in which FREEZE was set. The change is a patch
+# over the derivative's sources, applied after its two patches to a copy of
+# its own, so that the derivative's copy stays as it is.
+ALARM_DIR    := $(BUILD)/alarm
+ALARM_SRC    := $(ALARM_DIR)/src
+ALARM_PATCH  := eco/gain_alarm.patch
+ALARM_CONFIG := signoff/triangulum_two_lane_eco_alarm.toml
+
+.PHONY: alarm-source alarm-model alarm-unit alarm-signoff-checks
+
+alarm-source:
+	rm -rf $(ALARM_SRC)
+	mkdir -p $(ALARM_SRC)
+	cp -r $(ECO_SOURCES) $(ALARM_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ALARM_SRC) < $(ECO_PATCH) > $(ALARM_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ALARM_SRC) < $(TWO_LANE_PATCH) >> $(ALARM_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ALARM_SRC) < $(ALARM_PATCH) >> $(ALARM_DIR)/patch.log
+	python3 $(ALARM_SRC)/model/gen_cases.py --lanes 2 --out $(ALARM_SRC)/tests/cases/two_lane > $(ALARM_DIR)/cases.log
+	python3 scripts/relocate_design.py --prefix $(ALARM_SRC) $(ALARM_SRC)/design.json $(ALARM_DIR)/design.json
+
+# Checks of the patched model, the cases of the alarm included
+alarm-model: alarm-source
+	python3 $(ALARM_SRC)/model/test_model.py > $(ALARM_DIR)/model.log 2>&1 || { grep -E "^FAIL" $(ALARM_DIR)/model.log; exit 1; }
+	tail -1 $(ALARM_DIR)/model.log
+
+# Unit tests of the pass, the core and the top, and of FREEZE sampling with
+# one and two lanes, on the patched copy
+alarm-unit: alarm-source
+	OUT=$(abspath $(ALARM_DIR))/unit/mac_pass sh $(ALARM_SRC)/tests/unit/mac_pass/run.sh > $(ALARM_DIR)/unit_mac_pass.log 2>&1 || \
+	    { tail -5 $(ALARM_DIR)/unit_mac_pass.log; exit 1; }
+	grep -E "^mac_pass: " $(ALARM_DIR)/unit_mac_pass.log
+	mkdir -p $(ALARM_DIR)/unit/core
+	$(MAKE) --no-print-directory -C $(ALARM_SRC)/tests/unit/core ROOT=$(CURDIR) \
+	    BUILD=$(abspath $(ALARM_DIR))/unit/core lint model verilator
+	bash $(ALARM_SRC)/tests/unit/top/run_verilator.sh > $(ALARM_DIR)/unit_top.log 2>&1 || \
+	    { tail -5 $(ALARM_DIR)/unit_top.log; exit 1; }
+	grep -E "^top: " $(ALARM_DIR)/unit_top.log | tail -1
+	for lanes in 1 2; do \
+	    $(MAKE) --no-print-directory -C $(ALARM_SRC)/tests/unit/freeze ROOT=$(CURDIR) LANES=$$lanes \
+	        BUILD=$(abspath $(ALARM_DIR))/unit/freeze_lanes$$lanes > $(ALARM_DIR)/unit_freeze_lanes$$lanes.log 2>&1 || \
+	        { tail -5 $(ALARM_DIR)/unit_freeze_lanes$$lanes.log; exit 1; }; \
+	    grep -E "^freeze: " $(ALARM_DIR)/unit_freeze_lanes$$lanes.log | tail -1; \
+	done
+
+# The patches must still apply, and the patched bench pass.
+alarm-signoff-checks: alarm-source
+	signoff run $(ALARM_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-alarm-checks
+
+# ----------------------------------------------------------------------------
+# ECO: gain alarm while frozen, on the spare cells of the derivative
+# ----------------------------------------------------------------------------
+# The change is wired from the spare cells of the derivative's final
+# database, on its metal layers alone, and routed again where pins changed.
+# Its steps read the derivative's layout settings.
+ALARM_FINAL_DIR := $(ALARM_DIR)/final
+ALARM_START     := $(TWO_LANE_DIR)/flow/final/$(TOP).odb
+ALARM_LEVEL     := LANES=2 LEVEL_MK=flow/two_lane.mk
+
+.PHONY: alarm-synth alarm-layout alarm-layout-run alarm-equivalence
+
+# The patched copy is synthesized as the derivative was, for the sign-off
+# command's equivalence with the resynthesized RTL.
+alarm-synth: alarm-source
+	$(MAKE) --no-print-directory synth $(ALARM_LEVEL) DESIGN_JSON=$(ALARM_DIR)/design.json \
+	    SYNTH_DIR=$(ALARM_DIR)/synth STAMP_DIR=$(ALARM_DIR)/stamps
+
+$(ALARM_START):
+	$(MAKE) --no-print-directory two-lane-final
+
+alarm-layout: $(ALARM_START)
+	$(MAKE) --no-print-directory alarm-layout-run $(ALARM_LEVEL)
+
+alarm-layout-run:
+	$(call stage,alarm-layout,$(ALARM_START) $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/eco_alarm.tcl tools/tools.mk,,$(ALARM_FINAL_DIR)/$(TOP).odb,\
+	    mkdir -p $(ALARM_FINAL_DIR) && \
+	    FLOW_DIR=$(ALARM_DIR) ECO_START=$(ALARM_START) ECO_FINAL_DIR=$(ALARM_FINAL_DIR) FLOW_SDC=constraints/func_w.sdc \
+	    $(call layout_run,flow/eco_alarm.tcl,$(ALARM_DIR)/eco.log) && \
+	    grep -E "^eco: " $(ALARM_DIR)/eco.log)
+	$(call stage,alarm-gds,$(ALARM_FINAL_DIR)/$(TOP).def flow/gds.py $(FLOW_CONFIG),,$(ALARM_FINAL_DIR)/$(TOP).gds,\
+	    klayout -zz -r flow/gds.py \
+	        -rd def_file=$(ALARM_FINAL_DIR)/$(TOP).def -rd gds_file=$(ALARM_FINAL_DIR)/$(TOP).gds \
+	        -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	        -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	        -rd metal_fill_space=$(GDS_METAL_FILL_SPACE) \
+	        > $(ALARM_DIR)/gds.log 2>&1 && \
+	    grep -E "^gds: " $(ALARM_DIR)/gds.log)
+
+# The ECO netlist against the patched RTL. Its names are the derivative's,
+# so the hints come from the derivative's synthesis.
+ALARM_EQ_DIR := $(ALARM_DIR)/equivalence
+
+alarm-equivalence: alarm-layout alarm-source
+	mkdir -p $(ALARM_EQ_DIR)/netlist
+	cp $(ALARM_FINAL_DIR)/$(TOP).v $(ALARM_EQ_DIR)/netlist/placed.v
+	$(MAKE) --no-print-directory equivalence-run $(ALARM_LEVEL) DESIGN_JSON=$(ALARM_DIR)/design.json \
+	    SYNTH_DIR=$(TWO_LANE_DIR)/synth FLOW_DIR=$(ALARM_EQ_DIR)/netlist EQ_DIR=$(ALARM_EQ_DIR)
+
+# The ECO layout is judged by the sign-off command under its own
+# configuration and its density configuration, and by the own checks. The
+# checks read the ECO layout where their folders point below build/alarm,
+# the floorplan check beside the derivative's floorplan and with the spares
+# that the ECO used.
+ALARM_SIGNOFF_DIR     := $(BUILD)/signoff/triangulum_two_lane_eco_alarm
+ALARM_DENSITY_CONFIG  := signoff/triangulum_two_lane_eco_alarm_density.toml
+ALARM_DENSITY_DIR     := $(BUILD)/signoff/triangulum_two_lane_eco_alarm_density
+ALARM_OWN_CHECKS      := check-floorplan scan-shift xcheck clock-check handover worst-paths views
+ALARM_CHECK_VARS      := $(ALARM_LEVEL) FLOW_DIR=$(ALARM_DIR) SYNTH_DIR=$(TWO_LANE_DIR)/synth \
+                         DESIGN_JSON=$(ALARM_DIR)/design.json SIGNOFF_CONFIG=$(ALARM_CONFIG) \
+                         SCAN_DIR=$(ALARM_DIR)/scan XCHECK_DIR=$(ALARM_DIR)/xcheck \
+                         CLOCK_CHECK_DIR=$(ALARM_DIR)/clock_check HANDOVER_DIR=$(ALARM_DIR)/handover \
+                         WORST_PATHS_DIR=$(ALARM_DIR)/worst_paths VIEWS_DIR=$(ALARM_DIR)/views \
+                         SPARE_USED_FILE=$(ALARM_FINAL_DIR)/spares_used.txt
+
+.PHONY: signoff-alarm alarm-checks
+
+signoff-alarm: alarm-layout alarm-synth
+	@failed=0; \
+	echo "==== alarm-equivalence"; \
+	$(MAKE) --no-print-directory alarm-equivalence || { failed=$$((failed + 1)); echo "==== alarm-equivalence failed"; }; \
+	signoff run $(ALARM_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ALARM_SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	echo "==== density"; \
+	signoff run $(ALARM_DENSITY_CONFIG) -j $(THREADS) --only drc --out $(ALARM_DENSITY_DIR) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory alarm-checks || failed=$$((failed + 1)); \
+	echo "signoff-alarm: $$failed steps failed"; \
+	test $$failed -eq 0
+
+alarm-checks: alarm-layout
+	@cp $(TWO_LANE_DIR)/flow/floorplan.def $(ALARM_DIR)/floorplan.def
+	@failed=0; \
+	for check in $(ALARM_OWN_CHECKS); do \
+	    echo "==== $$check (gain alarm ECO layout)"; \
+	    $(MAKE) --no-print-directory -o final -o place -o $(ALARM_FINAL_DIR)/$(TOP).odb -o $(ALARM_FINAL_DIR)/$(TOP).gds \
+	        $$check $(ALARM_CHECK_VARS) || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	done; \
+	echo "alarm-checks: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Release 1.0 is built to GDS and judged by the sign-off command and the
@@ -648,19 +789,24 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
 
 .PHONY: signoff signoff-release signoff-eco signoff-two-lane eco-checks eco-signoff-checks eco-unit
 
-# The derivative shares no file with the other two parts, so it runs beside
-# them, with its log printed at the end.
+# The derivative and its ECO share no file with release 1.0 and its ECO, so
+# they run beside them, the ECO after its base, with their log printed at
+# the end.
 signoff:
 	@mkdir -p $(BUILD)
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-two-lane > $(BUILD)/signoff_two_lane.log 2>&1 & \
+	( status=0; \
+	  $(MAKE) --no-print-directory signoff-two-lane || status=$$((status + 1)); \
+	  echo "==== gain alarm ECO of the derivative"; \
+	  $(MAKE) --no-print-directory signoff-alarm || status=$$((status + 1)); \
+	  exit $$status ) > $(BUILD)/signoff_two_lane.log 2>&1 & \
 	two_lane=$$!; \
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
-	wait $$two_lane || failed=$$((failed + 1)); \
+	wait $$two_lane; failed=$$((failed + $$?)); \
 	echo "==== two-lane derivative"; \
 	cat $(BUILD)/signoff_two_lane.log; \
-	echo "signoff: $$failed of 3 levels failed"; \
+	echo "signoff: $$failed of 4 layouts failed"; \
 	test $$failed -eq 0
 
 signoff-release: final
@@ -747,9 +893,13 @@ pin-table: $(FINAL_DIR)/$(TOP).def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-checks eco-signoff-checks eco-unit synth floorplan place timing equivalence early check-floorplan check-floorplan-bad \
-            two-lane-signoff-checks two-lane-unit two-lane-model two-lane-synth two-lane-place two-lane-timing \
-            two-lane-early two-lane-check-floorplan two-lane-check-floorplan-bad
+# The block with its ECO and the derivative with its ECO share no build
+# folder, so their steps run in two groups side by side.
+CI_BLOCK_STEPS      := signoff-checks eco-signoff-checks eco-unit synth floorplan place timing equivalence early \
+                       check-floorplan check-floorplan-bad
+CI_DERIVATIVE_STEPS := two-lane-signoff-checks two-lane-unit two-lane-model two-lane-synth two-lane-place \
+                       two-lane-timing two-lane-early two-lane-check-floorplan two-lane-check-floorplan-bad \
+                       alarm-signoff-checks alarm-unit
 
 # The ECO's patch must still apply, and the patched bench pass.
 eco-signoff-checks: eco-source
@@ -759,15 +909,29 @@ eco-signoff-checks: eco-source
 eco-unit: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SRC)/tests/unit/freeze ROOT=$(CURDIR)
 
-ci:
+# Each group stops at its first failure and ends with its count line.
+CI_STEPS ?=
+
+ci-group:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$step failed"; break; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci-group: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_DERIVATIVE_STEPS)" > $(BUILD)/ci_derivative.log 2>&1 & \
+	derivative=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_BLOCK_STEPS)"; block=$$?; \
+	wait $$derivative; derivative_status=$$?; \
+	echo "==== derivative"; \
+	cat $(BUILD)/ci_derivative.log; \
+	echo "ci: block $$( [ $$block -eq 0 ] && echo passed || echo failed ), derivative $$( [ $$derivative_status -eq 0 ] && echo passed || echo failed )"; \
+	test $$block -eq 0 -a $$derivative_status -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(STAMP_DIR) $(EARLY_DIR)
