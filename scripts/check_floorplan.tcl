@@ -832,6 +832,17 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
         }
         return ""
     }
+    # Spares that an ECO has wired into the logic, listed in SPARE_USED_FILE,
+    # are left out of the wiring check.
+    set used {}
+    if {[info exists ::env(SPARE_USED_FILE)] && $::env(SPARE_USED_FILE) ne ""} {
+        if {![file exists $::env(SPARE_USED_FILE)]} {
+            error "check_floorplan: no list of used spares at $::env(SPARE_USED_FILE)"
+        }
+        set list_file [open $::env(SPARE_USED_FILE)]
+        set used [regexp -all -inline {\S+} [read $list_file]]
+        close $list_file
+    }
     set wiring_faults {}
     if {$reference eq ""} {
         lappend wiring_faults "no register matches $::env(SPARE_REFERENCE)"
@@ -842,7 +853,7 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
     dict for {island insts} $islands {
         foreach inst $insts {
             set master [[$inst getMaster] getName]
-            if {$master eq $spare_tie} continue
+            if {$master eq $spare_tie || [$inst getName] in $used} continue
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 set pin [$mterm getName]
@@ -867,7 +878,7 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
         }
     }
     verdict spare_wiring [expr {[llength $wiring_faults] == 0}] \
-        "gate inputs on tie cells, outputs unloaded, flops on the core clock and reset with D tied[expr {[llength $wiring_faults] ? ", faults: [join [lrange $wiring_faults 0 4] {, }]" : ""}]"
+        "[llength $used] spares used by an ECO, the others with gate inputs on tie cells, outputs unloaded, flops on the core clock and reset with D tied[expr {[llength $wiring_faults] ? ", faults: [join [lrange $wiring_faults 0 4] {, }]" : ""}]"
 }
 
 puts [expr {$failures ? "check_floorplan: $failures checks failed" : "check_floorplan: all checks passed"}]
