@@ -118,7 +118,9 @@ proc connect {inst pin net} {
     $net setDoNotTouch $held
     $inst setDoNotTouch $inst_held
     lappend touched_nets $net
+    lappend ::connections [list $net $inst $pin]
 }
+set connections {}
 
 proc add_net {name} {
     odb::dbNet_create [ord::get_db_block] $name
@@ -288,11 +290,12 @@ proc register {name point} {
 # ----------------------------------------------------------------------------
 # Registers of the change
 # ----------------------------------------------------------------------------
-# update_count[2:0], adapted and freeze_seen of the patched alarm control
+# update_count[3:0], adapted and freeze_seen of the patched alarm control
 set pass_point [centre_of_drivers [list $pass_end $updated] {}]
 set count_0 [register count_0 $pass_point]
 set count_1 [register count_1 $pass_point]
 set count_2 [register count_2 $pass_point]
+set count_3 [register count_3 $pass_point]
 set adapted [register adapted $pass_point]
 set mark    [register mark [centre_of_drivers [list $freeze] {}]]
 dict set signals freeze   $freeze
@@ -335,9 +338,13 @@ gate and  carry_2        [list [net_of carry_1] [net_of count_1]]
 gate xor  count_2_sum    [list [net_of count_2] [net_of carry_2]]
 gate and  count_2_next   [list [net_of counting] [net_of count_2_sum]]
 
-# Full flag at the eighth, and the mark of FREEZE since the init
 gate and  carry_3        [list [net_of carry_2] [net_of count_2]]
-gate or   adapted_sum    [list [net_of adapted] [net_of carry_3]]
+gate xor  count_3_sum    [list [net_of count_3] [net_of carry_3]]
+gate and  count_3_next   [list [net_of counting] [net_of count_3_sum]]
+
+# Full flag at the sixteenth, and the mark of FREEZE since the init
+gate and  carry_4        [list [net_of carry_3] [net_of count_3]]
+gate or   adapted_sum    [list [net_of adapted] [net_of carry_4]]
 gate and  adapted_next   [list [net_of running] [net_of adapted_sum]]
 gate or   frozen         [list [net_of mark] [net_of freeze_copy]]
 gate and  mark_next      [list [net_of running] [net_of frozen]]
@@ -349,6 +356,7 @@ gate and  alarm_next_eco_n [list [net_of alarm_next_n] [net_of unadapted_n]] [li
 connect $count_0 D [net_of count_0_next]
 connect $count_1 D [net_of count_1_next]
 connect $count_2 D [net_of count_2_next]
+connect $count_3 D [net_of count_3_next]
 connect $adapted D [net_of adapted_next]
 connect $mark    D [net_of mark_next]
 connect $alarm_flop D [net_of alarm_next_eco_n]
@@ -357,7 +365,6 @@ connect $alarm_flop D [net_of alarm_next_eco_n]
 # Spare use
 # ----------------------------------------------------------------------------
 set islands [dict create]
-set farthest 0.0
 foreach inst $used_spares {
     regexp {^spare_(.+)_[a-z0-9]+_[0-9]+_[0-9]+$} [$inst getName] -> island
     dict incr islands $island
@@ -405,6 +412,23 @@ foreach net $touched_nets {
     }
 }
 puts [format "eco: longest rerouted net %s, %.1f um" $longest_name $longest]
+
+# Farthest new connection, from the driver of its net to the pin connected
+set farthest 0.0
+set farthest_text ""
+foreach connection $connections {
+    lassign $connection net inst pin
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] eq $inst} continue
+    lassign [center [$driver getInst]] x1 y1
+    lassign [center $inst] x2 y2
+    set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}]
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_text "[plain [[$driver getInst] getName]] to [plain [$inst getName]]/$pin"
+    }
+}
+puts [format "eco: farthest new connection %.1f um, %s" $farthest $farthest_text]
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -20,7 +20,7 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 reason = "a metal-only ECO: spare gates and flops of the base are rewired, the changed nets routed again and the metal fill made again"
 
 # Targets of the ECO, set from its own count before routing: no cell added,
-# removed, resized or moved; the 59 nets whose pins change and as many
+# removed, resized or moved; the 67 nets whose pins change and as many
 # again that the router may move aside.
 [[goal]]
 figure = "cells_added"
@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 118
+max = 134
 
 # Modes
 [[mode]]
