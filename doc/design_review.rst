@@ -352,12 +352,15 @@ below, numbered on from those of the block.
        bench's step also adapt less than four at the bench's step.
      - High
      - The count restarts in every cycle in which FREEZE reads 1, so
-       eight passes in a row must update after the last freeze. The
-       count holds for the step of the two-lane MU guidance; the
-       specification says that at a smaller step, or with many bins
-       limited by ``NMIN``, software must still hold the gain stage.
-       The derivation now says that eight passes constrain every
-       partition at least once (seven corrections), not twice.
+       the passes after the last freeze must adapt on their own. The
+       model then showed that eight passes counted from an init leave
+       ``PEAK`` at 0.65, because the first three update with a zero
+       gradient, so the count is 16 (0.83 from the init, 0.84 after a
+       clear). The count holds for the step of the two-lane MU
+       guidance; the specification says that at a smaller step, or with
+       many bins limited by ``NMIN``, software must still hold the gain
+       stage. The derivation no longer says that every partition is
+       constrained twice.
      - The bench's freeze cases against the patched model (FREEZE set
        after seven updated passes, then cleared); equivalence of the ECO
        netlist with the patched RTL.
@@ -404,7 +407,7 @@ below, numbered on from those of the block.
        patched model in the freeze cases, with a case whose ``PEAK``
        crosses ``MARGIN`` at the eighth pass.
    * - DR-21
-     - The change needs five flops and about nineteen two-input gates,
+     - The change needs six flops and about twenty-five two-input gates,
        more than the control island of the register file and the alarm
        holds, and spare cells of the smallest drive cannot take a net of
        more than about 1.7 mm at the 0.3 pF limit.

@@ -191,15 +191,17 @@ resource, and their outcome.
        estimates have passed (for any MARGIN above 0), although nothing
        is cancelled, and system software must hold the gain stage
        meanwhile. On the two-lane derivative from release 1.3 it stays
-       high until FREEZE is cleared and 8 passes have updated
+       high until FREEZE is cleared and 16 passes in a row have updated
        (specification, Freeze, Gain alarm while frozen).
    * - On the two-lane derivative from release 1.3, a ring write of
-       CTRL that sets FREEZE after fewer than 8 passes have updated since
-       the init, or clears it before the eighth
+       CTRL that sets FREEZE after fewer than 16 passes have updated since
+       the init, or clears it before the 16th
      - ``gain_alarm`` is high from the second cycle after the write that
-       set FREEZE until 8 passes have updated; a pass counts when it
-       started with FREEZE clear, whatever a write in its last cycle.
-       After 8 updated passes FREEZE changes nothing in the alarm.
+       set FREEZE until 16 passes in a row have updated after the clear;
+       the count restarts at every FREEZE. A pass counts when it started
+       with FREEZE clear and ends before FREEZE reads 1, so a pass that
+       ends in the cycle of the write counts. After 16 updated passes
+       FREEZE changes nothing in the alarm.
    * - A ring write of CTRL that clears RUN and changes FREEZE
      - Both fields are written, and the block in flight is abandoned as
        for any clear of RUN. The passes after the next init follow the

@@ -456,7 +456,7 @@ by a metal-only ECO (see "Spare cells"). The alarm rules of the section
 "Gain alarm" still hold, and one case is added:
 
 * ``gain_alarm`` is high while FREEZE has been set since the last init
-  and fewer than ``ADAPT_PASSES`` = 8 passes in a row have updated since
+  and fewer than ``ADAPT_PASSES`` = 16 passes in a row have updated since
   FREEZE was last set.
 
 A pass has updated when it started with FREEZE clear, so it wrote its
@@ -465,28 +465,39 @@ its end (the cycle before the alarm compares the new ``PEAK``). The count
 is cleared in every cycle in which the core is not running (after
 ``rst_n``, from the clear of ``CTRL.RUN`` through the init), as the count
 of valid blocks is, and in every cycle in which ``CTRL.FREEZE`` reads 1.
-It stops at 8, and a full flag keeps that until the core stops. The mark
+It stops at 16, and a full flag keeps that until the core stops. The mark
 that FREEZE has been set is cleared while the core is not running, and is
 set in every running cycle in which ``CTRL.FREEZE`` reads 1. The added
 term is (FREEZE or mark) and not full, on the register values of the
 cycle, and ``gain_alarm`` stays a register. The alarm thus rises in the
 second cycle after a CTRL write that sets FREEZE, and at the end of the
-eighth updated pass the full flag and the new ``PEAK`` reach the alarm in
+sixteenth updated pass the full flag and the new ``PEAK`` reach the alarm in
 the same cycle, so the alarm cannot fall for one cycle on the old
 ``PEAK``.
 
 The count is taken from the two-lane convergence case of the bench at the
-step of the two-lane MU guidance (``MU`` = 4, ``NMIN`` = 8). Each updated
-pass of the derivative updates all 256 taps, and the gradient constraint
-follows the block number, so eight updated passes in a row constrain
-every partition at least once and subtract the corrections of seven of
-them. ``PEAK`` read 0.32 of its value at block 149 after the first pass
-that formed it from updated coefficients, 0.73 after the fifth, and 0.87
-after the eighth, after which it stays within 15%. A larger count would
-need one flop more for each doubling, and a smaller one leaves ``PEAK``
-below two thirds of its value. The count holds for that step. At a
+step of the two-lane MU guidance (``MU`` = 4, ``NMIN`` = 8), by the
+model. Each updated pass of the derivative updates all 256 taps, and the
+gradient constraint follows the block number, so every partition is
+constrained at least once in any four updated passes in a row. The first
+three passes after an init update with a zero gradient, because no error
+spectrum is formed yet, so ``PEAK`` reads 0 after them. The table gives
+``PEAK`` against its value at block 149, counted from the init and from
+block 3, as after a clear of FREEZE long after the init.
+
+============================== ============ ============ ============
+Counted from                   1st pass     8th pass     16th pass
+============================== ============ ============ ============
+The init (block 0)             0.00         0.65         0.83
+Block 3                        0.32         0.87         0.84
+============================== ============ ============ ============
+
+From the 16th pass on, ``PEAK`` stays between 0.75 and 1.00 of that
+value. Eight passes leave it at 0.65 when they are counted from the init,
+so the count is 16, which needs four count bits. A larger count would need
+one flop more for each doubling. The count holds for that step. At a
 smaller ``MU``, or where the step of many bins is limited by ``NMIN``,
-eight passes adapt less, and software that freezes soon after an init at
+sixteen passes adapt less, and software that freezes soon after an init at
 such a setting must still hold the gain stage itself.
 
 The count restarts at every FREEZE, so that the passes after a freeze
@@ -494,7 +505,7 @@ must adapt on their own: a path that changed while the block was frozen
 is learnt again before the alarm may fall. The mark keeps the alarm high
 after FREEZE is cleared until the count is reached. Without FREEZE the
 alarm rules are those of release 1.0, so a block that is never frozen
-sees no change. Once eight passes in a row have updated, FREEZE no longer
+sees no change. Once 16 passes in a row have updated, FREEZE no longer
 raises the alarm, because the full flag is cleared only when the core
 stops, and the monitor is again blind while FREEZE is set, as before.
 
@@ -502,7 +513,7 @@ The change is made on the layout of the two-lane derivative with spare
 cells, which release 1.3 signs off first under the derivative's own
 configuration. The ECO is then a script on that layout's final database,
 and the RTL, model and testbench change is a patch in eco/ applied to a
-copy. The five registers (three count bits, the full flag and the mark)
+copy. The six registers (four count bits, the full flag and the mark)
 are spare flops, and the logic between them takes spare gates. Their
 inputs are register outputs of the base netlist: ``CTRL.RUN``, ``CTRL.FREEZE``,
 the sequencer's state and its registered pass end, the pass's update
@@ -515,14 +526,14 @@ Event                                        Outcome
 ============================================ ===================================================
 Init that ends with FREEZE set               Count held at 0 and mark set from the second
                                              running cycle, so ``gain_alarm`` stays high from the
-                                             clear of RUN until FREEZE is cleared and 8 passes
+                                             clear of RUN until FREEZE is cleared and 16 passes
                                              in a row have updated
-FREEZE set after 1 to 7 updated passes       ``gain_alarm`` is high from the second cycle after
+FREEZE set after 1 to 15 updated passes      ``gain_alarm`` is high from the second cycle after
                                              the write; the count restarts, and the case ends
-                                             at the eighth updated pass after the clear
-FREEZE cleared before 8 updated passes       The alarm stays high; the passes after the clear
-                                             update and count, and the case ends at the eighth
-FREEZE set after 8 updated passes            No change: the rules of release 1.0
+                                             at the 16th updated pass after the clear
+FREEZE cleared before 16 updated passes      The alarm stays high; the passes after the clear
+                                             update and count, and the case ends at the 16th
+FREEZE set after 16 updated passes           No change: the rules of release 1.0
 Pass that ends in the cycle of a FREEZE      The pass counts if it started with FREEZE clear,
 write                                        since FREEZE reads the new value a cycle later. A
                                              pass that ends while FREEZE reads 1 does not count,
