@@ -612,10 +612,11 @@ two-lane-%: two-lane-source
 # ----------------------------------------------------------------------------
 # Gain alarm ECO of the two-lane derivative
 # ----------------------------------------------------------------------------
-# From release 1.3 the derivative holds gain_alarm while fewer than 8 passes
-# have updated since an init in which FREEZE was set. The change is a patch
-# over the derivative's sources, applied after its two patches to a copy of
-# its own, so that the derivative's copy stays as it is.
+# From release 1.3 the derivative holds gain_alarm while FREEZE has been set
+# since the init and fewer than 16 passes in a row have updated since FREEZE
+# was last set. The change is a patch over the derivative's sources, applied
+# after its two patches to a copy of its own, so that the derivative's copy
+# stays as it is.
 ALARM_DIR    := $(BUILD)/alarm
 ALARM_SRC    := $(ALARM_DIR)/src
 ALARM_PATCH  := eco/gain_alarm.patch
@@ -732,10 +733,10 @@ signoff-alarm: alarm-layout alarm-synth
 	@failed=0; \
 	echo "==== alarm-equivalence"; \
 	$(MAKE) --no-print-directory alarm-equivalence || { failed=$$((failed + 1)); echo "==== alarm-equivalence failed"; }; \
+	$(call density_start,$(ALARM_DENSITY_CONFIG),$(ALARM_DENSITY_DIR)); \
 	signoff run $(ALARM_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ALARM_SIGNOFF_DIR) || failed=$$((failed + 1)); \
-	echo "==== density"; \
-	signoff run $(ALARM_DENSITY_CONFIG) -j $(THREADS) --only drc --out $(ALARM_DENSITY_DIR) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory alarm-checks || failed=$$((failed + 1)); \
+	$(call density_wait,$(ALARM_DENSITY_DIR)); \
 	echo "signoff-alarm: $$failed steps failed"; \
 	test $$failed -eq 0
 
@@ -758,10 +759,20 @@ alarm-checks: alarm-layout
 # database and judged in the same way under its own configuration, and the
 # hand-off views are written from the ECO layout (those of release 1.0 in
 # build/views, those of the ECO in build/eco/views). The kit's density rules
-# are judged on each filled GDS under a configuration of their own. Each
-# step runs, and the target fails if any of them failed.
+# and extra rules are judged on each filled GDS under a configuration of
+# their own. Each step runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, which
 # later runs are compared with.
+# The density configurations run the kit's whole deck, whose extra rules
+# take most of an hour on one core, so each starts in the background once
+# its GDS stands and is waited for at the end of its level.
+# $(call density_start,CONFIG,DIR) and $(call density_wait,DIR)
+density_start = mkdir -p $(dir $(2)); \
+	signoff run $(1) -j $(THREADS) --only drc --out $(2) > $(2).log 2>&1 & density_pid=$$!
+density_wait  = wait $$density_pid; density_status=$$?; \
+	echo "==== density"; cat $(1).log; \
+	test $$density_status -eq 0 || failed=$$((failed + 1))
+
 SIGNOFF_DIR     := $(BUILD)/signoff/triangulum
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/triangulum_eco_freeze
 ECO_CONFIG      := signoff/triangulum_eco_freeze.toml
@@ -811,26 +822,26 @@ signoff:
 
 signoff-release: final
 	@failed=0; \
+	$(call density_start,$(DENSITY_CONFIG),$(DENSITY_DIR)); \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
-	echo "==== density"; \
-	signoff run $(DENSITY_CONFIG) -j $(THREADS) --only drc --out $(DENSITY_DIR) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
 	done; \
+	$(call density_wait,$(DENSITY_DIR)); \
 	echo "signoff-release: $$failed steps failed"; \
 	test $$failed -eq 0
 
 signoff-eco: eco-layout eco-synth
 	@failed=0; \
+	$(call density_start,$(ECO_DENSITY_CONFIG),$(ECO_DENSITY_DIR)); \
 	echo "==== eco-equivalence"; \
 	$(MAKE) --no-print-directory eco-equivalence || { failed=$$((failed + 1)); echo "==== eco-equivalence failed"; }; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || failed=$$((failed + 1)); \
-	echo "==== density"; \
-	signoff run $(ECO_DENSITY_CONFIG) -j $(THREADS) --only drc --out $(ECO_DENSITY_DIR) || failed=$$((failed + 1)); \
 	echo "==== power in mode N"; \
 	signoff run $(ECO_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(ECO_POWER_N_DIR) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \
+	$(call density_wait,$(ECO_DENSITY_DIR)); \
 	echo "signoff-eco: $$failed steps failed"; \
 	test $$failed -eq 0
 
@@ -848,6 +859,8 @@ eco-checks: eco-layout
 # The derivative is built from synthesis to GDS in its own folder and judged
 # under its own configuration, its density configuration and its power
 # configurations of modes N and shift, and by the own checks on its layout.
+# The checks run on the source copy that the build made, since a new copy
+# would take the files away from the density run in the background.
 TWO_LANE_SIGNOFF_DIR        := $(BUILD)/signoff/triangulum_two_lane
 TWO_LANE_DENSITY_CONFIG     := signoff/triangulum_two_lane_density.toml
 TWO_LANE_DENSITY_DIR        := $(BUILD)/signoff/triangulum_two_lane_density
@@ -859,17 +872,17 @@ TWO_LANE_OWN_CHECKS         := $(OWN_CHECKS) power-shift
 
 signoff-two-lane: two-lane-final
 	@failed=0; \
+	$(call density_start,$(TWO_LANE_DENSITY_CONFIG),$(TWO_LANE_DENSITY_DIR)); \
 	signoff run $(TWO_LANE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(TWO_LANE_SIGNOFF_DIR) || failed=$$((failed + 1)); \
-	echo "==== density"; \
-	signoff run $(TWO_LANE_DENSITY_CONFIG) -j $(THREADS) --only drc --out $(TWO_LANE_DENSITY_DIR) || failed=$$((failed + 1)); \
 	echo "==== power in mode N"; \
 	signoff run $(TWO_LANE_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(TWO_LANE_POWER_N_DIR) || failed=$$((failed + 1)); \
 	echo "==== power in mode shift"; \
 	signoff run $(TWO_LANE_POWER_SHIFT_CONFIG) -j $(THREADS) --only power,ir --out $(TWO_LANE_POWER_SHIFT_DIR) || failed=$$((failed + 1)); \
 	for check in $(TWO_LANE_OWN_CHECKS); do \
 	    echo "==== $$check (two-lane derivative)"; \
-	    $(MAKE) --no-print-directory two-lane-$$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	    $(MAKE) --no-print-directory $$check $(TWO_LANE_VARS) || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
 	done; \
+	$(call density_wait,$(TWO_LANE_DENSITY_DIR)); \
 	echo "signoff-two-lane: $$failed steps failed"; \
 	test $$failed -eq 0
 

@@ -1,11 +1,13 @@
 # ============================================================================
-# triangulum_density.toml - the kit's density rules on the filled GDS
+# triangulum_density.toml - the kit's whole deck on the filled GDS
 # ============================================================================
-# Run with --only drc on the layout of release 1.0, on which the ECO of release 1.1 is made, the layout that triangulum.toml signs off. The block's
-# own configuration judges what the block owns; this one judges the kit's
-# density rules on the GDS with the fill that the flow draws. TopMetal2 is
-# left empty for the chip grid, so the die-level rule TM2.c stays open here
-# (signoff/pending); every other density rule must pass.
+# Run with --only drc on the layout of release 1.0, on which the ECO of
+# release 1.1 is made, the layout that triangulum.toml signs off. The
+# block's own configuration judges what the block owns; this one judges the
+# kit's density and extra rules on the GDS with the fill that the flow
+# draws. TopMetal2 is left empty for the chip grid, so the die-level rule
+# TM2.c stays open here (signoff/pending); every other rule of the deck must
+# pass.
 include = "signoff/triangulum.limits.toml"
 design = "design.json"
 patience = 3
@@ -43,8 +45,9 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
 # Decks
-# The extra rules are left out as in the block's configuration; the density
-# rules run after fill.
+# The extra rules run here, although the block's configuration leaves them
+# out for time, because the shipped GDS must meet the kit's whole deck and
+# IHP allows no waiver. Their longest part runs about an hour on one core.
 [decks]
-extra_rules = false
+extra_rules = true
 density = true
