@@ -12,12 +12,15 @@ gds = "build/alarm/final/triangulum.gds"
 
 # Frozen against the derivative's base layout with spares
 # The change rewires spare cells on the metal and via layers alone, so
-# every cell, fill cell included, stays as and where it is in the base.
+# every cell, fill cell included, stays as and where it is in the base. The
+# changed nets are routed again on Metal1 to Metal5 with Via1 to Via4,
+# which therefore change; TopVia1 and TopMetal1, which hold the supply
+# straps and no signal of the change, are held as they are.
 [frozen]
 start = "build/two_lane/flow/final/triangulum.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "a metal-only ECO: spare gates and flops of the base are rewired, the changed nets routed again and the metal fill made again"
+layers = ["TopVia1", "TopMetal1"]
+reason = "a metal-only ECO: spare gates and flops of the base are rewired on Metal1 to Metal5 and Via1 to Via4, the changed nets routed again and the metal fill made again"
 
 # Targets of the ECO, set from its own count before routing: no cell added,
 # removed, resized or moved; the 67 nets whose pins change and as many
