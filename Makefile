@@ -727,6 +727,16 @@ ALARM_CHECK_VARS      := $(ALARM_LEVEL) FLOW_DIR=$(ALARM_DIR) SYNTH_DIR=$(TWO_LA
                          WORST_PATHS_DIR=$(ALARM_DIR)/worst_paths VIEWS_DIR=$(ALARM_DIR)/views \
                          SPARE_USED_FILE=$(ALARM_FINAL_DIR)/spares_used.txt
 
+# The spare islands of the ECO layout, with the spares that the ECO used,
+# drawn by a Python that has the layout viewer's module
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: alarm-picture
+
+alarm-picture: alarm-layout
+	$(LAYOUT_PYTHON) scripts/spare_picture.py --def $(ALARM_FINAL_DIR)/$(TOP).def --lef $(SC_LEF) $(MACRO_LEFS) \
+	    --used $(ALARM_FINAL_DIR)/spares_used.txt --out runs/two_lane_eco_alarm_spares.png
+
 .PHONY: signoff-alarm alarm-checks
 
 signoff-alarm: alarm-layout alarm-synth
@@ -768,7 +778,7 @@ alarm-checks: alarm-layout
 # its GDS stands and is waited for at the end of its level.
 # $(call density_start,CONFIG,DIR) and $(call density_wait,DIR)
 density_start = mkdir -p $(dir $(2)); \
-	signoff run $(1) -j $(THREADS) --only drc --out $(2) > $(2).log 2>&1 & density_pid=$$!
+	signoff run $(1) -j 2 --only drc --out $(2) > $(2).log 2>&1 & density_pid=$$!
 density_wait  = wait $$density_pid; density_status=$$?; \
 	echo "==== density"; cat $(1).log; \
 	test $$density_status -eq 0 || failed=$$((failed + 1))
@@ -801,15 +811,18 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
 .PHONY: signoff signoff-release signoff-eco signoff-two-lane eco-checks eco-signoff-checks eco-unit
 
 # The derivative and its ECO share no file with release 1.0 and its ECO, so
-# they run beside them, the ECO after its base, with their log printed at
-# the end.
+# they run beside them, and the ECO beside its base once the base's final
+# database stands, with their logs printed at the end.
 signoff:
 	@mkdir -p $(BUILD)
 	@failed=0; \
 	( status=0; \
+	  $(MAKE) --no-print-directory two-lane-final || exit 1; \
+	  $(MAKE) --no-print-directory signoff-alarm > $(BUILD)/signoff_alarm.log 2>&1 & alarm=$$!; \
 	  $(MAKE) --no-print-directory signoff-two-lane || status=$$((status + 1)); \
+	  wait $$alarm || status=$$((status + 1)); \
 	  echo "==== gain alarm ECO of the derivative"; \
-	  $(MAKE) --no-print-directory signoff-alarm || status=$$((status + 1)); \
+	  cat $(BUILD)/signoff_alarm.log; \
 	  exit $$status ) > $(BUILD)/signoff_two_lane.log 2>&1 & \
 	two_lane=$$!; \
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
