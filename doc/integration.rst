@@ -490,3 +490,29 @@ Views read back             GDS of 335 cells and 41 layers with no shape on
 
 The MU that converges and the delays with which FREEZE takes effect
 depend on the lane count; the interface document gives both.
+
+From release 1.3 the derivative carries spare cells, and the hand-off
+layout is the alarm ECO on them (specification, sections Spare cells and
+Gain alarm while frozen). ``make alarm-layout`` writes it into
+``build/alarm/final``. The items below differ from release 1.2, measured
+in run 17 (commits 4fcd4bc to ba392de).
+
+=========================== ===================================================
+Item                        Two-lane derivative, release 1.3
+=========================== ===================================================
+Spare cells                 111 islands, 1,301 cells, 19,338 um2, 126 scan
+                            flops on ``clk_core``, the core reset and the
+                            chains; names ``spare_ISLAND_CELL_INDEX``
+Spares used by the ECO      32 in 12 islands, listed in
+                            ``build/alarm/final/spares_used.txt``
+clk_core insertion, slow    2.102 ns (W), 2.100 ns (N), skew 0.323 ns
+clk_core insertion, fast    0.904 ns (W), 0.903 ns (N), skew 0.147 ns
+Power, typical corner       115.0 mW in mode W
+Setup slack, sign-off       +0.377 ns (worst mode)
+Hold slack, sign-off        +0.076 ns (fast)
+=========================== ===================================================
+
+A later change of the block can take the remaining spares. Each spare
+gate has its inputs on a tie cell of its island and no load, and each
+spare flop is a scan flop on a leaf of the core tree, on the core reset
+and in a chain, so a change that uses one rewires its data input alone.

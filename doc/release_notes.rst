@@ -16,8 +16,7 @@ to the derivative and a metal-only ECO on it. Each release is a layout
 built by the code of one commit and judged by one ``make signoff`` from a
 clean checkout with an empty build folder.
 
-The releases are listed below. Figures that are not yet measured read
-(run 17).
+The releases are listed below.
 
 ======= ======================================== ========== ========= ====================================
 Release Layout                                   Commit     Run       Verdict
@@ -27,8 +26,8 @@ Release Layout                                   Commit     Run       Verdict
                                                                       PASS with density apart (run 14)
 1.2     ``triangulum_two_lane``, beside 1.0 and  d9bf064    16        SIGNOFF PASS for all three
         1.1
-1.3     ``triangulum_two_lane`` with spare       (run 17)   (run 17)  (run 17)
-        cells, and its ECO of the gain alarm
+1.3     ``triangulum_two_lane`` with spare       ba392de    17 (18)   Not signed off: run 18
+        cells, and its ECO of the gain alarm                           under way
 ======= ======================================== ========== ========= ====================================
 
 The integration notes, the pin table and the handover results give the
@@ -47,18 +46,23 @@ Changes
 Against release 1.2, release 1.3 changes the derivative alone. The block
 and the ECO layout of release 1.1 are unchanged.
 
-* The derivative carries spare cells in islands on a lattice of 200 um by
-  190 um, with a larger island at each control unit, placed with the
-  design and fixed there (specification, section Spare cells). The plan
-  on the layout of release 1.2 gives 95 lattice and 5 control islands of
-  1,170 cells with 115 flops, and every register within 148 um of an
-  island.
-* A metal-only ECO on the spare-cell layout holds ``gain_alarm`` high
-  while fewer than ``ADAPT_PASSES`` = 8 passes have updated since the
-  last init and FREEZE has been set at any time since that init
-  (specification, section Gain alarm while frozen). It takes five spare
-  flops, for the three count bits, the full flag and the mark, with their
-  gates.
+* The derivative's base layout carries 111 islands of spare cells placed
+  by query after the first placement and fixed there: 87 on a lattice of
+  200 um by 190 um, 19 along the registers over the inner tiers, and 5
+  larger ones at the control units (specification, section Spare cells).
+  They hold 1,301 cells (19,338 um2, 1.8% of the cells at the start of
+  placement) with 126 spare scan flops on the core clock, the core reset
+  and the chains. The floorplan check holds them.
+* A metal-only ECO on the base (``flow/eco_alarm.tcl``, with the RTL,
+  model and bench change in ``eco/gain_alarm.patch``) holds
+  ``gain_alarm`` high while FREEZE has been set since the last init and
+  fewer than 16 passes in a row have updated since FREEZE was last set
+  (specification, section Gain alarm while frozen). It rewires 32 spare
+  cells in 12 islands, six of them flops, and routes 67 nets again.
+* The density configurations run the kit's whole deck, extra rules
+  included.
+* The derivative has a power configuration of mode shift, and
+  ``make power-shift`` measures the shift of every chain.
 * The unit test script of the MAC pass returns the status of each
   simulation and keeps its output in ``sim.log``. The derivative's patch
   no longer changes the script.
@@ -66,43 +70,41 @@ and the ECO layout of release 1.1 are unchanged.
 Record
 ------
 
-The layouts of release 1.3 are those that the code of commit (run 17)
-builds, judged by (run 17). The final netlists and databases of the
-spare-cell layout and of its ECO are (run 17).
+The figures below are those of run 17, the base and the ECO made in a
+working build over commits 4fcd4bc to ba392de, with the scripts of commit
+ba392de. The clean ``make signoff`` that is to be the release's record,
+run 18, had not ended when these notes were written, so release 1.3 is
+not yet signed off.
 
 Figures
 -------
 
-The table gives each target against the result of (run 17) on the ECO
-layout of the derivative. Slacks are at the slow corner (1.08 V, 125 C)
-with 5% OCV unless marked, and the fast corner is 1.32 V, -40 C.
+The table gives each target against the result of run 17 on the ECO
+layout of the derivative, or on its base where marked. Slacks are at the
+slow corner (1.08 V, 125 C) with 5% OCV unless marked, and the fast
+corner is 1.32 V, -40 C.
 
-======================================================= ============================== ==========
+======================================================= ============================== ======================
 Target                                                  Limit                          Result
-======================================================= ============================== ==========
-Setup, func_w / func_n / shift                          >= 0                           (run 17)
-Hold, every mode, slow / fast                           >= 0                           (run 17)
-clk_core insertion, pin through the mux, W / N, slow    <= 3.0 ns                      (run 17)
-clk_core insertion, W / N, fast                         <= 3.0 ns                      (run 17)
-clk_core skew, every sink with the macros, slow / fast  <= 0.6 ns                      (run 17)
-clk_ring skew, slow / fast                              <= 0.8 ns                      (run 17)
-Received port to output port                            <= 4 cycles                    (run 17)
-Sustained rate                                          14 cycles a sample             (run 17)
-Last reference sample to its first estimate             <= 448 cycles                  (run 17)
-Handover, shortest clk_core phase                       >= 3.5 ns                      (run 17)
-Handover time                                           <= 57.138 ns                   (run 17)
-Starting utilization                                    52%                            (run 17)
-Static IR drop, VDD / VSS                               <= 3% per rail                 (run 17)
-Logic cells                                             at most 99,000                 (run 17)
-Spare islands, lattice and control                      95 and 5 planned               (run 17)
-Register to its nearest island                          about 150 um                   (run 17)
-ECO: cells added, moved                                 0, 0 (metal layers alone)      (run 17)
-ECO: spare flops used                                   5, with their gates            (run 17)
-ECO: ports, pins, outline, placement, clock tree        unchanged against the          (run 17)
-                                                        spare-cell layout
-Density of TopMetal2                                    the kit's rule TM2.c, 25%      (run 17)
-Power, mode W / mode N, typical corner                  measured only                  (run 17)
-======================================================= ============================== ==========
+======================================================= ============================== ======================
+Setup, worst mode, sign-off                             >= 0                           +0.377 ns
+Hold, every mode, fast, sign-off                        >= 0                           +0.076 ns
+clk_core insertion, pin through the mux, W / N, slow    <= 3.0 ns                      2.102 / 2.100 ns (base)
+clk_core insertion, W / N, fast                         <= 3.0 ns                      0.904 / 0.903 ns (base)
+clk_core skew, every sink with the macros, slow / fast  <= 0.6 ns                      0.323 / 0.147 ns (base)
+Last reference sample to its first estimate             <= 448 cycles                  368 cycles
+Starting utilization                                    52%                            52.6%
+Placed cells and macros over the core                   measured only                  54.5% (54.0% without
+                                                                                       the spares)
+Spare islands, lattice and stack / control              measured only                  106 / 5
+Register to its nearest island                          about 150 um                   148.4 um
+ECO: cells added, removed, resized, moved               0                              0, 0, 0, 0
+ECO: nets rerouted                                      at most 134                    68
+ECO: farthest new connection                            measured only                  502.6 um
+ECO: equivalence with the patched RTL                   proved                         proved
+Density of TopMetal2                                    the kit's rule TM2.c, 25%      not run in run 17
+Power, mode W, typical corner                           measured only                  115.0 mW
+======================================================= ============================== ======================
 
 Release 1.2
 ===========

@@ -165,3 +165,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density: TM2.c only
      - as runs 13 and 15
+   * - 17
+     - 4fcd4bc to ba392de
+     - Derivative's base with 111 spare islands and the metal-only alarm ECO on it, in a working build: islands overlapping in cut rows and reach 151.4 um fixed; ECO first at +0.033 ns, then +0.436 ns with each spare taken near its connections; ECO equal to the patched RTL; ECO sign-off failed only frozen (layers named as held) and record; the base's sign-off ended by memory after lvs
+     - +0.377 sign-off (ECO), +0.440 flow (base)
+     - 0 sign-off
+     - +0.076 (sign-off, ECO)
+     - 0
+     - 0 router; density not run
+     - 72,231 synthesized; 1,301 spare cells, 19,338 um2; ECO 0 cells added or moved, 68 nets rerouted

@@ -52,10 +52,12 @@ global route overflow, ``clk_core`` insertion 2.102 ns with 0.323 ns of
 skew at the slow corner. The floorplan check passed with its spare
 checks and found each of the four spare faults on the faulty copy. Scan
 shift passed on all eight chains (7,722 scan flops, 126 of them spares),
-and the four-state run and the clock check passed. The sign-off run of
-the base under ``triangulum_two_lane.toml`` passed every check it
-reached; the equivalence checker proved the routed netlist equal to the
-RTL with the spare flops in it.
+and the four-state run and the clock check passed. The equivalence checker proved the routed netlist equal to the RTL with
+the spare flops in it. The sign-off run of the base under
+``triangulum_two_lane.toml`` passed every check that it reached (slack, electrical, power and lvs
+among them) and was then ended by the machine's memory, with the ECO's
+sign-off and CI beside it, so it gave no verdict; its drc, gatesim, mutants and rtl
+checks did not finish.
 
 Alarm ECO
 =========
@@ -94,7 +96,13 @@ Farthest new connection            not measured     502.6 um
 ================================== ================ ================
 
 The equivalence checker proved the ECO netlist equal to the patched RTL
-(mode replace, scan_en held at 0). Its sign-off run gave setup +0.377 ns
-and hold +0.076 ns, and failed only the frozen check above and the
-record, which had no row yet. Nothing of the density configurations was
-run here.
+(mode replace, scan_en held at 0). Its sign-off run gave setup +0.377 ns,
+hold +0.076 ns and 114.95 mW in mode W, and failed only the frozen check
+above and the record, which had no row yet; ``--only frozen`` then passed
+on the named layers.
+
+.. image:: two_lane_eco_alarm_spares.png
+   :width: 600
+   :alt: Spare islands (green) and the spares of the alarm ECO (red)
+
+Nothing of the density configurations was run here.
