@@ -35,7 +35,9 @@ layout_run = $(LAYOUT) -log $(2) $(1) > /dev/null && $(LOG_CHECK) $(2)
 # of LEF contents and of run times, the note that a netlist is linked from
 # Liberty alone, the note on a model pin without timing (which the view check
 # lists by itself), and the lines of the check itself, which OWN matches.
-LAYOUT_HARMLESS = ^generated-by: laypnr |^(read|wrote) .* generated-by: |^\[INFO (ODB-0227|LPN-0001)\] |^\[WARNING (LPN-0068|STA-9716)\]
+# STA-0106 comes from the parasitics of the derivative's spare gates, whose
+# outputs have no net and stand in the SPEF as NULL.
+LAYOUT_HARMLESS = ^generated-by: laypnr |^(read|wrote) .* generated-by: |^\[INFO (ODB-0227|LPN-0001)\] |^\[WARNING (LPN-0068|STA-9716|STA-0106)\]
 
 # $(call layout_read_back,SCRIPT,LOG,OWN)
 layout_read_back = $(LAYOUT) -log $(2) $(1) > /dev/null; status=$$?; \
