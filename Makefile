@@ -358,7 +358,7 @@ xcheck-bad: final
 # instead, and the layout tool prices it at the typical corner on extracted
 # wires. The drop limit is the block's share of the supply.
 POWER_SHIFT_DIR      := $(BUILD)/power_shift
-POWER_SHIFT_ACTIVITY ?= $(POWER_SHIFT_DIR)/shift.saif
+POWER_SHIFT_ACTIVITY := $(POWER_SHIFT_DIR)/shift.saif
 POWER_SHIFT_SCOPE    := scan_shift_tb/dut
 POWER_SHIFT_MAX_MW   ?=
 DROP_SHIFT_MAX_PCT   ?= 1
