@@ -174,3 +174,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density not run
      - 72,231 synthesized; 1,301 spare cells, 19,338 um2; ECO 0 cells added or moved, 68 nets rerouted
+   * - 18
+     - 5323b49
+     - Release 1.3 make signoff from a clean checkout, under way when recorded: SIGNOFF PASS for release 1.0, the derivative's base with spares and the alarm ECO; own checks views (both derivative layouts), power-shift (base) and scan-shift (ECO) failed; 1.1 ECO and density runs not ended
+     - +0.379 (base), +0.377 (ECO) sign-off
+     - 0 sign-off
+     - +0.076 (sign-off)
+     - 0
+     - 0 router; density not ended
+     - as run 17; ECO equal to the patched RTL
