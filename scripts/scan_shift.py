@@ -410,6 +410,12 @@ def trace_chains(netlist, count, enable_port, held):
                                     + (" inverted" if source[1] else ""))
             outputs = [(pin, inverted) for pin, inverted in cell.scan_out.items()
                        if netlist.pin_net(stop, pin)]
+            # A flop may also drive logic from its other output (a spare
+            # flop that an ECO wired in); the chain goes on through the
+            # output that reaches a scan input or a scan output port.
+            if len(outputs) > 1:
+                outputs = [(pin, inverted) for pin, inverted in outputs
+                           if tracer.next_stops(netlist.pin_net(stop, pin), parity ^ inverted)]
             if len(outputs) != 1:
                 chain.faults.append(f"{stop.name} has {len(outputs)} scan outputs connected")
                 break
