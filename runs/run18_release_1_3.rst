@@ -51,20 +51,26 @@ Own checks that failed
   views stopped on ``[WARNING STA-0106] NULL stands for nothing``, one
   line for each spare gate output, which has no net and stands in the
   SPEF as NULL; setup and hold of the views were met (func_w slow 0.308
-  and 0.253 ns). Commit c52d843 lists the warning as harmless. Not yet
-  run.
+  and 0.253 ns). Commit c52d843 lists the warning as harmless; with it
+  the read-back of run 18's views of the base passed every step.
 * ``power-shift`` on the base: the derivative's make took the block's
   activity path from the environment (``?=``), so the simulator wrote no
-  activity. Commit a7c0966 sets the path with ``:=``. Not yet run; the
-  chains themselves shifted in the same step (7,722 flops, all PASS).
+  activity. Commit a7c0966 sets the path with ``:=``; rerun on run 18's
+  base it passed: 99.9% of pins with activity, ``clk_core`` at 40.000 ns,
+  34.40 mW while every chain shifts, drop 0.097% on VDD and 0.080% on VSS.
 * ``scan-shift`` on the alarm ECO layout: chains 0 and 2 and 1,354 flops
   failed, first at ``spare_monitor_sdfrbp_1_0 has 2 scan outputs
   connected``. The ECO takes the complement of a count flop from Q_N
   beside its chain link on Q, and the script's trace takes a second
   loaded output for a fork of the chain, so the shift it compared is not
-  the chain's order. Whether the chains of the ECO layout shift is
-  therefore not known from this run. The script is to follow the output
-  that reaches the next scan input; open.
+  the chain's order. Commit d0ed4ca follows the output that reaches the
+  next scan input; rerun on run 18's ECO layout all eight chains shifted
+  (7,722 of 7,722 scan flops), and both faults of scan-shift-bad were
+  still found.
+
+The three reruns were made by hand on the files of run 18 with the later
+commits, not by a make signoff, so release 1.3 still needs one clean run
+of the code of commit d0ed4ca or later.
 
 Every other own check that had ended passed: the floorplan check with
 its spare checks on both layouts (spare_wiring: 32 spares used by the
