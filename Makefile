@@ -773,12 +773,16 @@ alarm-checks: alarm-layout
 # their own. Each step runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, which
 # later runs are compared with.
-# The density configurations run the kit's whole deck, whose extra rules
-# take most of an hour on one core, so each starts in the background once
-# its GDS stands and is waited for at the end of its level.
+# The density configurations run the kit's whole deck, so each starts in
+# the background once its GDS stands and is waited for at the end of its
+# level. Given two threads, the sign-off command ran the extra rules as one
+# deck on one core, which took 2 h 19 min on the layout of release 1.0 in
+# run 19; given three or more, it runs them in six parts side by side
+# (extra0 to extra5 in its drc folder), so each density run has three.
 # $(call density_start,CONFIG,DIR) and $(call density_wait,DIR)
+DENSITY_THREADS := 3
 density_start = mkdir -p $(dir $(2)); \
-	signoff run $(1) -j 2 --only drc --out $(2) > $(2).log 2>&1 & density_pid=$$!
+	signoff run $(1) -j $(DENSITY_THREADS) --only drc --out $(2) > $(2).log 2>&1 & density_pid=$$!
 density_wait  = wait $$density_pid; density_status=$$?; \
 	echo "==== density"; cat $(1).log; \
 	test $$density_status -eq 0 || failed=$$((failed + 1))
@@ -812,7 +816,10 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
 
 # The derivative and its ECO share no file with release 1.0 and its ECO, so
 # they run beside them, and the ECO beside its base once the base's final
-# database stands, with their logs printed at the end.
+# database stands, with their logs printed at the end. The density run of
+# release 1.0 starts once its GDS stands and is waited for after the ECO of
+# release 1.1, which thus starts when the sign-off and own checks of 1.0
+# have ended, as in the derivative's line.
 signoff:
 	@mkdir -p $(BUILD)
 	@failed=0; \
@@ -825,23 +832,31 @@ signoff:
 	  cat $(BUILD)/signoff_alarm.log; \
 	  exit $$status ) > $(BUILD)/signoff_two_lane.log 2>&1 & \
 	two_lane=$$!; \
-	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory final || failed=$$((failed + 1)); \
+	$(call density_start,$(DENSITY_CONFIG),$(DENSITY_DIR)); \
+	$(MAKE) --no-print-directory signoff-release RELEASE_DENSITY=apart || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
+	$(call density_wait,$(DENSITY_DIR)); \
 	wait $$two_lane; failed=$$((failed + $$?)); \
 	echo "==== two-lane derivative"; \
 	cat $(BUILD)/signoff_two_lane.log; \
-	echo "signoff: $$failed of 4 layouts failed"; \
+	echo "signoff: $$failed steps failed over the 4 layouts"; \
 	test $$failed -eq 0
+
+# RELEASE_DENSITY=apart leaves the density run of release 1.0 to the
+# caller: make signoff starts it beside this target and waits for it after
+# the ECO, so that the ECO does not wait for the kit's whole deck.
+RELEASE_DENSITY ?= here
 
 signoff-release: final
 	@failed=0; \
-	$(call density_start,$(DENSITY_CONFIG),$(DENSITY_DIR)); \
+	$(if $(filter here,$(RELEASE_DENSITY)),$(call density_start,$(DENSITY_CONFIG),$(DENSITY_DIR));) \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
 	done; \
-	$(call density_wait,$(DENSITY_DIR)); \
+	$(if $(filter here,$(RELEASE_DENSITY)),$(call density_wait,$(DENSITY_DIR));) \
 	echo "signoff-release: $$failed steps failed"; \
 	test $$failed -eq 0
 
