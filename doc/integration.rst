@@ -495,7 +495,8 @@ From release 1.3 the derivative carries spare cells, and the hand-off
 layout is the alarm ECO on them (specification, sections Spare cells and
 Gain alarm while frozen). ``make alarm-layout`` writes it into
 ``build/alarm/final``. The items below differ from release 1.2, measured
-in run 17 (commits 4fcd4bc to ba392de).
+in run 17 (commits 4fcd4bc to ba392de) and again, with the same
+figures, in run 19, the release's record (commit 0903e95).
 
 =========================== ===================================================
 Item                        Two-lane derivative, release 1.3

@@ -26,8 +26,8 @@ Release Layout                                   Commit     Run       Verdict
                                                                       PASS with density apart (run 14)
 1.2     ``triangulum_two_lane``, beside 1.0 and  d9bf064    16        SIGNOFF PASS for all three
         1.1
-1.3     ``triangulum_two_lane`` with spare       ba392de    17 (18)   Not signed off: run 18
-        cells, and its ECO of the gain alarm                           under way
+1.3     ``triangulum_two_lane`` with spare       0903e95    19        SIGNOFF PASS for the base and the
+        cells, and its ECO of the gain alarm                           alarm ECO, and again for 1.0 and 1.1
 ======= ======================================== ========== ========= ====================================
 
 The integration notes, the pin table and the handover results give the
@@ -70,16 +70,34 @@ and the ECO layout of release 1.1 are unchanged.
 Record
 ------
 
-The figures below are those of run 17, the base and the ECO made in a
-working build over commits 4fcd4bc to ba392de, with the scripts of commit
-ba392de. The clean ``make signoff`` that is to be the release's record,
-run 18, had not ended when these notes were written, so release 1.3 is
-not yet signed off.
+The layouts of release 1.3 are those that the code of commit d0ed4ca
+builds, judged by run 19 (Run 19: release 1.3), one
+``make signoff SIGNOFF_ARGS=--record`` of commit 0903e95 from a clean
+clone with an empty build folder. It gave SIGNOFF PASS for the base with
+spares (29 checks) and for the alarm ECO (30 checks, with the frozen table
+and the ECO's goals), and again for release 1.0 (29) and the ECO layout of
+release 1.1 (30); every own check passed on all four layouts
+("signoff-release", "signoff-two-lane" and "signoff-alarm: 0 steps
+failed"; the ECO's own checks of 1.1 as listed in the run record). The
+equivalence checker proved the ECO netlist equal to the patched RTL. The
+netlists and databases are byte for byte those of run 18, and those of
+release 1.0 those of run 16.
+
+The density configurations of 1.0, the base and the alarm ECO found
+nothing in the kit's whole deck but TM2.c (pending, tool). The density
+run of 1.1 in run 19 ran on one core for its extra rules and had not
+ended when these notes were written; the same configuration run by hand
+at four threads on an earlier build of the same 1.1 layout stands in for
+it (see the run record).
+
+Commits after 0903e95 change documents and the schedule of
+``make signoff`` (density runs at three threads; release 1.0's density
+run waited for after the ECO of 1.1), which no layout reads.
 
 Figures
 -------
 
-The table gives each target against the result of run 17 on the ECO
+The table gives each target against the result of run 19 on the ECO
 layout of the derivative, or on its base where marked. Slacks are at the
 slow corner (1.08 V, 125 C) with 5% OCV unless marked, and the fast
 corner is 1.32 V, -40 C.
@@ -102,8 +120,10 @@ ECO: cells added, removed, resized, moved               0                       
 ECO: nets rerouted                                      at most 134                    68
 ECO: farthest new connection                            measured only                  502.6 um
 ECO: equivalence with the patched RTL                   proved                         proved
-Density of TopMetal2                                    the kit's rule TM2.c, 25%      not run in run 17
-Power, mode W, typical corner                           measured only                  115.0 mW
+Density of TopMetal2                                    the kit's rule TM2.c, 25%      0%, pending (tool)
+Power, mode W, typical corner                           measured only                  114.9 mW
+Power, mode N, typical corner (base)                    measured only                  87.9 mW
+Power while every chain shifts (base, own check)        measured only                  34.4 mW, drop 0.097%
 ======================================================= ============================== ======================
 
 Release 1.2

@@ -183,3 +183,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density not ended
      - as run 17; ECO equal to the patched RTL
+   * - 19
+     - 0903e95
+     - Release 1.3 record, make signoff from a clean clone (code of d0ed4ca): SIGNOFF PASS for release 1.0, the 1.1 ECO layout, the derivative's base with spares and the alarm ECO, every own check passed on all four; density (whole deck) open on TM2.c alone for 1.0, the base and the ECO; the 1.1 density run not ended at the record (stand-in run by hand at four threads)
+     - +0.379 (base), +0.377 (ECO), +0.087 (block) sign-off
+     - 0 sign-off
+     - +0.076 (derivative), +0.079 (block)
+     - 0
+     - 0 router; density: TM2.c only
+     - as run 18, netlists and databases byte for byte

@@ -34,16 +34,32 @@ triangulum_eco_freeze,wire_length_um,3.94829e+06
 triangulum_two_lane,bench_cycles_per_sample,14
 triangulum_two_lane,bench_ref_to_estimate_cycles,368
 triangulum_two_lane,bench_rx_to_can_cycles,3
-triangulum_two_lane,cell_area_um2,1.21602e+06
+triangulum_two_lane,cell_area_um2,1.23548e+06
 triangulum_two_lane,core_area_um2,3.5804e+06
 triangulum_two_lane,die_area_um2,3.65628e+06
-triangulum_two_lane,excepted_endpoints,3484
+triangulum_two_lane,excepted_endpoints,3736
 triangulum_two_lane,exceptions,34
-triangulum_two_lane,hold_slack_ns,0.074603
+triangulum_two_lane,hold_slack_ns,0.075786
 triangulum_two_lane,max_delays_ns,45
 triangulum_two_lane,period_ns,7.142
-triangulum_two_lane,power_mw,113.712
-triangulum_two_lane,setup_slack_ns,0.419887
+triangulum_two_lane,power_mw,114.946
+triangulum_two_lane,setup_slack_ns,0.379158
 triangulum_two_lane,synth_cells,72274
-triangulum_two_lane,timed_endpoints,50212
-triangulum_two_lane,wire_length_um,4.87559e+06
+triangulum_two_lane,timed_endpoints,50968
+triangulum_two_lane,wire_length_um,4.9345e+06
+triangulum_two_lane_eco_alarm,bench_cycles_per_sample,14
+triangulum_two_lane_eco_alarm,bench_ref_to_estimate_cycles,368
+triangulum_two_lane_eco_alarm,bench_rx_to_can_cycles,3
+triangulum_two_lane_eco_alarm,cell_area_um2,1.23548e+06
+triangulum_two_lane_eco_alarm,core_area_um2,3.5804e+06
+triangulum_two_lane_eco_alarm,die_area_um2,3.65628e+06
+triangulum_two_lane_eco_alarm,excepted_endpoints,3736
+triangulum_two_lane_eco_alarm,exceptions,34
+triangulum_two_lane_eco_alarm,hold_slack_ns,0.075786
+triangulum_two_lane_eco_alarm,max_delays_ns,45
+triangulum_two_lane_eco_alarm,period_ns,7.142
+triangulum_two_lane_eco_alarm,power_mw,114.948
+triangulum_two_lane_eco_alarm,setup_slack_ns,0.37671
+triangulum_two_lane_eco_alarm,synth_cells,72231
+triangulum_two_lane_eco_alarm,timed_endpoints,50986
+triangulum_two_lane_eco_alarm,wire_length_um,4.94474e+06
