@@ -12,7 +12,8 @@ independent reads: ordinary operation, limits with errors and mode
 changes, and the budgets. A second read of the plan added cases R-1 to
 R-5. The two-lane derivative (DR-12 to DR-16) and the plan of its spare
 cells and gain alarm change (DR-17 to DR-21) were each read in the same
-way against the requirements alone. Each row below gives the failing case, its
+way against the requirements alone, as was the plan of the low-power
+derivative (DR-22 to DR-26). Each row below gives the failing case, its
 severity, the fix or the reason for none, and the test or run that
 covers it. The run names are those of the top-level bench
 (``+test=NAME``) and of the reference model.
@@ -419,3 +420,80 @@ below, numbered on from those of the block.
        the sign-off command's slew, capacitance and fanout checks.
      - Sign-off of the ECO layout (electrical checks); the ECO run
        record with the length of its longest net.
+
+Low-power derivative
+====================
+
+The gating plan of ``triangulum_two_lane_lp`` (specification, section
+Low-power derivative) was reviewed against the requirements and that
+plan alone. The reviewer worked enables one cycle early and late, the
+resets, the init and the mode change, scan shift and capture, the
+shortest phase at a gated leaf and hold at the fast corner through the
+gates. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-22
+     - Enables named after the activity of a unit miss the cycle in
+       which its registers load: a bank write's address and data load
+       the cycle before the port is used, read data the cycle after, and
+       a sample register with a port valid as enable takes its sample
+       once and then holds 1 for 13 cycles.
+     - High
+     - Each enable is the OR of the load conditions of its group's
+       registers, one cycle ahead where it is taken from the schedule,
+       and registers that load from the ports stay on the free clock.
+     - Lockstep test against release 1.3 on every bench run: every
+       output in every cycle and every register of each gated group in
+       every core cycle.
+   * - DR-23
+     - The init after ``CTRL.RUN`` (after every reset and mode change)
+       clears exponents, queues and state in groups whose enable names
+       only the pass or the job; a gated register with a synchronous
+       clear sees no edge in the reset.
+     - High
+     - The init and every synchronous clear are part of the enables of
+       their groups; gated registers with a reset have it asynchronous.
+     - Lockstep test (the bench's mode-change and init runs); four-state
+       check of the final netlist.
+   * - DR-24
+     - The latch gate makes its output rise later than it falls, which
+       shortens the high phase at its leaves by 27 to 81 ps at loads of
+       0.023 to 0.108 pF, against 45 ps of margin at the mux; an enable
+       taken from a port could change at the latch's closing edge while
+       the mux switches.
+     - High
+     - Each gate drives the root buffer of its own leaf tree; no enable
+       comes from a port without a register of ``clk_core`` between;
+       the handover bench measures the shortest phase at a gated leaf
+       with the gate held open, at both corners.
+     - Handover bench of the final layout with the gated leaf rows.
+   * - DR-25
+     - The budget applied the idle share to the whole register power,
+       but a holding register spends only its clock-pin energy (22.9 of
+       the 49.50 mW), so the planned gating reaches about 96 mW rather
+       than 84 mW.
+     - Medium
+     - The budget counts clock-pin and tree power alone and names the
+       macro reads, twiddle holds and operand holds that must add the
+       rest; the first layout with gates measures each part.
+     - Power check of the sign-off command on the final layout, by part.
+   * - DR-26
+     - sg13g2_lgcp_1 has no test input, and a mutant that ties an enable
+       high changes no output, so no test would find it.
+     - Medium
+     - The wrapper takes ``scan_en`` into the latch together with the
+       enable, as the kit's scan gate does with SCE; sg13g2_lgcp_1 stays
+       the only gate cell, so the clock mux keeps its cells. A mutant
+       that only opens a gate more often changes no output, which the
+       sign-off command's mutant check proves and replaces; the lockstep
+       register comparison finds a gate that is closed too often.
+     - Scan shift check through all chains on the final netlist;
+       mutants under the level's configuration; lockstep test.

@@ -1729,3 +1729,160 @@ others, so a change that uses one rewires D alone, adds no clock sink, no
 reset load and no chain link, and keeps the chains whole. The floorplan
 check holds the count and mix of each island, the distance from every
 register to its nearest island and the forbidden areas.
+
+Low-power derivative
+====================
+
+Plan
+----
+
+The level ``triangulum_two_lane_lp`` has the function of release 1.3 (two
+lanes, ``CTRL.FREEZE`` and the gain alarm rule) in a new full layout whose
+registers take their clock through clock gates wherever a group of them
+idles for part of each block. Every output is unchanged in every cycle,
+so the level is judged by release 1.3's testbench and cases as they are.
+Its changes are a patch over the sources of release 1.3. The goal is a
+power of at most 92 mW in mode W at the bench's sustained workload,
+against 114.95 mW for the base of release 1.3.
+
+In the base every flop's clock pin toggles in every cycle. The power
+check of the base (run 19, typical corner, activity of the workload run
+on the final netlist) gives the parts below.
+
+=================== ========= ================================================
+Part                mW        Note
+=================== ========= ================================================
+Clock               23.33     Tree from the clock mux to 7,741 flops
+Registers           49.50     Internal power of the flops, 22.9 of it at the
+                              clock pin (0.021 pJ a cycle for sg13g2_sdfrbp_1)
+Logic               19.47     Combinational cells and repair buffers
+Macros              22.64     18.47 in the four working banks
+Total               114.95
+=================== ========= ================================================
+
+Clock groups
+------------
+
+A group is a set of registers that loads only in known cycles of the
+block schedule. It takes ``clk_core`` through one ``clock_gate`` of its
+own (the kit's integrated clock gate, sg13g2_lgcp_1) whose enable is high
+in every cycle in which any register of the group can load a new value:
+the OR of the load conditions of its registers, synchronous and init
+clears included, taken from registers of the schedule one cycle ahead
+where the condition is known then. Outside those cycles every register of
+the group holds what it holds in release 1.3, so no output can differ.
+Each register keeps its own load condition as well. Registers that load
+from the ports in every cycle, the enable registers themselves, the clock
+mux, the ring segment and the synchronizers stay on the free clock, and
+no enable comes from a port without a register of ``clk_core`` between.
+Gated flops with a reset have it asynchronous, so the reset acts with the
+gate closed. A group has at least about 16 flops.
+
+The enables follow the schedule of each block (section Schedule). With
+two lanes a block of 448 cycles at the full sample rate holds one pass of
+139 cycles, two engine jobs of 110 cycles and one error FFT of 75, and
+the sample path takes one sample of each stream every 14 cycles. The
+init, which ``CTRL.RUN`` starts after every reset and mode change, loads
+the pass, the engine's and the sequencer's state and the queues, so it
+is part of the enables of those groups. The planned groups are below,
+with their flops in the base layout and the share of cycles each is
+enabled at the workload from the schedule.
+
+=================== ======= ======================================== ======
+Group               Flops   Enable                                   Duty
+=================== ======= ======================================== ======
+Lane 0, lane 1      2,124   Pass issue or any stage of the pass      0.34
+                            pipeline valid
+Pass pipeline       about   As the lanes, with the normalizer and    0.34
+                    1,300   the monitor as groups of their own
+Normalizer, monitor 550     As the lanes, with the init              0.34
+Coefficient read    416     Pass window or init clear                0.34
+History read        294     Pass window or history write             0.36
+Engine              about   Engine job started until its last write  0.68
+                    1,300   has landed, or init
+Working bank data   about   Port of the bank loaded in the next      0.70
+                    400     cycle
+Sample path         about   Registered sample valid and the stages   0.3
+                    250     after it
+=================== ======= ======================================== ======
+
+About 80% of the flops are gated. The enable of each group is a register
+or a few gates after registers, so that it reaches the gate's latch with
+the gate's insertion delay (about 1 ns ahead of its leaves) to spare.
+
+Power budget
+------------
+
+A register that holds spends only its clock-pin energy, so gating saves
+that energy (2.95 uW a flop at 140 MHz) and the power of its leaf of the
+tree in the cycles its gate is off. Data toggles are not saved, since an
+idle register already holds. The pass groups save about 4,700 x 2.95 uW
+x 0.66 = 9.1 mW at the clock pins, the engine 1.2 mW and the rest about
+0.8 mW. The tree below the gates carries most of the 23.33 mW of clock
+power and is idle in about 0.5 of the cycles on average, which saves
+about 11 mW. That gives about 92 mW, with no margin. The rest must come
+from the macros and from the logic: reads that no output uses are
+dropped, the twiddle multipliers' registers are held in the passes that
+take no twiddle, and the operand registers of the lanes and the engine
+hold their values outside their passes and jobs. The first layout with
+gates measures each part before the plan is settled.
+
+Memories and operand holds
+--------------------------
+
+A macro is enabled only in cycles whose data is used. Reads that no
+output uses and writes that no later read uses are dropped, and the read
+data registers behind a dropped read hold. The working banks carry 18.47
+mW of macro power, so their read schedule is the first to check. Operands
+of the multipliers are held when their result is not used: the operand
+registers of the lanes and of the engine's twiddle multipliers lie in
+gated groups, so they hold outside the pass and the jobs, and the
+multipliers see no toggle there.
+
+Test
+----
+
+Each gate's test enable is ``scan_en``, taken into the gate's latch
+together with the functional enable, as the kit's scan clock gate does
+with its SCE input. In scan shift the gates are open and every flop of
+the eight chains shifts on the shift clock. In scan capture ``scan_en``
+is low and the functional enables apply, so capture tests the enables
+too. The gated flops stay in the chains as before, and a chain may pass
+between gated and ungated flops of ``clk_core`` without a lockup latch,
+since both hang on one tree. The scan shift check runs through all eight
+chains on the final netlist with the gates in place.
+
+Every group is checked in simulation against release 1.3 run beside it
+on the same inputs: every output in every cycle, and every register of
+the group in every cycle of the core clock.
+
+Clock tree and placement
+------------------------
+
+The tree runs from the clock mux through the gates to the leaves. Each
+gate is placed with its group and drives the root buffer of its own leaf
+tree, which keeps the load of the gate small. The tree below each gate is
+built first, so that the tree from the mux balances each gate with the
+time behind it. The limits of the clock check apply to gated and ungated
+sinks together: insertion at most 3.0 ns through mux and gate, skew at
+most 0.6 ns, at both corners in every mode. The gating checks of each
+gate (its enable against the clock at the gate) are met in every mode,
+with hold at the fast corner.
+
+The latch gate makes its output rise later than it falls, which shortens
+the high phase behind it by about 27 ps at a load of 0.023 pF at the slow
+corner. The handover bench therefore also measures the shortest phase at
+a gated leaf, with the gate held open, in the mode change and in steady
+mode W, since the margin at the mux is 45 ps (3.545 ns against 3.5 ns).
+
+Spare cells of the low-power layout
+-----------------------------------
+
+The spare plan of the two-lane derivative applies with the changes that
+the gain alarm ECO of release 1.3 showed. The control island of the
+register file and alarm is sized for the change it is most likely to get,
+about six flops, twelve AND-type gates and a buffer. Every spare output
+drives a net of its own, so the views carry no unconnected pins. Each
+control island holds a spare clock gate. A spare flop's inverted output
+also drives a net of its own, and the scan shift check accepts a flop
+whose inverted output drives logic.
