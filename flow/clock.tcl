@@ -56,8 +56,27 @@ set_routing_layers \
 set core_net [get_full_name [get_nets -of_objects [get_pins $::env(CORE_CLOCK_PIN)]]]
 set ring_net [get_full_name [get_nets -of_objects [get_ports clk_ring]]]
 
+# Nets behind the clock gates of the core get trees of their own first, so
+# that the tree from the root then balances their gates against the rest
+# with the time behind each gate. The gates of the mux stay out, as the mux
+# does.
+set gated_nets {}
+foreach inst [get_cells -hierarchical -filter "ref_name == sg13g2_lgcp_1"] {
+    if {[string match $::env(CLOCK_MUX_CELLS) [get_full_name $inst]]} continue
+    lappend gated_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+}
+
 # CTS_ARGS adds the tree builder's own options, such as a bound on skew.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+if {[llength $gated_nets] > 0} {
+    puts "clock: [llength $gated_nets] gated nets get trees first"
+    clock_tree_synthesis \
+        -clk_nets $gated_nets \
+        -buf_list $::env(CTS_BUF_LIST) \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+        -apply_ndr none \
+        {*}$cts_args
+}
 clock_tree_synthesis \
     -clk_nets [list $core_net $ring_net] \
     -buf_list $::env(CTS_BUF_LIST) \
