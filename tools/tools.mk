@@ -35,9 +35,9 @@ layout_run = $(LAYOUT) -log $(2) $(1) > /dev/null && $(LOG_CHECK) $(2)
 # of LEF contents and of run times, the note that a netlist is linked from
 # Liberty alone, the note on a model pin without timing (which the view check
 # lists by itself), and the lines of the check itself, which OWN matches.
-# STA-0106 comes from the parasitics of the derivative's spare gates, whose
-# outputs have no net and stand in the SPEF as NULL.
-LAYOUT_HARMLESS = ^generated-by: laypnr |^(read|wrote) .* generated-by: |^\[INFO (ODB-0227|LPN-0001)\] |^\[WARNING (LPN-0068|STA-9716|STA-0106)\]
+# Output pins on no net (the unused spares of release 1.3) are judged by the
+# view check by name, so STA-0106, which names no pin, is not accepted.
+LAYOUT_HARMLESS = ^generated-by: laypnr |^(read|wrote) .* generated-by: |^\[INFO (ODB-0227|LPN-0001)\] |^\[WARNING (LPN-0068|STA-9716)\]
 
 # $(call layout_read_back,SCRIPT,LOG,OWN)
 layout_read_back = $(LAYOUT) -log $(2) $(1) > /dev/null; status=$$?; \
@@ -65,6 +65,10 @@ sdf_simulation = $(SIMULATION) --threads $(THREADS) --build-threads $(THREADS) \
         -e 's/^\[sdf\] .*cells ([0-9]+)\/([0-9]+) matched.*IOPATH ([0-9]+) \(([0-9]+) applied\).*INTERCONNECT\/PORT ([0-9]+) \(([0-9]+) applied.*/delays: \1 of \2 cells, \4 of \3 paths, \6 of \5 wires annotated/p' \
         -e 's/^\[tchk\] .*: ([0-9]+) violation.*/timing checks: \1 violations/p' \
         $(6) > $(6).sum && cat $(6).sum >> $(6) && rm $(6).sum
+
+# A macro that a bench tests with `ifdef
+# $(call simulation_define,NAME)
+simulation_define = -D$(1)
 
 # A netlist runs in four states from X on the kit's cell models, without
 # their specify blocks, and on the macros' functional models.
