@@ -1878,11 +1878,49 @@ mode W, since the margin at the mux is 45 ps (3.545 ns against 3.5 ns).
 Spare cells of the low-power layout
 -----------------------------------
 
-The spare plan of the two-lane derivative applies with the changes that
-the gain alarm ECO of release 1.3 showed. The control island of the
-register file and alarm is sized for the change it is most likely to get,
-about six flops, twelve AND-type gates and a buffer. Every spare output
-drives a net of its own, so the views carry no unconnected pins. Each
-control island holds a spare clock gate. A spare flop's inverted output
-also drives a net of its own, and the scan shift check accepts a flop
-whose inverted output drives logic.
+The spare plan of the two-lane derivative (section "Spare cells")
+applies with the changes that the gain alarm ECO of release 1.3 showed.
+That ECO took 32 spares (6 flops, 1 buffer and 25 gates, 13 of them AND
+gates) from the control island of the register file and the alarm and
+from five lattice islands beyond it. The changes are below.
+
+* The control island of the register file and the alarm holds six flops,
+  twelve AND gates (sg13g2_and2_1) and one buffer (sg13g2_buf_2) more than
+  the other control islands, so that a change of the alarm's size fits in
+  that island.
+* Every control island holds a spare clock gate (sg13g2_lgcp_1, the cell
+  of the RTL's clock gate). Its GATE input is tied low and its CLK input
+  is on the core clock, like the spare flops, so the tree builder
+  balances it as a leaf. A change that gates spare flops then rewires
+  GATE and moves their CLK pins to GCLK on the metal layers, without
+  touching a leaf net of the tree. The cell has no scan enable, so such a
+  change must drive GATE with the enable or ``scan_en``, as the RTL's
+  clock gates are driven.
+* Every output of a spare is on a net of its own, the Q_N output of the
+  spare flops included, and a flop's Q stays on its scan chain. No view
+  carries a pin on no net, and the read-back of the views fails on one.
+
+The table gives the cells of the control islands of release 1.4.
+
+=================== ======== ========== ========================================
+Cell                Other    Register   Use
+                    control  file and
+                    islands  alarm
+=================== ======== ========== ========================================
+sg13g2_and2_1       2        14         Enable or gating term
+sg13g2_sdfrbp_1     4        10         Register with reset, Q and Q_N
+sg13g2_buf_2        2        3          Long net
+sg13g2_lgcp_1       1        1          Clock gate, GATE tied low, CLK on the
+                                        core clock
+sg13g2_tielo        5        9          Holds the inputs low, at most 8 each
+=================== ======== ========== ========================================
+
+The other cells are those of every control island.
+
+A spare flop that a change wires in may drive logic from Q_N while its Q
+stays on the chain. The scan shift check follows such a flop through the
+output that reaches the next scan input or a scan output port, as in
+release 1.3, and an unused Q_N on its own net reaches neither. The
+floorplan check of release 1.4 also holds the contents of each control
+island, the wiring of the spare clock gates and the own net of every
+spare output.

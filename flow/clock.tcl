@@ -59,10 +59,11 @@ set ring_net [get_full_name [get_nets -of_objects [get_ports clk_ring]]]
 # Nets behind the clock gates of the core get trees of their own first, so
 # that the tree from the root then balances their gates against the rest
 # with the time behind each gate. The gates of the mux stay out, as the mux
-# does.
+# does, and so do the spare clock gates, whose outputs drive no sink.
 set gated_nets {}
 foreach inst [get_cells -hierarchical -filter "ref_name == sg13g2_lgcp_1"] {
     if {[string match $::env(CLOCK_MUX_CELLS) [get_full_name $inst]]} continue
+    if {[string match spare_* [get_full_name $inst]]} continue
     lappend gated_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
 }
 

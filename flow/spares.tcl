@@ -83,9 +83,15 @@ foreach region [$spare_block getRegions] {
 # Island contents
 # ----------------------------------------------------------------------------
 # SPARE_MIX lists master and count for a lattice island; a control island
-# takes SPARE_CONTROL_GATES times the gates and SPARE_CONTROL_FLOPS flops.
-# Tie cells are added for every eight inputs.
-proc spare_contents {kind} {
+# takes SPARE_CONTROL_GATES times the gates and SPARE_CONTROL_FLOPS flops,
+# the cells of SPARE_CONTROL_EXTRA, one SPARE_CLOCK_GATE where it is set,
+# and the cells that SPARE_UNIT_EXTRA names for its unit. Tie cells are
+# added for every eight inputs.
+proc spare_setting {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+
+proc spare_contents {kind {unit ""}} {
     set contents {}
     foreach {master count} $::env(SPARE_MIX) {
         if {$kind eq "control"} {
@@ -100,7 +106,16 @@ proc spare_contents {kind} {
         }
     }
     if {$kind eq "control"} {
-        foreach {master count} $::env(SPARE_CONTROL_EXTRA) {
+        set extra $::env(SPARE_CONTROL_EXTRA)
+        if {[spare_setting SPARE_CLOCK_GATE] ne ""} {
+            lappend extra [spare_setting SPARE_CLOCK_GATE] 1
+        }
+        foreach entry [spare_setting SPARE_UNIT_EXTRA] {
+            if {[lindex $entry 0] eq $unit} {
+                lappend extra {*}[lrange $entry 1 end]
+            }
+        }
+        foreach {master count} $extra {
             for {set index 0} {$index < $count} {incr index} {
                 lappend contents $master
             }
@@ -116,6 +131,7 @@ proc spare_tied_inputs {masters} {
         foreach mterm [[$db findMaster $name] getMTerms] {
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
             if {$name eq $::env(SPARE_FLOP) && [$mterm getName] ne "D"} continue
+            if {$name eq [spare_setting SPARE_CLOCK_GATE] && [$mterm getName] ne "GATE"} continue
             incr inputs
         }
     }
@@ -241,6 +257,7 @@ set spare_islands 0
 
 proc spare_island {name kind row_index box masters} {
     global spare_block spare_rows_db spare_row_height spare_taken spare_clock_net spare_reset_net spare_scan_net spare_count
+    set clock_gate [spare_setting SPARE_CLOCK_GATE]
     set db [ord::get_db]
     set tie_master [$db findMaster $::env(SPARE_TIE)]
     set ties [expr {([spare_tied_inputs $masters] + 7) / 8}]
@@ -266,7 +283,22 @@ proc spare_island {name kind row_index box masters} {
         }
     }
 
-    # Inputs tied low, eight to a tie cell; flops on the core clock and reset
+    # Outputs on nets of their own, so that no view carries a pin on no
+    # net. A flop's Q is left to the scan chain.
+    if {[spare_setting SPARE_OUTPUT_NETS] eq "1"} {
+        foreach inst $cells {
+            if {[[$inst getMaster] getName] eq $::env(SPARE_TIE)} continue
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "OUTPUT" || [$iterm getNet] ne "NULL"} continue
+                if {[[$inst getMaster] getName] eq $::env(SPARE_FLOP) && [$mterm getName] eq "Q"} continue
+                $iterm connect [odb::dbNet_create $spare_block "[$inst getName]_[$mterm getName]"]
+            }
+        }
+    }
+
+    # Inputs tied low, eight to a tie cell; flops and the clock gate on the
+    # core clock
     set tie_nets {}
     set loads 0
     foreach inst $cells {
@@ -293,6 +325,10 @@ proc spare_island {name kind row_index box masters} {
                     D       {}
                     default { continue }
                 }
+            }
+            if {$master_name eq $clock_gate && $pin eq "CLK"} {
+                $iterm connect $spare_clock_net
+                continue
             }
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
             $iterm connect [lindex $tie_nets [expr {$tie_index / 8}]]
@@ -379,12 +415,12 @@ puts "spares: $spare_islands islands with the stack rows, $spare_dropped places 
 # ----------------------------------------------------------------------------
 # At the centre of each control unit's cells after the first placement, or
 # the nearest free place to it
-set spare_control [spare_contents control]
-lassign [spare_rows [concat $spare_control [lrepeat [expr {([spare_tied_inputs $spare_control] + 7) / 8}] $::env(SPARE_TIE)]]] \
-    spare_control_rows spare_control_width
 foreach unit $::env(SPARE_CONTROL_UNITS) {
     set name     [lindex $unit 0]
     set patterns [lrange $unit 1 end]
+    set spare_control [spare_contents control $name]
+    lassign [spare_rows [concat $spare_control [lrepeat [expr {([spare_tied_inputs $spare_control] + 7) / 8}] $::env(SPARE_TIE)]]] \
+        spare_control_rows spare_control_width
     set sum_x 0.0
     set sum_y 0.0
     set members 0

@@ -617,15 +617,21 @@ if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
 # Where a level carries spare islands (SPARE_MIX), each island must hold its
 # mix, every register must lie within SPARE_REACH of an island, no spare may
 # stand in a forbidden area, and every spare must be tied, unloaded and, for
-# a flop, on the core clock and reset.
+# a flop, on the core clock and reset. A level with a spare clock gate
+# (SPARE_CLOCK_GATE), extra cells for one unit (SPARE_UNIT_EXTRA) or spare
+# outputs on nets of their own (SPARE_OUTPUT_NETS) gets a check of each.
 if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
-    set spare_flop $::env(SPARE_FLOP)
-    set spare_tie  $::env(SPARE_TIE)
+    proc setting {name} {
+        expr {[info exists ::env($name)] ? $::env($name) : ""}
+    }
+    set spare_flop  $::env(SPARE_FLOP)
+    set spare_tie   $::env(SPARE_TIE)
+    set spare_gater [setting SPARE_CLOCK_GATE]
     set control_names [lmap unit $::env(SPARE_CONTROL_UNITS) {lindex $unit 0}]
 
-    # Expected cells of an island kind, with one tie cell for eight inputs
-    proc expected_mix {kind} {
-        global db spare_flop spare_tie
+    # Expected cells of an island, with one tie cell for eight inputs
+    proc expected_mix {kind island} {
+        global db spare_flop spare_tie spare_gater
         set mix [dict create]
         foreach {master count} $::env(SPARE_MIX) {
             if {$kind eq "control"} {
@@ -634,7 +640,16 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
             dict incr mix $master $count
         }
         if {$kind eq "control"} {
-            foreach {master count} $::env(SPARE_CONTROL_EXTRA) {
+            set extra $::env(SPARE_CONTROL_EXTRA)
+            if {$spare_gater ne ""} {
+                lappend extra $spare_gater 1
+            }
+            foreach entry [setting SPARE_UNIT_EXTRA] {
+                if {[lindex $entry 0] eq $island} {
+                    lappend extra {*}[lrange $entry 1 end]
+                }
+            }
+            foreach {master count} $extra {
                 dict incr mix $master $count
             }
         }
@@ -643,6 +658,7 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
             foreach mterm [[$db findMaster $master] getMTerms] {
                 if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
                 if {$master eq $spare_flop && [$mterm getName] ne "D"} continue
+                if {$master eq $spare_gater && [$mterm getName] ne "GATE"} continue
                 incr inputs $count
             }
         }
@@ -664,6 +680,8 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
 
     # Count and mix of each island
     set mix_faults {}
+    set control_faults {}
+    set control_text {}
     set kinds [dict create lattice 0 control 0]
     set spare_area 0.0
     set spare_total 0
@@ -676,13 +694,20 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
             set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
             incr spare_total
         }
-        set want [expected_mix $kind]
+        set want [expected_mix $kind $island]
         foreach master [lsort -unique [concat [dict keys $found] [dict keys $want]]] {
             set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
             set need [expr {[dict exists $want $master] ? [dict get $want $master] : 0}]
             if {$have != $need} {
                 lappend mix_faults "$island $master $have of $need"
+                if {$kind eq "control"} {
+                    lappend control_faults "$island $master $have of $need"
+                }
             }
+        }
+        if {$kind eq "control"} {
+            lappend control_text [format "%s %d cells, %d flops" $island [llength $insts] \
+                [expr {[dict exists $found $spare_flop] ? [dict get $found $spare_flop] : 0}]]
         }
     }
     set missing_control [lmap name $control_names {expr {[dict exists $islands $name] ? [continue] : $name}}]
@@ -691,6 +716,12 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
             [dict get $kinds lattice] [dict get $kinds control] $spare_total $spare_area \
             [expr {[llength $mix_faults] ? ", wrong mix: [join [lrange $mix_faults 0 4] {, }]" : ""}] \
             [expr {[llength $missing_control] ? ", no island for [join $missing_control {, }]" : ""}]]
+
+    # Control islands with the clock gate and the extra cells of their unit
+    if {$spare_gater ne "" || [setting SPARE_UNIT_EXTRA] ne ""} {
+        verdict spare_control [expr {[llength $control_faults] == 0 && [llength $missing_control] == 0}] \
+            "[join $control_text {, }][expr {[llength $control_faults] ? ", wrong mix: [join [lrange $control_faults 0 4] {, }]" : ""}][expr {[llength $missing_control] ? ", no island for [join $missing_control {, }]" : ""}]"
+    }
 
     # Utilization with and without the spares, cells as placed
     set placed_area 0.0
@@ -853,7 +884,7 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
     dict for {island insts} $islands {
         foreach inst $insts {
             set master [[$inst getMaster] getName]
-            if {$master eq $spare_tie || [$inst getName] in $used} continue
+            if {$master in [list $spare_tie $spare_gater] || [$inst getName] in $used} continue
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 set pin [$mterm getName]
@@ -879,6 +910,61 @@ if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
     }
     verdict spare_wiring [expr {[llength $wiring_faults] == 0}] \
         "[llength $used] spares used by an ECO, the others with gate inputs on tie cells, outputs unloaded, flops on the core clock and reset with D tied[expr {[llength $wiring_faults] ? ", faults: [join [lrange $wiring_faults 0 4] {, }]" : ""}]"
+
+    # One clock gate in each control island, on the core clock with its
+    # enable tied
+    if {$spare_gater ne ""} {
+        set gater_faults {}
+        set gaters 0
+        dict for {island insts} $islands {
+            set count 0
+            foreach inst $insts {
+                if {[[$inst getMaster] getName] ne $spare_gater} continue
+                incr count
+                incr gaters
+                if {[$inst getName] in $used} continue
+                if {$reference eq "" || [clock_root $inst] ne $clock_net} {
+                    lappend gater_faults "[$inst getName]/CLK off the core clock"
+                }
+                if {[driver_master [[$inst findITerm GATE] getNet]] ne $spare_tie} {
+                    lappend gater_faults "[$inst getName]/GATE not tied"
+                }
+            }
+            set need [expr {$island in $control_names ? 1 : 0}]
+            if {$count != $need} {
+                lappend gater_faults "$island with $count"
+            }
+        }
+        verdict spare_clock_gate [expr {[llength $gater_faults] == 0}] \
+            "$gaters $spare_gater in [llength $control_names] control islands, CLK on the core clock, GATE tied[expr {[llength $gater_faults] ? ", faults: [join [lrange $gater_faults 0 4] {, }]" : ""}]"
+    }
+
+    # Every output of an unused spare on a net of its own, Q_N of the flops
+    # included; a flop's Q belongs to its scan chain.
+    if {[setting SPARE_OUTPUT_NETS] eq "1"} {
+        set output_faults {}
+        set outputs 0
+        dict for {island insts} $islands {
+            foreach inst $insts {
+                set master [[$inst getMaster] getName]
+                if {$master eq $spare_tie || [$inst getName] in $used} continue
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "OUTPUT"} continue
+                    if {$master eq $spare_flop && [$mterm getName] eq "Q"} continue
+                    incr outputs
+                    set net [$iterm getNet]
+                    if {$net eq "NULL"} {
+                        lappend output_faults "[$inst getName]/[$mterm getName] on no net"
+                    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] != 1} {
+                        lappend output_faults "[$inst getName]/[$mterm getName] shares [$net getName]"
+                    }
+                }
+            }
+        }
+        verdict spare_outputs [expr {[llength $output_faults] == 0 && $outputs > 0}] \
+            "$outputs outputs of unused spares, each alone on a net of its own[expr {[llength $output_faults] ? ", faults: [join [lrange $output_faults 0 4] {, }]" : ""}]"
+    }
 }
 
 puts [expr {$failures ? "check_floorplan: $failures checks failed" : "check_floorplan: all checks passed"}]

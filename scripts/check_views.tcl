@@ -270,14 +270,25 @@ if {$step eq "timing"} {
         fail "check_setup is not clean in $mode at $corner"
     }
 
-    # A driver without parasitics may only be a pin that drives nothing.
+    # A driver without parasitics may only be a pin that drives nothing. A
+    # pin on no net must be a spare's, and none is allowed where the level
+    # puts spare outputs on nets of their own (SPARE_OUTPUT_NETS).
     with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set own_nets [expr {[info exists ::env(SPARE_OUTPUT_NETS)] && $::env(SPARE_OUTPUT_NETS) eq "1"}]
     set dangling 0
+    set netless {}
     foreach line [split $annotation \n] {
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
         set pin [get_pins -quiet $name]
-        set net [get_nets -quiet -of_objects $pin]
-        if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+        set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+        if {$pin eq ""} {
+            fail "no parasitics for driver $name"
+        } elseif {$net in {"" NULL}} {
+            lappend netless $name
+            if {$own_nets || ![string match spare_* $name]} {
+                fail "driver $name is on no net"
+            }
+        } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
             fail "no parasitics for driver $name"
         } else {
             incr dangling
@@ -292,8 +303,8 @@ if {$step eq "timing"} {
     report_checks -path_delay min -group_path_count 5 -format end >> $report
     report_checks -path_delay max >> $report
     report_checks -path_delay min >> $report
-    puts [format "views-check: %-6s %-4s setup WNS %7.3f ns, hold WNS %7.3f ns, %d cells, %d drivers that drive nothing" \
-        $mode $corner [worst_slack -max] [worst_slack -min] [llength [get_cells *]] $dangling]
+    puts [format "views-check: %-6s %-4s setup WNS %7.3f ns, hold WNS %7.3f ns, %d cells, %d drivers that drive nothing, %d outputs on no net" \
+        $mode $corner [worst_slack -max] [worst_slack -min] [llength [get_cells *]] $dangling [llength $netless]]
     finish "constraints of $mode at $corner"
 }
 
