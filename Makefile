@@ -209,7 +209,7 @@ HANDOVER_DIR    := $(BUILD)/handover
 
 export CLOCK_CHECK_DIR HANDOVER_DIR
 
-.PHONY: clock-check clock-check-bad handover handover-bad handover-doc
+.PHONY: clock-check clock-check-bad clock-check-gated-bad handover handover-bad handover-doc
 
 # Each corner runs in a session of its own.
 CLOCK_CORNERS := slow fast
@@ -258,33 +258,59 @@ clock-check-bad:
 	done; \
 	echo "clock-check-bad: the moved sink was found"
 
+# A register behind a clock gate, moved and weakened in the same way, must
+# break the skew of clk_core in both modes and be reported behind its gate.
+# A level with clock gates names it, as CLOCK_FAULT does.
+CLOCK_GATED_FAULT :=
+
+clock-check-gated-bad:
+	@test -n '$(CLOCK_GATED_FAULT)' || { echo "clock-check-gated-bad: CLOCK_GATED_FAULT names no sink"; exit 1; }
+	@mkdir -p $(CLOCK_CHECK_DIR)/moved_gated
+	@CLOCK_CHECK_DIR=$(CLOCK_CHECK_DIR)/moved_gated CLOCK_CHECK_MOVE='$(CLOCK_GATED_FAULT)' CLOCK_CHECK_CORNER=slow \
+	    CLOCK_CHECK_WEAK_CELL=$(CLOCK_FAULT_CELL) \
+	    $(call layout_run,scripts/clock_check.tcl,$(CLOCK_CHECK_DIR)/moved_gated/clock_check.log) && \
+	    { echo "clock-check-gated-bad: the moved sink passed"; exit 1; }; \
+	log=$(CLOCK_CHECK_DIR)/moved_gated/clock_check.log; \
+	grep -E "^FAIL|faulty copy" $$log; \
+	grep -qE "^clock_check: faulty copy, .* is behind gate " $$log || \
+	    { echo "clock-check-gated-bad: the moved sink is behind no gate"; exit 1; }; \
+	for mode in func_w func_n; do \
+	    grep -qE "^FAIL $$mode +slow +clk_core +skew" $$log || \
+	        { echo "clock-check-gated-bad: no skew failure in $$mode"; exit 1; }; \
+	done; \
+	echo "clock-check-gated-bad: the moved gated sink was found"
+
 # The handover bench runs the clock mux and the clock path to the MODE flop,
 # cut out of the final netlist, on the delays of the layout at both corners.
 # HANDOVER_CUT_ARGS = --bypass-sync cuts a faulty copy whose synchronizers
-# are bypassed.
-CELL_MODELS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-HANDOVER_BENCH    := tests/handover/pulse_monitor.sv tests/handover/handover_tb.sv
-HANDOVER_SELECT   := u_registers/mode
-HANDOVER_OFFSETS  := 101
-HANDOVER_CUT_ARGS :=
-PULSE_LIMIT       := 3.5
-SLOW_PERIOD       := 9.523
-HANDOVER_CYCLES   := 6
+# are bypassed. HANDOVER_GATED_LEAF names a flop behind a clock gate of the
+# core, whose clock path is cut out as well and measured as a third point.
+CELL_MODELS         := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                       $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+HANDOVER_BENCH      := tests/handover/pulse_monitor.sv tests/handover/handover_tb.sv
+HANDOVER_SELECT     := u_registers/mode
+HANDOVER_OFFSETS    := 101
+HANDOVER_CUT_ARGS   :=
+HANDOVER_GATED_LEAF :=
+PULSE_LIMIT         := 3.5
+SLOW_PERIOD         := 9.523
+HANDOVER_CYCLES     := 6
 
-handover_files = $(HANDOVER_BENCH) $(HANDOVER_DIR)/cut.v $(CELL_MODELS) +offsets=$(HANDOVER_OFFSETS)
+handover_files = $(HANDOVER_BENCH) $(HANDOVER_DIR)/cut.v $(CELL_MODELS) +offsets=$(HANDOVER_OFFSETS) \
+                 $(if $(HANDOVER_GATED_LEAF),$(call simulation_define,GATED_LEAF))
 
 handover:
 	@mkdir -p $(HANDOVER_DIR)
 	@$(call layout_run,scripts/handover.tcl,$(HANDOVER_DIR)/sdf.log)
 	@python3 scripts/handover.py cut --netlist $(FINAL_DIR)/$(TOP).v --models $(CELL_MODELS) \
 	    --select $(HANDOVER_SELECT) --out $(HANDOVER_DIR)/cut $(HANDOVER_CUT_ARGS) \
+	    $(if $(HANDOVER_GATED_LEAF),--gated-leaf '$(HANDOVER_GATED_LEAF)') \
 	    --sdf $(HANDOVER_DIR)/$(TOP)_slow.sdf $(HANDOVER_DIR)/$(TOP)_fast.sdf
 	@$(call sdf_simulation,handover_tb,$(handover_files),handover_tb.dut,$(HANDOVER_DIR)/cut_slow.sdf,max,$(HANDOVER_DIR)/sim_slow.log)
 	@$(call sdf_simulation,handover_tb,$(handover_files),handover_tb.dut,$(HANDOVER_DIR)/cut_fast.sdf,min,$(HANDOVER_DIR)/sim_fast.log)
 	@python3 scripts/handover.py report --pulse-limit $(PULSE_LIMIT) --slow-period $(SLOW_PERIOD) \
 	    --handover-cycles $(HANDOVER_CYCLES) --offsets $(HANDOVER_OFFSETS) \
-	    --cut $(HANDOVER_DIR)/cut.v --table $(HANDOVER_DIR)/results.rst \
+	    --cut $(HANDOVER_DIR)/cut.v --table $(HANDOVER_DIR)/results.rst $(if $(HANDOVER_GATED_LEAF),--gated-leaf) \
 	    $(HANDOVER_DIR)/sim_slow.log $(HANDOVER_DIR)/sim_fast.log
 
 # With the synchronizers bypassed the gates overlap, which must show as

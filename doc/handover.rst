@@ -16,6 +16,15 @@ side synchronizers, the reset synchronizer of side N, the request logic,
 the two clock gates, the combiner, the test mux, the buffers of the
 source clocks and of ``rst_n``, and the tree buffers to the MODE flop.
 
+A level whose registers take ``clk_core`` through clock gates is also
+measured at one flop behind such a gate, named by ``HANDOVER_GATED_LEAF``.
+The cut-out then also contains that gate, the tree buffers before and
+after it, and the flop. The enable of the gate is tied high and the data,
+scan and reset inputs of the flop are tied inactive, so the flop's clock
+pin sees every pulse of ``clk_core`` through the gate. The rise and fall
+delays of the gate and of its own tree differ, which shortens one phase
+at its flops, and this point shows by how much.
+
 The ports of the cut-out are listed below.
 
 ============== ========= ================================================
@@ -85,13 +94,14 @@ The figures taken in each run are listed below.
 ========================= ===============================================
 Figure                    Taken as
 ========================= ===============================================
-Shortest high, low phase  At the mux output and at the clock pin of the
-                          MODE flop, over the whole sweep
+Shortest high, low phase  At the mux output, at the clock pin of the
+                          MODE flop and at that of the gated flop where
+                          one is named, over the whole sweep
 Handover time             Longest and shortest in each direction, in ns
                           and in cycles of ``clk_n``
 Phases covered            Bins of 0.1 ns of the new source's phase, since
                           its last rising edge, in which the select changed
-Faults                    An unknown level at either clock point, both gate
+Faults                    An unknown level at any clock point, both gate
                           outputs high together, or a missing handover
 Timing-check violations   Every check of the cut-out, listed beside the
                           simulation log
@@ -114,8 +124,8 @@ every figure of both corners is within its limit.
 =============================== =========================================
 Figure                          Limit
 =============================== =========================================
-Phase of ``clk_core``           3.5 ns or more, high and low, at both
-                                points
+Phase of ``clk_core``           3.5 ns or more, high and low, at every
+                                point
 Handover time                   6 Tn = 57.138 ns or less
 Offsets with a handover         All, in each direction
 Phases covered                  16 bins or more, in each direction
@@ -157,14 +167,21 @@ taken out. The reset-to-output arcs of the flops are written as zero,
 because the timer leaves them out. They act only while ``rst_n`` is
 asserted, which no handover includes. Both corners use one extraction of
 the routed wires, and the SDF carries no derates. The scan path of the
-test mux (``scan_mode`` = 1) is not simulated, and the MODE flop is the
-only leaf. The skew to the other leaves is covered by the clock check.
+test mux (``scan_mode`` = 1) is not simulated. The MODE flop and the
+gated flop, where one is named, are the only leaves, and the skew to the
+others is covered by the clock check. The enable of the gated flop's gate
+is held high, so a gate that opens or closes during a handover is not
+simulated. Its enable is timed against ``clk_core`` by the timing checks
+of the layout.
 
 Running
 =======
 
 The make targets of the bench are listed below. ``HANDOVER_OFFSETS`` sets
-N (101 by default).
+N (101 by default). ``HANDOVER_GATED_LEAF`` names the gated flop by its
+instance in the final netlist, and its gate is found from its clock pin.
+It is empty by default, which leaves the cut-out of a level without clock
+gates as it was.
 
 =================== =====================================================
 Target              Action

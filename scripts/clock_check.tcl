@@ -158,6 +158,81 @@ proc sink_arrivals {name scene} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# The sinks behind each gate of the core are found by walking from its output
+# through buffers, inverters and further gates. The gates of the clock mux
+# belong to the mux.
+set gate_masters sg13g2_lgcp_*
+
+# Instance names as the timer writes them, without the database's escapes
+proc unescaped {inst} {
+    regsub -all {\\(.)} [$inst getName] {\1}
+}
+
+proc gate_sinks {gate} {
+    global sink_names gate_masters
+    set sinks {}
+    set seen [dict create]
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name "[unescaped $inst]/[[$iterm getMTerm] getName]"
+            if {[dict exists $sink_names $name]} {
+                lappend sinks $name
+                continue
+            }
+            set inputs 0
+            set outputs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} {
+                    incr inputs
+                } elseif {[$pin isOutputSignal]} {
+                    lappend outputs [$pin getNet]
+                }
+            }
+            if {[string match $gate_masters [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {$inputs == 1} {
+                lappend pending {*}$outputs
+            }
+        }
+    }
+    return $sinks
+}
+
+set gates [dict create]
+set gated_sinks [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $gate_masters [[$inst getMaster] getName]]} continue
+    set name [unescaped $inst]
+    if {[in_clock_mux $name]} continue
+    dict set gates $name [gate_sinks $inst]
+    foreach sink [dict get $gates $name] {
+        dict set gated_sinks $sink $name
+    }
+}
+
+if {[info exists sink_name] && [dict size $gates] > 0} {
+    set behind ""
+    dict for {sink gate} $gated_sinks {
+        if {[string first "$sink_name/" $sink] == 0} {
+            set behind $gate
+        }
+    }
+    if {$behind ne ""} {
+        puts "clock_check: faulty copy, $sink_name is behind gate $behind"
+    } else {
+        puts "clock_check: faulty copy, $sink_name is on the free clock"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 set failures 0
@@ -184,11 +259,17 @@ foreach mode $modes {
     set core_arrivals  {}
     set macro_arrivals {}
     set ring_arrivals  {}
+    set gated_arrivals {}
+    set core_by_sink [dict create]
     set missing {}
     dict for {name kind} $sink_names {
         set arrivals [sink_arrivals $name $scene]
         if {[dict exists $arrivals clk_core]} {
             lappend core_arrivals [dict get $arrivals clk_core]
+            dict set core_by_sink $name [dict get $arrivals clk_core]
+            if {[dict exists $gated_sinks $name]} {
+                lappend gated_arrivals [dict get $arrivals clk_core]
+            }
             if {$kind eq "macro"} {
                 lappend macro_arrivals [dict get $arrivals clk_core]
             }
@@ -215,16 +296,53 @@ foreach mode $modes {
         }
         set core_skew [expr {$last - $first}]
         set core_skew_limit [dict get $skew_limits clk_core]
+
+        # A layout without gates keeps the lines of the releases before them.
+        set gated_count ""
+        set gated_span ""
+        if {[dict size $gates] > 0} {
+            set gated_count [format "%d gated, " [llength $gated_arrivals]]
+            set gated_span ", gated none"
+            if {[llength $gated_arrivals] > 0} {
+                set gated_span [format ", gated %.3f to %.3f ns" {*}[spread $gated_arrivals]]
+            }
+        }
         verdict [expr {$complete && $last <= $insertion_limit}] \
-            [format "%-7s %-4s %-9s %-10s %6.3f ns, limit %5.3f ns (%d sinks, %d macro pins %s%s)" \
+            [format "%-7s %-4s %-9s %-10s %6.3f ns, limit %5.3f ns (%d sinks, %s%d macro pins %s%s)" \
                 $mode $corner clk_core insertion $last $insertion_limit \
-                [llength $core_arrivals] [llength $macro_arrivals] $macro_span $partial]
+                [llength $core_arrivals] $gated_count [llength $macro_arrivals] $macro_span $partial]
         verdict [expr {$complete && $core_skew <= $core_skew_limit}] \
-            [format "%-7s %-4s %-9s %-10s %6.3f ns, limit %5.3f ns (arrivals %.3f to %.3f ns%s)" \
-                $mode $corner clk_core skew $core_skew $core_skew_limit $first $last $partial]
+            [format "%-7s %-4s %-9s %-10s %6.3f ns, limit %5.3f ns (arrivals %.3f to %.3f ns%s%s)" \
+                $mode $corner clk_core skew $core_skew $core_skew_limit $first $last $gated_span $partial]
     } else {
         verdict 0 [format "%-7s %-4s %-9s %-10s no sink has an arrival" $mode $corner clk_core insertion]
         verdict 0 [format "%-7s %-4s %-9s %-10s no sink has an arrival" $mode $corner clk_core skew]
+    }
+
+    # Each gate is held to the insertion limit at its own sinks, and its own
+    # arrival at CLK shows how much of the insertion lies behind it.
+    dict for {gate sinks} $gates {
+        set arrivals {}
+        foreach sink $sinks {
+            if {[dict exists $core_by_sink $sink]} {
+                lappend arrivals [dict get $core_by_sink $sink]
+            }
+        }
+        set gate_clock [sink_arrivals $gate/CLK $scene]
+        set clock_shown none
+        if {[dict exists $gate_clock clk_core]} {
+            set clock_shown [format "%.3f ns" [dict get $gate_clock clk_core]]
+        }
+        if {[llength $arrivals] > 0} {
+            lassign [spread $arrivals] first last
+            verdict [expr {$complete && [llength $arrivals] == [llength $sinks] && $clock_shown ne "none"
+                           && $last <= $insertion_limit}] \
+                [format "%-7s %-4s %-9s %-10s %s, %d sinks %.3f to %.3f ns, CLK at %s%s" \
+                    $mode $corner clk_core gate $gate [llength $sinks] $first $last $clock_shown $partial]
+        } else {
+            verdict 0 [format "%-7s %-4s %-9s %-10s %s, %d sinks and none with an arrival, CLK at %s" \
+                $mode $corner clk_core gate $gate [llength $sinks] $clock_shown]
+        }
     }
 
     if {[llength $ring_arrivals] > 0} {

@@ -29,6 +29,8 @@ SYNC_STAGES = (
 )
 
 LEAF_NAME = "leaf_register"
+GATED_LEAF_NAME = "gated_leaf_register"
+GATE_CELL = re.compile(r"sg13g2_lgcp")
 
 
 def read_outputs(models):
@@ -90,7 +92,7 @@ def read_netlist(path):
     return inputs, instances
 
 
-def cut(inputs, instances, outputs, select, bypass):
+def cut(inputs, instances, outputs, select, bypass, gated_leaf=None):
     drivers = {}
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
@@ -118,6 +120,26 @@ def cut(inputs, instances, outputs, select, bypass):
                 else:
                     pending.append(net)
 
+    # The gated leaf is a flop behind a clock gate of the core. Its other
+    # inputs are tied, and so is the enable of its gate, found on the way
+    # back from its clock pin, which is held open.
+    ties = {}
+    gates = []
+    if gated_leaf:
+        if gated_leaf not in instances:
+            sys.exit(f"handover: no instance {gated_leaf} for the gated leaf")
+        cell, pins = instances[gated_leaf]
+        if not SEQUENTIAL.match(cell) or GATE_CELL.match(cell) or "CLK" not in pins:
+            sys.exit(f"handover: the gated leaf {gated_leaf} is a {cell}, not a flop")
+        kept[gated_leaf] = cell
+        for pin, net in pins.items():
+            if pin in outputs.get(cell, ()):
+                continue
+            if pin == "CLK":
+                pending.append(net)
+            else:
+                ties[(gated_leaf, pin)] = "1'b1" if pin in ("RESET_B", "SET_B") else "1'b0"
+
     seen = set()
     strangers = []
     while pending:
@@ -135,6 +157,12 @@ def cut(inputs, instances, outputs, select, bypass):
         if name in kept:
             continue
         cell, pins = instances[name]
+        if gated_leaf and GATE_CELL.match(cell):
+            gates.append(name)
+            kept[name] = cell
+            ties[(name, "GATE")] = "1'b1"
+            pending.append(pins["CLK"])
+            continue
         if SEQUENTIAL.match(cell) or not cell.startswith("sg13g2_"):
             strangers.append(f"{net} (driven by {cell} {name})")
             continue
@@ -142,7 +170,9 @@ def cut(inputs, instances, outputs, select, bypass):
         pending.extend(net for pin, net in pins.items() if pin not in outputs[cell])
 
     if strangers:
-        sys.exit("handover: the cut-out reaches beyond the mux and the leaf: " + ", ".join(strangers))
+        sys.exit("handover: the cut-out reaches beyond the mux and the leaves: " + ", ".join(strangers))
+    if gated_leaf and len(gates) != 1:
+        sys.exit(f"handover: the gated leaf {gated_leaf} is behind {len(gates)} clock gates, not one")
 
     assigns = []
     if bypass:
@@ -155,17 +185,23 @@ def cut(inputs, instances, outputs, select, bypass):
                 del kept[name]
             assigns.append((state, request))
 
-    return leaf, kept, ports, assigns
+    renames = {leaf: LEAF_NAME}
+    if gated_leaf:
+        renames[gated_leaf] = GATED_LEAF_NAME
+    return leaf, kept, ports, assigns, renames, ties, gates[0] if gates else None
 
 
-def write_cut(path, module, leaf, kept, ports, assigns, instances, outputs, monitors, digest):
+def write_cut(path, module, renames, kept, ports, assigns, instances, outputs, monitors, digest,
+              ties, gate):
     nets = set()
     for name in kept:
-        nets.update(instances[name][1].values())
+        nets.update(net for pin, net in instances[name][1].items() if (name, pin) not in ties)
     port_names = sorted(set(ports.values())) + sorted(monitors)
     with open(path, "w") as stream:
         stream.write(f"// Cut out of the final netlist, sha256 {digest}, {len(kept)} cells\n")
-        stream.write(f"// {LEAF_NAME} is {leaf}\n")
+        for name, shown in renames.items():
+            behind = f" behind {gate}" if shown == GATED_LEAF_NAME else ""
+            stream.write(f"// {shown} is {name}{behind}\n")
         stream.write(f"module {module} (\n  " + ",\n  ".join(port_names) + "\n);\n\n")
         for net, port in sorted(ports.items(), key=lambda item: item[1]):
             stream.write(f"  input {port};\n")
@@ -186,8 +222,8 @@ def write_cut(path, module, leaf, kept, ports, assigns, instances, outputs, moni
         stream.write("\n")
         for name in sorted(kept):
             cell, pins = instances[name]
-            shown = LEAF_NAME if name == leaf else written(name)
-            connections = ",\n    ".join(f".{pin}({net})" for pin, net in sorted(pins.items()))
+            shown = renames.get(name, written(name))
+            connections = ",\n    ".join(f".{pin}({ties.get((name, pin), net)})" for pin, net in sorted(pins.items()))
             stream.write(f"  {cell} {shown} (\n    {connections}\n  );\n")
         stream.write("\nendmodule\n")
 
@@ -207,13 +243,13 @@ def sdf_split(reference):
     return sdf_plain(found.group(1)), found.group(2)
 
 
-def sdf_name(name, leaf):
-    if name == leaf:
-        return LEAF_NAME
+def sdf_name(name, renames):
+    if name in renames:
+        return renames[name]
     return re.sub(r"([^\w])", r"\\\1", name)
 
 
-def filter_sdf(source, target, module, leaf, kept, ports):
+def filter_sdf(source, target, module, renames, kept, ports):
     inputs = {port for net, port in ports.items() if net == port}
     blocks = []
     current = []
@@ -241,13 +277,13 @@ def filter_sdf(source, target, module, leaf, kept, ports):
                              if line.lstrip().startswith("(INSTANCE")), None)
             name = sdf_plain(instance.group(1)) if instance and instance.group(1) else ""
             if name == "":
-                stream.write(top_block(block, design, module, leaf, kept, inputs))
+                stream.write(top_block(block, design, module, renames, kept, inputs))
             elif name in kept:
-                stream.write(cell_block(block, name, leaf))
+                stream.write(cell_block(block, name, renames))
         stream.write(closing)
 
 
-def top_block(block, design, module, leaf, kept, inputs):
+def top_block(block, design, module, renames, kept, inputs):
     lines = []
     for line in block:
         found = re.match(r"(\s*\(INTERCONNECT\s+)(\S+)\s+(\S+)(.*)", line)
@@ -260,13 +296,13 @@ def top_block(block, design, module, leaf, kept, inputs):
             if instance is None:
                 ends.append(pin if pin in inputs else None)
             else:
-                ends.append(f"{sdf_name(instance, leaf)}/{pin}" if instance in kept else None)
+                ends.append(f"{sdf_name(instance, renames)}/{pin}" if instance in kept else None)
         if None not in ends:
             lines.append(f"{found.group(1)}{ends[0]} {ends[1]}{found.group(4)}\n")
     return "".join(lines)
 
 
-def cell_block(block, name, leaf):
+def cell_block(block, name, renames):
     lines = []
     depth = 0
     skipping = False
@@ -281,7 +317,7 @@ def cell_block(block, name, leaf):
                 skipping = False
             continue
         if line.lstrip().startswith("(INSTANCE"):
-            line = f"  (INSTANCE {sdf_name(name, leaf)})\n"
+            line = f"  (INSTANCE {sdf_name(name, renames)})\n"
         lines.append(line)
     return "".join(lines)
 
@@ -291,7 +327,8 @@ def command_cut(arguments):
     inputs, instances = read_netlist(arguments.netlist)
     with open(arguments.netlist, "rb") as stream:
         digest = hashlib.sha256(stream.read()).hexdigest()
-    leaf, kept, ports, assigns = cut(inputs, instances, outputs, arguments.select, arguments.bypass_sync)
+    leaf, kept, ports, assigns, renames, ties, gate = cut(inputs, instances, outputs, arguments.select,
+                                                          arguments.bypass_sync, arguments.gated_leaf)
 
     expected = {"clk_w", "clk_n", "scan_clk", "scan_mode", "rst_n",
                 "leaf_D", "leaf_SCD", "leaf_SCE", "leaf_RESET_B"}
@@ -305,12 +342,13 @@ def command_cut(arguments):
         "gated_w": instances["u_clock_mux/u_gate_w/u_cell"][1]["GCLK"],
         "gated_n": instances["u_clock_mux/u_gate_n/u_cell"][1]["GCLK"],
     }
-    write_cut(f"{arguments.out}.v", arguments.module, leaf, kept, ports, assigns, instances, outputs,
-              monitors, digest)
+    write_cut(f"{arguments.out}.v", arguments.module, renames, kept, ports, assigns, instances, outputs,
+              monitors, digest, ties, gate)
     for sdf in arguments.sdf:
         corner = re.search(r"_(\w+)\.sdf$", sdf).group(1)
-        filter_sdf(sdf, f"{arguments.out}_{corner}.sdf", arguments.module, leaf, kept, ports)
+        filter_sdf(sdf, f"{arguments.out}_{corner}.sdf", arguments.module, renames, kept, ports)
     print(f"handover: cut-out of {len(kept)} cells, leaf {leaf}"
+          + (f", gated leaf {arguments.gated_leaf} behind {gate}" if gate else "")
           + (", synchronizers bypassed" if assigns else ""))
 
 
@@ -334,10 +372,12 @@ def read_log(path):
 
 
 def read_cut(path):
-    found = re.match(r"// Cut out of the final netlist, sha256 ([0-9a-f]{64}), (\d+) cells", open(path).readline())
+    text = open(path).read()
+    found = re.match(r"// Cut out of the final netlist, sha256 ([0-9a-f]{64}), (\d+) cells", text)
     if not found:
         sys.exit(f"handover: {path} does not name the netlist it was cut from")
-    return found.group(1), int(found.group(2))
+    gated = re.search(rf"^// {GATED_LEAF_NAME} is (\S+) behind (\S+)$", text, re.M)
+    return found.group(1), int(found.group(2)), gated.groups() if gated else None
 
 
 def command_report(arguments):
@@ -345,6 +385,8 @@ def command_report(arguments):
     handover_limit = arguments.handover_cycles * arguments.slow_period
     failures = 0
     corners = []
+    points = ("mux", "leaf", "gated") if arguments.gated_leaf else ("mux", "leaf")
+    width = max(len(point) for point in points)
 
     def verdict(ok, corner, text):
         nonlocal failures
@@ -363,12 +405,12 @@ def command_report(arguments):
                                                  "{} of {} cells, {} of {} paths, {} of {} wires annotated"
                                                  .format(*delays)))
 
-        for point in ("mux", "leaf"):
+        for point in points:
             for level in ("high", "low"):
                 value = figures["pulse"].get((point, level))
                 shown = "missing" if value is None else f"{value:6.3f} ns"
                 ok = verdict(value is not None and value >= pulse_limit, corner,
-                             f"{point:4s} shortest {level:4s} {shown}, limit {pulse_limit:.3f} ns")
+                             f"{point:{width}s} shortest {level:4s} {shown}, limit {pulse_limit:.3f} ns")
                 results["pulse"][(point, level)] = (value, ok)
 
         phases = figures["phases"] or [0, 0]
@@ -393,8 +435,8 @@ def command_report(arguments):
         corners.append(results)
 
     if arguments.table:
-        digest, cells = read_cut(arguments.cut)
-        write_table(arguments.table, corners, arguments, digest, cells, failures)
+        digest, cells, gated = read_cut(arguments.cut)
+        write_table(arguments.table, corners, arguments, digest, cells, gated, failures)
         print(f"handover: results table {arguments.table}")
 
     if failures:
@@ -416,7 +458,7 @@ def simple_table(header, rows):
     return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule]) + "\n"
 
 
-def write_table(path, corners, arguments, digest, cells, failures):
+def write_table(path, corners, arguments, digest, cells, gated, failures):
     period = arguments.slow_period
     handover_limit = arguments.handover_cycles * period
 
@@ -431,7 +473,10 @@ def write_table(path, corners, arguments, digest, cells, failures):
 
     pulse_rows = []
     for results in corners:
-        for point, shown in (("mux", "mux output"), ("leaf", "MODE flop")):
+        points = (("mux", "mux output"), ("leaf", "MODE flop"))
+        if ("gated", "high") in results["pulse"]:
+            points += (("gated", "gated flop"),)
+        for point, shown in points:
             high, high_ok = results["pulse"][(point, "high")]
             low, low_ok = results["pulse"][(point, "low")]
             pulse_rows.append([results["corner"], shown, nanoseconds(high), nanoseconds(low),
@@ -461,7 +506,10 @@ def write_table(path, corners, arguments, digest, cells, failures):
         f" and {arguments.offsets} offsets of ``clk_n`` against ``clk_w``. The slow corner takes the late"
         " delays of the routed layout and the fast corner the early ones.",
         "The shortest high and low phases of ``clk_core`` over each run are given below in ns, against a"
-        f" limit of {arguments.pulse_limit:.3f} ns.",
+        f" limit of {arguments.pulse_limit:.3f} ns."
+        + ("" if gated is None else
+           f" The gated flop is ``{gated[0]}``, behind the clock gate ``{gated[1]}``, whose enable is held"
+           " high."),
         simple_table(["Corner", "Point", "High", "Low", "Result"], pulse_rows),
         f"The handover times are given below in ns and in cycles of ``clk_n`` ({period:.3f} ns), against"
         f" a limit of {arguments.handover_cycles:g} cycles ({handover_limit:.3f} ns). The phases are the"
@@ -495,6 +543,7 @@ def main():
     cut_command.add_argument("--module", default="handover_cut")
     cut_command.add_argument("--out", required=True)
     cut_command.add_argument("--bypass-sync", action="store_true")
+    cut_command.add_argument("--gated-leaf")
 
     report_command = commands.add_parser("report")
     report_command.add_argument("--pulse-limit", type=float, required=True)
@@ -504,6 +553,7 @@ def main():
     report_command.add_argument("--least-phases", type=int, default=16)
     report_command.add_argument("--cut")
     report_command.add_argument("--table")
+    report_command.add_argument("--gated-leaf", action="store_true")
     report_command.add_argument("logs", nargs="+")
 
     arguments = parser.parse_args()

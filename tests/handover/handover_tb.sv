@@ -45,6 +45,14 @@ module handover_tb;
   pulse_monitor u_mux  (.clock(clk_core),   .enable(measuring));
   pulse_monitor u_leaf (.clock(leaf_clock), .enable(measuring));
 
+  // The clock pin of a flop behind a clock gate of the core, whose enable
+  // the cut-out holds high
+`ifdef GATED_LEAF
+  wire gated_clock = dut.gated_leaf_register.CLK;
+
+  pulse_monitor u_gated (.clock(gated_clock), .enable(measuring));
+`endif
+
   // --------------------------------------------------------------------------
   // Sources
   // --------------------------------------------------------------------------
@@ -215,6 +223,11 @@ module handover_tb;
     $display("pulse: mux low %.4f",   u_mux.shortest_low);
     $display("pulse: leaf high %.4f", u_leaf.shortest_high);
     $display("pulse: leaf low %.4f",  u_leaf.shortest_low);
+`ifdef GATED_LEAF
+    $display("pulse: gated high %.4f", u_gated.shortest_high);
+    $display("pulse: gated low %.4f",  u_gated.shortest_low);
+    faults += u_gated.unknown;
+`endif
     $display("phases: W_to_N %0d N_to_W %0d", count_phases(phases_to_n), count_phases(phases_to_w));
     $display("faults: %0d", faults + u_mux.unknown + u_leaf.unknown);
     $finish;
