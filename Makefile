@@ -24,8 +24,10 @@ include flow/config.mk
 include tools/tools.mk
 include tools/activity.mk
 
-# A derivative level adds its own settings over those of the block. Its
-# file is part of every stage's inputs.
+# A derivative level adds its own settings over those of the block, and a
+# level built on a derivative adds its own over those, so LEVEL_MK may name
+# several files, read in the order given. Each is part of every stage's
+# inputs.
 LEVEL_MK    ?=
 ifneq ($(LEVEL_MK),)
 include $(LEVEL_MK)
@@ -770,7 +772,8 @@ signoff-alarm: alarm-layout alarm-synth
 	echo "==== alarm-equivalence"; \
 	$(MAKE) --no-print-directory alarm-equivalence || { failed=$$((failed + 1)); echo "==== alarm-equivalence failed"; }; \
 	$(call density_start,$(ALARM_DENSITY_CONFIG),$(ALARM_DENSITY_DIR)); \
-	signoff run $(ALARM_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ALARM_SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	$(call in_slot,signoff,$(SIGNOFF_SLOTS),signoff run $(ALARM_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ALARM_SIGNOFF_DIR)) || \
+	    failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory alarm-checks || failed=$$((failed + 1)); \
 	$(call density_wait,$(ALARM_DENSITY_DIR)); \
 	echo "signoff-alarm: $$failed steps failed"; \
@@ -786,6 +789,80 @@ alarm-checks: alarm-layout
 	done; \
 	echo "alarm-checks: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Low-power derivative triangulum_two_lane_lp
+# ----------------------------------------------------------------------------
+# Release 1.4 has the function of release 1.3 with clock gates in its RTL,
+# and is laid out again from synthesis. Its RTL, model and bench are those
+# of the alarm ECO with one more patch, applied after the other three to a
+# copy of their own. Its layout settings add to those of the two-lane
+# derivative, and every stage runs in a build folder of its own. make
+# lp-TARGET runs any target of the block on it.
+LP_DIR    := $(BUILD)/lp
+LP_SRC    := $(LP_DIR)/src
+LP_PATCH  := derivative/two_lane_lp.patch
+LP_CONFIG := signoff/triangulum_two_lane_lp.toml
+LP_VARS    = BUILD=$(LP_DIR) LANES=2 LEVEL_MK="flow/two_lane.mk flow/two_lane_lp.mk" \
+             DESIGN_JSON=$(LP_DIR)/design.json SYNTH_DIR=$(LP_DIR)/synth \
+             SIGNOFF_CONFIG=$(LP_CONFIG) \
+             PIN_TABLE_DOC=doc/pins_two_lane_lp.rst PIN_TABLE_TARGET=lp-pin-table
+
+.PHONY: lp-source lp-model lp-unit lp-signoff-checks lp-lockstep lp-lockstep-run
+
+lp-source:
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_SOURCES) $(LP_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(ECO_PATCH) > $(LP_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(TWO_LANE_PATCH) >> $(LP_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(ALARM_PATCH) >> $(LP_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH) >> $(LP_DIR)/patch.log
+	python3 $(LP_SRC)/model/gen_cases.py --lanes 2 --out $(LP_SRC)/tests/cases/two_lane > $(LP_DIR)/cases.log
+	python3 scripts/relocate_design.py --prefix $(LP_SRC) $(LP_SRC)/design.json $(LP_DIR)/design.json
+
+# Checks of the patched model
+lp-model: lp-source
+	python3 $(LP_SRC)/model/test_model.py > $(LP_DIR)/model.log 2>&1 || { grep -E "^FAIL" $(LP_DIR)/model.log; exit 1; }
+	tail -1 $(LP_DIR)/model.log
+
+# Unit tests of the alarm copy on the patched copy
+lp-unit: lp-source
+	OUT=$(abspath $(LP_DIR))/unit/mac_pass sh $(LP_SRC)/tests/unit/mac_pass/run.sh > $(LP_DIR)/unit_mac_pass.log 2>&1 || \
+	    { tail -5 $(LP_DIR)/unit_mac_pass.log; exit 1; }
+	grep -E "^mac_pass: " $(LP_DIR)/unit_mac_pass.log
+	mkdir -p $(LP_DIR)/unit/core
+	$(MAKE) --no-print-directory -C $(LP_SRC)/tests/unit/core ROOT=$(CURDIR) \
+	    BUILD=$(abspath $(LP_DIR))/unit/core lint model verilator
+	bash $(LP_SRC)/tests/unit/top/run_verilator.sh > $(LP_DIR)/unit_top.log 2>&1 || \
+	    { tail -5 $(LP_DIR)/unit_top.log; exit 1; }
+	grep -E "^top: " $(LP_DIR)/unit_top.log | tail -1
+	for lanes in 1 2; do \
+	    $(MAKE) --no-print-directory -C $(LP_SRC)/tests/unit/freeze ROOT=$(CURDIR) LANES=$$lanes \
+	        BUILD=$(abspath $(LP_DIR))/unit/freeze_lanes$$lanes > $(LP_DIR)/unit_freeze_lanes$$lanes.log 2>&1 || \
+	        { tail -5 $(LP_DIR)/unit_freeze_lanes$$lanes.log; exit 1; }; \
+	    grep -E "^freeze: " $(LP_DIR)/unit_freeze_lanes$$lanes.log | tail -1; \
+	done
+
+# The four patches must still apply, and the patched bench pass.
+lp-signoff-checks: lp-source
+	signoff run $(LP_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-lp-checks
+
+# The gated RTL against the alarm copy, cycle by cycle. The alarm copy is
+# made again in a folder of its own, so that the run leaves the alarm ECO's
+# folders to its own line of make signoff.
+LP_REFERENCE_DIR := $(LP_DIR)/reference
+
+lp-lockstep: lp-source
+	$(MAKE) --no-print-directory lp-lockstep-run
+
+lp-lockstep-run:
+	$(MAKE) --no-print-directory alarm-source ALARM_DIR=$(LP_REFERENCE_DIR)
+	python3 tests/lockstep/lockstep.py --lp $(LP_SRC) --reference $(LP_REFERENCE_DIR)/src \
+	    --out $(LP_DIR)/lockstep -j $(THREADS)
+
+lp-%: lp-source
+	$(MAKE) --no-print-directory $* $(LP_VARS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -808,10 +885,32 @@ alarm-checks: alarm-layout
 # $(call density_start,CONFIG,DIR) and $(call density_wait,DIR)
 DENSITY_THREADS := 3
 density_start = mkdir -p $(dir $(2)); \
-	signoff run $(1) -j $(DENSITY_THREADS) --only drc --out $(2) > $(2).log 2>&1 & density_pid=$$!
+	( $(call in_slot,density,$(DENSITY_SLOTS),signoff run $(1) -j $(DENSITY_THREADS) --only drc --out $(2)) ) \
+	    > $(2).log 2>&1 & density_pid=$$!
 density_wait  = wait $$density_pid; density_status=$$?; \
 	echo "==== density"; cat $(1).log; \
 	test $$density_status -eq 0 || failed=$$((failed + 1))
+
+# Slots for the long runs
+# A full sign-off run takes up to about 20 GB, so no more than two go at
+# once over the three lines of make signoff, and no more than two density
+# runs. A run takes the first free slot of its kind, a lock file below
+# build/slots, and waits while none is free. The locks order the runs and
+# judge nothing. flock exits 75 where the lock is held.
+# $(call in_slot,KIND,COUNT,COMMAND)
+SLOT_DIR       := build/slots
+SIGNOFF_SLOTS  := 2
+DENSITY_SLOTS  := 2
+SLOT_POLL      ?= 20
+in_slot = mkdir -p $(SLOT_DIR); \
+	while :; do \
+	    for slot in $(shell seq $(2)); do \
+	        flock -n -E 75 $(SLOT_DIR)/$(1)$$slot.lock $(3); slot_status=$$?; \
+	        test $$slot_status -eq 75 || break 2; \
+	    done; \
+	    sleep $(SLOT_POLL); \
+	done; \
+	test $$slot_status -eq 0
 
 SIGNOFF_DIR     := $(BUILD)/signoff/triangulum
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/triangulum_eco_freeze
@@ -838,17 +937,28 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
                   CLOCK_CHECK_DIR=$(ECO_DIR)/clock_check HANDOVER_DIR=$(ECO_DIR)/handover \
                   WORST_PATHS_DIR=$(ECO_DIR)/worst_paths VIEWS_DIR=$(ECO_DIR)/views
 
-.PHONY: signoff signoff-release signoff-eco signoff-two-lane eco-checks eco-signoff-checks eco-unit
+.PHONY: signoff signoff-release signoff-eco signoff-two-lane signoff-lp eco-checks eco-signoff-checks eco-unit
 
-# The derivative and its ECO share no file with release 1.0 and its ECO, so
-# they run beside them, and the ECO beside its base once the base's final
-# database stands, with their logs printed at the end. The density run of
-# release 1.0 starts once its GDS stands and is waited for after the ECO of
-# release 1.1, which thus starts when the sign-off and own checks of 1.0
-# have ended, as in the derivative's line.
+# Schedule
+# Three lines share no file, so they run side by side: release 1.0 and then
+# its ECO, the derivative's base with its alarm ECO beside it once the
+# base's final database stands, and the low-power derivative. Their logs are
+# printed at the end. The density run of release 1.0 starts once its GDS
+# stands and is waited for after the ECO of release 1.1.
+# On 15 cores and 47 GB the three layout flows take the first quarter hour
+# at four threads each. The two slots of full sign-off runs (25 min, four
+# threads, up to 20 GB each) and the two of density runs (three threads
+# each) then hold 14 cores, and the own checks take what is left. The five
+# full runs need about 65 min of the two slots, and each line's sign-off
+# and own checks end within about 2 h 15 min. The density runs are the
+# longest chain: two pairs and then the fifth, each taking 70 to 80 min at
+# three threads, so the whole target should end in 4 to 4 1/2 hours. The target ends only after every run, density runs
+# included, has ended.
 signoff:
 	@mkdir -p $(BUILD)
 	@failed=0; \
+	$(MAKE) --no-print-directory signoff-lp > $(BUILD)/signoff_lp.log 2>&1 & \
+	lp=$$!; \
 	( status=0; \
 	  $(MAKE) --no-print-directory two-lane-final || exit 1; \
 	  $(MAKE) --no-print-directory signoff-alarm > $(BUILD)/signoff_alarm.log 2>&1 & alarm=$$!; \
@@ -864,9 +974,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
 	$(call density_wait,$(DENSITY_DIR)); \
 	wait $$two_lane; failed=$$((failed + $$?)); \
+	wait $$lp || failed=$$((failed + 1)); \
 	echo "==== two-lane derivative"; \
 	cat $(BUILD)/signoff_two_lane.log; \
-	echo "signoff: $$failed steps failed over the 4 layouts"; \
+	echo "==== low-power derivative"; \
+	cat $(BUILD)/signoff_lp.log; \
+	echo "signoff: $$failed steps failed over the 5 layouts"; \
 	test $$failed -eq 0
 
 # RELEASE_DENSITY=apart leaves the density run of release 1.0 to the
@@ -877,7 +990,8 @@ RELEASE_DENSITY ?= here
 signoff-release: final
 	@failed=0; \
 	$(if $(filter here,$(RELEASE_DENSITY)),$(call density_start,$(DENSITY_CONFIG),$(DENSITY_DIR));) \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	$(call in_slot,signoff,$(SIGNOFF_SLOTS),signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)) || \
+	    failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
@@ -891,7 +1005,8 @@ signoff-eco: eco-layout eco-synth
 	$(call density_start,$(ECO_DENSITY_CONFIG),$(ECO_DENSITY_DIR)); \
 	echo "==== eco-equivalence"; \
 	$(MAKE) --no-print-directory eco-equivalence || { failed=$$((failed + 1)); echo "==== eco-equivalence failed"; }; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	$(call in_slot,signoff,$(SIGNOFF_SLOTS),signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR)) || \
+	    failed=$$((failed + 1)); \
 	echo "==== power in mode N"; \
 	signoff run $(ECO_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(ECO_POWER_N_DIR) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \
@@ -927,7 +1042,8 @@ TWO_LANE_OWN_CHECKS         := $(OWN_CHECKS) power-shift
 signoff-two-lane: two-lane-final
 	@failed=0; \
 	$(call density_start,$(TWO_LANE_DENSITY_CONFIG),$(TWO_LANE_DENSITY_DIR)); \
-	signoff run $(TWO_LANE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(TWO_LANE_SIGNOFF_DIR) || failed=$$((failed + 1)); \
+	$(call in_slot,signoff,$(SIGNOFF_SLOTS),signoff run $(TWO_LANE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(TWO_LANE_SIGNOFF_DIR)) || \
+	    failed=$$((failed + 1)); \
 	echo "==== power in mode N"; \
 	signoff run $(TWO_LANE_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(TWO_LANE_POWER_N_DIR) || failed=$$((failed + 1)); \
 	echo "==== power in mode shift"; \
@@ -938,6 +1054,38 @@ signoff-two-lane: two-lane-final
 	done; \
 	$(call density_wait,$(TWO_LANE_DENSITY_DIR)); \
 	echo "signoff-two-lane: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# The low-power derivative is built from synthesis to GDS in its own folder
+# and judged as the two-lane derivative is, under its own configurations.
+# Its own checks run with its settings directly and not through lp-TARGET,
+# which would make the source copy again under the runs in the background.
+LP_SIGNOFF_DIR        := $(BUILD)/signoff/triangulum_two_lane_lp
+LP_DENSITY_CONFIG     := signoff/triangulum_two_lane_lp_density.toml
+LP_DENSITY_DIR        := $(BUILD)/signoff/triangulum_two_lane_lp_density
+LP_POWER_N_CONFIG     := signoff/triangulum_two_lane_lp_power_n.toml
+LP_POWER_N_DIR        := $(BUILD)/signoff/triangulum_two_lane_lp_power_n
+LP_POWER_SHIFT_CONFIG := signoff/triangulum_two_lane_lp_power_shift.toml
+LP_POWER_SHIFT_DIR    := $(BUILD)/signoff/triangulum_two_lane_lp_power_shift
+LP_OWN_CHECKS         := $(OWN_CHECKS) power-shift
+
+signoff-lp: lp-final
+	@failed=0; \
+	$(call density_start,$(LP_DENSITY_CONFIG),$(LP_DENSITY_DIR)); \
+	$(call in_slot,signoff,$(SIGNOFF_SLOTS),signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(LP_SIGNOFF_DIR)) || \
+	    failed=$$((failed + 1)); \
+	echo "==== power in mode N"; \
+	signoff run $(LP_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(LP_POWER_N_DIR) || failed=$$((failed + 1)); \
+	echo "==== power in mode shift"; \
+	signoff run $(LP_POWER_SHIFT_CONFIG) -j $(THREADS) --only power,ir --out $(LP_POWER_SHIFT_DIR) || failed=$$((failed + 1)); \
+	echo "==== lockstep against release 1.3"; \
+	$(MAKE) --no-print-directory lp-lockstep-run || failed=$$((failed + 1)); \
+	for check in $(LP_OWN_CHECKS); do \
+	    echo "==== $$check (low-power derivative)"; \
+	    $(MAKE) --no-print-directory $$check $(LP_VARS) || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	done; \
+	$(call density_wait,$(LP_DENSITY_DIR)); \
+	echo "signoff-lp: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
@@ -960,13 +1108,15 @@ pin-table: $(FINAL_DIR)/$(TOP).def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The block with its ECO and the derivative with its ECO share no build
-# folder, so their steps run in two groups side by side.
+# The block with its ECO, the derivative with its ECO and the low-power
+# derivative share no build folder, so their steps run in three groups side
+# by side.
 CI_BLOCK_STEPS      := signoff-checks eco-signoff-checks eco-unit synth floorplan place timing equivalence early \
                        check-floorplan check-floorplan-bad
 CI_DERIVATIVE_STEPS := two-lane-signoff-checks two-lane-unit two-lane-model two-lane-synth two-lane-place \
                        two-lane-timing two-lane-early two-lane-check-floorplan two-lane-check-floorplan-bad \
                        alarm-signoff-checks alarm-unit
+CI_LP_STEPS         := lp-signoff-checks lp-synth lp-place lp-early lp-check-floorplan lp-equivalence
 
 # The ECO's patch must still apply, and the patched bench pass.
 eco-signoff-checks: eco-source
@@ -993,12 +1143,17 @@ ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_DERIVATIVE_STEPS)" > $(BUILD)/ci_derivative.log 2>&1 & \
 	derivative=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_LP_STEPS)" > $(BUILD)/ci_lp.log 2>&1 & \
+	lp=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_BLOCK_STEPS)"; block=$$?; \
 	wait $$derivative; derivative_status=$$?; \
+	wait $$lp; lp_status=$$?; \
 	echo "==== derivative"; \
 	cat $(BUILD)/ci_derivative.log; \
-	echo "ci: block $$( [ $$block -eq 0 ] && echo passed || echo failed ), derivative $$( [ $$derivative_status -eq 0 ] && echo passed || echo failed )"; \
-	test $$block -eq 0 -a $$derivative_status -eq 0
+	echo "==== lp"; \
+	cat $(BUILD)/ci_lp.log; \
+	echo "ci: block $$( [ $$block -eq 0 ] && echo passed || echo failed ), derivative $$( [ $$derivative_status -eq 0 ] && echo passed || echo failed ), lp $$( [ $$lp_status -eq 0 ] && echo passed || echo failed )"; \
+	test $$block -eq 0 -a $$derivative_status -eq 0 -a $$lp_status -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(STAMP_DIR) $(EARLY_DIR)

@@ -1,0 +1,42 @@
+# ============================================================================
+# two_lane_lp.mk - layout settings of the low-power derivative
+# ============================================================================
+# These settings replace those of two_lane.mk for triangulum_two_lane_lp.
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+PICTURE_PREFIX  := two_lane_lp_
+
+export PICTURE_PREFIX
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Release 1.3's alarm ECO took 32 spares from the control island of the
+# register file and the alarm and from five islands beyond it, so that
+# island gets six flops, twelve AND gates and a buffer more. Every control
+# island holds a clock gate, with CLK on the core clock and GATE tied low.
+# Every spare output but a flop's Q (the scan chain's) is on a net of its
+# own, so that no view carries a pin on no net.
+SPARE_UNIT_EXTRA    := {settings sg13g2_sdfrbp_1 6 sg13g2_and2_1 12 sg13g2_buf_2 1}
+SPARE_CLOCK_GATE    := sg13g2_lgcp_1
+SPARE_OUTPUT_NETS   := 1
+
+export SPARE_UNIT_EXTRA SPARE_CLOCK_GATE SPARE_OUTPUT_NETS
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+FAULTS_FILE := tests/cases/floorplan_bad/two_lane_lp_faults.tcl
+BAD_CHECKS  := $(BAD_CHECKS) spare_control spare_clock_gate spare_outputs
+
+# ----------------------------------------------------------------------------
+# Clock checks
+# ----------------------------------------------------------------------------
+# A gated flop at the west end moved 3 mm east behind the weakest buffer
+# must break the skew. The handover bench also measures a flop of the east
+# lane, behind its gate, where the gate's own distortion spent the most of
+# the high phase on the first layout with gated lanes.
+CLOCK_GATED_FAULT   := u_core/u_pass/u_lane0/u_filter_product/real_sum_1[20]$$_DFF_P_ 3000
+HANDOVER_GATED_LEAF := u_core/u_pass/g_lane1.u_lane1/u_filter_product/g_split.imag_high_sum[6]$$_DFF_P_
