@@ -149,6 +149,32 @@ check_antennas
 set antennas [ant::antenna_violation_count]
 puts "route: $violations routing violations, $antennas antenna violations"
 
+# A route left open ends with knots that the router can still untie from
+# its own wires, and its unfinished nets show as antenna faults. One more
+# call goes on from there, and the antennas are repaired on the wires it
+# leaves.
+if {$violations > 0 || $antennas > 0} {
+    detailed_route \
+        -output_drc $flow_dir/route_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+    check_antennas
+    if {[ant::antenna_violation_count] > 0} {
+        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+        check_placement
+        detailed_route \
+            -output_drc $flow_dir/route_drc.rpt \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -verbose 1
+        check_antennas
+    }
+    set violations [detailed_route_num_drvs]
+    set antennas [ant::antenna_violation_count]
+    puts "route: $violations routing violations, $antennas antenna violations after a second round"
+}
+
 # The database is written before extraction, which drops the router's patches.
 save_stage routed
 
