@@ -289,7 +289,8 @@ proc is_scan_flop {inst} {
 proc is_lockup {inst} {
     string match sg13g2_dl*rq_1 [[$inst getMaster] getName]
 }
-# The net at the root of a register's clock, behind buffers and inverters
+# The net at the root of a register's clock, behind buffers, inverters and
+# clock gates, so that the flops behind a gate share their clock's root
 proc clock_root {inst} {
     set net NULL
     foreach pin {CLK GATE_N GATE} {
@@ -305,6 +306,10 @@ proc clock_root {inst} {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
+        }
+        if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_lgcp_1"} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
         }
         if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
             return $net
