@@ -67,6 +67,35 @@ foreach inst [get_cells -hierarchical -filter "ref_name == sg13g2_lgcp_1"] {
     lappend gated_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
 }
 
+# The placer leaves each gate beside the logic of its enable, up to 1 mm
+# from its registers, and the tree below it would start there. Each gate
+# moves to the centre of its registers first, which the enable net, with
+# the whole cycle to spare, takes up instead.
+if {[llength $gated_nets] > 0} {
+    foreach net_name $gated_nets {
+        set net [$block findNet $net_name]
+        set xs {}
+        set ys {}
+        set gate NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$gate eq "NULL" || [llength $xs] == 0} continue
+        set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+        set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+        $gate setLocation $x $y
+    }
+    detailed_placement
+    check_placement
+    puts "clock: [llength $gated_nets] clock gates moved to the centres of their registers"
+}
+
 # CTS_ARGS adds the tree builder's own options, such as a bound on skew.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 if {[llength $gated_nets] > 0} {
