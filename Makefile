@@ -1116,7 +1116,8 @@ CI_BLOCK_STEPS      := signoff-checks eco-signoff-checks eco-unit synth floorpla
 CI_DERIVATIVE_STEPS := two-lane-signoff-checks two-lane-unit two-lane-model two-lane-synth two-lane-place \
                        two-lane-timing two-lane-early two-lane-check-floorplan two-lane-check-floorplan-bad \
                        alarm-signoff-checks alarm-unit
-CI_LP_STEPS         := lp-signoff-checks lp-synth lp-place lp-early lp-check-floorplan lp-equivalence
+CI_LP_STEPS         := lp-signoff-checks lp-unit lp-lockstep lp-synth lp-place lp-early lp-check-floorplan \
+                       lp-check-floorplan-bad lp-equivalence
 
 # The ECO's patch must still apply, and the patched bench pass.
 eco-signoff-checks: eco-source

@@ -40,3 +40,16 @@ BAD_CHECKS  := $(BAD_CHECKS) spare_control spare_clock_gate spare_outputs
 # the high phase on the first layout with gated lanes.
 CLOCK_GATED_FAULT   := u_core/u_pass/u_lane0/u_filter_product/real_sum_1[20]$$_DFF_P_ 3000
 HANDOVER_GATED_LEAF := u_core/u_pass/g_lane1.u_lane1/u_filter_product/g_split.imag_high_sum[6]$$_DFF_P_
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Each lane's share of the pass pipeline has a gate of its own, so its
+# registers stand in the lane's generate blocks and join the lane's guide
+# and control island by those names.
+LANE0_CELLS         := $(LANE0_CELLS) u_core/u_pass/g_*\[0\]*g_built*
+LANE1_CELLS         := $(LANE1_CELLS) u_core/u_pass/g_*\[1\]*g_built*
+SPARE_CONTROL_UNITS := {sequencer u_core/u_sequencer/*} {settings u_registers/* u_alarm/*} \
+                       {monitor u_core/u_pass/u_monitor/*} \
+                       {lane0 u_core/u_pass/lane_*\[0\]* u_core/u_pass/*x_select\[0\]* u_core/u_pass/w_select\[0\]* u_core/u_pass/g_*\[0\]*g_built*} \
+                       {lane1 u_core/u_pass/lane_*\[1\]* u_core/u_pass/*x_select\[1\]* u_core/u_pass/w_select\[1\]* u_core/u_pass/g_*\[1\]*g_built*}
