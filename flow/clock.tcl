@@ -106,6 +106,40 @@ if {[llength $gated_nets] > 0} {
         -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
         -apply_ndr none \
         {*}$cts_args
+
+    # The gate's output rises later than it falls, by 17 ps unloaded and 32
+    # ps at 0.023 pF at the slow corner, which shortens the high phase of
+    # every register behind it. A small buffer beside the gate takes the
+    # root of its tree off the gate's output.
+    if {[info exists ::env(CLOCK_GATE_BUFFER)] && $::env(CLOCK_GATE_BUFFER) ne ""} {
+        set buffered 0
+        foreach net_name $gated_nets {
+            set net   [$block findNet $net_name]
+            set gate  NULL
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate [$iterm getInst]
+                } else {
+                    lappend loads [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+                }
+            }
+            if {$gate eq "NULL" || [llength $loads] == 0} continue
+            set name gate_buffer_$buffered
+            insert_buffer -load_pins $loads -buffer_cell $::env(CLOCK_GATE_BUFFER) \
+                -buffer_name $name -net_name ${name}_net
+            lassign [$gate getLocation] x y
+            foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    [$iterm getInst] setLocation $x $y
+                }
+            }
+            incr buffered
+        }
+        detailed_placement
+        check_placement
+        puts "clock: $buffered clock gates drive a $::env(CLOCK_GATE_BUFFER) beside them"
+    }
 }
 clock_tree_synthesis \
     -clk_nets [list $core_net $ring_net] \

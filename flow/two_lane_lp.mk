@@ -53,3 +53,12 @@ SPARE_CONTROL_UNITS := {sequencer u_core/u_sequencer/*} {settings u_registers/* 
                        {monitor u_core/u_pass/u_monitor/*} \
                        {lane0 u_core/u_pass/lane_*\[0\]* u_core/u_pass/*x_select\[0\]* u_core/u_pass/w_select\[0\]* u_core/u_pass/g_*\[0\]*g_built*} \
                        {lane1 u_core/u_pass/lane_*\[1\]* u_core/u_pass/*x_select\[1\]* u_core/u_pass/w_select\[1\]* u_core/u_pass/g_*\[1\]*g_built*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Each clock gate drives one small buffer beside it, which then drives the
+# root of the gate's tree.
+CLOCK_GATE_BUFFER   := sg13g2_buf_2
+
+export CLOCK_GATE_BUFFER
