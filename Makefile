@@ -859,7 +859,26 @@ lp-lockstep: lp-source
 lp-lockstep-run:
 	$(MAKE) --no-print-directory alarm-source ALARM_DIR=$(LP_REFERENCE_DIR)
 	python3 tests/lockstep/lockstep.py --lp $(LP_SRC) --reference $(LP_REFERENCE_DIR)/src \
-	    --out $(LP_DIR)/lockstep -j $(THREADS)
+	    --out $(LP_DIR)/lockstep -j $(THREADS) > $(LP_DIR)/lockstep.log 2>&1; \
+	status=$$?; grep -vE "^(duty|register) " $(LP_DIR)/lockstep.log; test $$status -eq 0
+
+# Register power behind each clock gate of the low-power layout, beside the
+# same registers' power in the base and each gate's duty in the lockstep
+# run of the workload. It reads the power checks of both layouts, so make
+# signoff runs it once both lines have ended.
+GATING_DIR        := $(LP_DIR)/gating
+GATING_BASE_POWER ?= $(BUILD)/signoff/triangulum_two_lane/power/instances.tsv
+
+.PHONY: lp-gating-power
+
+lp-gating-power:
+	@mkdir -p $(GATING_DIR)
+	@GATE_SINKS_DB=$(LP_DIR)/flow/final/$(TOP).odb GATE_SINKS_OUT=$(GATING_DIR)/sinks.tsv \
+	    $(call layout_run,scripts/gate_sinks.tcl,$(GATING_DIR)/sinks.log)
+	python3 scripts/gating_power.py --sinks $(GATING_DIR)/sinks.tsv \
+	    --gated $(BUILD)/signoff/triangulum_two_lane_lp/power/instances.tsv --base $(GATING_BASE_POWER) \
+	    --duty $(LP_DIR)/lockstep.log --out $(GATING_DIR)/power.tsv
+	@column -t -s "$$(printf '\t')" $(GATING_DIR)/power.tsv
 
 lp-%: lp-source
 	$(MAKE) --no-print-directory $* $(LP_VARS)
@@ -979,6 +998,8 @@ signoff:
 	cat $(BUILD)/signoff_two_lane.log; \
 	echo "==== low-power derivative"; \
 	cat $(BUILD)/signoff_lp.log; \
+	echo "==== register power by clock gate"; \
+	$(MAKE) --no-print-directory lp-gating-power || failed=$$((failed + 1)); \
 	echo "signoff: $$failed steps failed over the 5 layouts"; \
 	test $$failed -eq 0
 
