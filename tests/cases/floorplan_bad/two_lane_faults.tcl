@@ -14,10 +14,13 @@ proc netlist_name {inst} {
 }
 
 # One capture register of CB3 moved 100 um north, out of its rows over the
-# inner tier
+# inner tier (bit 150 of the read data, bit 6 of partition 3 where each
+# partition has registers of its own)
 set moved ""
 foreach inst [$block getInsts] {
-    if {[string match {u_core/u_pass/u_coef/read_data\[150\]*} [netlist_name $inst]]} {
+    set name [netlist_name $inst]
+    if {[string match {u_core/u_pass/u_coef/read_data\[150\]*} $name] ||
+        [string match {u_core/u_pass/u_coef/g_partition\[3\].held\[6\]*} $name]} {
         set moved $inst
     }
 }
