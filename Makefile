@@ -263,7 +263,7 @@ clock-check-bad:
 # A register behind a clock gate, moved and weakened in the same way, must
 # break the skew of clk_core in both modes and be reported behind its gate.
 # A level with clock gates names it, as CLOCK_FAULT does.
-CLOCK_GATED_FAULT :=
+CLOCK_GATED_FAULT ?=
 
 clock-check-gated-bad:
 	@test -n '$(CLOCK_GATED_FAULT)' || { echo "clock-check-gated-bad: CLOCK_GATED_FAULT names no sink"; exit 1; }
@@ -293,7 +293,7 @@ HANDOVER_BENCH      := tests/handover/pulse_monitor.sv tests/handover/handover_t
 HANDOVER_SELECT     := u_registers/mode
 HANDOVER_OFFSETS    := 101
 HANDOVER_CUT_ARGS   :=
-HANDOVER_GATED_LEAF :=
+HANDOVER_GATED_LEAF ?=
 PULSE_LIMIT         := 3.5
 SLOW_PERIOD         := 9.523
 HANDOVER_CYCLES     := 6

@@ -162,7 +162,7 @@ proc sink_arrivals {name scene} {
 # ----------------------------------------------------------------------------
 # The sinks behind each gate of the core are found by walking from its output
 # through buffers, inverters and further gates. The gates of the clock mux
-# belong to the mux.
+# belong to the mux, and the spare gates are left out.
 set gate_masters sg13g2_lgcp_*
 
 # Instance names as the timer writes them, without the database's escapes
@@ -212,6 +212,8 @@ foreach inst [$block getInsts] {
     if {![string match $gate_masters [[$inst getMaster] getName]]} continue
     set name [unescaped $inst]
     if {[in_clock_mux $name]} continue
+    # A spare gate has its GATE tied low and no sink until a change uses it
+    if {[string match spare_* $name]} continue
     dict set gates $name [gate_sinks $inst]
     foreach sink [dict get $gates $name] {
         dict set gated_sinks $sink $name

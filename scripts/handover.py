@@ -157,7 +157,10 @@ def cut(inputs, instances, outputs, select, bypass, gated_leaf=None):
         if name in kept:
             continue
         cell, pins = instances[name]
-        if gated_leaf and GATE_CELL.match(cell):
+        # A gate on the way back from either leaf is held open: the MODE
+        # register of the low-power level sits behind the register file's
+        # gate, which the ring access that writes it opens.
+        if GATE_CELL.match(cell):
             gates.append(name)
             kept[name] = cell
             ties[(name, "GATE")] = "1'b1"
@@ -171,8 +174,22 @@ def cut(inputs, instances, outputs, select, bypass, gated_leaf=None):
 
     if strangers:
         sys.exit("handover: the cut-out reaches beyond the mux and the leaves: " + ", ".join(strangers))
-    if gated_leaf and len(gates) != 1:
-        sys.exit(f"handover: the gated leaf {gated_leaf} is behind {len(gates)} clock gates, not one")
+    # The gate of the gated leaf, on its own way back from its clock pin
+    leaf_gate = None
+    if gated_leaf:
+        path_gates = []
+        net = instances[gated_leaf][1]["CLK"]
+        while net in drivers and drivers[net][0] in kept and not drivers[net][0].startswith("u_clock_mux/"):
+            name = drivers[net][0]
+            cell, pins = instances[name]
+            if GATE_CELL.match(cell):
+                path_gates.append(name)
+                net = pins["CLK"]
+            else:
+                net = next(net for pin, net in pins.items() if pin not in outputs[cell])
+        if len(path_gates) != 1:
+            sys.exit(f"handover: the gated leaf {gated_leaf} is behind {len(path_gates)} clock gates, not one")
+        leaf_gate = path_gates[0]
 
     assigns = []
     if bypass:
@@ -188,7 +205,7 @@ def cut(inputs, instances, outputs, select, bypass, gated_leaf=None):
     renames = {leaf: LEAF_NAME}
     if gated_leaf:
         renames[gated_leaf] = GATED_LEAF_NAME
-    return leaf, kept, ports, assigns, renames, ties, gates[0] if gates else None
+    return leaf, kept, ports, assigns, renames, ties, leaf_gate
 
 
 def write_cut(path, module, renames, kept, ports, assigns, instances, outputs, monitors, digest,
