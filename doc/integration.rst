@@ -517,3 +517,32 @@ A later change of the block can take the remaining spares. Each spare
 gate has its inputs on a tie cell of its island and no load, and each
 spare flop is a scan flop on a leaf of the core tree, on the core reset
 and in a chain, so a change that uses one rewires its data input alone.
+
+Low-power derivative
+====================
+
+The level ``triangulum_two_lane_lp`` (release 1.4) has the ports, pin
+order, outline, clocks, modes, resets, port budgets and scan chains of
+the two-lane derivative and its function in every cycle. Its registers
+take ``clk_core`` through 41 clock gates whose test enable is
+``scan_en``, so ``scan_en`` must be high through every shift, as before.
+``make lp-views`` writes its hand-off views into ``build/lp/views``. The
+items below differ from release 1.3, measured in run 21 (code of commit
+6d459cd).
+
+=========================== ===================================================
+Item                        Low-power derivative
+=========================== ===================================================
+clk_core insertion, slow    2.543 ns (W), 2.566 ns (N), skew 0.421 ns, gated
+                            sinks 2.335 to 2.543 ns
+clk_core insertion, fast    1.091 ns (W), skew 0.177 ns
+Shortest clock phase        3.528 ns high at a gated leaf (slow), 3.553 ns at
+                            the MODE register
+Static IR drop, mode W      0.234%
+Power, typical corner       81.8 mW in mode W, 63.4 mW in mode N, 37.8 mW
+                            while every chain shifts
+Setup slack, sign-off       +0.074 ns (worst mode)
+Hold slack, sign-off        +0.075 ns (fast)
+Views read back             every mode at both corners, no output pin on no
+                            net and no STA-0106 accepted
+=========================== ===================================================

@@ -12,7 +12,9 @@ Triangulum-ICS is released as two flat levels in IHP SG13G2. The block
 second as a functional ECO on the routed database of the first. The
 derivative ``triangulum_two_lane`` has two lanes, one beside each of its
 coefficient stacks, and carries release 1.2. Release 1.3 adds spare cells
-to the derivative and a metal-only ECO on it. Each release is a layout
+to the derivative and a metal-only ECO on it. Release 1.4 is the
+low-power derivative ``triangulum_two_lane_lp``, release 1.3's function
+with clock gates, in a new layout. Each release is a layout
 built by the code of one commit and judged by one ``make signoff`` from a
 clean checkout with an empty build folder.
 
@@ -28,6 +30,9 @@ Release Layout                                   Commit     Run       Verdict
         1.1
 1.3     ``triangulum_two_lane`` with spare       0903e95    19        SIGNOFF PASS for the base and the
         cells, and its ECO of the gain alarm                           alarm ECO, and again for 1.0 and 1.1
+1.4     ``triangulum_two_lane_lp``               6d459cd    21        SIGNOFF PASS for the low-power
+                                                                      layout alone; no make signoff of
+                                                                      all five layouts yet
 ======= ======================================== ========== ========= ====================================
 
 The integration notes, the pin table and the handover results give the
@@ -36,6 +41,74 @@ integration notes and the derivative's own pin table give those of run 16
 on the derivative. The specification and the interface document describe
 release 1.1, FREEZE included, and the derivative in sections or columns
 of their own.
+
+Release 1.4
+===========
+
+Changes
+-------
+
+Release 1.4 adds the level ``triangulum_two_lane_lp``. The sources,
+scripts and layouts of releases 1.0 to 1.3 are unchanged but for
+branches of the flow that act only where a layout has clock gates or the
+router leaves violations.
+
+* ``derivative/two_lane_lp.patch``, applied over the gain alarm patch,
+  gives 41 clock gates through the ``clock_gate`` wrapper (the kit's
+  sg13g2_lgcp_1, with ``scan_en`` as test enable): lanes, the pass
+  pipeline in three parts, settings, normalizer, monitor, four
+  coefficient partitions, history banks, six engine stages and four
+  engine registers, eight bank gates, queues, prefetch, sample path,
+  sequencer and register file. They take 7,108 of the 7,631 flops (93%)
+  at a mean duty of 0.321 (specification, section Low-power derivative).
+* Bank reads of the zero half of the error and correction frames, writes
+  of the unused half of the inverse transforms and the history reads of
+  xg in passes that do not update are dropped.
+* Each gate is moved to the centre of its registers before the tree and
+  drives a small buffer beside it, which keeps its high phase above 3.5 ns.
+* The spare plan holds a larger control island for the register file and
+  alarm, a spare clock gate in each control island, and every spare
+  output on a net of its own; no read-back accepts STA-0106 any more.
+* The lockstep test runs the level beside release 1.3 on every bench run
+  and compares every output in every cycle; CI runs it with the level's
+  unit tests, synthesis, placement and checks as a third group.
+
+Record
+------
+
+The layout of release 1.4 is that which the code of commit 6d459cd
+builds, judged by run 21 (Run 21: sign-off of the low-power derivative)
+by hand and not by a ``make signoff`` of all five layouts, which has not
+run. It gave SIGNOFF PASS under ``signoff/triangulum_two_lane_lp.toml``
+(29 checks, run with ``--record`` beside the lock), the lockstep test and
+every own check passed (the clock check and the handover bench after
+their scripts were mended in 6159bc9), and the density configuration
+found TM2.c alone (pending, tool).
+
+Figures
+-------
+
+The table gives each target against run 21. Slacks are at the slow
+corner with 5% OCV unless marked.
+
+======================================= ============================== ======================
+Target                                  Limit                          Result
+======================================= ============================== ======================
+Power, mode W, typical corner           <= 92.0 mW                     81.78 mW (base 114.95)
+Power, mode N, typical corner           measured only                  63.40 mW (base 87.94)
+Power while every chain shifts          measured only                  37.76 mW (base 34.40)
+Setup, worst mode, sign-off             >= 0                           +0.074 ns
+Hold, every mode, fast, sign-off        >= 0                           +0.075 ns
+clk_core insertion, W / N, slow         <= 3.0 ns                      2.543 / 2.566 ns
+clk_core skew, slow / fast              <= 0.6 ns                      0.421 / 0.177 ns
+Shortest high phase, gated leaf         >= 3.5 ns                      3.528 ns slow
+Outputs against release 1.3             equal in every cycle           equal, 12 of 12 runs
+Density of TopMetal2                    the kit's rule TM2.c, 25%      0%, pending (tool)
+======================================= ============================== ======================
+
+Power by part in mode W went from 23.33 to 16.30 mW for the clock, 49.50
+to 25.35 mW for the registers, 19.47 to 18.76 mW for the logic and 22.64
+to 21.38 mW for the macros.
 
 Release 1.3
 ===========

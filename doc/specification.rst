@@ -1784,31 +1784,40 @@ two lanes a block of 448 cycles at the full sample rate holds one pass of
 the sample path takes one sample of each stream every 14 cycles. The
 init, which ``CTRL.RUN`` starts after every reset and mode change, loads
 the pass, the engine's and the sequencer's state and the queues, so it
-is part of the enables of those groups. The planned groups are below,
-with their flops in the base layout and the share of cycles each is
-enabled at the workload from the schedule.
+is part of the enables of those groups. The groups as built are below,
+with their registers in the final layout and the share of core cycles in
+which each gate is open in the workload run of the lockstep test.
 
-=================== ======= ======================================== ======
-Group               Flops   Enable                                   Duty
-=================== ======= ======================================== ======
-Lane 0, lane 1      2,124   Pass issue or any stage of the pass      0.34
-                            pipeline valid
-Pass pipeline       about   As the lanes, with the normalizer and    0.34
-                    1,300   the monitor as groups of their own
-Normalizer, monitor 550     As the lanes, with the init              0.34
-Coefficient read    416     Pass window or init clear                0.34
-History read        294     Pass window or history write             0.36
-Engine              about   Engine job started until its last write  0.68
-                    1,300   has landed, or init
-Working bank data   about   Port of the bank loaded in the next      0.70
-                    400     cycle
-Sample path         about   Registered sample valid and the stages   0.3
-                    250     after it
-=================== ======= ======================================== ======
+=========================== ===== ========= ================================== ======
+Group                       Gates Registers Enable                             Duty
+=========================== ===== ========= ================================== ======
+Lane 0, lane 1              2     2,124     A tap in stages 1 to 9 of the      0.296
+                                            pass pipeline
+Pass pipeline, centre       1     848       Start, or a tap in any stage       0.303
+Pass pipeline, each lane    2     464       As the centre                      0.303
+Pass settings               1     53        Start                              0.002
+Normalizer                  1     391       A tap in stages 1 to 7             0.292
+Monitor                     1     159       A tap in stages 9 to 11, or 1      0.301
+Coefficient ports and read  4     408       Pass window, init clear            0.302
+History ports and read      1     294       Pass window, history write, init   0.322
+Engine stages 3 to 8        6     1,124     Valid tag of the stage before      0.521
+Engine descriptor, read,    4     169       Job start, busy, pass end, tags    0.007
+scaling, maxima                                                                to 0.637
+Bank staging and capture    8     288       Port B in use; own bank's read     0.670
+Sample queues               2     344       Push                               0.070
+Estimate prefetch           1     64        Fetch pending                      0.090
+Sample path                 5     196       Sample taken, measure, clear       0.070
+Sequencer                   1     111       Init, job or pass done             0.009
+Register file               1     71        Ring access                        0.009
+=========================== ===== ========= ================================== ======
 
-About 80% of the flops are gated. The enable of each group is a register
-or a few gates after registers, so that it reaches the gate's latch with
-the gate's insertion delay (about 1 ns ahead of its leaves) to spare.
+The 41 gates take 7,108 of the 7,631 flops of the design (93%, the spare
+flops left out), at a mean duty of 0.321. Each enable is a register or a
+few gates after registers, so that it reaches the gate's latch with the
+gate's insertion delay (about 1 ns ahead of its leaves) to spare. During
+reset and for 16 cycles after it the pass's gates are open, and the gates
+of groups with an asynchronous reset are open while the reset is
+asserted, so every register starts as in release 1.3.
 
 Power budget
 ------------
@@ -1816,28 +1825,58 @@ Power budget
 A register that holds spends only its clock-pin energy, so gating saves
 that energy (2.95 uW a flop at 140 MHz) and the power of its leaf of the
 tree in the cycles its gate is off. Data toggles are not saved, since an
-idle register already holds. The pass groups save about 4,700 x 2.95 uW
-x 0.66 = 9.1 mW at the clock pins, the engine 1.2 mW and the rest about
-0.8 mW. The tree below the gates carries most of the 23.33 mW of clock
-power and is idle in about 0.5 of the cycles on average, which saves
-about 11 mW. That gives about 92 mW, with no margin. The rest must come
-from the macros and from the logic: reads that no output uses are
-dropped, the twiddle multipliers' registers are held in the passes that
-take no twiddle, and the operand registers of the lanes and the engine
-hold their values outside their passes and jobs. The first layout with
-gates measures each part before the plan is settled.
+idle register already holds. From the base's parts the plan expected
+about 11 mW at the clock pins and about 11 mW in the tree, which left no
+margin under 92 mW without the memory and operand savings below.
+
+The sign-off power check of the low-power layout (run 21) gave the parts
+below at the bench's workload in mode W, against the base of release 1.3.
+Data toggles fell too: the pipelines of the base shifted their stale
+operands on through the idle cycles, which the closed gates stop.
+
+=================== ============ ============ ========
+Part                Base, mW     Gated, mW    Saved
+=================== ============ ============ ========
+Clock               23.33        16.30        7.03
+Registers           49.50        25.35        24.15
+Logic               19.47        18.76        0.71
+Macros              22.64        21.38        1.26
+Total               114.95       81.78        33.17
+=================== ============ ============ ========
 
 Memories and operand holds
 --------------------------
 
-A macro is enabled only in cycles whose data is used. Reads that no
-output uses and writes that no later read uses are dropped, and the read
-data registers behind a dropped read hold. The working banks carry 18.47
-mW of macro power, so their read schedule is the first to check. Operands
-of the multipliers are held when their result is not used: the operand
-registers of the lanes and of the engine's twiddle multipliers lie in
-gated groups, so they hold outside the pass and the jobs, and the
-multipliers see no toggle there.
+A macro is enabled only in cycles whose data is used. The working banks
+carry 18.47 mW of macro power, and three kinds of access carried no data
+that any output uses. They are dropped, with the port still owned by its
+user in the bank arbitration, so no other access moves.
+
+=================================== ===================================================
+Access dropped                      Why no output uses it
+=================================== ===================================================
+Reads of legs 0 and 1 in the first  The low half of the error and correction frames is
+pass of the error FFT and the       zero, and the butterfly takes those legs as zero
+correction FFT (2 banks, 16 a job)
+Writes of legs 0 and 1 in the last  Estimates and the correction FFT read time samples
+pass of the IFFTs of Y and W16      32 to 63 alone, and the pass writes Y and WC again
+(2 banks, 16 a job)                 before the next IFFT reads them
+History reads of xg in a pass that  Only the update reads xg
+does not update (2 a tap)
+=================================== ===================================================
+
+A probe of the workload run, not kept in the project, counted the bank
+accesses falling from 2.575 to 2.436 a running cycle on port A and from
+2.506 to 2.367 on port B. The read data register behind a dropped read
+holds its older value, which only a zeroed leg of the butterfly would
+take.
+
+Operands of the multipliers are held when their result is not used. The
+operand registers of the lanes, the normalizer's squares and the
+engine's twiddle multipliers lie in gated groups, so they hold outside the
+pass and the jobs, and the multipliers see no toggle there. In a pass
+that does not update, the lanes' xg and error operands hold as well, so
+the gradient products rest.
 
 Test
 ----
@@ -1860,9 +1899,10 @@ Clock tree and placement
 ------------------------
 
 The tree runs from the clock mux through the gates to the leaves. Each
-gate is placed with its group and drives the root buffer of its own leaf
-tree, which keeps the load of the gate small. The tree below each gate is
-built first, so that the tree from the mux balances each gate with the
+gate is moved to the centre of its registers before the tree is built,
+and drives one sg13g2_buf_2 beside it, which drives the root of its own
+leaf tree and keeps the load of the gate small. The tree below each gate
+is built first, so that the tree from the mux balances each gate with the
 time behind it. The limits of the clock check apply to gated and ungated
 sinks together: insertion at most 3.0 ns through mux and gate, skew at
 most 0.6 ns, at both corners in every mode. The gating checks of each

@@ -192,3 +192,21 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density: TM2.c only
      - as run 18, netlists and databases byte for byte
+   * - 20
+     - 94c68f3 to 9f27fe0
+     - Low-power derivative, six layouts: gated lanes alone (105.46 mW); 30 gates where the placer left them (router 34, then 57 violations over CB3); gates at their registers with split groups (81.46 mW; rtl failed on arrays with two clocks, 712 flops under the 3.5 ns pulse, mutants 65% control); one gate for each spanning group again (router 78 violations); generate-local registers (pulse 3.495 ns at 911 flops); a buffer beside each gate (3.528 ns after the tree)
+     - +0.28 sign-off (split groups); +0.331 flow (last)
+     - 0
+     - +0.076 (flow, fast)
+     - 0
+     - 0 router (last three but one)
+     - 72,526 synthesized; 41 gates, 7,108 gated flops
+   * - 21
+     - 6d459cd (scripts 6159bc9)
+     - Low-power derivative sign-off by hand: SIGNOFF PASS (29 checks, with --record beside the lock), 81.78 mW against 92.0; power in modes N (63.40 mW) and shift; lockstep test and every own check passed, the clock check and handover bench after their scripts were mended; density: TM2.c only; make signoff of all five layouts not run
+     - +0.074 sign-off
+     - 0 sign-off
+     - +0.075 (sign-off, fast)
+     - 0
+     - 0 router; density: TM2.c only
+     - 87,253 placed cells, 57.5% utilization

@@ -63,3 +63,19 @@ triangulum_two_lane_eco_alarm,setup_slack_ns,0.37671
 triangulum_two_lane_eco_alarm,synth_cells,72231
 triangulum_two_lane_eco_alarm,timed_endpoints,50986
 triangulum_two_lane_eco_alarm,wire_length_um,4.94474e+06
+triangulum_two_lane_lp,bench_cycles_per_sample,14
+triangulum_two_lane_lp,bench_ref_to_estimate_cycles,368
+triangulum_two_lane_lp,bench_rx_to_can_cycles,3
+triangulum_two_lane_lp,cell_area_um2,1.2799e+06
+triangulum_two_lane_lp,core_area_um2,3.5804e+06
+triangulum_two_lane_lp,die_area_um2,3.65628e+06
+triangulum_two_lane_lp,excepted_endpoints,3784
+triangulum_two_lane_lp,exceptions,34
+triangulum_two_lane_lp,hold_slack_ns,0.07549
+triangulum_two_lane_lp,max_delays_ns,45
+triangulum_two_lane_lp,period_ns,7.142
+triangulum_two_lane_lp,power_mw,81.7808
+triangulum_two_lane_lp,setup_slack_ns,0.073916
+triangulum_two_lane_lp,synth_cells,72526
+triangulum_two_lane_lp,timed_endpoints,51268
+triangulum_two_lane_lp,wire_length_um,5.0043e+06
