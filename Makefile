@@ -134,7 +134,29 @@ route: cts
 	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/route.tcl flow/macro_outputs.tcl tools/tools.mk,$(ROUTE_SETTINGS),$(FLOW_DIR)/routed.odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/route.tcl,$(FLOW_DIR)/route.log) && \
-	    grep -E "^(route|global_route|routed): " $(FLOW_DIR)/route.log)
+	    grep -E "^(route|global_route): " $(FLOW_DIR)/route.log)
+	$(call stage,routed-timing,$(FLOW_DIR)/routed.def $(FLOW_DIR)/routed.odb $(EXTRACTED_TIMING_FILES),,$(FLOW_DIR)/extracted/timing.log,\
+	    $(call extracted_timing,routed,$(FLOW_DIR)/routed.def,$(FLOW_DIR)/routed.odb,$(FLOW_DIR)/extracted))
+
+# Timing on extracted wires
+# Each routed layout, and each ECO layout, is extracted as sign-off extracts
+# it, by OpenROAD from its DEF with the technology LEF's cut resistance,
+# and timed in every mode at both corners with the capacitance scaled as at
+# sign-off. The router's own extractor read 7.6% more capacitance on the
+# median net, and the nominal capacitance at the slow corner had left the
+# flow's reading 0.26 ns above sign-off's (run 22). The stage reads the
+# layout after its own stage has ended and writes no layout.
+EXTRACTOR              = openroad -exit -no_init -no_splash -threads $(THREADS)
+EXTRACTED_TIMING_FILES = $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/extraction.tcl flow/extracted_timing.tcl \
+                         flow/macro_outputs.tcl tools/tools.mk
+
+# $(call extracted_timing,STAGE,DEF,ODB,DIR)
+extracted_timing = mkdir -p $(4) && \
+	EXTRACTION_DEF=$(2) EXTRACTION_DIR=$(4) $(EXTRACTOR) -log $(4)/extraction.log flow/extraction.tcl > /dev/null && \
+	grep -q "^extraction: fast corner" $(4)/extraction.log && \
+	FLOW_SDC=constraints/func_w.sdc TIMING_DB=$(3) TIMING_STAGE=$(1) EXTRACTION_DIR=$(4) \
+	    $(call layout_run,flow/extracted_timing.tcl,$(4)/timing.log) && \
+	grep -E "^$(1): " $(4)/timing.log
 
 # The GDS is a stage of its own, so that a change of its fill leaves the
 # final database as it is.
@@ -563,6 +585,8 @@ eco-layout: $(FINAL_FILES)
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/eco_freeze.tcl,$(ECO_DIR)/eco.log) && \
 	    grep -E "^eco: " $(ECO_DIR)/eco.log)
+	$(call stage,eco-timing,$(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).odb $(EXTRACTED_TIMING_FILES),,$(ECO_DIR)/extracted/timing.log,\
+	    $(call extracted_timing,extracted,$(ECO_FINAL_DIR)/$(TOP).def,$(ECO_FINAL_DIR)/$(TOP).odb,$(ECO_DIR)/extracted))
 	$(call stage,eco-gds,$(ECO_FINAL_DIR)/$(TOP).def flow/gds.py $(FLOW_CONFIG),,$(ECO_FINAL_DIR)/$(TOP).gds,\
 	    klayout -zz -r flow/gds.py \
 	        -rd def_file=$(ECO_FINAL_DIR)/$(TOP).def -rd gds_file=$(ECO_FINAL_DIR)/$(TOP).gds \
@@ -720,6 +744,8 @@ alarm-layout-run:
 	    FLOW_DIR=$(ALARM_DIR) ECO_START=$(ALARM_START) ECO_FINAL_DIR=$(ALARM_FINAL_DIR) FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/eco_alarm.tcl,$(ALARM_DIR)/eco.log) && \
 	    grep -E "^eco: " $(ALARM_DIR)/eco.log)
+	$(call stage,alarm-timing,$(ALARM_FINAL_DIR)/$(TOP).def $(ALARM_FINAL_DIR)/$(TOP).odb $(EXTRACTED_TIMING_FILES),,$(ALARM_DIR)/extracted/timing.log,\
+	    $(call extracted_timing,extracted,$(ALARM_FINAL_DIR)/$(TOP).def,$(ALARM_FINAL_DIR)/$(TOP).odb,$(ALARM_DIR)/extracted))
 	$(call stage,alarm-gds,$(ALARM_FINAL_DIR)/$(TOP).def flow/gds.py $(FLOW_CONFIG),,$(ALARM_FINAL_DIR)/$(TOP).gds,\
 	    klayout -zz -r flow/gds.py \
 	        -rd def_file=$(ALARM_FINAL_DIR)/$(TOP).def -rd gds_file=$(ALARM_FINAL_DIR)/$(TOP).gds \

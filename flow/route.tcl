@@ -175,23 +175,9 @@ if {$violations > 0 || $antennas > 0} {
     puts "route: $violations routing violations, $antennas antenna violations after a second round"
 }
 
-# The database is written before extraction, which drops the router's patches.
+# Timing on extracted wires is read by a stage of its own, with sign-off's
+# extractor (flow/extraction.tcl, flow/extracted_timing.tcl).
 save_stage routed
-
-# ----------------------------------------------------------------------------
-# Timing on extracted wires
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/routed.spef
-foreach scene [get_scenes *] {
-    read_spef -corner [get_name $scene] $flow_dir/routed.spef
-}
-report_scenes routed
-report_macro_outputs routed
-report_clock_latency -corner slow -clock {clk_core clk_ring}
-report_clock_latency -corner fast -clock {clk_core clk_ring}
-report_check_types -max_slew -max_capacitance -max_fanout
 
 if {$violations > 0 || $antennas > 0} {
     error "route: $violations routing and $antennas antenna violations are left"
