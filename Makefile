@@ -355,6 +355,24 @@ handover-bad:
 handover-doc:
 	cp $(HANDOVER_DIR)/results.rst doc/handover_results.rst
 
+# Width of the high phase of clk_core, pin by pin from the source port to
+# one register, at both corners on the extraction that the handover bench
+# reads: to the clock pin PULSE_LEAF, else to the register behind a clock
+# gate with the shortest high phase. A report with no limit.
+PULSE_BUDGET_DIR := $(BUILD)/pulse_budget
+PULSE_LEAF       ?=
+
+.PHONY: pulse-budget
+
+pulse-budget:
+	@mkdir -p $(PULSE_BUDGET_DIR)
+	@for corner in slow fast; do \
+	    PULSE_CORNER=$$corner PULSE_DIR=$(PULSE_BUDGET_DIR) \
+	    PULSE_LEAF='$(PULSE_LEAF)' \
+	        $(call layout_run,scripts/pulse_budget.tcl,$(PULSE_BUDGET_DIR)/pulse_$$corner.log) && \
+	    grep -E "^pulse budget: " $(PULSE_BUDGET_DIR)/pulse_$$corner.log || exit 1; \
+	done
+
 # ----------------------------------------------------------------------------
 # Gate-level checks of the final netlist
 # ----------------------------------------------------------------------------

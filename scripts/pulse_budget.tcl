@@ -1,0 +1,173 @@
+# ============================================================================
+# pulse_budget.tcl - high-phase width along one clock path
+# ============================================================================
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+set corner  $::env(PULSE_CORNER)
+set out_dir $::env(PULSE_DIR)
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Design, one corner a session
+# ----------------------------------------------------------------------------
+if {$corner eq "fast"} {
+    foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+        read_liberty $lib
+    }
+    set views [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]
+} elseif {$corner eq "slow"} {
+    set views [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+} else {
+    error "pulse budget: no corner $corner"
+}
+read_db $flow_dir/final/$top.odb
+set_mode func_w
+define_scene func_w_$corner -mode func_w -liberty $views
+
+set ::clock_tree_built 1
+read_sdc constraints/func_w.sdc
+set_propagated_clock [all_clocks]
+
+# The handover bench reads the nominal extraction, so this does too.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/$top.spef
+read_spef $out_dir/$top.spef
+
+set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+
+# ----------------------------------------------------------------------------
+# Arrivals of both clock edges at a pin
+# ----------------------------------------------------------------------------
+# Returns {rise fall} of the pin's high phase in ns from the rising source
+# edge. Each arrival is the mean of the early and late one, which undoes the
+# constraints' symmetric derates and gives the delays that the handover
+# bench simulates. A pin behind an odd number of inversions rises with the
+# falling source edge.
+proc mean_arrival {text} {
+    if {![regexp {^(-?[0-9][0-9.eE+-]*):(-?[0-9][0-9.eE+-]*)$} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc high_phase {pin {clock clk_core}} {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    set edges {}
+    foreach line [split $text \n] {
+        if {[regexp "\\($clock (\\^|v)\\) r (\\S+) f (\\S+)" $line -> source rise fall]} {
+            dict set edges $source [list [mean_arrival $rise] [mean_arrival $fall]]
+        }
+    }
+    if {![dict exists $edges ^] || ![dict exists $edges v]} {
+        error "pulse budget: no arrival of both edges of $clock at [get_full_name $pin]"
+    }
+    lassign [dict get $edges ^] rise_from_rise fall_from_rise
+    lassign [dict get $edges v] rise_from_fall fall_from_fall
+    if {$rise_from_rise ne "" && $fall_from_fall ne ""} {
+        return [list $rise_from_rise $fall_from_fall]
+    }
+    if {$rise_from_fall ne "" && $fall_from_rise ne ""} {
+        return [list $rise_from_fall [expr {$fall_from_rise + 2 * $::half_period}]]
+    }
+    error "pulse budget: edges of $clock at [get_full_name $pin] not read: $text"
+}
+
+# ----------------------------------------------------------------------------
+# Leaf
+# ----------------------------------------------------------------------------
+# Without PULSE_LEAF, the register clock pin behind a clock gate with the
+# shortest high phase.
+proc gated {pin} {
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {$master eq "sg13g2_lgcp_1"} {
+            return 1
+        }
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            return [gated [get_pins -of_objects $inst -filter "direction == input"]]
+        }
+    }
+    return 0
+}
+
+if {[info exists ::env(PULSE_LEAF)] && $::env(PULSE_LEAF) ne ""} {
+    set leaf [get_pins $::env(PULSE_LEAF)]
+} else {
+    set leaf ""
+    set shortest 1e9
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        lassign [high_phase $pin] rise fall
+        set width [expr {$fall - $rise}]
+        if {$width < $shortest && [gated $pin]} {
+            set shortest $width
+            set leaf $pin
+        }
+    }
+    if {$leaf eq ""} {
+        error "pulse budget: no gated register clock pin"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Path back to the source port
+# ----------------------------------------------------------------------------
+# At each cell the input that carries the clock is followed: the clock pin
+# of a gate, and of the clock mux the input that the mode selects. clk_core
+# is generated at the mux output, so the path above it carries its source
+# clock (clk_w in mode W).
+set source_clock clk_w
+
+proc clock_input {inst} {
+    foreach clock [list clk_core $::source_clock] {
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+            with_output_to_variable text {report_arrival -digits 4 $pin}
+            if {[regexp "\\($clock \\^\\)" $text]} {
+                return [list $pin $clock]
+            }
+        }
+    }
+    error "pulse budget: no input of [get_full_name $inst] carries a clock"
+}
+
+set path [list [list $leaf clk_core]]
+set pin $leaf
+set clock clk_core
+while 1 {
+    set net [get_nets -of_objects $pin]
+    set port [get_ports -quiet [get_full_name $net]]
+    if {$port ne ""} {
+        set path [linsert $path 0 [list $port $clock]]
+        break
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set path [linsert $path 0 [list $driver $clock]]
+    lassign [clock_input [get_cells -of_objects $driver]] pin clock
+    set path [linsert $path 0 [list $pin $clock]]
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $out_dir/pulse_budget_$corner.tsv w]
+puts $report "pin\tcell\trise_ns\tfall_ns\thigh_ns\tchange_ns"
+set previous [expr {$half_period}]
+foreach step $path {
+    lassign $step pin clock
+    lassign [high_phase $pin $clock] rise fall
+    set width [expr {$fall - $rise}]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+        set cell port
+    } else {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+    }
+    puts $report [format "%s\t%s\t%.4f\t%.4f\t%.4f\t%+.4f" [get_full_name $pin] $cell $rise $fall $width \
+        [expr {$width - $previous}]]
+    set previous $width
+}
+close $report
+puts [format "pulse budget: %s leaf %s high %.4f ns over %d pins" $corner [get_full_name $leaf] \
+    [expr {$previous}] [llength $path]]
