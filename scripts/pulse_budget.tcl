@@ -152,22 +152,49 @@ while 1 {
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+# Parts: the clock mux up to its output, the trunk up to the core's clock
+# gate, the gate, the buffer beside it and the leaf levels below. Each pin
+# goes to the part of the cell that it belongs to, an input pin with the
+# wire before it.
 set report [open $out_dir/pulse_budget_$corner.tsv w]
-puts $report "pin\tcell\trise_ns\tfall_ns\thigh_ns\tchange_ns"
-set previous [expr {$half_period}]
+puts $report "pin\tcell\tpart\trise_ns\tfall_ns\thigh_ns\tchange_ns"
+set previous $half_period
+set part source
+set parts [dict create]
+set order {}
 foreach step $path {
     lassign $step pin clock
     lassign [high_phase $pin $clock] rise fall
     set width [expr {$fall - $rise}]
-    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+    set name [get_full_name $pin]
+    if {[get_ports -quiet $name] ne ""} {
         set cell port
     } else {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match u_clock_mux/* $name]} {
+            set part mux
+        } elseif {$cell eq "sg13g2_lgcp_1"} {
+            set part gate
+        } elseif {$part eq "gate"} {
+            set part "gate buffer"
+        } elseif {$part eq "gate buffer" && [string match */A $name]} {
+            set part "leaf levels"
+        } elseif {$part eq "mux" && [string match */A $name]} {
+            set part trunk
+        }
     }
-    puts $report [format "%s\t%s\t%.4f\t%.4f\t%.4f\t%+.4f" [get_full_name $pin] $cell $rise $fall $width \
+    if {![dict exists $parts $part]} {
+        lappend order $part
+        dict set parts $part 0.0
+    }
+    dict set parts $part [expr {[dict get $parts $part] + $width - $previous}]
+    puts $report [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%+.4f" $name $cell $part $rise $fall $width \
         [expr {$width - $previous}]]
     set previous $width
 }
 close $report
+foreach part $order {
+    puts [format "pulse budget: %s %-12s %+.4f ns" $corner $part [dict get $parts $part]]
+}
 puts [format "pulse budget: %s leaf %s high %.4f ns over %d pins" $corner [get_full_name $leaf] \
-    [expr {$previous}] [llength $path]]
+    $previous [llength $path]]
