@@ -924,6 +924,15 @@ lp-gating-power:
 	    --duty $(LP_DIR)/lockstep.log --out $(GATING_DIR)/power.tsv
 	@column -t -s "$$(printf '\t')" $(GATING_DIR)/power.tsv
 
+# The README picture of the low-power layout, with its units, macros,
+# regions and clock gates. It takes the place of the placed picture that
+# lp-% would draw under this name.
+.PHONY: lp-picture
+
+lp-picture: lp-final
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $(LP_DIR)/flow/final/$(TOP).def --lef $(SC_LEF) $(MACRO_LEFS) \
+	    --out runs/two_lane_lp_layout.png
+
 lp-%: lp-source
 	$(MAKE) --no-print-directory $* $(LP_VARS)
 
