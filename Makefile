@@ -1162,6 +1162,17 @@ signoff-lp: lp-final
 	echo "signoff-lp: $$failed steps failed"; \
 	test $$failed -eq 0
 
+# Digests of the final files of the five layouts, each GDS without its
+# dates, to compare a rebuild with an earlier run. A missing file fails.
+DIGEST_DIRS := $(FINAL_DIR) $(ECO_FINAL_DIR) $(TWO_LANE_DIR)/flow/final $(ALARM_FINAL_DIR) $(LP_DIR)/flow/final
+
+.PHONY: layout-digests
+
+layout-digests:
+	python3 scripts/layout_digest.py $(foreach dir,$(DIGEST_DIRS),$(addprefix $(dir)/$(TOP).,def v odb gds)) \
+	    > $(BUILD)/layout_digests.txt
+	cat $(BUILD)/layout_digests.txt
+
 # ----------------------------------------------------------------------------
 # Documents
 # ----------------------------------------------------------------------------
