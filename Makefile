@@ -906,6 +906,42 @@ lp-lockstep-run:
 	    --out $(LP_DIR)/lockstep -j $(THREADS) > $(LP_DIR)/lockstep.log 2>&1; \
 	status=$$?; grep -vE "^(duty|register) " $(LP_DIR)/lockstep.log; test $$status -eq 0
 
+# Every clock gate of the gated RTL must be closed in the idle cycles that
+# the gating plan names, on every run of the bench, and open in the
+# workload run for the share of cycles that the plan gives its group. The
+# -bad target puts each fault of tests/gating/faults into a copy of its
+# own, and each must fail.
+LP_GATING_DIR    := $(LP_DIR)/gating_plan
+LP_GATING_FAULTS := $(sort $(wildcard tests/gating/faults/*.patch))
+
+.PHONY: lp-gating-plan lp-gating-plan-run lp-gating-plan-bad
+
+lp-gating-plan: lp-source
+	$(MAKE) --no-print-directory lp-gating-plan-run
+
+lp-gating-plan-run:
+	python3 tests/gating/gating.py --lp $(LP_SRC) --out $(LP_GATING_DIR) -j $(THREADS) \
+	    > $(LP_DIR)/gating_plan.log 2>&1; \
+	status=$$?; cat $(LP_DIR)/gating_plan.log; test $$status -eq 0
+
+lp-gating-plan-bad: lp-source
+	@test -n "$(LP_GATING_FAULTS)" || { echo "lp-gating-plan-bad: no faults in tests/gating/faults"; exit 1; }
+	@mkdir -p $(LP_GATING_DIR)-bad
+	@failed=0; \
+	for fault in $(LP_GATING_FAULTS); do \
+	    name=$$(basename $$fault .patch); \
+	    log=$(LP_GATING_DIR)-bad/$$name.log; \
+	    python3 tests/gating/gating.py --lp $(LP_SRC) --out $(LP_GATING_DIR)-bad/$$name --fault $$fault \
+	        -j $(THREADS) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "^  breach " $$log; then \
+	        grep -m 1 "^  breach " $$log | sed "s/^  /$$name: /"; \
+	    else \
+	        echo "lp-gating-plan-bad: the $$name fault was not found, see $$log"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0 && echo "lp-gating-plan-bad: every fault was found"
+
 # Register power behind each clock gate of the low-power layout, beside the
 # same registers' power in the base and each gate's duty in the lockstep
 # run of the workload. It reads the power checks of both layouts, so make
@@ -1201,8 +1237,8 @@ CI_BLOCK_STEPS      := signoff-checks eco-signoff-checks eco-unit synth floorpla
 CI_DERIVATIVE_STEPS := two-lane-signoff-checks two-lane-unit two-lane-model two-lane-synth two-lane-place \
                        two-lane-timing two-lane-early two-lane-check-floorplan two-lane-check-floorplan-bad \
                        alarm-signoff-checks alarm-unit
-CI_LP_STEPS         := lp-signoff-checks lp-unit lp-lockstep lp-synth lp-place lp-early lp-check-floorplan \
-                       lp-check-floorplan-bad lp-equivalence
+CI_LP_STEPS         := lp-signoff-checks lp-unit lp-lockstep lp-gating-plan lp-gating-plan-bad lp-synth lp-place \
+                       lp-early lp-check-floorplan lp-check-floorplan-bad lp-equivalence
 
 # The ECO's patch must still apply, and the patched bench pass.
 eco-signoff-checks: eco-source
