@@ -996,6 +996,38 @@ constraints of mode W check the 3.5 ns at every sink, and the handover
 simulation checks it at the mux output and at a leaf through handovers at
 16 or more phase offsets between ``clk_w`` and ``clk_n``.
 
+Behind a clock gate of the core the phase also passes the gate's latch
+and the buffer beside the gate. The table below gives where the high
+phase loses width on the way to the gated register with the shortest
+high phase in the low-power layout of release 1.4 (``make
+lp-pulse-budget`` on the layout of run 23), on the delays that the
+handover bench simulates. The register at the slow corner is
+``g_lane_exponent[1].g_built.lane_xg_exponent_held[2]`` in the pass, and
+at the fast corner ``out_sum[44]`` of the butterfly.
+
+=============================== ========= ========= ==========================
+Part                            Slow, ps  Fast, ps  Cells
+=============================== ========= ========= ==========================
+Clock mux                       -10.7     -5.4      Gate -63.0, inverter and
+                                                    NAND +5.3, test mux +47.1
+                                                    (slow)
+Trunk to the core's gate        -1.4      +0.2      Five sg13g2_buf_16 and
+                                                    sg13g2_buf_8
+Core clock gate                 -23.8     -11.4     sg13g2_lgcp_1
+Buffer beside the gate          -5.4      -1.8      sg13g2_buf_2
+Leaf levels below the buffer    -9.4      -0.6      Three sg13g2_buf_16
+Total                           -50.7     -23.0     3.520 ns and 3.552 ns high
+=============================== ========= ========= ==========================
+
+Of the 71 ps that the limit allows, a gated leaf thus uses 51 ps at the
+slow corner, 29 ps of it in the gate and its buffer, which the budget of
+the ungated tree above did not foresee. A later layout with gates keeps
+20 ps of margin only if the gate drives a small load and the levels below
+its buffer lose no more than about 10 ps. The handover
+bench measures one named gated leaf (3.528 ns at the slow corner), which
+is not the shortest: the pulse budget finds the leaf above 7.7 ps
+shorter.
+
 Modes
 -----
 
