@@ -181,7 +181,8 @@ The make targets of the bench are listed below. ``HANDOVER_OFFSETS`` sets
 N (101 by default). ``HANDOVER_GATED_LEAF`` names the gated flop by its
 instance in the final netlist, and its gate is found from its clock pin.
 It is empty by default, which leaves the cut-out of a level without clock
-gates as it was.
+gates as it was. The low-power level names the gated flop with the
+shortest high phase by timing, which ``make lp-pulse-budget`` finds.
 
 =================== =====================================================
 Target              Action

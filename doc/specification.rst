@@ -1024,9 +1024,10 @@ slow corner, 29 ps of it in the gate and its buffer, which the budget of
 the ungated tree above did not foresee. A later layout with gates keeps
 20 ps of margin only if the gate drives a small load and the levels below
 its buffer lose no more than about 10 ps. The handover
-bench measures one named gated leaf (3.528 ns at the slow corner), which
-is not the shortest: the pulse budget finds the leaf above 7.7 ps
-shorter.
+bench of release 1.4 measured a gated leaf of the east lane (3.528 ns at
+the slow corner), which is not the shortest. Run by hand on the same
+layout at the leaf above, it gives 3.517 ns, and the level's handover
+bench now measures that leaf.
 
 Modes
 -----
