@@ -210,3 +210,21 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density: TM2.c only
      - 87,253 placed cells, 57.5% utilization
+   * - 22
+     - c2b53ef
+     - The flow's routed timing against sign-off, on the layouts of runs 19 and 21: nominal capacitance at the slow corner (sign-off takes 112%) and the router's extractor (7.6% more capacitance on the median net) were the cause; a stage after routing and after each ECO now reads with sign-off's extraction
+     - +0.073 (lp), +0.378 (base), flow after; +0.331 and +0.440 before
+     - 0
+     - +0.075 (lp), +0.076 (base), fast
+     - n/a
+     - n/a
+     - layouts unchanged
+   * - 23
+     - c2b53ef
+     - Release 1.4 record, make signoff of all five layouts from a clean clone (three lines, first run): SIGNOFF PASS for 1.0, the 1.1 ECO, the two-lane base, the alarm ECO and the low-power level, every own check passed; density (whole deck) open on TM2.c alone for all five; 3 h 43 min (lines 2 h 24, 3 h 42, 2 h 25), peak 44.6 GiB
+     - +0.087 (1.0, 1.1), +0.379 (base), +0.377 (ECO), +0.074 (lp) sign-off
+     - 0 sign-off
+     - +0.079 (block), +0.076 (derivative), +0.075 (lp)
+     - 0
+     - 0 router; density: TM2.c only
+     - netlists and databases as runs 19 and 21, byte for byte
