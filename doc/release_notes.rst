@@ -30,9 +30,8 @@ Release Layout                                   Commit     Run       Verdict
         1.1
 1.3     ``triangulum_two_lane`` with spare       0903e95    19        SIGNOFF PASS for the base and the
         cells, and its ECO of the gain alarm                           alarm ECO, and again for 1.0 and 1.1
-1.4     ``triangulum_two_lane_lp``               6d459cd    21        SIGNOFF PASS for the low-power
-                                                                      layout alone; no make signoff of
-                                                                      all five layouts yet
+1.4     ``triangulum_two_lane_lp``, beside 1.0,  c2b53ef    23        SIGNOFF PASS for all five layouts
+        1.1 and 1.3
 ======= ======================================== ========== ========= ====================================
 
 The integration notes, the pin table and the handover results give the
@@ -48,10 +47,11 @@ Release 1.4
 Changes
 -------
 
-Release 1.4 adds the level ``triangulum_two_lane_lp``. The sources,
-scripts and layouts of releases 1.0 to 1.3 are unchanged but for
-branches of the flow that act only where a layout has clock gates or the
-router leaves violations.
+Release 1.4 adds the level ``triangulum_two_lane_lp``. The sources and
+layouts of releases 1.0 to 1.3 are unchanged; their flow scripts changed
+in branches that act only where a layout has clock gates or the router
+leaves violations, and in the timing read after routing and after each
+ECO, and run 23 rebuilt them to the same netlists and databases.
 
 * ``derivative/two_lane_lp.patch``, applied over the gain alarm patch,
   gives 41 clock gates through the ``clock_gate`` wrapper (the kit's
@@ -72,24 +72,44 @@ router leaves violations.
 * The lockstep test runs the level beside release 1.3 on every bench run
   and compares every output in every cycle; CI runs it with the level's
   unit tests, synthesis, placement and checks as a third group.
+* The flow reads its routed and ECO layouts with sign-off's extraction
+  and the corners' capacitance, and predicts sign-off's setup at the slow
+  corner within 2 ps (Run 22: the flow's routed timing and sign-off).
+* The gating-plan test holds every gate closed in the idle cycles of the
+  plan and each group's duty within 0.002 of the specification's table;
+  the enable mutants that survived the mutant check fail it.
+* ``make lp-pulse-budget`` gives the width of the high phase pin by pin
+  to the gated leaf with the shortest phase (specification, section
+  Clock budgets).
 
 Record
 ------
 
-The layout of release 1.4 is that which the code of commit 6d459cd
-builds, judged by run 21 (Run 21: sign-off of the low-power derivative)
-by hand and not by a ``make signoff`` of all five layouts, which has not
-run. It gave SIGNOFF PASS under ``signoff/triangulum_two_lane_lp.toml``
-(29 checks, run with ``--record`` beside the lock), the lockstep test and
-every own check passed (the clock check and the handover bench after
-their scripts were mended in 6159bc9), and the density configuration
-found TM2.c alone (pending, tool).
+The layouts of release 1.4 are those that the code of commit c2b53ef
+builds, judged by run 23 (Run 23: release 1.4, make signoff of five
+layouts), one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone
+with an empty build folder, the first run of its three-line schedule. It
+gave SIGNOFF PASS for the low-power level (29 checks), for release 1.0
+and the two-lane base (29 each) and for the ECOs of releases 1.1 and 1.3
+(30 each); every own check passed on all five layouts, the lockstep test
+among them, and the equivalence checker proved the ECO netlists equal to
+their patched RTL. Each density configuration found nothing in the kit's
+whole deck but TM2.c (pending, tool). The netlists, databases and DEF
+files are byte for byte those of runs 19 and 21, and each GDS equals its
+earlier one but for its dates. The same layout of the low-power level had
+been judged by hand in run 21.
+
+Commits after c2b53ef add the gating-plan test, the pulse budget, the
+layout picture and the layout digests, and name the gated leaf with the
+shortest high phase for the level's handover bench; none changes a
+layout.
 
 Figures
 -------
 
-The table gives each target against run 21. Slacks are at the slow
-corner with 5% OCV unless marked.
+The table gives each target against run 23, whose figures equal those of
+run 21 on the same layout. Slacks are at the slow corner with 5% OCV
+unless marked.
 
 ======================================= ============================== ======================
 Target                                  Limit                          Result
@@ -101,7 +121,11 @@ Setup, worst mode, sign-off             >= 0                           +0.074 ns
 Hold, every mode, fast, sign-off        >= 0                           +0.075 ns
 clk_core insertion, W / N, slow         <= 3.0 ns                      2.543 / 2.566 ns
 clk_core skew, slow / fast              <= 0.6 ns                      0.421 / 0.177 ns
-Shortest high phase, gated leaf         >= 3.5 ns                      3.528 ns slow
+Shortest high phase, gated leaf         >= 3.5 ns                      3.528 ns slow (bench),
+                                                                       3.517 ns at the shortest
+                                                                       leaf (bench, by hand)
+Flow's routed setup against sign-off    within about 0.05 ns           +0.073 against +0.074 ns
+Utilization, start / cells and macros   measured only                  52.7% / 57.5%
 Outputs against release 1.3             equal in every cycle           equal, 12 of 12 runs
 Density of TopMetal2                    the kit's rule TM2.c, 25%      0%, pending (tool)
 ======================================= ============================== ======================
