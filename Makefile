@@ -973,6 +973,41 @@ lp-%: lp-source
 	$(MAKE) --no-print-directory $* $(LP_VARS)
 
 # ----------------------------------------------------------------------------
+# Memory self-test derivative triangulum_two_lane_lp_mbist
+# ----------------------------------------------------------------------------
+# The level adds a memory self-test to release 1.4 and is laid out again
+# from synthesis. Its RTL, model and bench are those of release 1.4 with
+# one more patch, applied after the other four to a copy of their own. Its
+# layout settings add to those of the low-power derivative, and every
+# stage runs in a build folder of its own. make mbist-TARGET runs any
+# target of the block on it.
+MBIST_DIR    := $(BUILD)/mbist
+MBIST_SRC    := $(MBIST_DIR)/src
+MBIST_PATCH  := derivative/two_lane_lp_mbist.patch
+MBIST_CONFIG := signoff/triangulum_two_lane_lp_mbist.toml
+MBIST_VARS    = BUILD=$(MBIST_DIR) LANES=2 LEVEL_MK="flow/two_lane.mk flow/two_lane_lp.mk flow/two_lane_lp_mbist.mk" \
+                DESIGN_JSON=$(MBIST_DIR)/design.json SYNTH_DIR=$(MBIST_DIR)/synth \
+                SIGNOFF_CONFIG=$(MBIST_CONFIG) \
+                PIN_TABLE_DOC=doc/pins_two_lane_lp_mbist.rst PIN_TABLE_TARGET=mbist-pin-table
+
+.PHONY: mbist-source
+
+mbist-source:
+	rm -rf $(MBIST_SRC)
+	mkdir -p $(MBIST_SRC)
+	cp -r $(ECO_SOURCES) $(MBIST_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(MBIST_SRC) < $(ECO_PATCH) > $(MBIST_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(MBIST_SRC) < $(TWO_LANE_PATCH) >> $(MBIST_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(MBIST_SRC) < $(ALARM_PATCH) >> $(MBIST_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(MBIST_SRC) < $(LP_PATCH) >> $(MBIST_DIR)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(MBIST_SRC) < $(MBIST_PATCH) >> $(MBIST_DIR)/patch.log
+	python3 $(MBIST_SRC)/model/gen_cases.py --lanes 2 --out $(MBIST_SRC)/tests/cases/two_lane > $(MBIST_DIR)/cases.log
+	python3 scripts/relocate_design.py --prefix $(MBIST_SRC) $(MBIST_SRC)/design.json $(MBIST_DIR)/design.json
+
+mbist-%: mbist-source
+	$(MAKE) --no-print-directory $* $(MBIST_VARS)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Release 1.0 is built to GDS and judged by the sign-off command and the

@@ -1997,3 +1997,323 @@ release 1.3, and an unused Q_N on its own net reaches neither. The
 floorplan check of release 1.4 also holds the contents of each control
 island, the wiring of the spare clock gates and the own net of every
 spare output.
+
+Memory self-test
+================
+
+Plan
+----
+
+The level ``triangulum_two_lane_lp_mbist`` adds a memory built-in
+self-test to release 1.4. The test uses the BIST ports of the ten macros,
+which release 1.4 ties off, runs at speed on ``clk_core`` in mode W or
+mode N, and is started and read over the ring. While no test runs, every
+output equals that of release 1.4 in every cycle, except the ring's
+answers at the three new register addresses 0x09 to 0x0B, which release
+1.4 answers BAD_ADDRESS. The changes are a patch over the sources of
+release 1.4, and the outline, macro places and pin sides are those of
+release 1.4.
+
+Structure
+---------
+
+One controller, ``u_mbist``, sits beside the register file. It holds the
+March sequencer (phase, element, address, operation, background) and
+loads a command register in every cycle of a test. A collar beside each
+macro registers that command once, drives the macro's BIST pins from its
+own registers, compares the read data and returns a registered fail bit.
+The controller keeps one sticky fail bit per port and the record of the
+first failure.
+
+The command reaches the farthest collars, those of CB2 and CB3, over
+about 2.8 mm of route from the controller at the register file (x about
+1.16 mm). A buffered route of that length takes about 2 ns at the slow
+corner, well inside the 6.9 ns that a register-to-register path has in
+mode W, so every collar registers the command exactly once and no collar
+needs a further stage. The fail bit returns over the same distance in one
+cycle. Each collar delays its expected data and its compare enable by its
+own latency from the command to the compare, which is the same for every
+collar.
+
+======================== ======================================= ===========
+Part                     Contents                                Count
+======================== ======================================= ===========
+Controller               Sequencer, command register, results,   1
+                         first-failure record
+Two-port collar          WB0 to WB3 and HB0, HB1: one address    6
+                         and command register set for both
+                         ports, a MEN and an enable register
+                         per port, compare of the port A capture
+                         register (WB) or of both capture
+                         registers (HB)
+Single-port collar       CB0 to CB3: address, command and data   4
+                         registers, compare of bits 47:0
+Clock gate               ``clock_gate`` wrapper for the          1
+                         controller and all collars
+======================== ======================================= ===========
+
+Macro pins
+----------
+
+Each BIST pin is driven from a collar register, as the table gives.
+``BIST_CLK`` is on the same net as the port's ``CLK``, so the clock that
+the macro sees does not change when ``BIST_EN`` changes.
+
+============= ============================================================
+Pin           Driven by
+============= ============================================================
+BIST_CLK      The port's clock net (``clk_core``)
+BIST_EN       The port's enable register, AND ``!scan_mode``
+BIST_MEN      The port's MEN register
+BIST_WEN      The collar's write register, shared by both ports
+BIST_REN      The collar's read register, shared by both ports
+BIST_ADDR     The collar's address register, shared by both ports
+BIST_DIN      Two registers, one for the even and one for the odd bits
+BIST_BM       Two registers, one for the even and one for the odd bits
+============= ============================================================
+
+The kit's Liberty gives ``BIST_EN`` a capacitance and no timing arc, and
+the datasheet allows no access in the cycle before and the cycle after it
+changes. ``BIST_EN`` therefore changes only at an edge at which the
+port's ``MEN`` and ``BIST_MEN`` are both low, and both stay low at the
+next edge. Since a test starts only while the block sequencer is idle,
+the functional ``MEN`` is low then. An assertion in each macro wrapper
+checks this rule at every macro in every simulation. The path from the
+enable register to each ``BIST_EN`` pin is held to one period by a
+max-delay constraint, which lets timing see it.
+
+``BIST_DIN`` and ``BIST_BM`` take at most two values per word, one for
+the even and one for the odd bit positions. Each of the four signals
+comes from one register and fans out to 16 pins of each port through a
+buffer tree. The hold that the macro needs on these pins (0.85 to 1.03 ns
+at the slow corner) is met once on the register's output, before the
+fan-out, and the same holds for each address bit, which feeds the pins of
+both ports.
+
+While ``scan_mode`` is 1, every ``BIST_EN`` is 0, so scan shift and
+capture never select the BIST side of a macro.
+
+Compare
+-------
+
+The read data is compared after the functional capture register beside
+the macro, so the macro's read path gains no load. A BIST read at macro
+edge ``e`` is in the capture register after edge ``e+1``, and the
+collar's fail bit is loaded at edge ``e+2`` from a compare of that
+register with the expected pattern. Where the capture register loads
+only on an enable, or sits behind a clock gate, the enable is also
+raised for each BIST read.
+
+The compare of a 32-bit or 48-bit word against a pattern of two values
+is an AND and an OR over the even bits and over the odd bits. A word
+fails when any even bit differs from the even value or any odd bit from
+the odd value.
+
+Coverage
+--------
+
+The test covers each macro as the function uses it. The table gives what
+is tested and what is left out, with the reason.
+
+============================ ======================= ===========================
+Path                         Tested                  Reason for what is left
+============================ ======================= ===========================
+WB0 to WB3 port A            Write and read, every   None
+                             bit
+WB0 to WB3 port B write      Writes read back on     The function never reads
+                             port A                  port B (B_DOUT unloaded),
+                                                     so its read path has no
+                                                     capture register
+WB0 to WB3 port B read       No                      As above
+HB0, HB1 ports A and B       Write and read, every   None
+                             bit
+CB0 to CB3 bits 47:0         Write and read          None
+CB0 to CB3 bits 63:48        Written, not compared   The function writes them
+                                                     as zero and never reads
+                                                     them
+Bit write mask               On every port that is   The function ties BM high
+                             written                 
+Functional pin side of the   No                      The BIST pins replace it;
+macro's input multiplexer                            the init after the test
+                                                     writes every word through
+                                                     it, unchecked
+============================ ======================= ===========================
+
+March C- finds stuck-at, transition, address-decoder and the inversion and
+idempotent coupling faults between any two cells. Retention faults, which
+need a pause, and neighbourhood pattern faults are not targeted.
+
+Algorithm
+---------
+
+A test has two phases. Phase A tests port A of every two-port macro and
+the port of every coefficient macro. Phase B tests port B of every
+two-port macro; for WB0 to WB3 it writes through port B and reads through
+port A, and for HB0 and HB1 it reads and writes through port B. The
+coefficient macros are idle in phase B. All selected macros run at once.
+The controller steps the address from 0 to 255, and a collar of a 64-word
+macro acts only on addresses 0 to 63, so each macro runs over its own
+depth.
+
+Each phase runs the elements below in order. ``0`` and ``1`` stand for
+the background and its complement. The solid background is 0 in every
+bit. The checkerboard background of bit ``i`` at address ``a`` is
+``(i + a) mod 2``, so neighbouring bits and neighbouring words differ.
+
+======== ============================================= ============ ========
+Element  Operations                                    Background   Cycles
+======== ============================================= ============ ========
+0        ascending: w0                                 solid        256
+1        ascending: r0, w1                             solid        512
+2        ascending: r1, w0                             solid        512
+3        descending: r0, w1                            solid        512
+4        descending: r1, w0                            solid        512
+5        ascending: r0                                 solid        256
+6        ascending: w1 with even mask bits only,       solid        1,024
+         r (even 1, odd 0), w (even 0, odd 1) with
+         odd mask bits only, r1
+7 to 12  Elements 0 to 5                               checkerboard 2,560
+======== ============================================= ============ ========
+
+Element 6 proves the bit write mask. Its first write must change only the
+even bits and its second only the odd bits, so a mask bit that fails open
+or closed reads wrong. The elements of phase B are numbered 16 to 28.
+
+A phase is 6,144 cycles, and a test of all ten macros is 12,288 access
+cycles and 8 more. The table counts edges from the edge that accepts the
+start, with which ``BUSY`` rises.
+
+============================================================ ==========
+Step                                                         Edge
+============================================================ ==========
+Start accepted, BUSY reads 1                                 0
+BIST_EN rises at the macros (MEN low at edges 2 and 3)       2
+First access at the macros                                   4
+Last access at the macros                                    12,291
+Last fail bit at the controller                              12,294
+BIST_EN falls at the macros (MEN low at edges 12,293 and     12,293
+12,294)
+BUSY falls, DONE reads 1                                     12,296
+============================================================ ==========
+
+The test therefore takes 12,296 cycles, 87.8 us in mode W and 117.1 us in
+mode N, against the goal of 14,000 cycles. A test of the coefficient
+macros alone runs phase A only and takes 6,152 cycles.
+
+Registers
+---------
+
+The three registers follow those of the specification's register table.
+Bits outside the fields read 0 and are ignored on a write.
+
+======= ============ ==== ===========================================================
+Address Name         Type Fields
+======= ============ ==== ===========================================================
+0x09    BIST_CTRL    RW   bit 0 START (reads 0), bits 25:16 MACROS (reset 0x3FF)
+0x0A    BIST_STATUS  RO   bit 0 BUSY, bit 1 DONE, bit 2 FAIL, bits 31:16 PORT_FAIL
+0x0B    BIST_FAIL    RO   bits 7:0 ADDRESS, bits 11:8 PORT, bits 20:16 ELEMENT,
+                          bit 31 VALID
+======= ============ ==== ===========================================================
+
+MACROS bit ``m`` selects macro ``m`` and PORT_FAIL bit ``p`` reports port
+``p``, numbered as below.
+
+======= ======= =========================== ============================
+Macro   MACROS  PORT_FAIL and PORT, port A  PORT_FAIL and PORT, port B
+======= ======= =========================== ============================
+WB0     0       0                           1
+WB1     1       2                           3
+WB2     2       4                           5
+WB3     3       6                           7
+HB0     4       8                           9
+HB1     5       10                          11
+CB0     6       12                          none
+CB1     7       13                          none
+CB2     8       14                          none
+CB3     9       15                          none
+======= ======= =========================== ============================
+
+FAIL is the OR of PORT_FAIL. A port's PORT_FAIL bit is set by the first
+failing compare on it and stays set. BIST_FAIL holds the port, address and
+element of the first failing compare of the test, with VALID set. Where
+several ports fail in the same cycle, the lowest port number is recorded.
+A failure found on the read of port A of WB0 to WB3 in phase B is
+reported on port B, whose writes are under test.
+
+Start and refusal rules
+-----------------------
+
+A write of BIST_CTRL with START = 1 is accepted only while the block
+sequencer is idle: ``CTRL.RUN`` is 0, no init runs, and no engine job or
+pass is running. A pass or engine job that was running when RUN fell runs
+to its end, and an init is not cut short, so a start in the packet after
+RUN = 0 can be refused. A start is also refused while a test is busy and
+when its MACROS field is 0. A refused start is answered REFUSED and
+changes nothing. An accepted start stores MACROS, clears DONE, FAIL,
+PORT_FAIL and BIST_FAIL, and sets BUSY. A write of BIST_CTRL with
+START = 0 stores MACROS and is answered OK, except while a test is busy,
+when it is refused.
+
+While a test is busy, a write of CTRL that sets RUN or changes MODE is
+refused, changes no field and sets ``STATUS.MODE_REFUSED``, as a MODE
+write while RUN is 1 does. A write of CTRL with RUN = 0 and MODE
+unchanged is accepted. Reads of BIST_STATUS and BIST_FAIL are answered
+OK at any time and show the results found so far.
+
+A test leaves the contents of the macros undefined. The init that
+follows every start of RUN and every core reset clears all ten, so the
+next block starts as after any init. Results hold until the next
+accepted start or a core reset.
+
+Resets during a test
+--------------------
+
+``rst_n`` resets the controller and the collars asynchronously. The test
+ends, every ``BIST_EN`` falls at once, and BUSY, DONE, FAIL, PORT_FAIL
+and BIST_FAIL read 0 after the reset. ``BIST_EN`` can then change next
+to an access, which leaves the contents undefined in any case, and the
+init after the reset clears them because RUN resets to 1. ``ring_rst_n``
+alone does not touch a test: the test runs on, and its results are read
+after the ring reset as before. The minimum lengths of both resets are
+those of the section "Reset lengths", because every register of the test
+takes ``rst_n`` asynchronously and no new crossing is added.
+
+Test and scan
+-------------
+
+Every register of the controller and the collars is a scan flop in the
+eight chains. Their clock gate takes ``scan_en`` as its test enable, as
+every gate of release 1.4 does, so the chains shift through them. The
+gate opens while a test is busy and in the cycle of an accepted start.
+The results are read from the register outputs, so no clock is needed to
+read them.
+
+Area
+----
+
+The area of the test logic was derived before its RTL, from the cell
+areas of the kit's Liberty (sg13g2_sdfrbp_1 68.9 um2) and the counts of
+the structure above. The table counts the cells that synthesis gives, which
+the floorplan check counts at the start of placement.
+
+=================================== ======= ========== ===========
+Part                                Flops   Logic um2  um2
+=================================== ======= ========== ===========
+Four WB collars                     25 each 560 each   9,136
+Two HB collars                      25 each 820 each   5,088
+Four CB collars                     21 each 640 each   8,352
+Controller                          100     2,500      9,390
+Register file (MACROS, read mux)    10      600        1,289
+Clock gate and 16 BIST_EN gates     0       176        176
+Total                                                  33,431
+=================================== ======= ========== ===========
+
+The total is within the budget of 35,000 um2. Release 1.4 starts
+placement with 1,107,873 um2 of cells and 779,556 um2 of macros in a core
+of 3,580,401 um2, so the test logic brings the starting utilization from
+52.7% to 53.6%, within the floorplan check's band of 54%. The band leaves
+about 12,500 um2 for synthesis to exceed the estimate. The layout adds
+after the start of placement about 3,700 um2 of hold delay on the BIST
+address, data and mask registers, 2,900 um2 of fan-out buffers on the
+data and mask pins, 2,900 um2 of repeaters on the command and fail
+routes and 800 um2 of clock buffers, which the final utilization counts.
