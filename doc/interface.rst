@@ -137,6 +137,31 @@ and on the two-lane derivative from release 1.3 also in its section on
 the gain alarm while frozen. While ``rst_n`` is low it is high without a
 clock.
 
+Memory self-test
+================
+
+The level ``triangulum_two_lane_lp_mbist`` adds a memory self-test of the
+ten macros, started and read over the ring at the registers BIST_CTRL
+(0x09), BIST_STATUS (0x0A) and BIST_FAIL (0x0B). Their fields, the port
+numbering and the algorithm are given in the specification's section
+Memory self-test. On the earlier levels these addresses answer
+BAD_ADDRESS. While no test runs, every output and every other register
+behaves as on release 1.4.
+
+A test runs as below. Cycles are ``clk_core`` cycles of the mode in use.
+
+1. Write CTRL with RUN = 0. A pass or engine job that is running runs to
+   its end, within one block of 448 cycles.
+2. Write BIST_CTRL with START = 1 and the macros to test in MACROS. While
+   the pass or job still runs, the start is answered REFUSED and must be
+   written again.
+3. Read BIST_STATUS until BUSY = 0 and DONE = 1. A test of all ten macros
+   takes 12,296 cycles, 87.8 us in mode W and 117.1 us in mode N.
+4. Read BIST_STATUS for FAIL and PORT_FAIL, and BIST_FAIL for the first
+   failure.
+5. Write CTRL with RUN = 1. The init clears all ten macros before the
+   block takes samples.
+
 Ring
 ====
 
@@ -249,3 +274,49 @@ resource, and their outcome.
    * - A lane's coefficient read and its write-back
      - Never in the same cycle: reads and writes of one macro use
        opposite cycle parities.
+   * - On the memory self-test level, a write of BIST_CTRL with
+       START = 1 in the packet after a write of RUN = 0, while the pass
+       or engine job that was running runs on
+     - REFUSED; nothing changes. The pass or job runs to its end, and a
+       start after it has ended is accepted.
+   * - On the memory self-test level, a start during the init after a
+       core reset (RUN resets to 1) or while RUN is 1
+     - REFUSED; nothing changes.
+   * - On the memory self-test level, a start while a test is busy, or
+       with MACROS = 0
+     - REFUSED; the test in progress and its results are unchanged.
+   * - On the memory self-test level, a start once the sequencer is idle
+     - OK. BUSY reads 1 from the accepting edge, and DONE, FAIL,
+       PORT_FAIL and BIST_FAIL read 0 until the test finds a failure or
+       ends.
+   * - On the memory self-test level, a write of BIST_CTRL with
+       START = 0
+     - MACROS takes the written value and the status is OK, except while
+       a test is busy, when the write is REFUSED and changes nothing.
+   * - On the memory self-test level, a write of CTRL that sets RUN or
+       changes MODE while a test is busy
+     - REFUSED; no field of the write takes effect;
+       STATUS.MODE_REFUSED is set.
+   * - On the memory self-test level, a write of CTRL with RUN = 0 and
+       MODE unchanged while a test is busy
+     - OK; FREEZE takes the written value, and the test runs on.
+   * - On the memory self-test level, a read of BIST_STATUS or
+       BIST_FAIL while a test is busy
+     - OK; the read shows BUSY = 1 and the failures found so far, with
+       the first one in BIST_FAIL once VALID is set.
+   * - On the memory self-test level, a write of BIST_STATUS or
+       BIST_FAIL
+     - No effect; the status is OK.
+   * - On the memory self-test level, ``rst_n`` during a test
+     - The test ends. Every ``BIST_EN`` falls at once, the results read 0,
+       and the contents of the macros are undefined; RUN resets to 1, so
+       the init after the reset clears them. Ring accesses during the
+       reset are answered NOT_READY.
+   * - On the memory self-test level, ``ring_rst_n`` during a test
+     - The test runs on, and its results are read after the ring reset.
+       A ring access cut by the reset is lost with its packet.
+   * - On the memory self-test level, ``rst_n`` and ``ring_rst_n``
+       together during a test
+     - As for ``rst_n`` alone.
+   * - On the memory self-test level, samples offered during a test
+     - Not taken, since RUN is 0, and no output is produced.
