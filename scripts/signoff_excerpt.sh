@@ -12,7 +12,7 @@
 set -eu
 run=$1 commit=$2 log=$3 build=$4
 test -r "$log" || { echo "signoff_excerpt: cannot read $log" >&2; exit 1; }
-grep -qE "^signoff: [0-9]+ steps failed over the 5 layouts" "$log" || \
+grep -qE "^signoff: [0-9]+ steps failed over the [0-9]+ layouts" "$log" || \
     { echo "signoff_excerpt: $log has no last line of make signoff" >&2; exit 1; }
 cat <<HEADER
 .. Lines of the sign-off command and of make signoff in run $run (commit

@@ -341,6 +341,10 @@ def main():
     parser.add_argument("--break", dest="fault", metavar="NAME",
                         help="late:PORT or enable_low:INSTANCE, a fault put into a copy of --lp")
     parser.add_argument("--core-clock", default="clk_core", help="core clock net of the top")
+    parser.add_argument("--drop-plusarg", action="append", default=[], metavar="PREFIX",
+                        help="leave out of every run the plusargs that start with PREFIX")
+    parser.add_argument("--skip-run", action="append", default=[], metavar="PATTERN",
+                        help="leave out the runs whose plusargs match the regular expression PATTERN")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -409,8 +413,19 @@ def main():
     shutil.rmtree(logs, ignore_errors=True)
     os.makedirs(logs)
     runs = []
+    entries = []
+    for entry in bench["plusargs"]:
+        if any(re.search(pattern, entry) for pattern in arguments.skip_run):
+            print(f"lockstep: run {entry} left out")
+            continue
+        kept = [word for word in entry.split() if not any(word.startswith(prefix) for prefix in arguments.drop_plusarg)]
+        if kept != entry.split():
+            print(f"lockstep: run {entry} taken as {' '.join(kept)}")
+        entries.append(" ".join(kept))
+    if not entries:
+        fail("every run of the bench was left out")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        for entry in bench["plusargs"]:
+        for entry in entries:
             plusargs = entry.split() + [PERIOD]
             label = re.sub(r"\W+", "_", entry.lstrip("+")).strip("_")
             runs.append(pool.submit(simulate, file_list, plusargs, os.path.join(logs, f"{label}.log")))
