@@ -233,12 +233,26 @@ HANDOVER_DIR    := $(BUILD)/handover
 
 export CLOCK_CHECK_DIR HANDOVER_DIR
 
+# Parasitics of the final layout
+# The checks that time the final layout read the extraction of the stage
+# after routing (after the ECO on an ECO layout), so that they see the
+# wires as the flow and sign-off see them. Fill is placed after that stage
+# and adds no signal net. Each check names the files that it reads, and
+# fails before it starts where one is missing.
+EXTRACTED_DIR  := $(FLOW_DIR)/extracted
+EXTRACTED_SPEF := $(addprefix $(EXTRACTED_DIR)/,nominal.spef slow.spef fast.spef)
+
+export EXTRACTED_DIR
+
+$(EXTRACTED_SPEF):
+	@echo "$@ is missing: the extraction stage after routing or after the ECO writes it"; exit 1
+
 .PHONY: clock-check clock-check-bad clock-check-gated-bad handover handover-bad handover-doc
 
 # Each corner runs in a session of its own.
 CLOCK_CORNERS := slow fast
 
-clock-check:
+clock-check: $(EXTRACTED_DIR)/slow.spef $(EXTRACTED_DIR)/fast.spef
 	@mkdir -p $(CLOCK_CHECK_DIR)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -258,7 +272,7 @@ export WORST_PATHS_DIR WORST_PATHS_MODE WORST_PATHS_COUNT
 
 .PHONY: worst-paths
 
-worst-paths:
+worst-paths: $(EXTRACTED_DIR)/slow.spef
 	@mkdir -p $(WORST_PATHS_DIR)
 	@$(call layout_run,scripts/worst_paths.tcl,$(WORST_PATHS_DIR)/worst_paths.log) && \
 	    column -t -s "$$(printf '\t')" $(WORST_PATHS_DIR)/worst_$(WORST_PATHS_MODE).tsv
@@ -307,34 +321,40 @@ clock-check-gated-bad:
 # The handover bench runs the clock mux and the clock path to the MODE flop,
 # cut out of the final netlist, on the delays of the layout at both corners.
 # HANDOVER_CUT_ARGS = --bypass-sync cuts a faulty copy whose synchronizers
-# are bypassed. HANDOVER_GATED_LEAF names a flop behind a clock gate of the
-# core, whose clock path is cut out as well and measured as a third point.
+# are bypassed. On a layout with clock gates in the core, the register
+# behind them with the shortest high phase at each corner is found by
+# timing, and its clock path is cut out as well and measured as a third
+# point. Each corner therefore has a cut-out of its own.
 CELL_MODELS         := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                        $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 HANDOVER_BENCH      := tests/handover/pulse_monitor.sv tests/handover/handover_tb.sv
 HANDOVER_SELECT     := u_registers/mode
 HANDOVER_OFFSETS    := 101
 HANDOVER_CUT_ARGS   :=
-HANDOVER_GATED_LEAF ?=
 PULSE_LIMIT         := 3.5
 SLOW_PERIOD         := 9.523
 HANDOVER_CYCLES     := 6
 
-handover_files = $(HANDOVER_BENCH) $(HANDOVER_DIR)/cut.v $(CELL_MODELS) +offsets=$(HANDOVER_OFFSETS) \
-                 $(if $(HANDOVER_GATED_LEAF),$(call simulation_define,GATED_LEAF))
-
-handover:
+# The slow corner simulates the late delays and the fast corner the early
+# ones.
+handover: $(EXTRACTED_DIR)/slow.spef $(EXTRACTED_DIR)/fast.spef
 	@mkdir -p $(HANDOVER_DIR)
-	@$(call layout_run,scripts/handover.tcl,$(HANDOVER_DIR)/sdf.log)
-	@python3 scripts/handover.py cut --netlist $(FINAL_DIR)/$(TOP).v --models $(CELL_MODELS) \
-	    --select $(HANDOVER_SELECT) --out $(HANDOVER_DIR)/cut $(HANDOVER_CUT_ARGS) \
-	    $(if $(HANDOVER_GATED_LEAF),--gated-leaf '$(HANDOVER_GATED_LEAF)') \
-	    --sdf $(HANDOVER_DIR)/$(TOP)_slow.sdf $(HANDOVER_DIR)/$(TOP)_fast.sdf
-	@$(call sdf_simulation,handover_tb,$(handover_files),handover_tb.dut,$(HANDOVER_DIR)/cut_slow.sdf,max,$(HANDOVER_DIR)/sim_slow.log)
-	@$(call sdf_simulation,handover_tb,$(handover_files),handover_tb.dut,$(HANDOVER_DIR)/cut_fast.sdf,min,$(HANDOVER_DIR)/sim_fast.log)
+	@$(call layout_run,scripts/handover.tcl,$(HANDOVER_DIR)/sdf.log) && \
+	    grep -E "^handover: (.* gated leaf|no clock gate)" $(HANDOVER_DIR)/sdf.log
+	@for pair in slow:max fast:min; do \
+	    corner=$${pair%%:*}; delays=$${pair#*:}; \
+	    leaf=$$(cat $(HANDOVER_DIR)/gated_leaf_$$corner.txt) || exit 1; \
+	    gated=; test -z "$$leaf" || gated='$(call simulation_define,GATED_LEAF)'; \
+	    mkdir -p $(HANDOVER_DIR)/$$corner; \
+	    python3 scripts/handover.py cut --netlist $(FINAL_DIR)/$(TOP).v --models $(CELL_MODELS) \
+	        --select $(HANDOVER_SELECT) --out $(HANDOVER_DIR)/$$corner/cut $(HANDOVER_CUT_ARGS) \
+	        $${leaf:+--gated-leaf "$$leaf"} --sdf $(HANDOVER_DIR)/$(TOP)_$$corner.sdf || exit 1; \
+	    $(call sdf_simulation,handover_tb,$(HANDOVER_BENCH) $(HANDOVER_DIR)/$$corner/cut.v $(CELL_MODELS) \
+	        +offsets=$(HANDOVER_OFFSETS) $$gated,handover_tb.dut,$(HANDOVER_DIR)/$$corner/cut_$$corner.sdf,$$delays,$(HANDOVER_DIR)/sim_$$corner.log) || exit 1; \
+	done
 	@python3 scripts/handover.py report --pulse-limit $(PULSE_LIMIT) --slow-period $(SLOW_PERIOD) \
 	    --handover-cycles $(HANDOVER_CYCLES) --offsets $(HANDOVER_OFFSETS) \
-	    --cut $(HANDOVER_DIR)/cut.v --table $(HANDOVER_DIR)/results.rst $(if $(HANDOVER_GATED_LEAF),--gated-leaf) \
+	    --cut $(HANDOVER_DIR)/slow/cut.v --cut $(HANDOVER_DIR)/fast/cut.v --table $(HANDOVER_DIR)/results.rst \
 	    $(HANDOVER_DIR)/sim_slow.log $(HANDOVER_DIR)/sim_fast.log
 
 # With the synchronizers bypassed the gates overlap, which must show as
@@ -358,13 +378,14 @@ handover-doc:
 # Width of the high phase of clk_core, pin by pin from the source port to
 # one register, at both corners on the extraction that the handover bench
 # reads: to the clock pin PULSE_LEAF, else to the register behind a clock
-# gate with the shortest high phase. A report with no limit.
+# gate with the shortest high phase, as the bench finds it. A report with
+# no limit.
 PULSE_BUDGET_DIR := $(BUILD)/pulse_budget
 PULSE_LEAF       ?=
 
 .PHONY: pulse-budget
 
-pulse-budget:
+pulse-budget: $(EXTRACTED_DIR)/slow.spef $(EXTRACTED_DIR)/fast.spef
 	@mkdir -p $(PULSE_BUDGET_DIR)
 	@for corner in slow fast; do \
 	    PULSE_CORNER=$$corner PULSE_DIR=$(PULSE_BUDGET_DIR) \
@@ -423,8 +444,8 @@ xcheck-bad: final
 # ----------------------------------------------------------------------------
 # The bench of the sign-off command cannot shift, because the RTL has no
 # chains. The shift of every chain on the final netlist gives the activity
-# instead, and the layout tool prices it at the typical corner on extracted
-# wires. The drop limit is the block's share of the supply.
+# instead, and the layout tool prices it at the typical corner on the
+# nominal extraction. The drop limit is the block's share of the supply.
 POWER_SHIFT_DIR      := $(BUILD)/power_shift
 POWER_SHIFT_ACTIVITY := $(POWER_SHIFT_DIR)/shift.saif
 POWER_SHIFT_SCOPE    := scan_shift_tb/dut
@@ -446,7 +467,7 @@ power-shift-activity: final
 power-shift: power-shift-activity
 	@$(MAKE) --no-print-directory power-shift-run
 
-power-shift-run:
+power-shift-run: $(EXTRACTED_DIR)/nominal.spef
 	@mkdir -p $(POWER_SHIFT_DIR)
 	@log=$(POWER_SHIFT_DIR)/power_shift.log; \
 	$(call layout_run,scripts/power_shift.tcl,$$log); status=$$?; \

@@ -17,13 +17,16 @@ the two clock gates, the combiner, the test mux, the buffers of the
 source clocks and of ``rst_n``, and the tree buffers to the MODE flop.
 
 A level whose registers take ``clk_core`` through clock gates is also
-measured at one flop behind such a gate, named by ``HANDOVER_GATED_LEAF``.
-The cut-out then also contains that gate, the tree buffers before and
-after it, and the flop. The enable of the gate is tied high and the data,
-scan and reset inputs of the flop are tied inactive, so the flop's clock
-pin sees every pulse of ``clk_core`` through the gate. The rise and fall
-delays of the gate and of its own tree differ, which shortens one phase
-at its flops, and this point shows by how much.
+measured at one flop behind such a gate. At each corner the flop is the
+register behind a gate of the core whose clock pin has the shortest high
+phase of ``clk_core`` in mode W by timing, so the two corners can
+measure different flops, each in a cut-out of its own. The cut-out then
+also contains that gate, the tree buffers before and after it, and the
+flop. The enable of the gate is tied high and the data, scan and reset
+inputs of the flop are tied inactive, so the flop's clock pin sees every
+pulse of ``clk_core`` through the gate. The rise and fall delays of the
+gate and of its own tree differ, which shortens one phase at its flops,
+and this point shows by how much.
 
 The ports of the cut-out are listed below.
 
@@ -45,12 +48,15 @@ gated_n        out       Output of the side N gate
 select         out       Output of the MODE flop
 ============== ========= ================================================
 
-The router extracts the routed wires of the whole block and writes SDF at
-the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C),
-so every cell of the cut-out keeps the delays that its full load gives
-it. The simulator annotates the late values of the slow file and the
-early values of the fast file on the kit's cell models, in steps of
-1 ps, with their timing checks active.
+The SDF of the whole block is written at the slow corner (1.08 V, 125 C)
+and at the fast corner (1.32 V, -40 C) from the extraction of the stage
+after routing (after the ECO on an ECO layout), which extracts the
+layout as sign-off does. The slow corner reads 112% of the nominal
+capacitance and the fast corner 88%. Every cell of the cut-out therefore
+keeps the delays that its full load gives it. The simulator annotates
+the late values of the slow file and the early values of the fast file
+on the kit's cell models, in steps of 1 ps, with their timing checks
+active.
 
 Each source clock runs in whole cycles of a low phase followed by a high
 phase. When it is stopped it ends its cycle and stays low. Every clock
@@ -95,8 +101,8 @@ The figures taken in each run are listed below.
 Figure                    Taken as
 ========================= ===============================================
 Shortest high, low phase  At the mux output, at the clock pin of the
-                          MODE flop and at that of the gated flop where
-                          one is named, over the whole sweep
+                          MODE flop and at that of the gated flop on a
+                          level with clock gates, over the whole sweep
 Handover time             Longest and shortest in each direction, in ns
                           and in cycles of ``clk_n``
 Phases covered            Bins of 0.1 ns of the new source's phase, since
@@ -165,24 +171,26 @@ Not covered
 The simulation cannot show a metastable first stage, whose checks are
 taken out. The reset-to-output arcs of the flops are written as zero,
 because the timer leaves them out. They act only while ``rst_n`` is
-asserted, which no handover includes. Both corners use one extraction of
-the routed wires, and the SDF carries no derates. The scan path of the
-test mux (``scan_mode`` = 1) is not simulated. The MODE flop and the
-gated flop, where one is named, are the only leaves, and the skew to the
-others is covered by the clock check. The enable of the gated flop's gate
-is held high, so a gate that opens or closes during a handover is not
-simulated. Its enable is timed against ``clk_core`` by the timing checks
-of the layout.
+asserted, which no handover includes. The SDF carries no derates. The
+gated flop is chosen by timing, and another gated flop that times within
+a few ps of it can simulate slightly shorter (1 ps at the fast corner of
+the low-power layout). The scan path of the test mux (``scan_mode`` = 1)
+is not simulated. The MODE flop and the gated flop, where there is one,
+are the only leaves, and the skew to the others is covered by the clock
+check. The enable of the gated flop's gate is held high, so a gate that
+opens or closes during a handover is not simulated. Its enable is timed
+against ``clk_core`` by the timing checks of the layout.
 
 Running
 =======
 
 The make targets of the bench are listed below. ``HANDOVER_OFFSETS`` sets
-N (101 by default). ``HANDOVER_GATED_LEAF`` names the gated flop by its
-instance in the final netlist, and its gate is found from its clock pin.
-It is empty by default, which leaves the cut-out of a level without clock
-gates as it was. The low-power level names the gated flop with the
-shortest high phase by timing, which ``make lp-pulse-budget`` finds.
+N (101 by default). The gated flop of each corner is written to
+``gated_leaf_slow.txt`` and ``gated_leaf_fast.txt`` beside the SDF, and
+its gate is found from its clock pin. On a level without clock gates in
+the core both files are empty and the cut-out is as it was. A level with
+such gates and no register found behind them fails the run. ``make
+lp-pulse-budget`` lists the same flop's high phase pin by pin.
 
 =================== =====================================================
 Target              Action

@@ -35,12 +35,8 @@ BAD_CHECKS  := $(BAD_CHECKS) spare_control spare_clock_gate spare_outputs
 # Clock checks
 # ----------------------------------------------------------------------------
 # A gated flop at the west end moved 3 mm east behind the weakest buffer
-# must break the skew. The handover bench also measures the gated flop
-# with the shortest high phase that make lp-pulse-budget found on the
-# layout of run 23 (3.520 ns by timing, 3.517 ns in the bench), behind the
-# gate of the east lane's pipeline.
+# must break the skew.
 CLOCK_GATED_FAULT   := u_core/u_pass/u_lane0/u_filter_product/real_sum_1[20]$$_DFF_P_ 3000
-HANDOVER_GATED_LEAF := u_core/u_pass/g_lane_exponent[1].g_built.lane_xg_exponent_held[2]$$_DFF_P_
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -95,12 +95,30 @@ foreach mode $modes {
 }
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Parasitics
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $check_dir/${top}_$corner.spef
-read_spef $check_dir/${top}_$corner.spef
+# The layout reads the corner's extraction from the stage after routing.
+# The faulty copy was routed again above, so it is extracted here instead,
+# and its capacitance is scaled for the corner as that stage scales it.
+if {[info exists sink_name]} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $check_dir/${top}_nominal.spef
+    set stream [open $check_dir/${top}_nominal.spef]
+    set text [read $stream]
+    close $stream
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        error "clock_check: the faulty copy's extraction gives capacitance in another unit than 1 PF"
+    }
+    set spef $check_dir/${top}_$corner.spef
+    set stream [open $spef w]
+    puts -nonewline $stream $text
+    close $stream
+} else {
+    set spef $::env(EXTRACTED_DIR)/$corner.spef
+}
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Sinks

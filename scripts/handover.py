@@ -402,8 +402,13 @@ def command_report(arguments):
     handover_limit = arguments.handover_cycles * arguments.slow_period
     failures = 0
     corners = []
-    points = ("mux", "leaf", "gated") if arguments.gated_leaf else ("mux", "leaf")
-    width = max(len(point) for point in points)
+    if len(arguments.cut) != len(arguments.logs):
+        sys.exit(f"handover: {len(arguments.cut)} cut-outs for {len(arguments.logs)} logs")
+    cuts = [read_cut(path) for path in arguments.cut]
+    if len({digest for digest, _, _ in cuts}) != 1:
+        sys.exit("handover: the cut-outs come from different netlists")
+    # A corner whose cut-out holds a gated leaf is measured there too.
+    width = len("gated") if any(gated for _, _, gated in cuts) else len("leaf")
 
     def verdict(ok, corner, text):
         nonlocal failures
@@ -411,10 +416,11 @@ def command_report(arguments):
         failures += 0 if ok else 1
         return ok
 
-    for log in arguments.logs:
+    for log, (_, cells, gated) in zip(arguments.logs, cuts):
         corner = re.search(r"_(\w+)\.log$", log).group(1)
         figures = read_log(log)
-        results = {"corner": corner, "pulse": {}, "handover": {}}
+        results = {"corner": corner, "pulse": {}, "handover": {}, "cells": cells, "gated": gated}
+        points = ("mux", "leaf", "gated") if gated else ("mux", "leaf")
 
         delays = figures["delays"]
         results["delays"] = verdict(delays is not None and delays[0::2] == delays[1::2], corner,
@@ -452,8 +458,7 @@ def command_report(arguments):
         corners.append(results)
 
     if arguments.table:
-        digest, cells, gated = read_cut(arguments.cut)
-        write_table(arguments.table, corners, arguments, digest, cells, gated, failures)
+        write_table(arguments.table, corners, arguments, cuts[0][0], failures)
         print(f"handover: results table {arguments.table}")
 
     if failures:
@@ -475,7 +480,7 @@ def simple_table(header, rows):
     return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule]) + "\n"
 
 
-def write_table(path, corners, arguments, digest, cells, gated, failures):
+def write_table(path, corners, arguments, digest, failures):
     period = arguments.slow_period
     handover_limit = arguments.handover_cycles * period
 
@@ -518,15 +523,31 @@ def write_table(path, corners, arguments, digest, cells, gated, failures):
         check_rows.append([results["corner"]] + annotated + [checks, faults,
                           result(results["delays"] and results["checks"] and results["faults"])])
 
+    cells = [results["cells"] for results in corners]
+    if len(set(cells)) == 1:
+        cut_down = f"cut down to {cells[0]} cells"
+    else:
+        cut_down = "cut down to " + " and ".join(f"{results['cells']} cells at the {results['corner']} corner"
+                                                 for results in corners)
+    gated = [(results["corner"], results["gated"]) for results in corners if results["gated"]]
+    if not gated:
+        gated_text = ""
+    elif len({leaf for _, leaf in gated}) == 1:
+        flop, gate = gated[0][1]
+        gated_text = (f" The gated flop is ``{flop}``, behind the clock gate ``{gate}``, whose enable is held"
+                      " high.")
+    else:
+        gated_text = (" The gated flop is the one with the shortest high phase at each corner by timing: "
+                      + " and ".join(f"``{flop}`` behind ``{gate}`` at the {corner} corner"
+                                     for corner, (flop, gate) in gated)
+                      + ". The enable of each gate is held high.")
     paragraphs = [
-        f"The run used the final netlist with sha256 prefix ``{digest[:12]}``, cut down to {cells} cells,"
+        f"The run used the final netlist with sha256 prefix ``{digest[:12]}``, {cut_down},"
         f" and {arguments.offsets} offsets of ``clk_n`` against ``clk_w``. The slow corner takes the late"
-        " delays of the routed layout and the fast corner the early ones.",
+        " delays of the routed layout on the slow extraction and the fast corner the early ones on the fast"
+        " extraction.",
         "The shortest high and low phases of ``clk_core`` over each run are given below in ns, against a"
-        f" limit of {arguments.pulse_limit:.3f} ns."
-        + ("" if gated is None else
-           f" The gated flop is ``{gated[0]}``, behind the clock gate ``{gated[1]}``, whose enable is held"
-           " high."),
+        f" limit of {arguments.pulse_limit:.3f} ns." + gated_text,
         simple_table(["Corner", "Point", "High", "Low", "Result"], pulse_rows),
         f"The handover times are given below in ns and in cycles of ``clk_n`` ({period:.3f} ns), against"
         f" a limit of {arguments.handover_cycles:g} cycles ({handover_limit:.3f} ns). The phases are the"
@@ -568,14 +589,11 @@ def main():
     report_command.add_argument("--handover-cycles", type=float, required=True)
     report_command.add_argument("--offsets", type=int, required=True)
     report_command.add_argument("--least-phases", type=int, default=16)
-    report_command.add_argument("--cut")
+    report_command.add_argument("--cut", action="append", required=True)
     report_command.add_argument("--table")
-    report_command.add_argument("--gated-leaf", action="store_true")
     report_command.add_argument("logs", nargs="+")
 
     arguments = parser.parse_args()
-    if arguments.command == "report" and arguments.table and not arguments.cut:
-        parser.error("report --table needs --cut, which names the netlist")
     if arguments.command == "cut":
         command_cut(arguments)
     else:

@@ -41,12 +41,11 @@ set drop_max_pct      $::env(DROP_SHIFT_MAX_PCT)
 set power_max_mw      $::env(POWER_SHIFT_MAX_MW)
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Parasitics
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $power_dir/$top.spef
-read_spef $power_dir/$top.spef
+# The typical corner reads the nominal extraction from the stage after
+# routing.
+read_spef $::env(EXTRACTED_DIR)/nominal.spef
 
 # ----------------------------------------------------------------------------
 # Activity

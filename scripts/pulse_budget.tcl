@@ -2,6 +2,7 @@
 # pulse_budget.tcl - high-phase width along one clock path
 # ============================================================================
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] clock_phases.tcl]
 
 set corner  $::env(PULSE_CORNER)
 set out_dir $::env(PULSE_DIR)
@@ -28,71 +29,17 @@ set ::clock_tree_built 1
 read_sdc constraints/func_w.sdc
 set_propagated_clock [all_clocks]
 
-# The handover bench reads the nominal extraction, so this does too.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/$top.spef
-read_spef $out_dir/$top.spef
+# The corner's extraction from the stage after routing, as the handover
+# bench reads it
+read_spef $::env(EXTRACTED_DIR)/$corner.spef
 
 set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
-
-# ----------------------------------------------------------------------------
-# Arrivals of both clock edges at a pin
-# ----------------------------------------------------------------------------
-# Returns {rise fall} of the pin's high phase in ns from the rising source
-# edge. Each arrival is the mean of the early and late one, which undoes the
-# constraints' symmetric derates and gives the delays that the handover
-# bench simulates. A pin behind an odd number of inversions rises with the
-# falling source edge.
-proc mean_arrival {text} {
-    if {![regexp {^(-?[0-9][0-9.eE+-]*):(-?[0-9][0-9.eE+-]*)$} $text -> early late]} {
-        return ""
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-proc high_phase {pin {clock clk_core}} {
-    with_output_to_variable text {report_arrival -digits 4 $pin}
-    set edges {}
-    foreach line [split $text \n] {
-        if {[regexp "\\($clock (\\^|v)\\) r (\\S+) f (\\S+)" $line -> source rise fall]} {
-            dict set edges $source [list [mean_arrival $rise] [mean_arrival $fall]]
-        }
-    }
-    if {![dict exists $edges ^] || ![dict exists $edges v]} {
-        error "pulse budget: no arrival of both edges of $clock at [get_full_name $pin]"
-    }
-    lassign [dict get $edges ^] rise_from_rise fall_from_rise
-    lassign [dict get $edges v] rise_from_fall fall_from_fall
-    if {$rise_from_rise ne "" && $fall_from_fall ne ""} {
-        return [list $rise_from_rise $fall_from_fall]
-    }
-    if {$rise_from_fall ne "" && $fall_from_rise ne ""} {
-        return [list $rise_from_fall [expr {$fall_from_rise + 2 * $::half_period}]]
-    }
-    error "pulse budget: edges of $clock at [get_full_name $pin] not read: $text"
-}
 
 # ----------------------------------------------------------------------------
 # Leaf
 # ----------------------------------------------------------------------------
 # Without PULSE_LEAF, the register clock pin behind a clock gate with the
 # shortest high phase.
-proc gated {pin} {
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set inst [get_cells -of_objects $driver]
-        set master [get_property $inst ref_name]
-        if {$master eq "sg13g2_lgcp_1"} {
-            return 1
-        }
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-            return [gated [get_pins -of_objects $inst -filter "direction == input"]]
-        }
-    }
-    return 0
-}
-
 if {[info exists ::env(PULSE_LEAF)] && $::env(PULSE_LEAF) ne ""} {
     set leaf [get_pins $::env(PULSE_LEAF)]
 } else {

@@ -9,19 +9,13 @@ set count      $::env(WORST_PATHS_COUNT)
 file mkdir $report_dir
 
 read_db $flow_dir/final/$top.odb
-set_wire_values
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $report_dir/$top.spef
-read_spef $report_dir/$top.spef
+# The slow corner's extraction from the stage after routing
+read_spef $::env(EXTRACTED_DIR)/slow.spef
 
 # ----------------------------------------------------------------------------
 # Paths
