@@ -528,17 +528,19 @@ take ``clk_core`` through 41 clock gates whose test enable is
 ``scan_en``, so ``scan_en`` must be high through every shift, as before.
 ``make lp-views`` writes its hand-off views into ``build/lp/views``. The
 items below differ from release 1.3, measured in run 21 and again in
-run 23 (code of commit c2b53ef) on the same layout.
+run 23 (code of commit c2b53ef) on the same layout. The clock rows come
+from run 24, which read run 23's layout on the extraction of its
+routed-timing stage.
 
 =========================== ===================================================
 Item                        Low-power derivative
 =========================== ===================================================
-clk_core insertion, slow    2.543 ns (W), 2.566 ns (N), skew 0.421 ns, gated
-                            sinks 2.335 to 2.543 ns
-clk_core insertion, fast    1.091 ns (W), skew 0.177 ns
-Shortest clock phase        3.517 ns high at the gated leaf with the shortest
-                            phase (slow, handover bench run by hand), 3.553 ns
-                            at the MODE register
+clk_core insertion, slow    2.653 ns (W), 2.676 ns (N), skew 0.432 ns, gated
+                            sinks 2.427 to 2.653 ns (run 24 reading)
+clk_core insertion, fast    1.174 ns (W), skew 0.217 ns (run 24 reading)
+Shortest clock phase        3.516 ns high at the gated leaf with the shortest
+                            phase (slow, handover bench, run 24 reading),
+                            3.551 ns at the MODE register
 Static IR drop, mode W      0.234%
 Power, typical corner       81.8 mW in mode W, 63.4 mW in mode N, 37.8 mW
                             while every chain shifts

@@ -1000,34 +1000,32 @@ Behind a clock gate of the core the phase also passes the gate's latch
 and the buffer beside the gate. The table below gives where the high
 phase loses width on the way to the gated register with the shortest
 high phase in the low-power layout of release 1.4 (``make
-lp-pulse-budget`` on the layout of run 23), on the delays that the
-handover bench simulates. The register at the slow corner is
-``g_lane_exponent[1].g_built.lane_xg_exponent_held[2]`` in the pass, and
-at the fast corner ``out_sum[44]`` of the butterfly.
+lp-pulse-budget`` on the layout of run 23, read on the extraction of its
+routed-timing stage as in run 24). The register is ``out_sum[47]`` of the
+butterfly at the slow corner and ``out_sum[44]`` at the fast corner, both
+behind the gate of the engine's fifth stage.
 
 =============================== ========= ========= ==========================
 Part                            Slow, ps  Fast, ps  Cells
 =============================== ========= ========= ==========================
-Clock mux                       -10.7     -5.4      Gate -63.0, inverter and
-                                                    NAND +5.3, test mux +47.1
-                                                    (slow)
-Trunk to the core's gate        -1.4      +0.2      Five sg13g2_buf_16 and
+Clock mux                       -11.3     -5.5      Gate, inverter and NAND,
+                                                    test mux
+Trunk to the core's gate        0.0       +5.8      Five sg13g2_buf_16 and
                                                     sg13g2_buf_8
-Core clock gate                 -23.8     -11.4     sg13g2_lgcp_1
-Buffer beside the gate          -5.4      -1.8      sg13g2_buf_2
-Leaf levels below the buffer    -9.4      -0.6      Three sg13g2_buf_16
-Total                           -50.7     -23.0     3.520 ns and 3.552 ns high
+Core clock gate                 -24.6     -11.0     sg13g2_lgcp_1
+Buffer beside the gate          -5.1      -1.7      sg13g2_buf_2
+Leaf levels below the buffer    -8.2      +1.3      Three sg13g2_buf_16
+Total                           -49.2     -11.1     3.522 ns and 3.560 ns high
 =============================== ========= ========= ==========================
 
-Of the 71 ps that the limit allows, a gated leaf thus uses 51 ps at the
-slow corner, 29 ps of it in the gate and its buffer, which the budget of
+Of the 71 ps that the limit allows, a gated leaf thus uses 49 ps at the
+slow corner, 30 ps of it in the gate and its buffer, which the budget of
 the ungated tree above did not foresee. A later layout with gates keeps
 20 ps of margin only if the gate drives a small load and the levels below
-its buffer lose no more than about 10 ps. The handover
-bench of release 1.4 measured a gated leaf of the east lane (3.528 ns at
-the slow corner), which is not the shortest. Run by hand on the same
-layout at the leaf above, it gives 3.517 ns, and the level's handover
-bench now measures that leaf.
+its buffer lose no more than about 10 ps. The handover bench times the
+high phase at every gated register and simulates the shortest at each
+corner. On the layout of run 23 it gives 3.516 ns at the slow corner and
+3.559 ns at the fast corner.
 
 Modes
 -----

@@ -228,3 +228,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density: TM2.c only
      - netlists and databases as runs 19 and 21, byte for byte
+   * - 24
+     - 19b64b8 on the layouts of c2b53ef
+     - The own checks (clock check, handover bench, worst paths, pulse budget, power in shift) moved from the router's nominal extraction onto that of the routed-timing stage, and the handover bench finds its gated leaf by timing: shortest gated leaf 3.516 ns (lp, slow), insertion +0.07 to +0.18 ns and skew up to +0.07 ns on every layout, worst paths within 2 ps of sign-off
+     - +0.073 (lp), +0.378 (base), +0.089 (1.0) worst paths after; +0.331, +0.440, +0.261 before
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - layouts of run 23, unchanged
