@@ -1025,6 +1025,67 @@ mbist-source:
 	python3 $(MBIST_SRC)/model/gen_cases.py --lanes 2 --out $(MBIST_SRC)/tests/cases/two_lane > $(MBIST_DIR)/cases.log
 	python3 scripts/relocate_design.py --prefix $(MBIST_SRC) $(MBIST_SRC)/design.json $(MBIST_DIR)/design.json
 
+.PHONY: mbist-model mbist-unit mbist-signoff-checks mbist-lockstep mbist-lockstep-run
+
+# Checks of the patched model and of its self-test model
+mbist-model: mbist-source
+	python3 $(MBIST_SRC)/model/test_model.py > $(MBIST_DIR)/model.log 2>&1 || { grep -E "^FAIL" $(MBIST_DIR)/model.log; exit 1; }
+	tail -1 $(MBIST_DIR)/model.log
+	python3 $(MBIST_SRC)/model/test_mbist_model.py > $(MBIST_DIR)/mbist_model.log 2>&1 || \
+	    { grep -E "^FAIL" $(MBIST_DIR)/mbist_model.log; exit 1; }
+	tail -1 $(MBIST_DIR)/mbist_model.log
+
+# Faults planted in the simulated arrays of the macros, each of which the
+# self-test must report at its port, address and element; the -bad target
+# gives the harness wrong expectations, which it must all reject.
+.PHONY: mbist-faults mbist-faults-bad
+
+mbist-faults: mbist-source
+	python3 tests/mbist/mbist_faults.py --src $(MBIST_SRC) --out $(MBIST_DIR)/faults -j $(THREADS)
+
+mbist-faults-bad: mbist-source
+	python3 tests/mbist/mbist_faults.py --src $(MBIST_SRC) --out $(MBIST_DIR)/faults-bad -j $(THREADS) --bad
+
+# Unit tests of the alarm copy on the patched copy
+mbist-unit: mbist-source
+	OUT=$(abspath $(MBIST_DIR))/unit/mac_pass sh $(MBIST_SRC)/tests/unit/mac_pass/run.sh > $(MBIST_DIR)/unit_mac_pass.log 2>&1 || \
+	    { tail -5 $(MBIST_DIR)/unit_mac_pass.log; exit 1; }
+	grep -E "^mac_pass: " $(MBIST_DIR)/unit_mac_pass.log
+	mkdir -p $(MBIST_DIR)/unit/core
+	$(MAKE) --no-print-directory -C $(MBIST_SRC)/tests/unit/core ROOT=$(CURDIR) \
+	    BUILD=$(abspath $(MBIST_DIR))/unit/core lint model verilator
+	bash $(MBIST_SRC)/tests/unit/top/run_verilator.sh > $(MBIST_DIR)/unit_top.log 2>&1 || \
+	    { tail -5 $(MBIST_DIR)/unit_top.log; exit 1; }
+	grep -E "^top: " $(MBIST_DIR)/unit_top.log | tail -1
+	for lanes in 1 2; do \
+	    $(MAKE) --no-print-directory -C $(MBIST_SRC)/tests/unit/freeze ROOT=$(CURDIR) LANES=$$lanes \
+	        BUILD=$(abspath $(MBIST_DIR))/unit/freeze_lanes$$lanes > $(MBIST_DIR)/unit_freeze_lanes$$lanes.log 2>&1 || \
+	        { tail -5 $(MBIST_DIR)/unit_freeze_lanes$$lanes.log; exit 1; }; \
+	    grep -E "^freeze: " $(MBIST_DIR)/unit_freeze_lanes$$lanes.log | tail -1; \
+	done
+
+# The five patches must still apply, and the patched bench pass.
+mbist-signoff-checks: mbist-source
+	signoff run $(MBIST_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-mbist-checks
+
+# The self-test level against release 1.4, cycle by cycle, with the test
+# idle. The runs of the level's bench are taken without their self-test
+# cases (MBIST_LOCKSTEP_ARGS), so that no ring access reaches 0x09 to 0x0B,
+# and every output must be equal. Release 1.4's copy is made again in a
+# folder of its own, so that the run leaves the low-power line's folders
+# alone.
+MBIST_REFERENCE_DIR  := $(MBIST_DIR)/reference
+MBIST_LOCKSTEP_ARGS  ?= --drop-plusarg +mbist=
+
+mbist-lockstep: mbist-source
+	$(MAKE) --no-print-directory mbist-lockstep-run
+
+mbist-lockstep-run:
+	$(MAKE) --no-print-directory lp-source LP_DIR=$(MBIST_REFERENCE_DIR)
+	python3 tests/lockstep/lockstep.py --lp $(MBIST_SRC) --reference $(MBIST_REFERENCE_DIR)/src \
+	    $(MBIST_LOCKSTEP_ARGS) --out $(MBIST_DIR)/lockstep -j $(THREADS) > $(MBIST_DIR)/lockstep.log 2>&1; \
+	status=$$?; grep -vE "^(duty|register) " $(MBIST_DIR)/lockstep.log; test $$status -eq 0
+
 mbist-%: mbist-source
 	$(MAKE) --no-print-directory $* $(MBIST_VARS)
 
@@ -1121,7 +1182,14 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
 signoff:
 	@mkdir -p $(BUILD)
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-lp > $(BUILD)/signoff_lp.log 2>&1 & \
+	( status=0; \
+	  $(MAKE) --no-print-directory lp-final || exit 1; \
+	  $(MAKE) --no-print-directory signoff-mbist > $(BUILD)/signoff_mbist.log 2>&1 & mbist=$$!; \
+	  $(MAKE) --no-print-directory signoff-lp || status=$$((status + 1)); \
+	  wait $$mbist || status=$$((status + 1)); \
+	  echo "==== memory self-test level"; \
+	  cat $(BUILD)/signoff_mbist.log; \
+	  exit $$status ) > $(BUILD)/signoff_lp.log 2>&1 & \
 	lp=$$!; \
 	( status=0; \
 	  $(MAKE) --no-print-directory two-lane-final || exit 1; \
@@ -1145,7 +1213,7 @@ signoff:
 	cat $(BUILD)/signoff_lp.log; \
 	echo "==== register power by clock gate"; \
 	$(MAKE) --no-print-directory lp-gating-power || failed=$$((failed + 1)); \
-	echo "signoff: $$failed steps failed over the 5 layouts"; \
+	echo "signoff: $$failed steps failed over the 6 layouts"; \
 	test $$failed -eq 0
 
 # RELEASE_DENSITY=apart leaves the density run of release 1.0 to the
@@ -1254,9 +1322,10 @@ signoff-lp: lp-final
 	echo "signoff-lp: $$failed steps failed"; \
 	test $$failed -eq 0
 
-# Digests of the final files of the five layouts, each GDS without its
+# Digests of the final files of the six layouts, each GDS without its
 # dates, to compare a rebuild with an earlier run. A missing file fails.
-DIGEST_DIRS := $(FINAL_DIR) $(ECO_FINAL_DIR) $(TWO_LANE_DIR)/flow/final $(ALARM_FINAL_DIR) $(LP_DIR)/flow/final
+DIGEST_DIRS := $(FINAL_DIR) $(ECO_FINAL_DIR) $(TWO_LANE_DIR)/flow/final $(ALARM_FINAL_DIR) $(LP_DIR)/flow/final \
+               $(MBIST_DIR)/flow/final
 
 .PHONY: layout-digests
 

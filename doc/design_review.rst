@@ -13,7 +13,9 @@ changes, and the budgets. A second read of the plan added cases R-1 to
 R-5. The two-lane derivative (DR-12 to DR-16) and the plan of its spare
 cells and gain alarm change (DR-17 to DR-21) were each read in the same
 way against the requirements alone, as was the plan of the low-power
-derivative (DR-22 to DR-26). Each row below gives the failing case, its
+derivative (DR-22 to DR-26). The plan of the memory self-test (MB-1 to
+MB-6) was read against the requirements, the plan, the released RTL and
+the kit's macro views. Each row below gives the failing case, its
 severity, the fix or the reason for none, and the test or run that
 covers it. The run names are those of the top-level bench
 (``+test=NAME``) and of the reference model.
@@ -497,3 +499,99 @@ gates. The findings are below.
        register comparison finds a gate that is closed too often.
      - Scan shift check through all chains on the final netlist;
        mutants under the level's configuration; lockstep test.
+
+Memory self-test
+================
+
+The plan of ``triangulum_two_lane_lp_mbist`` (the memory self-test of the
+ten macros) was reviewed against the requirements, the plan, the
+specification and interface as built, the released RTL and the kit's
+macro views by one reader who had no part in it. The test time, power in
+mode W with the test logic gated off, static drop, a ring reset alone and
+MODE writes during a test gave no failing case. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - MB-1
+     - RUN = 0 accepted in the first cycle of a 139-cycle updating pass,
+       then a start in the next packet (95 cycles later in mode W, 71 in
+       mode N) sees RUN = 0 and RUNNING = 0 and starts while the pass has
+       44 or 68 cycles left; the pass reads test data and loads PEAK from
+       it, and no collar finds the idle cycle that BIST_EN needs. The
+       same holds during the init after a core reset, since RUN resets
+       to 1.
+     - High
+     - A start is accepted only while the block sequencer is idle (RUN =
+       0, no init, no engine job, no pass), and is answered REFUSED
+       otherwise.
+     - Bench runs ``+test=latency +mbist=mode_w`` and ``+test=mode_n
+       +mbist=mode_n``: a start in the packet after RUN = 0 inside a pass
+       (both modes) and inside the first engine job (mode N), and during
+       the init after a core reset (W) or RUN = 1 (N), each refused; a
+       start once idle, accepted.
+   * - MB-2
+     - BIST_EN has no timing arc in the kit's Liberty, and the datasheet
+       forbids an access in the cycle before and after it changes. With
+       one idle cycle, BIST_EN dropped at the edge that samples the last
+       read reaches the macro inside the 0.85 ns address hold of that
+       read and can move the address to the functional side, so the last
+       word is misread and reported as a fail. No timing or gate-level
+       check would see it.
+     - High
+     - MEN and BIST_MEN are low at the edge before and the edge after
+       every BIST_EN change; an assertion in each macro wrapper checks it;
+       a max-delay of one period from the enable register to each pin,
+       with its reason, lets timing see the path.
+     - The wrapper assertion in every run of the level's bench; the
+       max-delay paths in the sign-off timing of the level.
+   * - MB-3
+     - WB port B's read data is unloaded and the coefficient banks
+       capture bits 47:0 only, so March C- on WB port B and on CB bits
+       63:48 reads 192 bits with no register to compare after, and new
+       registers would need room within 100 um of the pins.
+     - High
+     - The test covers each macro as the function uses it: WB port B is
+       tested by its writes read back on port A, and CB bits 63:48 are
+       written and not compared. The specification's coverage table lists
+       what is left out and why.
+     - Case ``port_b_write`` of ``make mbist-faults``: a stuck cell of WB2
+       written through port B passes phase A and is reported on port 5 by
+       the reads of port A in phase B.
+   * - MB-4
+     - Release 1.4 starts at 52.7%, and the floorplan check's band ends at
+       54%, about 46,000 um2 more; the test logic as first planned needed
+       about 49,700 um2 (54.1%).
+     - High
+     - No capture registers for the unread bits (MB-3), a compare of 448
+       bits, shared address and command registers for the two ports, one
+       first-failure record; the area derived before the RTL (33,431 um2,
+       53.6%) within a budget of 35,000 um2.
+     - The floorplan check's starting utilization on every placement of
+       the level in CI and sign-off.
+   * - MB-5
+     - The bench's bad-address case and the top unit test read and write
+       0x09 and expect BAD_ADDRESS, so the benches and the lockstep run
+       fail while no test runs.
+     - Medium
+     - The three addresses are the one stated difference from release 1.4
+       while idle; the level's bench moves its bad-address range past
+       0x0B, and the lockstep stimulus stays off 0x09 to 0x0B.
+     - Bench run ``+test=ring`` (bad addresses from 0x0C) and the top unit
+       test of the level (0x0C); ``make mbist-lockstep``, equal at every
+       output with the self-test cases left out.
+   * - MB-6
+     - The gate of the controller and collars opens only while a test
+       runs, so about 500 scan flops would not shift and the scan shift
+       check fails.
+     - Medium
+     - The gate's test enable is ``scan_en``, as for every gate of
+       release 1.4.
+     - Scan shift check through every chain of the level's final netlist;
+       clock check of the level.
