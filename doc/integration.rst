@@ -549,3 +549,77 @@ Hold slack, sign-off        +0.075 ns (fast)
 Views read back             every mode at both corners, no output pin on no
                             net and no STA-0106 accepted
 =========================== ===================================================
+
+Memory self-test level
+======================
+
+The level ``triangulum_two_lane_lp_mbist`` is release 1.4 with a memory
+self-test of its ten macros. It has the ports, pin order, outline, clocks,
+modes, resets, port budgets and scan chains of release 1.4, and while no
+test runs every output equals release 1.4's in every cycle, except the
+ring's answers at 0x09 to 0x0B. ``make mbist-views`` writes its hand-off
+views into ``build/mbist/views``.
+
+Running the test
+----------------
+
+The test runs at speed on ``clk_core`` in mode W or mode N, and chip
+software starts and reads it over the ring. The table gives the packets
+of one test of all ten macros. Every packet is a ring packet of the
+specification (17 bytes, 680 ns at 25 MHz).
+
+===== ================================= =====================================
+Step  Packet                            Answer and action
+===== ================================= =====================================
+1     Write CTRL with RUN = 0 and the   OK. A pass or engine job in flight
+      mode unchanged (0x0 in mode W,    runs to its end, within 448 cycles
+      0x2 in mode N)
+2     Write BIST_CTRL = 0x03FF0001      OK, the test starts. REFUSED while
+      (MACROS = 0x3FF, START = 1)       the pass or job still runs: write it
+                                        again in the next packet
+3     Read BIST_STATUS, repeated        BUSY = 1 until the test ends, then
+                                        BUSY = 0 and DONE = 1
+4     Read BIST_STATUS                  FAIL and PORT_FAIL (bits 31:16)
+5     Read BIST_FAIL                    VALID, PORT, ADDRESS and ELEMENT of
+                                        the first failure
+6     Write CTRL = 0x1 or 0x3 (RUN = 1) OK. The init clears all ten macros
+                                        and the block takes samples again
+===== ================================= =====================================
+
+A test of all ten macros takes 12,296 core cycles, 87.8 us in mode W and
+117.1 us in mode N, so step 3 takes about 130 or 173 read packets. A test
+of the coefficient macros alone (MACROS = 0x3C0) takes 6,152 cycles. The
+block takes no samples from step 1 to the end of the init in step 6, and
+``gain_alarm`` is high from step 1 until ``ALARM_HOLD`` blocks with valid
+estimates have passed after step 6, as after any stop. A core reset ends a
+test and clears its results. A ring reset leaves it running.
+
+Reading the results
+-------------------
+
+PORT_FAIL bit ``p`` names the macro port below. A failure that the port A
+reads of WB0 to WB3 find in phase B is reported on port B, whose writes
+phase B tests.
+
+=========== ========== ==========
+Macro       Port A     Port B
+=========== ========== ==========
+WB0 to WB3  0, 2, 4, 6 1, 3, 5, 7
+HB0, HB1    8, 10      9, 11
+CB0 to CB3  12 to 15   none
+=========== ========== ==========
+
+BIST_FAIL gives the word address within the macro and the element of the
+specification's March table (0 to 12 in phase A, 16 to 28 in phase B).
+Element 6 and 22 fail on the bit write mask, elements 7 to 12 and 23 to 28
+on the checkerboard background.
+
+What the test leaves out
+------------------------
+
+The test covers each macro as the function uses it. The read path of port
+B of WB0 to WB3, which the function never reads, bits 63:48 of CB0 to
+CB3, which it writes as zero and never reads, and the functional side of
+each macro's input multiplexer are not tested. Retention faults and
+neighbourhood pattern faults are not targeted. The specification's
+section Memory self-test gives the coverage table.
