@@ -1037,14 +1037,46 @@ mbist-model: mbist-source
 
 # Faults planted in the simulated arrays of the macros, each of which the
 # self-test must report at its port, address and element; the -bad target
-# gives the harness wrong expectations, which it must all reject.
-.PHONY: mbist-faults mbist-faults-bad
+# gives the harness wrong expectations, which it must all reject. The
+# -mutants target puts each patch of tests/mbist/mutants into a copy of its
+# own, and the harness must fail on every copy.
+MBIST_MUTANTS_DIR := $(MBIST_DIR)/mutants
+MBIST_MUTANTS     := $(sort $(wildcard tests/mbist/mutants/*.patch))
+
+.PHONY: mbist-faults mbist-faults-bad mbist-faults-mutants
 
 mbist-faults: mbist-source
 	python3 tests/mbist/mbist_faults.py --src $(MBIST_SRC) --out $(MBIST_DIR)/faults -j $(THREADS)
 
 mbist-faults-bad: mbist-source
 	python3 tests/mbist/mbist_faults.py --src $(MBIST_SRC) --out $(MBIST_DIR)/faults-bad -j $(THREADS) --bad
+
+mbist-faults-mutants: mbist-source
+	@test -n "$(MBIST_MUTANTS)" || { echo "mbist-faults-mutants: no patches in tests/mbist/mutants"; exit 1; }
+	@rm -rf $(MBIST_MUTANTS_DIR)
+	@mkdir -p $(MBIST_MUTANTS_DIR)
+	@failed=0; \
+	for mutant in $(MBIST_MUTANTS); do \
+	    name=$$(basename $$mutant .patch); \
+	    copy=$(MBIST_MUTANTS_DIR)/$$name/src; \
+	    log=$(MBIST_MUTANTS_DIR)/$$name.log; \
+	    mkdir -p $$copy; \
+	    cp -r $(MBIST_SRC)/. $$copy/; \
+	    if ! patch -p1 --batch --forward --no-backup-if-mismatch -d $$copy < $$mutant > $$log 2>&1; then \
+	        echo "mbist-faults-mutants: $$name does not apply, see $$log"; failed=1; continue; \
+	    fi; \
+	    python3 tests/mbist/mbist_faults.py --src $$copy --out $(MBIST_MUTANTS_DIR)/$$name/faults \
+	        -j $(THREADS) >> $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" $$log; then \
+	        awk -v name=$$name '/ FAIL / && !failing { failing = $$1; getline; sub(/^ +/, ""); problem = $$0 } \
+	            /^[0-9]+ passed, / { count = $$3 " of " ($$1 + $$3) } \
+	            END { print name ": " count " cases fail, first " failing ": " problem }' $$log; \
+	    else \
+	        echo "mbist-faults-mutants: the $$name mutant was not found, see $$log"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0 && echo "mbist-faults-mutants: every mutant was found"
 
 # Unit tests of the alarm copy on the patched copy
 mbist-unit: mbist-source

@@ -64,14 +64,19 @@ module mbist_harness;
 TWO_PORT = """\
   // {name}
   logic       {tag}_aggressor = 1'bx;
+  bit         {tag}_pending_a  = 1'b0;
   bit         {tag}_pending_b  = 1'b0;
 
   always @(posedge {core}.A_CLK_MUX)
-    if (fault_macro == {index} && fault_kind == "decoder" && {core}.A_MEN_MUX === 1'b1 &&
-        {core}.A_WEN_MUX === 1'b1 && {core}.A_ADDR_MUX == fault_address) begin
-      {core}.mem_arr[fault_other] <= ({core}.mem_arr[fault_other] & ~{core}.A_BM_MUX) |
-                                     ({core}.A_DIN_MUX & {core}.A_BM_MUX);
-      fault_hits++;
+    if (fault_macro == {index} && {core}.A_MEN_MUX === 1'b1 && {core}.A_WEN_MUX === 1'b1 &&
+        {core}.A_ADDR_MUX == fault_address) begin
+      if (fault_kind == "decoder") begin
+        {core}.mem_arr[fault_other] <= ({core}.mem_arr[fault_other] & ~{core}.A_BM_MUX) |
+                                       ({core}.A_DIN_MUX & {core}.A_BM_MUX);
+        fault_hits++;
+      end
+      if (fault_kind == "stuck_a")
+        {tag}_pending_a = 1'b1;
     end
 
   always @(posedge {core}.B_CLK_MUX)
@@ -90,6 +95,11 @@ TWO_PORT = """\
     if (fault_macro == {index}) begin
       if (fault_kind == "stuck" && {core}.mem_arr[fault_address][fault_bit] !== fault_value[0]) begin
         {core}.mem_arr[fault_address][fault_bit] = fault_value[0];
+        fault_hits++;
+      end
+      if (fault_kind == "stuck_a" && {tag}_pending_a) begin
+        {core}.mem_arr[fault_address][fault_bit] = fault_value[0];
+        {tag}_pending_a = 1'b0;
         fault_hits++;
       end
       if (fault_kind == "stuck_b" && {tag}_pending_b) begin
@@ -115,19 +125,29 @@ TWO_PORT = """\
 ONE_PORT = """\
   // {name}
   logic       {tag}_aggressor = 1'bx;
+  bit         {tag}_pending   = 1'b0;
 
   always @(posedge {core}.CLK_MUX)
-    if (fault_macro == {index} && fault_kind == "decoder" && {core}.MEN_MUX === 1'b1 &&
-        {core}.WEN_MUX === 1'b1 && {core}.ADDR_MUX == fault_address) begin
-      {core}.memory[fault_other] <= ({core}.memory[fault_other] & ~{core}.BM_MUX) |
-                                    ({core}.DIN_MUX & {core}.BM_MUX);
-      fault_hits++;
+    if (fault_macro == {index} && {core}.MEN_MUX === 1'b1 && {core}.WEN_MUX === 1'b1 &&
+        {core}.ADDR_MUX == fault_address) begin
+      if (fault_kind == "decoder") begin
+        {core}.memory[fault_other] <= ({core}.memory[fault_other] & ~{core}.BM_MUX) |
+                                      ({core}.DIN_MUX & {core}.BM_MUX);
+        fault_hits++;
+      end
+      if (fault_kind == "stuck_a")
+        {tag}_pending = 1'b1;
     end
 
   always @(negedge {core}.CLK_MUX)
     if (fault_macro == {index}) begin
       if (fault_kind == "stuck" && {core}.memory[fault_address][fault_bit] !== fault_value[0]) begin
         {core}.memory[fault_address][fault_bit] = fault_value[0];
+        fault_hits++;
+      end
+      if (fault_kind == "stuck_a" && {tag}_pending) begin
+        {core}.memory[fault_address][fault_bit] = fault_value[0];
+        {tag}_pending = 1'b0;
         fault_hits++;
       end
       if (fault_kind == "coupling") begin
@@ -146,14 +166,51 @@ ONE_PORT = """\
 """
 
 
+# A pulse holds scan_mode at 1 from 0.5 ns after a falling edge of clk_core
+# for 0.5 ns, with scan_clk held at 0, so the core clock stays low and no
+# register sees it. It comes only while every BIST_EN pin is 1, as a scan
+# shift could leave the enable registers, and every pin must then read 0.
+SCAN_PULSE = """\
+  // Scan mode pulses
+  int scan_pulses = 0;
+  int scan_done   = 0;
+  int scan_high   = 0;
+  int scan_cycles = 0;
+  wire [{count}:0] bist_select_pins = {{{pins}}};
+
+  initial void'($value$plusargs("scan_pulses=%d", scan_pulses));
+
+  always @(negedge tb.dut.clk_core)
+    if (scan_done < scan_pulses && (&bist_select_pins)) begin
+      scan_cycles++;
+      if (scan_cycles % 1500 == 0) begin
+        #0.5;
+        force tb.dut.scan_clk = 1'b0;
+        force tb.dut.scan_mode = 1'b1;
+        #0.5;
+        scan_high += $countones(bist_select_pins);
+        release tb.dut.scan_mode;
+        release tb.dut.scan_clk;
+        scan_done++;
+      end
+    end
+
+  final
+    $display("MBIST SCAN %0d %0d", scan_done, scan_high);
+"""
+
+
 def injector_source(macros, paths=None):
     """macros: the model's table (name, MACROS bit, two-port, ...)."""
     paths = paths or MACRO_PATHS
     parts = [HEADER]
+    pins = []
     for name, index, two_port, *_ in macros:
-        core = "tb.dut.%s.%s" % (paths[name], "i_SRAM_2P_behavioral_bm_bist" if two_port
-                                 else "i_SRAM_1P_behavioral_bm_bist")
+        macro = "tb.dut.%s" % paths[name]
+        core = "%s.%s" % (macro, "i_SRAM_2P_behavioral_bm_bist" if two_port else "i_SRAM_1P_behavioral_bm_bist")
         template = TWO_PORT if two_port else ONE_PORT
         parts.append(template.format(name=name, tag=name.lower(), core=core, index=index))
+        pins += [f"{macro}.A_BIST_EN"] + ([f"{macro}.B_BIST_EN"] if two_port else [])
+    parts.append(SCAN_PULSE.format(count=len(pins) - 1, pins=", ".join(pins)))
     parts.append("endmodule\n")
     return "\n".join(parts)

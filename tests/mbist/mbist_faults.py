@@ -34,19 +34,22 @@ SRAM_CORES = [
 ]
 SIMULATOR = os.path.join(ROOT, "tools", "simulate.sh")
 PERIOD = "+period_ns=7.142"
-# Name, MACROS, fault
+# Name, MACROS, fault, scan mode pulses
 CASES = [
-    ("none", 0x3FF, None),
-    ("stuck_2p", 0x3FF, "stuck:HB1:77:31:0"),
-    ("coupling_2p", 0x3FF, "coupling:WB1:200:7:10:2:1"),
-    ("decoder_2p", 0x3FF, "decoder:WB3:30:100"),
-    ("stuck_1p", 0x3FF, "stuck:CB2:17:5:1"),
-    ("coupling_1p", 0x3FF, "coupling:CB1:5:0:6:0:0:1"),
-    ("decoder_1p", 0x3FF, "decoder:CB0:60:12"),
-    ("port_b_write", 0x3FF, "stuck_b:WB2:200:6:1"),
-    ("stuck_1p_alone", 0x3C0, "stuck:CB3:63:47:0"),
+    ("none", 0x3FF, None, 0),
+    ("stuck_2p", 0x3FF, "stuck:HB1:77:31:0", 0),
+    ("coupling_2p", 0x3FF, "coupling:WB1:200:7:10:2:1", 0),
+    ("decoder_2p", 0x3FF, "decoder:WB3:30:100", 0),
+    ("stuck_1p", 0x3FF, "stuck:CB2:17:5:1", 0),
+    ("coupling_1p", 0x3FF, "coupling:CB1:5:0:6:0:0:1", 0),
+    ("decoder_1p", 0x3FF, "decoder:CB0:60:12", 0),
+    ("port_b_write", 0x3FF, "stuck_b:WB2:200:6:1", 0),
+    ("port_a_write", 0x3FF, "stuck_a:HB1:140:12:1", 0),
+    ("stuck_1p_alone", 0x3C0, "stuck:CB3:63:47:0", 0),
+    ("scan_mode", 0x3FF, None, 4),
 ]
 RESULT = re.compile(r"^MBIST (MACROS|STATUS|FAIL|CYCLES) (.*)$", re.M)
+SCAN = re.compile(r"^MBIST SCAN (\d+) (\d+)$", re.M)
 
 
 def fail(message):
@@ -102,10 +105,12 @@ def simulate(file_list, plusargs, log, seed):
                                 env=dict(os.environ, SEED=str(seed)))
     text = read(log)
     found = {key: value.strip() for key, value in RESULT.findall(text)}
+    scan = SCAN.search(text)
     return {
         "status": result.returncode,
         "bench": "BENCH PASS" in text.splitlines(),
         "found": found,
+        "scan": None if scan is None else (int(scan.group(1)), int(scan.group(2))),
         "seconds": time.time() - started,
         "log": log,
     }
@@ -129,11 +134,20 @@ def spoil(expected, index):
     return spoilt
 
 
-def judge(result, expected):
+def judge(result, expected, pulses):
     """Differences between a run and its expectation, as text lines."""
     problems = []
     if result["status"] != 0 or not result["bench"]:
         problems.append(f"the run did not pass (exit {result['status']}), see {result['log']}")
+    if pulses:
+        if result["scan"] is None:
+            problems.append(f"the run printed no scan mode result, see {result['log']}")
+        else:
+            done, high = result["scan"]
+            if done != pulses:
+                problems.append(f"{done} of {pulses} scan mode pulses came while every BIST_EN pin was 1")
+            if high:
+                problems.append(f"{high} BIST_EN pin readings of 1 while scan_mode was 1")
     found = result["found"]
     if set(found) != {"MACROS", "STATUS", "FAIL", "CYCLES"}:
         problems.append(f"the run printed no complete result, see {result['log']}")
@@ -191,19 +205,20 @@ def main():
 
     runs = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        for name, macros, text in cases:
-            plusargs = ["+test=mbist_report", f"+macros={macros:x}"] + fault_plusargs(model, text)
+        for name, macros, text, pulses in cases:
+            plusargs = ["+test=mbist_report", f"+macros={macros:x}", f"+scan_pulses={pulses}"] \
+                + fault_plusargs(model, text)
             runs.append(pool.submit(simulate, file_list, plusargs, os.path.join(out, "logs", f"{name}.log"),
                                     arguments.seed))
     results = [run.result() for run in runs]
 
     failed = 0
     print(f"{'case':<16} {'fault':<28} {'expected STATUS/FAIL/cycles':<30} {'result':<8} {'seconds':>7}")
-    for index, ((name, macros, text), result) in enumerate(zip(cases, results)):
+    for index, ((name, macros, text, pulses), result) in enumerate(zip(cases, results)):
         expected = expected_of(model, macros, text)
         if arguments.bad:
             expected = spoil(expected, index)
-        problems = judge(result, expected)
+        problems = judge(result, expected, pulses)
         ran = result["status"] == 0 and result["bench"] and len(result["found"]) == 4
         if arguments.bad:
             passed = ran and bool(problems)
