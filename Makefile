@@ -408,7 +408,7 @@ GATE_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 GATE_ARGS    = --netlist $(FINAL_DIR)/$(TOP).v --liberty "$(LIB_SLOW) $(MACRO_LIBS_SLOW)" \
                --simulator "$(GATE_SIMULATION)" --models "$(GATE_MODELS)"
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad xcheck-pin-bad
 
 scan-shift: final
 	python3 scripts/scan_shift.py $(GATE_ARGS) --out $(SCAN_DIR)
@@ -438,6 +438,16 @@ xcheck-bad: final
 	    > $(XCHECK_DIR)/can_valid.log 2>&1 && { echo "xcheck-bad: the fault passed"; exit 1; }; \
 	grep -E "faulty copy|FAIL|passed, " $(XCHECK_DIR)/can_valid.log; \
 	grep -q "^output can_valid: FAIL" $(XCHECK_DIR)/can_valid.log && echo "xcheck-bad: the fault was found"
+
+# The same with BIST_MEN of HB1's port B driven by a flop without reset
+XCHECK_BAD_PIN ?= u_core/u_pass/u_history/u_hb1/u_macro/B_BIST_MEN
+
+xcheck-pin-bad: final
+	@mkdir -p $(XCHECK_DIR)
+	@python3 scripts/xcheck.py $(GATE_ARGS) --break-pin $(XCHECK_BAD_PIN) --out $(XCHECK_DIR)/pin \
+	    > $(XCHECK_DIR)/pin.log 2>&1 && { echo "xcheck-pin-bad: the fault passed"; exit 1; }; \
+	grep -E "faulty copy|FAIL|passed, " $(XCHECK_DIR)/pin.log; \
+	grep -q "^output bist_men: FAIL port 11 " $(XCHECK_DIR)/pin.log && echo "xcheck-pin-bad: the fault was found"
 
 # ----------------------------------------------------------------------------
 # Power and supply drop in shift

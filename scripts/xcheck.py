@@ -39,6 +39,24 @@ def faulty_copy(netlist, port, path):
     return f"{port} cut from {instance.name}/{pin} and driven by a flop without reset"
 
 
+# A macro input pin is cut from its net and driven by such a flop instead.
+def faulty_pin_copy(netlist, target, path):
+    name, _, pin = target.rpartition("/")
+    instance = netlist.instances.get(name)
+    if instance is None or pin not in instance.pins:
+        sys.exit(f"xcheck: no pin {pin} on an instance {name}")
+    text = netlist.reconnect(netlist.text, instance, pin, "xcheck_cut")
+    text = text.replace(" wire ", " wire xcheck_cut;\n wire xcheck_fault_high;\n wire ", 1)
+    cells = (" sg13g2_tiehi xcheck_fault_tie (.L_HI(xcheck_fault_high));\n"
+             " sg13g2_dfrbpq_1 xcheck_fault (.CLK(clk_w),\n"
+             "    .D(xcheck_cut),\n"
+             "    .RESET_B(xcheck_fault_high),\n"
+             "    .Q(xcheck_cut));\n")
+    text = text.replace("endmodule", cells + "endmodule", 1)
+    path.write_text(text)
+    return f"{target} cut from its net and driven by a flop without reset"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Runs the netlist from an all-X start and checks "
                                      "that every control output is known after reset.")
@@ -50,6 +68,8 @@ def main():
     parser.add_argument("--run-ns", type=int, default=10000)
     parser.add_argument("--break", dest="fault", metavar="PORT",
                         help="check a copy of the netlist with PORT driven by a flop without reset")
+    parser.add_argument("--break-pin", dest="fault_pin", metavar="INSTANCE/PIN",
+                        help="check a copy of the netlist with a macro's input pin driven by a flop without reset")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -61,6 +81,11 @@ def main():
     if arguments.fault:
         netlist_path = out / "broken.v"
         note = faulty_copy(netlist, arguments.fault, netlist_path)
+        print(f"xcheck: faulty copy {netlist_path}: {note}")
+        netlist = Netlist(netlist_path, cells)
+    elif arguments.fault_pin:
+        netlist_path = out / "broken.v"
+        note = faulty_pin_copy(netlist, arguments.fault_pin, netlist_path)
         print(f"xcheck: faulty copy {netlist_path}: {note}")
         netlist = Netlist(netlist_path, cells)
 
@@ -77,7 +102,7 @@ def main():
     closing = [line for line in lines if re.match(r"xcheck: \d+ passed, \d+ failed", line)]
     for line in outputs + [line for line in lines if line.startswith("activity: ")]:
         print(line)
-    if len(outputs) != 5 or len(closing) != 1:
+    if len(outputs) != 7 or len(closing) != 1:
         print(f"xcheck: no complete result from the simulator, exit {status} "
               f"(see {out / 'simulation.log'})")
         print("xcheck: 0 passed, 1 failed")
@@ -90,6 +115,8 @@ def main():
         if not match:
             continue
         name, detail = match.groups()
+        if name in ("bist_en", "bist_men"):
+            continue
         bits = re.findall(r"bit (\d+) unknown", detail)
         ports = [f"{name}[{bit}]" for bit in bits] if bits else [name]
         for port in ports:

@@ -185,6 +185,93 @@ module xcheck_tb;
     end
   end
 
+  int failures = 0;
+
+  // Macro test pins
+  // BIST_EN and BIST_MEN of every port of the ten macros, sampled with the
+  // outputs. They are tied low on levels without a memory self-test. Bit
+  // order: WB0 to WB3 and HB0, HB1 port A then B, then CB0 to CB3.
+  localparam int MACRO_PORTS = 16;
+
+  wire [MACRO_PORTS-1:0] bist_en = {
+    dut.\u_core/u_pass/u_coef/u_cb3/u_macro .A_BIST_EN,
+    dut.\u_core/u_pass/u_coef/u_cb2/u_macro .A_BIST_EN,
+    dut.\u_core/u_pass/u_coef/u_cb1/u_macro .A_BIST_EN,
+    dut.\u_core/u_pass/u_coef/u_cb0/u_macro .A_BIST_EN,
+    dut.\u_core/u_pass/u_history/u_hb1/u_macro .B_BIST_EN,
+    dut.\u_core/u_pass/u_history/u_hb1/u_macro .A_BIST_EN,
+    dut.\u_core/u_pass/u_history/u_hb0/u_macro .B_BIST_EN,
+    dut.\u_core/u_pass/u_history/u_hb0/u_macro .A_BIST_EN,
+    dut.\u_core/u_banks/u_wb3/u_macro .B_BIST_EN,
+    dut.\u_core/u_banks/u_wb3/u_macro .A_BIST_EN,
+    dut.\u_core/u_banks/u_wb2/u_macro .B_BIST_EN,
+    dut.\u_core/u_banks/u_wb2/u_macro .A_BIST_EN,
+    dut.\u_core/u_banks/u_wb1/u_macro .B_BIST_EN,
+    dut.\u_core/u_banks/u_wb1/u_macro .A_BIST_EN,
+    dut.\u_core/u_banks/u_wb0/u_macro .B_BIST_EN,
+    dut.\u_core/u_banks/u_wb0/u_macro .A_BIST_EN
+  };
+
+  wire [MACRO_PORTS-1:0] bist_men = {
+    dut.\u_core/u_pass/u_coef/u_cb3/u_macro .A_BIST_MEN,
+    dut.\u_core/u_pass/u_coef/u_cb2/u_macro .A_BIST_MEN,
+    dut.\u_core/u_pass/u_coef/u_cb1/u_macro .A_BIST_MEN,
+    dut.\u_core/u_pass/u_coef/u_cb0/u_macro .A_BIST_MEN,
+    dut.\u_core/u_pass/u_history/u_hb1/u_macro .B_BIST_MEN,
+    dut.\u_core/u_pass/u_history/u_hb1/u_macro .A_BIST_MEN,
+    dut.\u_core/u_pass/u_history/u_hb0/u_macro .B_BIST_MEN,
+    dut.\u_core/u_pass/u_history/u_hb0/u_macro .A_BIST_MEN,
+    dut.\u_core/u_banks/u_wb3/u_macro .B_BIST_MEN,
+    dut.\u_core/u_banks/u_wb3/u_macro .A_BIST_MEN,
+    dut.\u_core/u_banks/u_wb2/u_macro .B_BIST_MEN,
+    dut.\u_core/u_banks/u_wb2/u_macro .A_BIST_MEN,
+    dut.\u_core/u_banks/u_wb1/u_macro .B_BIST_MEN,
+    dut.\u_core/u_banks/u_wb1/u_macro .A_BIST_MEN,
+    dut.\u_core/u_banks/u_wb0/u_macro .B_BIST_MEN,
+    dut.\u_core/u_banks/u_wb0/u_macro .A_BIST_MEN
+  };
+
+  int      pin_unknown       [2][MACRO_PORTS];
+  realtime pin_first_unknown [2][MACRO_PORTS];
+
+  always @(negedge clk_w) begin
+    if (checking) begin
+      for (int port = 0; port < MACRO_PORTS; port++) begin
+        if ($isunknown(bist_en[port])) begin
+          if (pin_unknown[0][port] == 0)
+            pin_first_unknown[0][port] = $realtime;
+          pin_unknown[0][port]++;
+        end
+        if ($isunknown(bist_men[port])) begin
+          if (pin_unknown[1][port] == 0)
+            pin_first_unknown[1][port] = $realtime;
+          pin_unknown[1][port]++;
+        end
+      end
+    end
+  end
+
+  function automatic void report_pins(input string name, input int kind);
+    string detail;
+    int    bad;
+    detail = "";
+    bad    = 0;
+    for (int port = 0; port < MACRO_PORTS; port++) begin
+      if (pin_unknown[kind][port] > 0) begin
+        detail = {detail, bad > 0 ? "; " : " ",
+                  $sformatf("port %0d unknown in %0d of %0d cycles from %.1f ns", port,
+                            pin_unknown[kind][port], samples, pin_first_unknown[kind][port] / 1ns)};
+        bad++;
+      end
+    end
+    if (bad == 0 && samples > 0) begin
+      $display("output %s: PASS 0 or 1 at all %0d macro ports in all %0d cycles", name, MACRO_PORTS, samples);
+    end else begin
+      failures++;
+      $display("output %s: FAIL%s", name, detail);
+    end
+  endfunction
+
   // Activity, so that a quiet design is seen
   int can_rises   = 0;
   int frame_rises = 0;
@@ -196,8 +283,6 @@ module xcheck_tb;
   always @(posedge ring_out_frame)
     if (checking)
       frame_rises++;
-
-  int failures = 0;
 
   function automatic void report(input string name, input int low, input int width);
     string detail;
@@ -225,6 +310,10 @@ module xcheck_tb;
   initial begin
     for (int bit_index = 0; bit_index < BITS; bit_index++)
       unknown[bit_index] = 0;
+    for (int port = 0; port < MACRO_PORTS; port++) begin
+      pin_unknown[0][port] = 0;
+      pin_unknown[1][port] = 0;
+    end
     wait (checking);
     #(run);
     $display("activity: can_valid rose %0d times, ring_out_frame %0d times, gain_alarm ends at %b",
@@ -234,7 +323,9 @@ module xcheck_tb;
     report("ring_out_frame", 2, 1);
     report("ring_out_data", 3, 8);
     report("scan_out", 11, 8);
-    $display("xcheck: %0d passed, %0d failed", 5 - failures, failures);
+    report_pins("bist_en", 0);
+    report_pins("bist_men", 1);
+    $display("xcheck: %0d passed, %0d failed", 7 - failures, failures);
     if (failures > 0)
       $error("%0d control outputs unknown after reset", failures);
     $finish;
