@@ -90,7 +90,7 @@ synth:
 # ----------------------------------------------------------------------------
 # Layout through global placement
 # ----------------------------------------------------------------------------
-FLOOR_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl \
+FLOOR_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl \
                flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
 
 floorplan: synth
@@ -100,14 +100,14 @@ floorplan: synth
 	    $(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log))
 
 place: floorplan
-	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
+	$(call stage,place,$(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan.tcl tools/tools.mk,,$(FLOW_DIR)/placed.def,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/place.tcl,$(FLOW_DIR)/place.log))
 
 timing: $(addprefix timing-,$(MODES))
 
 timing-%: place
-	$(call stage,timing-$*,$(FLOW_DIR)/placed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/timing.tcl tools/tools.mk,,$(FLOW_DIR)/timing_$*.rpt,\
+	$(call stage,timing-$*,$(FLOW_DIR)/placed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/timing.tcl tools/tools.mk,,$(FLOW_DIR)/timing_$*.rpt,\
 	    MODE=$* $(call layout_run,flow/timing.tcl,$(FLOW_DIR)/timing_$*.log) && \
 	    grep -E "^worst slack|^tns" $(FLOW_DIR)/timing_$*.log | sed 's/^/$*: /')
 
@@ -125,13 +125,13 @@ CTS_SETTINGS   = CTS_ARGS=$(CTS_ARGS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$
 ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS=$(GRT_LAYER_ADJUSTMENTS) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
 
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/clock.tcl flow/macro_outputs.tcl tools/tools.mk,$(CTS_SETTINGS),$(FLOW_DIR)/cts.odb,\
+	$(call stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/clock.tcl flow/bist_hold.tcl flow/macro_outputs.tcl tools/tools.mk,$(CTS_SETTINGS),$(FLOW_DIR)/cts.odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/clock.tcl,$(FLOW_DIR)/cts.log) && \
 	    grep -E "^clock: " $(FLOW_DIR)/cts.log)
 
 route: cts
-	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/route.tcl flow/macro_outputs.tcl tools/tools.mk,$(ROUTE_SETTINGS),$(FLOW_DIR)/routed.odb,\
+	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/route.tcl flow/bist_hold.tcl flow/macro_outputs.tcl tools/tools.mk,$(ROUTE_SETTINGS),$(FLOW_DIR)/routed.odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/route.tcl,$(FLOW_DIR)/route.log) && \
 	    grep -E "^(route|global_route): " $(FLOW_DIR)/route.log)
@@ -147,8 +147,8 @@ route: cts
 # flow's reading 0.26 ns above sign-off's (run 22). The stage reads the
 # layout after its own stage has ended and writes no layout.
 EXTRACTOR              = openroad -exit -no_init -no_splash -threads $(THREADS)
-EXTRACTED_TIMING_FILES = $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/extraction.tcl flow/extracted_timing.tcl \
-                         flow/macro_outputs.tcl tools/tools.mk
+EXTRACTED_TIMING_FILES = $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/extraction.tcl flow/extracted_timing.tcl \
+                         flow/macro_outputs.tcl flow/bist_hold.tcl tools/tools.mk
 
 # $(call extracted_timing,STAGE,DEF,ODB,DIR)
 extracted_timing = mkdir -p $(4) && \
@@ -161,7 +161,7 @@ extracted_timing = mkdir -p $(4) && \
 # The GDS is a stage of its own, so that a change of its fill leaves the
 # final database as it is.
 final: route
-	$(call stage,final,$(FLOW_DIR)/routed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/final.tcl tools/tools.mk,,$(FINAL_DIR)/$(TOP).odb,\
+	$(call stage,final,$(FLOW_DIR)/routed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/final.tcl tools/tools.mk,,$(FINAL_DIR)/$(TOP).odb,\
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/final.tcl,$(FLOW_DIR)/final.log))
 	$(call stage,gds,$(FINAL_DIR)/$(TOP).def flow/gds.py $(FLOW_CONFIG),,$(FINAL_DIR)/$(TOP).gds,\
@@ -629,7 +629,7 @@ export ECO_FINAL_DIR ECO_START
 .PHONY: eco-layout eco-equivalence
 
 eco-layout: $(FINAL_FILES)
-	$(call stage,eco-layout,$(ECO_START) $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/eco_freeze.tcl tools/tools.mk,,$(ECO_FINAL_DIR)/$(TOP).odb,\
+	$(call stage,eco-layout,$(ECO_START) $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/eco_freeze.tcl tools/tools.mk,,$(ECO_FINAL_DIR)/$(TOP).odb,\
 	    mkdir -p $(ECO_FINAL_DIR) && \
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/eco_freeze.tcl,$(ECO_DIR)/eco.log) && \
@@ -788,7 +788,7 @@ alarm-layout: $(ALARM_START)
 	$(MAKE) --no-print-directory alarm-layout-run $(ALARM_LEVEL)
 
 alarm-layout-run:
-	$(call stage,alarm-layout,$(ALARM_START) $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/eco_alarm.tcl tools/tools.mk,,$(ALARM_FINAL_DIR)/$(TOP).odb,\
+	$(call stage,alarm-layout,$(ALARM_START) $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/eco_alarm.tcl tools/tools.mk,,$(ALARM_FINAL_DIR)/$(TOP).odb,\
 	    mkdir -p $(ALARM_FINAL_DIR) && \
 	    FLOW_DIR=$(ALARM_DIR) ECO_START=$(ALARM_START) ECO_FINAL_DIR=$(ALARM_FINAL_DIR) FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/eco_alarm.tcl,$(ALARM_DIR)/eco.log) && \
@@ -1128,6 +1128,41 @@ mbist-lockstep-run:
 	    $(MBIST_LOCKSTEP_ARGS) --out $(MBIST_DIR)/lockstep -j $(THREADS) > $(MBIST_DIR)/lockstep.log 2>&1; \
 	status=$$?; grep -vE "^(duty|register) " $(MBIST_DIR)/lockstep.log; test $$status -eq 0
 
+# The gating plan of release 1.4 with a group for the test logic's gate,
+# whose capture groups also open while a test runs (tests/mbist,
+# gating_plan.toml). The -bad target puts each fault of tests/gating/faults
+# into a copy of its own, and each must fail.
+MBIST_GATING_DIR := $(MBIST_DIR)/gating_plan
+MBIST_GATING_PLAN := tests/mbist/gating_plan.toml
+
+.PHONY: mbist-gating-plan mbist-gating-plan-run mbist-gating-plan-bad
+
+mbist-gating-plan: mbist-source
+	$(MAKE) --no-print-directory mbist-gating-plan-run
+
+mbist-gating-plan-run:
+	python3 tests/gating/gating.py --lp $(MBIST_SRC) --plan $(MBIST_GATING_PLAN) --out $(MBIST_GATING_DIR) -j $(THREADS) \
+	    > $(MBIST_DIR)/gating_plan.log 2>&1; \
+	status=$$?; cat $(MBIST_DIR)/gating_plan.log; test $$status -eq 0
+
+mbist-gating-plan-bad: mbist-source
+	@test -n "$(LP_GATING_FAULTS)" || { echo "mbist-gating-plan-bad: no faults in tests/gating/faults"; exit 1; }
+	@mkdir -p $(MBIST_GATING_DIR)-bad
+	@failed=0; \
+	for fault in $(LP_GATING_FAULTS); do \
+	    name=$$(basename $$fault .patch); \
+	    log=$(MBIST_GATING_DIR)-bad/$$name.log; \
+	    python3 tests/gating/gating.py --lp $(MBIST_SRC) --plan $(MBIST_GATING_PLAN) --out $(MBIST_GATING_DIR)-bad/$$name \
+	        --fault $$fault -j $(THREADS) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "^  breach " $$log; then \
+	        grep -m 1 "^  breach " $$log | sed "s/^  /$$name: /"; \
+	    else \
+	        echo "mbist-gating-plan-bad: the $$name fault was not found, see $$log"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0 && echo "mbist-gating-plan-bad: every fault was found"
+
 mbist-%: mbist-source
 	$(MAKE) --no-print-directory $* $(MBIST_VARS)
 
@@ -1207,20 +1242,23 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
 .PHONY: signoff signoff-release signoff-eco signoff-two-lane signoff-lp eco-checks eco-signoff-checks eco-unit
 
 # Schedule
-# Three lines share no file, so they run side by side: release 1.0 and then
+# Four lines share no file, so they run side by side: release 1.0 and then
 # its ECO, the derivative's base with its alarm ECO beside it once the
-# base's final database stands, and the low-power derivative. Their logs are
-# printed at the end. The density run of release 1.0 starts once its GDS
-# stands and is waited for after the ECO of release 1.1.
-# On 15 cores and 47 GB the three layout flows take the first quarter hour
-# at four threads each. The two slots of full sign-off runs (25 min, four
-# threads, up to 20 GB each) and the two of density runs (three threads
-# each) then hold 14 cores, and the own checks take what is left. The five
-# full runs need about 65 min of the two slots, and each line's sign-off
-# and own checks end within about 2 h 15 min. The density runs are the
-# longest chain: two pairs and then the fifth, each taking 70 to 80 min at
-# three threads, so the whole target should end in 4 to 4 1/2 hours. The target ends only after every run, density runs
-# included, has ended.
+# base's final database stands, the low-power derivative, and the memory
+# self-test level, which starts once the low-power layout stands, so that
+# no more than three layout flows run at once. Their logs are printed at
+# the end. The density run of release 1.0 starts once its GDS stands and is
+# waited for after the ECO of release 1.1.
+# On 15 cores and 47 GB the flows take the first half hour at four threads
+# each. Memory binds before the cores: run 23 peaked at 44.6 GiB, when two
+# full sign-off runs (up to 20 GB each), two density runs (about 10 GB
+# each) and the flows met. The slots below keep those counts with six
+# layouts: no more than two full sign-off runs and two density runs at
+# once, each taking the first free slot. The six full runs need about 80
+# min of the two slots. The six density runs, 70 to 80 min each at three
+# threads, are the longest chain, three pairs from the first GDS on, so the
+# target should end within about 4 1/2 hours. It ends only after every
+# run, density runs included, has ended.
 signoff:
 	@mkdir -p $(BUILD)
 	@failed=0; \
@@ -1364,6 +1402,49 @@ signoff-lp: lp-final
 	echo "signoff-lp: $$failed steps failed"; \
 	test $$failed -eq 0
 
+# The memory self-test level is built from synthesis to GDS in its own
+# folder and judged as the low-power derivative is, under its own
+# configurations, with power also measured over a whole self-test, and by
+# its own tests of the self-test: the lockstep run against release 1.4, the
+# gating plan and the planted faults.
+MBIST_SIGNOFF_DIR        := $(BUILD)/signoff/triangulum_two_lane_lp_mbist
+MBIST_DENSITY_CONFIG     := signoff/triangulum_two_lane_lp_mbist_density.toml
+MBIST_DENSITY_DIR        := $(BUILD)/signoff/triangulum_two_lane_lp_mbist_density
+MBIST_POWER_N_CONFIG     := signoff/triangulum_two_lane_lp_mbist_power_n.toml
+MBIST_POWER_N_DIR        := $(BUILD)/signoff/triangulum_two_lane_lp_mbist_power_n
+MBIST_POWER_SHIFT_CONFIG := signoff/triangulum_two_lane_lp_mbist_power_shift.toml
+MBIST_POWER_SHIFT_DIR    := $(BUILD)/signoff/triangulum_two_lane_lp_mbist_power_shift
+MBIST_POWER_TEST_CONFIG  := signoff/triangulum_two_lane_lp_mbist_power_test.toml
+MBIST_POWER_TEST_DIR     := $(BUILD)/signoff/triangulum_two_lane_lp_mbist_power_test
+MBIST_OWN_CHECKS         := $(OWN_CHECKS) power-shift
+
+.PHONY: signoff-mbist
+
+signoff-mbist: mbist-final
+	@failed=0; \
+	$(call density_start,$(MBIST_DENSITY_CONFIG),$(MBIST_DENSITY_DIR)); \
+	$(call in_slot,signoff,$(SIGNOFF_SLOTS),signoff run $(MBIST_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(MBIST_SIGNOFF_DIR)) || \
+	    failed=$$((failed + 1)); \
+	echo "==== power in mode N"; \
+	signoff run $(MBIST_POWER_N_CONFIG) -j $(THREADS) --only power,ir --out $(MBIST_POWER_N_DIR) || failed=$$((failed + 1)); \
+	echo "==== power in mode shift"; \
+	signoff run $(MBIST_POWER_SHIFT_CONFIG) -j $(THREADS) --only power,ir --out $(MBIST_POWER_SHIFT_DIR) || failed=$$((failed + 1)); \
+	echo "==== power during a self-test"; \
+	signoff run $(MBIST_POWER_TEST_CONFIG) -j $(THREADS) --only power,ir --out $(MBIST_POWER_TEST_DIR) || failed=$$((failed + 1)); \
+	echo "==== lockstep against release 1.4"; \
+	$(MAKE) --no-print-directory mbist-lockstep-run || failed=$$((failed + 1)); \
+	echo "==== gating plan"; \
+	$(MAKE) --no-print-directory mbist-gating-plan-run || failed=$$((failed + 1)); \
+	echo "==== planted faults"; \
+	python3 tests/mbist/mbist_faults.py --src $(MBIST_SRC) --out $(MBIST_DIR)/faults -j $(THREADS) || failed=$$((failed + 1)); \
+	for check in $(MBIST_OWN_CHECKS); do \
+	    echo "==== $$check (memory self-test level)"; \
+	    $(MAKE) --no-print-directory $$check $(MBIST_VARS) || { failed=$$((failed + 1)); echo "==== $$check failed"; }; \
+	done; \
+	$(call density_wait,$(MBIST_DENSITY_DIR)); \
+	echo "signoff-mbist: $$failed steps failed"; \
+	test $$failed -eq 0
+
 # Digests of the final files of the six layouts, each GDS without its
 # dates, to compare a rebuild with an earlier run. A missing file fails.
 DIGEST_DIRS := $(FINAL_DIR) $(ECO_FINAL_DIR) $(TWO_LANE_DIR)/flow/final $(ALARM_FINAL_DIR) $(LP_DIR)/flow/final \
@@ -1396,9 +1477,9 @@ pin-table: $(FINAL_DIR)/$(TOP).def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The block with its ECO, the derivative with its ECO and the low-power
-# derivative share no build folder, so their steps run in three groups side
-# by side.
+# The block with its ECO, the derivative with its ECO, the low-power
+# derivative and the memory self-test level share no build folder, so their
+# steps run in four groups side by side.
 CI_BLOCK_STEPS      := signoff-checks eco-signoff-checks eco-unit synth floorplan place timing equivalence early \
                        check-floorplan check-floorplan-bad
 CI_DERIVATIVE_STEPS := two-lane-signoff-checks two-lane-unit two-lane-model two-lane-synth two-lane-place \
@@ -1406,6 +1487,9 @@ CI_DERIVATIVE_STEPS := two-lane-signoff-checks two-lane-unit two-lane-model two-
                        alarm-signoff-checks alarm-unit
 CI_LP_STEPS         := lp-signoff-checks lp-unit lp-lockstep lp-gating-plan lp-gating-plan-bad lp-synth lp-place \
                        lp-early lp-check-floorplan lp-check-floorplan-bad lp-equivalence
+CI_MBIST_STEPS      := mbist-signoff-checks mbist-unit mbist-model mbist-lockstep mbist-gating-plan mbist-faults \
+                       mbist-faults-bad mbist-faults-mutants mbist-synth mbist-place mbist-early \
+                       mbist-check-floorplan mbist-check-floorplan-bad mbist-equivalence
 
 # The ECO's patch must still apply, and the patched bench pass.
 eco-signoff-checks: eco-source
@@ -1434,15 +1518,20 @@ ci:
 	derivative=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_LP_STEPS)" > $(BUILD)/ci_lp.log 2>&1 & \
 	lp=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_MBIST_STEPS)" > $(BUILD)/ci_mbist.log 2>&1 & \
+	mbist=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_BLOCK_STEPS)"; block=$$?; \
 	wait $$derivative; derivative_status=$$?; \
 	wait $$lp; lp_status=$$?; \
+	wait $$mbist; mbist_status=$$?; \
 	echo "==== derivative"; \
 	cat $(BUILD)/ci_derivative.log; \
 	echo "==== lp"; \
 	cat $(BUILD)/ci_lp.log; \
-	echo "ci: block $$( [ $$block -eq 0 ] && echo passed || echo failed ), derivative $$( [ $$derivative_status -eq 0 ] && echo passed || echo failed ), lp $$( [ $$lp_status -eq 0 ] && echo passed || echo failed )"; \
-	test $$block -eq 0 -a $$derivative_status -eq 0 -a $$lp_status -eq 0
+	echo "==== mbist"; \
+	cat $(BUILD)/ci_mbist.log; \
+	echo "ci: block $$( [ $$block -eq 0 ] && echo passed || echo failed ), derivative $$( [ $$derivative_status -eq 0 ] && echo passed || echo failed ), lp $$( [ $$lp_status -eq 0 ] && echo passed || echo failed ), mbist $$( [ $$mbist_status -eq 0 ] && echo passed || echo failed )"; \
+	test $$block -eq 0 -a $$derivative_status -eq 0 -a $$lp_status -eq 0 -a $$mbist_status -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(STAMP_DIR) $(EARLY_DIR)

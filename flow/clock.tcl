@@ -29,6 +29,7 @@ set_wire_values
 set flow_mode [file rootname [file tail $::env(FLOW_SDC)]]
 set_mode $flow_mode
 read_sdc $::env(FLOW_SDC)
+read_level_sdc $flow_mode
 
 set block [ord::get_db_block]
 
@@ -70,8 +71,31 @@ foreach inst [get_cells -hierarchical -filter "ref_name == sg13g2_lgcp_1"] {
 # The placer leaves each gate beside the logic of its enable, up to 1 mm
 # from its registers, and the tree below it would start there. Each gate
 # moves to the centre of its registers first, which the enable net, with
-# the whole cycle to spare, takes up instead.
+# the whole cycle to spare, takes up instead. A gate that CLOCK_GATE_ANCHORS
+# pairs with a pattern of cells goes to the centre of those cells.
+set gate_anchors [expr {[info exists ::env(CLOCK_GATE_ANCHORS)] ? $::env(CLOCK_GATE_ANCHORS) : {}}]
+
+proc anchor_cells {gate} {
+    global block gate_anchors
+    set gate_name [string map {\\[ [ \\] ]} [plain_name $gate]]
+    foreach {gate_pattern cell_pattern} $gate_anchors {
+        if {![string match $gate_pattern $gate_name]} continue
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[string match $cell_pattern [string map {\\[ [ \\] ]} [plain_name $inst]]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] == 0} {
+            error "clock: no cell matches $cell_pattern, the anchor of [plain_name $gate]"
+        }
+        return $found
+    }
+    return {}
+}
+
 if {[llength $gated_nets] > 0} {
+    set anchored 0
     foreach net_name $gated_nets {
         set net [$block findNet $net_name]
         set xs {}
@@ -87,13 +111,24 @@ if {[llength $gated_nets] > 0} {
             lappend ys $y
         }
         if {$gate eq "NULL" || [llength $xs] == 0} continue
+        set anchors [anchor_cells $gate]
+        if {[llength $anchors] > 0} {
+            set xs {}
+            set ys {}
+            foreach inst $anchors {
+                lassign [$inst getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            incr anchored
+        }
         set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
         set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
         $gate setLocation $x $y
     }
     detailed_placement
     check_placement
-    puts "clock: [llength $gated_nets] clock gates moved to the centres of their registers"
+    puts "clock: [llength $gated_nets] clock gates moved to the centres of their registers, $anchored of them to their anchors"
 }
 
 # CTS_ARGS adds the tree builder's own options, such as a bound on skew.
@@ -231,11 +266,13 @@ puts "clock: $trunk_count trunk nets of clk_core on CLOCK_TRUNK"
 # and the repairs below then hold every mode at once.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_level_sdc $flow_mode
 
 set slow_views [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
 set fast_views [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]
 foreach mode $::env(REPAIR_MODES) {
     read_sdc -mode $mode constraints/$mode.sdc
+    read_level_sdc $mode "" -mode $mode
     define_scene ${mode}_slow -mode $mode -liberty $slow_views
     define_scene ${mode}_fast -mode $mode -liberty $fast_views
 }
@@ -248,8 +285,45 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
+# No mode times the scan_en tree, which case analysis holds, so setup repair
+# sizes its buffers down to the smallest. A level may keep those of
+# SCAN_EN_KEEP_LEVEL and above, whose nets span the die, as the scan stitch
+# built them.
+if {[info exists ::env(SCAN_EN_KEEP_LEVEL)] && $::env(SCAN_EN_KEEP_LEVEL) ne ""} {
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^scan_en_tree_(\d+)_\d+$} [$inst getName] -> level] && $level >= $::env(SCAN_EN_KEEP_LEVEL)} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "clock: $kept buffers of the scan_en tree kept at their size"
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Setup repair sizes cells down and takes buffers out by slack alone, and
+# nothing after it mends slew or load. A level may repair them again here,
+# with TREE_REPAIR_MARGINS percent of each capacitance and slew limit kept
+# in hand.
+if {[info exists ::env(TREE_REPAIR_MARGINS)] && $::env(TREE_REPAIR_MARGINS) ne ""} {
+    lassign $::env(TREE_REPAIR_MARGINS) cap_margin slew_margin
+    estimate_parasitics -placement
+    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+    estimate_parasitics -placement
+}
+
+# The hold of the BIST pins is met at their registers before hold repair
+# looks at the pins.
+set bist_hold [expr {[info exists ::env(BIST_HOLD_PINS)] && $::env(BIST_HOLD_PINS) ne ""}]
+if {$bist_hold} {
+    source [file join [file dirname [info script]] bist_hold.tcl]
+    bist_hold_repair clock $::env(HOLD_MARGIN) placement
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$bist_hold} {
+    bist_hold_report clock
+}
 
 # ----------------------------------------------------------------------------
 # Macro outputs

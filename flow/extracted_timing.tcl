@@ -30,11 +30,13 @@ set flow_mode [file rootname [file tail $::env(FLOW_SDC)]]
 set_mode $flow_mode
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_level_sdc $flow_mode
 
 set slow_views [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
 set fast_views [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]
 foreach mode $::env(REPAIR_MODES) {
     read_sdc -mode $mode constraints/$mode.sdc
+    read_level_sdc $mode "" -mode $mode
     define_scene ${mode}_slow -mode $mode -liberty $slow_views
     define_scene ${mode}_fast -mode $mode -liberty $fast_views
 }
@@ -66,6 +68,14 @@ foreach scene [get_scenes *] {
 
 source [file join [file dirname [info script]] macro_outputs.tcl]
 report_macro_outputs $stage
+
+if {[info exists ::env(BIST_HOLD_PINS)] && $::env(BIST_HOLD_PINS) ne ""} {
+    source [file join [file dirname [info script]] bist_hold.tcl]
+    set bist_groups [bist_hold_groups]
+    puts [format "%s: bist hold, worst pin %.3f ns over %d pins" $stage \
+        [bist_hold_worst [concat {*}[dict values $bist_groups]]] [llength [concat {*}[dict values $bist_groups]]]]
+    bist_hold_report $stage
+}
 report_clock_latency -corner slow -clock {clk_core clk_ring}
 report_clock_latency -corner fast -clock {clk_core clk_ring}
 report_check_types -max_slew -max_capacitance -max_fanout

@@ -8,6 +8,7 @@ set_wire_values
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_level_sdc [file rootname [file tail $::env(FLOW_SDC)]]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

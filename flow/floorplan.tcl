@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] scan.tcl]
 read_verilog $::env(SYNTH_NETLIST)
 link_design $top
 read_sdc $::env(FLOW_SDC)
+read_level_sdc [file rootname [file tail $::env(FLOW_SDC)]]
 
 # The clock mux is sized by hand for the duty cycle of clk_core.
 set_dont_touch [get_cells $::env(CLOCK_MUX_CELLS)]

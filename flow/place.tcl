@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] scan.tcl]
 read_db $flow_dir/floorplan.odb
 set_wire_values
 read_sdc $::env(FLOW_SDC)
+read_level_sdc [file rootname [file tail $::env(FLOW_SDC)]]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -30,7 +30,8 @@ set unit_gap  [expr {([[$unit_wb1 getBBox] xMax] + [[$unit_wb2 getBBox] xMin]) /
 # Region boxes
 # ----------------------------------------------------------------------------
 # A lane stands over the coefficient stack that it reads and writes, and
-# reaches LANE_REGION_REACH past it towards the centre.
+# reaches LANE_REGION_REACH past it towards the centre. The register file
+# takes the northern half of the rows between lane 0 and the engine.
 proc unit_region_box {name} {
     global core unit_halo unit_depth unit_reach unit_half unit_low unit_high unit_gap
     global unit_cb0 unit_cb1 unit_cb2 unit_cb3 unit_wb1 unit_wb2
@@ -48,6 +49,10 @@ proc unit_region_box {name} {
         }
         engine {
             return [list [expr {$unit_gap - $unit_half}] $unit_low [expr {$unit_gap + $unit_half}] $unit_high]
+        }
+        settings {
+            return [list [expr {[[$unit_cb1 getBBox] xMax] + $unit_reach}] [expr {($unit_low + $unit_high) / 2}] \
+                         [expr {$unit_gap - $unit_half}] $unit_high]
         }
         coef0 - coef2 {
             set outer [[set unit_cb[string index $name end]] getBBox]
@@ -151,16 +156,10 @@ proc with_fan_in {members} {
     dict keys $inside
 }
 
-# The lanes and the engine take their instances by name with their fan-in,
-# the coefficient regions the registers of their macro.
-proc unit_members {name} {
+# Instances whose names match the patterns of NAME_CELLS. Split on spaces
+# alone, so that the escaped brackets of the patterns reach string match.
+proc named_cells {name} {
     global block
-    if {[string match coef* $name]} {
-        global unit_cb[string index $name end]
-        return [macro_registers [set unit_cb[string index $name end]]]
-    }
-    # Split on spaces alone, so that the escaped brackets of the patterns
-    # reach string match.
     set patterns [regexp -all -inline {\S+} $::env([string toupper $name]_CELLS)]
     set found {}
     foreach inst [$block getInsts] {
@@ -173,7 +172,22 @@ proc unit_members {name} {
             }
         }
     }
-    with_fan_in $found
+    return $found
+}
+
+# The lanes and the engine take their instances by name with their fan-in,
+# the coefficient regions the registers of their macro and any cells that
+# COEF0_CELLS to COEF3_CELLS name.
+proc unit_members {name} {
+    if {[string match coef* $name]} {
+        global unit_cb[string index $name end]
+        set members [macro_registers [set unit_cb[string index $name end]]]
+        if {[info exists ::env([string toupper $name]_CELLS)]} {
+            set members [lsort -unique [concat $members [named_cells $name]]]
+        }
+        return $members
+    }
+    with_fan_in [named_cells $name]
 }
 
 # ----------------------------------------------------------------------------

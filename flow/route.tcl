@@ -32,11 +32,13 @@ set flow_mode [file rootname [file tail $::env(FLOW_SDC)]]
 set_mode $flow_mode
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_level_sdc $flow_mode
 
 set slow_views [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
 set fast_views [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]
 foreach mode $::env(REPAIR_MODES) {
     read_sdc -mode $mode constraints/$mode.sdc
+    read_level_sdc $mode "" -mode $mode
     define_scene ${mode}_slow -mode $mode -liberty $slow_views
     define_scene ${mode}_fast -mode $mode -liberty $fast_views
 }
@@ -115,6 +117,11 @@ check_overflow
 # on the global routes, and the routes follow the new cells.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set bist_hold [expr {[info exists ::env(BIST_HOLD_PINS)] && $::env(BIST_HOLD_PINS) ne ""}]
+if {$bist_hold} {
+    source [file join [file dirname [info script]] bist_hold.tcl]
+    bist_hold_repair global_route $::env(ROUTE_HOLD_MARGIN) global_routing
+}
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 estimate_parasitics -placement
 buffer_macro_outputs global_route
@@ -173,6 +180,10 @@ if {$violations > 0 || $antennas > 0} {
     set violations [detailed_route_num_drvs]
     set antennas [ant::antenna_violation_count]
     puts "route: $violations routing violations, $antennas antenna violations after a second round"
+}
+
+if {$bist_hold} {
+    bist_hold_report route
 }
 
 # Timing on extracted wires is read by a stage of its own, with sign-off's

@@ -16,6 +16,8 @@ foreach lib $::env(MACRO_LIBS_SLOW) {
     read_liberty $lib
 }
 
+source [file join [file dirname [info script]] level_sdc.tcl]
+
 set flow_dir $::env(FLOW_DIR)
 set top      $::env(TOP)
 

@@ -7,6 +7,7 @@ set mode $::env(MODE)
 read_db $flow_dir/placed.odb
 set_wire_values
 read_sdc constraints/$mode.sdc
+read_level_sdc $mode
 estimate_parasitics -placement
 
 set report $flow_dir/timing_$mode.rpt

@@ -7,6 +7,8 @@ set views_dir $::env(VIEWS_DIR)
 set work_dir  $::env(VIEWS_WORK)
 set step      $::env(VIEW_STEP)
 
+source [file join [file dirname [info script]] level_sdc.tcl]
+
 # Sign-off times the slow corner on the nominal extraction with 112% of its
 # capacitance and the fast corner with 88%, the spread of the kit's minimum
 # and maximum rule sets, because the kit's reference rules are nominal only.
@@ -286,6 +288,7 @@ if {$step eq "model"} {
 
     set ::clock_tree_built 1
     read_sdc $work_dir/constraints/$mode.sdc
+    read_level_sdc $mode $work_dir/constraints
     set_propagated_clock [all_clocks]
 
     write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top \
@@ -317,6 +320,7 @@ if {$step eq "sdc"} {
     }
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
+    read_level_sdc $mode
     foreach kind $sdc_kinds {
         trace remove execution $kind enter [list count_kind $kind]
     }

@@ -562,6 +562,10 @@ if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
         lane0  [list $cb1_llx $central_low [expr {$cb1_urx + $reach}] $central_high] \
         lane1  [list [expr {$cb3_llx - $reach}] $central_low $cb3_urx $central_high] \
         engine [list [expr {$gap_centre - $engine_half}] $central_low [expr {$gap_centre + $engine_half}] $central_high]]
+    if {"settings" in $::env(UNIT_GUIDES)} {
+        dict set unit_boxes settings [list [expr {$cb1_urx + $reach}] [expr {($central_low + $central_high) / 2}] \
+            [expr {$gap_centre - $engine_half}] $central_high]
+    }
 
     # Every register of a coefficient macro in its box
     set coef_text {}
@@ -580,13 +584,35 @@ if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
     verdict coef_registers $coef_ok \
         "registers of each coefficient macro in the channel (CB0, CB2) or north of the inner tier (CB1, CB3): [join $coef_text {, }]"
 
-    # Nearly all registers of each lane and of the engine in their boxes. A
-    # guide holds them through the first placement alone, and the repairs
-    # move a few across its edge.
+    # Every register of the cells that a level adds to a coefficient macro's
+    # region by name (COEF0_CELLS to COEF3_CELLS, a memory self-test collar)
+    # in that box
+    set named_text {}
+    set named_ok 1
+    foreach name {coef0 coef1 coef2 coef3} {
+        if {![info exists ::env([string toupper $name]_CELLS)]} continue
+        set registers [registers_named [regexp -all -inline {\S+} $::env([string toupper $name]_CELLS)]]
+        set held 0
+        foreach inst $registers {
+            incr held [inside $inst [dict get $unit_boxes $name]]
+        }
+        if {$held != [llength $registers] || [llength $registers] == 0} {
+            set named_ok 0
+        }
+        lappend named_text "CB[string index $name end] $held of [llength $registers]"
+    }
+    if {[llength $named_text] > 0} {
+        verdict coef_named $named_ok "registers named with each coefficient macro in its box: [join $named_text {, }]"
+    }
+
+    # Nearly all registers of each unit with a guide (the lanes, the engine,
+    # and where a level has one the register file) in their boxes. A guide
+    # holds them through the first placement alone, and the repairs move a
+    # few across its edge.
     set share_limit $::env(UNIT_REGISTER_SHARE)
     set unit_text {}
     set unit_ok 1
-    foreach name {lane0 lane1 engine} {
+    foreach name $::env(UNIT_GUIDES) {
         set registers [registers_named [regexp -all -inline {\S+} $::env([string toupper $name]_CELLS)]]
         set held 0
         foreach inst $registers {

@@ -125,14 +125,16 @@ read_spef $spef
 # ----------------------------------------------------------------------------
 # Register clock pins come from the timer, and the macro clock pins from the
 # database, so that a macro that the timer does not see as a register still
-# counts.
+# counts. A level whose macros take the clock on more pins names them in
+# MACRO_CLOCK_PINS.
+set macro_clock_pins [expr {[info exists ::env(MACRO_CLOCK_PINS)] ? $::env(MACRO_CLOCK_PINS) : {A_CLK B_CLK}}]
 set macro_pins {}
 set macros_found 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr macros_found
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
             lappend macro_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"
         }
     }

@@ -13,11 +13,11 @@ gds = "build/mbist/flow/final/triangulum.gds"
 # Modes
 [[mode]]
 name = "func_w"
-sdc = ["constraints/func_w.sdc"]
+sdc = ["constraints/func_w.sdc", "constraints/mbist_func_w.sdc"]
 
 [[mode]]
 name = "func_n"
-sdc = ["constraints/func_n.sdc"]
+sdc = ["constraints/func_n.sdc", "constraints/mbist_func_n.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,0 +1,53 @@
+# ============================================================================
+# triangulum_two_lane_lp_mbist_power_shift.toml - power of the memory self-test level in mode shift
+# ============================================================================
+# The sign-off command measures power in one mode a configuration, so mode
+# shift has this one, run with --only power,ir on the layout that
+# triangulum_two_lane_lp_mbist.toml signs off.
+include = "signoff/triangulum_two_lane_lp_mbist.limits.toml"
+design = "build/mbist/design.json"
+patience = 3
+
+[files]
+synth = "build/mbist/synth/triangulum.v"
+def = "build/mbist/flow/final/triangulum.def"
+gds = "build/mbist/flow/final/triangulum.gds"
+
+# Modes
+[[mode]]
+name = "func_w"
+sdc = ["constraints/func_w.sdc", "constraints/mbist_func_w.sdc"]
+
+[[mode]]
+name = "func_n"
+sdc = ["constraints/func_n.sdc", "constraints/mbist_func_n.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Power
+# The bench's scan run holds scan_mode at 1 from 60 ns to 11,453 ns, so that
+# clk_core follows scan_clk, and then returns to mode W. The window keeps to
+# the first part. The run captures with rst_n low and scan_en at 0, and shifts
+# no chain, because the RTL has none. The shift itself is measured on the
+# final netlist by make mbist-power-shift.
+[power]
+mode = "shift"
+workload = "+test=scan"
+from_ns = 100
+to_ns = 11400
