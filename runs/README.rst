@@ -237,3 +237,12 @@ the sign-off command's --record writes them.
      - n/a
      - n/a
      - layouts of run 23, unchanged
+   * - 25
+     - d8278fe (patch), flow of f0920bf
+     - Memory self-test level, four layouts in a working build: guide for the register file and controller, CB collars in their regions, BIST hold met at the registers (198 delay cells for 1,400 pins); third layout failed electrical (scan_en tree slew 2.60 ns, WB0 staging register 325 fF), fixed; fourth layout passed every sign-off check but record (no row yet), 82.60 mW, 53.08 mW during a self-test, bench_mbist_cycles 12,296
+     - +0.421 sign-off, +0.419 flow
+     - 0 sign-off
+     - +0.074 (sign-off, fast)
+     - 0
+     - 0 router, 0 antenna; density not run
+     - 73,754 synthesized, 88,413 placed; 53.5% start, 58.7% final
