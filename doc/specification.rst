@@ -2315,3 +2315,10 @@ after the start of placement about 3,700 um2 of hold delay on the BIST
 address, data and mask registers, 2,900 um2 of fan-out buffers on the
 data and mask pins, 2,900 um2 of repeaters on the command and fail
 routes and 800 um2 of clock buffers, which the final utilization counts.
+
+The RTL came in below the estimate. Its synthesis adds 361 flops (93 in
+the controller, 27 in each HB collar, which keeps capture and compare
+flags for both ports) and 27,477 um2 at the start of placement, so the
+floorplan check reads 53.5% (run 25). The layout put 198 delay cells
+(2,994 um2) at the 112 data, mask and address registers of the collars,
+and the final utilization is 58.7% against 57.5% for release 1.4.
