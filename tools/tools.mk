@@ -37,7 +37,10 @@ layout_run = $(LAYOUT) -log $(2) $(1) > /dev/null && $(LOG_CHECK) $(2)
 # lists by itself), and the lines of the check itself, which OWN matches.
 # Output pins on no net (the unused spares of release 1.3) are judged by the
 # view check by name, so STA-0106, which names no pin, is not accepted.
-LAYOUT_HARMLESS = ^generated-by: laypnr |^(read|wrote) .* generated-by: |^\[INFO (ODB-0227|LPN-0001)\] |^\[WARNING (LPN-0068|STA-9716)\]
+# The bound on the macros' BIST_EN pins of the self-test level ends its
+# paths there, which STA-3441 reports; the pins have no arc, so no path
+# passes them in any case.
+LAYOUT_HARMLESS = ^generated-by: laypnr |^(read|wrote) .* generated-by: |^\[INFO (ODB-0227|LPN-0001)\] |^\[WARNING (LPN-0068|STA-9716)\]|^\[WARNING STA-3441\] [^ ]+ line [0-9]+, set_max_delay: paths end at .[^ ]*/[AB]_BIST_EN. and [0-9]+ more, and all others are cut there\.$$
 
 # $(call layout_read_back,SCRIPT,LOG,OWN)
 layout_read_back = $(LAYOUT) -log $(2) $(1) > /dev/null; status=$$?; \
