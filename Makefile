@@ -1000,6 +1000,14 @@ lp-picture: lp-final
 	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $(LP_DIR)/flow/final/$(TOP).def --lef $(SC_LEF) $(MACRO_LEFS) \
 	    --out runs/two_lane_lp_layout.png
 
+# The README picture of the memory self-test level, the same drawing with
+# the controller and the collars as a unit of their own
+.PHONY: mbist-picture
+
+mbist-picture: mbist-final
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $(MBIST_DIR)/flow/final/$(TOP).def --lef $(SC_LEF) $(MACRO_LEFS) \
+	    --out runs/two_lane_lp_mbist_layout.png
+
 lp-%: lp-source
 	$(MAKE) --no-print-directory $* $(LP_VARS)
 

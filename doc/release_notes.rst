@@ -14,7 +14,9 @@ derivative ``triangulum_two_lane`` has two lanes, one beside each of its
 coefficient stacks, and carries release 1.2. Release 1.3 adds spare cells
 to the derivative and a metal-only ECO on it. Release 1.4 is the
 low-power derivative ``triangulum_two_lane_lp``, release 1.3's function
-with clock gates, in a new layout. Each release is a layout
+with clock gates, in a new layout. Release 1.5, not yet recorded, is to be
+the level ``triangulum_two_lane_lp_mbist``, release 1.4 with a memory
+self-test. Each release is a layout
 built by the code of one commit and judged by one ``make signoff`` from a
 clean checkout with an empty build folder.
 
@@ -32,6 +34,8 @@ Release Layout                                   Commit     Run       Verdict
         cells, and its ECO of the gain alarm                           alarm ECO, and again for 1.0 and 1.1
 1.4     ``triangulum_two_lane_lp``, beside 1.0,  c2b53ef    23        SIGNOFF PASS for all five layouts
         1.1 and 1.3
+1.5     ``triangulum_two_lane_lp_mbist``, beside none       none      not recorded; SIGNOFF PASS of the
+        1.0 to 1.4                                                    level's own line in run 26 (f0920bf)
 ======= ======================================== ========== ========= ====================================
 
 The integration notes, the pin table and the handover results give the
@@ -40,6 +44,80 @@ integration notes and the derivative's own pin table give those of run 16
 on the derivative. The specification and the interface document describe
 release 1.1, FREEZE included, and the derivative in sections or columns
 of their own.
+
+Release 1.5, not yet recorded
+=============================
+
+Changes
+-------
+
+Release 1.5 is to add the level ``triangulum_two_lane_lp_mbist``, release
+1.4 with a memory self-test of the ten macros. Its sources are those of
+release 1.4 with ``derivative/two_lane_lp_mbist.patch``. The sources and
+layouts of releases 1.0 to 1.4 are unchanged. Their flow scripts changed
+in branches that act only where a level's settings name them, and run 26
+rebuilt the five layouts byte for byte as run 23 built them.
+
+* A controller beside the register file runs March C- on every port with
+  a solid and a checkerboard background and an element that proves the
+  bit write mask, on all ten macros at once, in 12,296 cycles (87.8 us in
+  mode W). A collar beside each macro drives the BIST pins from its own
+  registers and compares the read data after the functional capture
+  register. BIST_CTRL, BIST_STATUS and BIST_FAIL (0x09 to 0x0B) start the
+  test and give a fail bit per port and the first failure (specification,
+  section Memory self-test).
+* A start is accepted only while the block sequencer is idle, and RUN or
+  MODE writes are refused while a test is busy. BIST_EN changes only with
+  MEN and BIST_MEN low at the edges around it, which an assertion in each
+  macro wrapper checks, and is held low in scan mode.
+* The BIST_EN pins, which have no timing arc, are held to one period from
+  their registers, the only exception added. The hold of the BIST data,
+  mask and address pins is met once at each register, ahead of its
+  fan-out.
+* The bench's self-test cases are appended to three runs (``+mbist=``),
+  and the fault harness (``make mbist-faults``) plants faults in the
+  simulated arrays. The lockstep test runs the level beside release 1.4
+  with the self-test cases left out.
+* The own checks read the extraction of the routed-timing stage, and the
+  handover bench finds the gated leaf with the shortest high phase by
+  timing (run 24). The four-state check also holds BIST_EN and BIST_MEN
+  of every macro port known after reset.
+
+Record
+------
+
+No ``make signoff`` of all six layouts has run yet, so the release is not
+recorded. Run 26 ran the level's own line, ``make signoff-mbist
+SIGNOFF_ARGS=--record`` at commit f0920bf from a clean clone, which gave
+SIGNOFF PASS under the level's configuration (28 checks) and wrote its
+row to ``runs/signoff.csv``, and rebuilt the other five layouts in a
+second clone with the same flow, equal to run 23's.
+
+Figures
+-------
+
+The table gives each target against run 26. Slacks are at the slow corner
+with 5% OCV unless marked.
+
+======================================= ============================== ========================
+Target                                  Limit                          Result
+======================================= ============================== ========================
+Self-test of all ten macros             <= 14,000 cycles               12,296 cycles
+Power, mode W, typical corner           <= 92.0 mW                     82.60 mW (1.4: 81.78)
+Power, mode N, typical corner           measured only                  64.05 mW (1.4: 63.40)
+Power during a self-test, mode W        measured only                  53.08 mW (macros 29.30)
+Static drop during a self-test          <= 3%                          0.185% VDD, 0.110% VSS
+Setup, worst mode, sign-off             >= 0                           +0.421 ns
+Hold, every mode, fast, sign-off        >= 0                           +0.074 ns
+clk_core insertion, W / N, slow         <= 3.0 ns                      2.804 / 2.818 ns
+clk_core skew, slow / fast              <= 0.6 ns                      0.540 / 0.288 ns
+Shortest high phase, gated leaf         >= 3.5 ns                      3.525 ns slow, 3.567 fast
+BIST_EN within one period               max delay 7.142 / 9.523 ns     +2.213 / +4.582 ns slack
+Utilization, start / cells and macros   start <= 54%                   53.5% / 58.7%
+Die area                                <= 3,720,000 um2               3,656,279 um2
+Outputs against release 1.4, test idle  equal in every cycle           equal, 12 of 12 runs
+Density of TopMetal2                    the kit's rule TM2.c, 25%      0%, pending (tool)
+======================================= ============================== ========================
 
 Release 1.4
 ===========

@@ -246,3 +246,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router, 0 antenna; density not run
      - 73,754 synthesized, 88,413 placed; 53.5% start, 58.7% final
+   * - 26
+     - f0920bf (views 62ef894)
+     - Memory self-test level, its own line of make signoff from a clean clone (make signoff-mbist SIGNOFF_ARGS=--record): SIGNOFF PASS (28 checks), density open on TM2.c alone, power N, shift and during a self-test, lockstep against 1.4, gating plan, planted faults and every own check passed but the views (STA-3441 on the BIST_EN bound, accepted by 62ef894, then passed); 1 h 17 min; layouts of 1.0 to 1.4 rebuilt byte for byte as run 23's
+     - +0.421 sign-off
+     - 0 sign-off
+     - +0.074 (sign-off, fast)
+     - 0
+     - 0 router; density: TM2.c only
+     - as run 25, byte for byte

@@ -79,3 +79,22 @@ triangulum_two_lane_lp,setup_slack_ns,0.073916
 triangulum_two_lane_lp,synth_cells,72526
 triangulum_two_lane_lp,timed_endpoints,51268
 triangulum_two_lane_lp,wire_length_um,5.0043e+06
+triangulum_two_lane_lp_mbist,bench_cycles_per_sample,14
+triangulum_two_lane_lp_mbist,bench_mbist_cycles,12296
+triangulum_two_lane_lp_mbist,bench_mbist_from_ns,141382
+triangulum_two_lane_lp_mbist,bench_mbist_to_ns,228129
+triangulum_two_lane_lp_mbist,bench_ref_to_estimate_cycles,368
+triangulum_two_lane_lp_mbist,bench_rx_to_can_cycles,3
+triangulum_two_lane_lp_mbist,cell_area_um2,1.32283e+06
+triangulum_two_lane_lp_mbist,core_area_um2,3.5804e+06
+triangulum_two_lane_lp_mbist,die_area_um2,3.65628e+06
+triangulum_two_lane_lp_mbist,excepted_endpoints,5431
+triangulum_two_lane_lp_mbist,exceptions,36
+triangulum_two_lane_lp_mbist,hold_slack_ns,0.074242
+triangulum_two_lane_lp_mbist,max_delays_ns,61.665
+triangulum_two_lane_lp_mbist,period_ns,7.142
+triangulum_two_lane_lp_mbist,power_mw,82.6019
+triangulum_two_lane_lp_mbist,setup_slack_ns,0.42073
+triangulum_two_lane_lp_mbist,synth_cells,73754
+triangulum_two_lane_lp_mbist,timed_endpoints,58839
+triangulum_two_lane_lp_mbist,wire_length_um,5.39682e+06

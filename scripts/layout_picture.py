@@ -11,6 +11,7 @@ import klayout.lay as lay
 
 # A cell takes the first unit whose pattern matches its name.
 UNITS = [
+    ("self-test", 0x000080, r"u_mbist/|/g_collar\[\d\]\.u_collar/"),
     ("lane 0", 0x1f5fbf, r"u_core/u_pass/(u_lane0/|lane_[^/]*\[0\]|[^/]*x_select\[0\]|w_select\[0\]|"
                          r"u_normalizer/lane_step_log\[0\]|g_[^/]*\[0\][^/]*g_built)"),
     ("lane 1", 0x8e44c8, r"u_core/u_pass/(g_lane1\.u_lane1/|lane_[^/]*\[1\]|[^/]*x_select\[1\]|w_select\[1\]|"
