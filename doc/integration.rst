@@ -558,7 +558,24 @@ self-test of its ten macros. It has the ports, pin order, outline, clocks,
 modes, resets, port budgets and scan chains of release 1.4, and while no
 test runs every output equals release 1.4's in every cycle, except the
 ring's answers at 0x09 to 0x0B. ``make mbist-views`` writes its hand-off
-views into ``build/mbist/views``.
+views into ``build/mbist/views``. The items below differ from release
+1.4, measured in run 26 (code of commit f0920bf).
+
+=========================== ===================================================
+Item                        Memory self-test level
+=========================== ===================================================
+clk_core insertion, slow    2.804 ns (W), 2.818 ns (N), skew 0.540 ns; the 32
+                            macro clock pins (CLK and BIST_CLK) 2.264 to
+                            2.506 ns
+clk_core insertion, fast    1.274 ns (W), skew 0.288 ns
+Shortest clock phase        3.525 ns high at the gated leaf with the shortest
+                            phase (slow, handover bench)
+Static IR drop              0.123% in mode W, 0.185% during a self-test
+Power, typical corner       82.6 mW in mode W, 64.1 mW in mode N, 53.1 mW
+                            during a self-test in mode W
+Setup slack, sign-off       +0.421 ns (worst mode)
+Hold slack, sign-off        +0.074 ns (fast)
+=========================== ===================================================
 
 Running the test
 ----------------
