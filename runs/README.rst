@@ -255,3 +255,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density: TM2.c only
      - as run 25, byte for byte
+   * - 27
+     - c69141c
+     - Release 1.5 record, make signoff of all six layouts from a clean clone beside the lock (four lines, first run): SIGNOFF PASS for 1.0, the 1.1 ECO, the two-lane base, the alarm ECO, the low-power level and the memory self-test level, every own check passed; density (whole deck) open on TM2.c alone for all six; 3 h 18 min (lines 3 h 15, 2 h 27, 2 h 18, 3 h 10 from 10:48), peak 45.4 GiB
+     - +0.087 (1.0, 1.1), +0.379 (base), +0.377 (ECO), +0.074 (lp), +0.421 (mbist) sign-off
+     - 0 sign-off
+     - +0.079 (block), +0.076 (derivative), +0.075 (lp), +0.074 (mbist)
+     - 0
+     - 0 router; density: TM2.c only
+     - 1.0 to 1.4 as run 23, byte for byte; mbist figures as run 26
