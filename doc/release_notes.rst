@@ -14,9 +14,9 @@ derivative ``triangulum_two_lane`` has two lanes, one beside each of its
 coefficient stacks, and carries release 1.2. Release 1.3 adds spare cells
 to the derivative and a metal-only ECO on it. Release 1.4 is the
 low-power derivative ``triangulum_two_lane_lp``, release 1.3's function
-with clock gates, in a new layout. Release 1.5, not yet recorded, is to be
-the level ``triangulum_two_lane_lp_mbist``, release 1.4 with a memory
-self-test. Each release is a layout
+with clock gates, in a new layout. Release 1.5 is the level
+``triangulum_two_lane_lp_mbist``, release 1.4 with a memory self-test, in
+a new layout. Each release is a layout
 built by the code of one commit and judged by one ``make signoff`` from a
 clean checkout with an empty build folder.
 
@@ -34,8 +34,8 @@ Release Layout                                   Commit     Run       Verdict
         cells, and its ECO of the gain alarm                           alarm ECO, and again for 1.0 and 1.1
 1.4     ``triangulum_two_lane_lp``, beside 1.0,  c2b53ef    23        SIGNOFF PASS for all five layouts
         1.1 and 1.3
-1.5     ``triangulum_two_lane_lp_mbist``, beside none       none      not recorded; SIGNOFF PASS of the
-        1.0 to 1.4                                                    level's own line in run 26 (f0920bf)
+1.5     ``triangulum_two_lane_lp_mbist``, beside c69141c    27        SIGNOFF PASS for all six layouts
+        1.0 to 1.4
 ======= ======================================== ========== ========= ====================================
 
 The integration notes, the pin table and the handover results give the
@@ -45,18 +45,18 @@ on the derivative. The specification and the interface document describe
 release 1.1, FREEZE included, and the derivative in sections or columns
 of their own.
 
-Release 1.5, not yet recorded
-=============================
+Release 1.5
+===========
 
 Changes
 -------
 
-Release 1.5 is to add the level ``triangulum_two_lane_lp_mbist``, release
-1.4 with a memory self-test of the ten macros. Its sources are those of
+Release 1.5 adds the level ``triangulum_two_lane_lp_mbist``, release 1.4
+with a memory self-test of the ten macros. Its sources are those of
 release 1.4 with ``derivative/two_lane_lp_mbist.patch``. The sources and
 layouts of releases 1.0 to 1.4 are unchanged. Their flow scripts changed
-in branches that act only where a level's settings name them, and run 26
-rebuilt the five layouts byte for byte as run 23 built them.
+in branches that act only where a level's settings name them, and runs 26
+and 27 rebuilt the five layouts byte for byte as run 23 built them.
 
 * A controller beside the register file runs March C- on every port with
   a solid and a checkerboard background and an element that proves the
@@ -86,18 +86,29 @@ rebuilt the five layouts byte for byte as run 23 built them.
 Record
 ------
 
-No ``make signoff`` of all six layouts has run yet, so the release is not
-recorded. Run 26 ran the level's own line, ``make signoff-mbist
-SIGNOFF_ARGS=--record`` at commit f0920bf from a clean clone, which gave
-SIGNOFF PASS under the level's configuration (28 checks) and wrote its
-row to ``runs/signoff.csv``, and rebuilt the other five layouts in a
-second clone with the same flow, equal to run 23's.
+Run 27 records the release: ``make signoff SIGNOFF_ARGS=--record`` of
+commit c69141c from a clean clone beside the lock with an empty build
+folder, in 3 h 18 min on 15 cores with a peak of 45.4 GiB. It gave
+SIGNOFF PASS for all six layouts under their own configurations (29
+checks on the new level, the lock among them), every own check passed on
+each, and the equivalence checker proved the ECO netlists equal to their
+patched RTL and the new level's placed and routed netlists equal to its
+RTL. The density configurations are open on TM2.c alone, a 'tool:' row.
+The layouts of releases 1.0 to 1.4 are byte for byte those of run 23
+(``make layout-digests``), and every figure that the sign-off command
+recorded equals run 23's on them and run 26's on the new level. Before
+it, run 26 ran the level's own line (``make signoff-mbist``) at commit
+f0920bf. The record of run 27 gives each line's time and peak memory:
+3 h 15 min for release 1.0 and its ECO, 2 h 27 min for the two-lane base
+and its ECO, 2 h 18 min for the low-power level and 3 h 10 min for the
+new level, which starts when the low-power layout stands.
 
 Figures
 -------
 
-The table gives each target against run 26. Slacks are at the slow corner
-with 5% OCV unless marked.
+The table gives each target against run 27 (equal to run 26), but the
+BIST_EN row, which is the reading of run 25, whose layout run 26 rebuilt
+byte for byte. Slacks are at the slow corner with 5% OCV unless marked.
 
 ======================================= ============================== ========================
 Target                                  Limit                          Result

@@ -50,8 +50,10 @@ byte for byte those of run 23, and each GDS equals its earlier one with
 the dates of its library and cell headers left out (``make
 layout-digests``). The self-test level's digests below are the reference
 for later rebuilds. Its figures in ``runs/signoff.csv`` are equal, to the
-last digit, to those that run 26 wrote; run 26's build folder was not
-kept, so its files were not compared byte for byte.
+last digit, to those that run 26 wrote, and the layout picture drawn
+from its DEF (``scripts/layout_picture.py``) is byte for byte the one
+drawn from run 26's; run 26's build folder was not kept, so its files
+were not compared byte for byte.
 
 ==================== ============ ============ ============ ============ =========
 Layout               DEF          Netlist      Database     GDS          Same as
