@@ -1263,11 +1263,10 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_
 # each) and the flows met. The slots below keep those counts with six
 # layouts: no more than two full sign-off runs and two density runs at
 # once, each taking the first free slot. The six full runs need about 80
-# min of the two slots. The six density runs, 70 to 80 min each at three
-# threads, are the longest chain, three pairs from the first GDS on. Run
-# 27 took 3 h 18 min with a peak of 45.4 GiB (density runs of 48 to 75
-# min). The target ends only after every run, density runs included, has
-# ended.
+# min of the two slots. The six density runs, 48 to 78 min each at three
+# threads in runs 23 and 27, are the longest chain, three pairs from the
+# first GDS on. Run 27 took 3 h 18 min with a peak of 45.4 GiB. The target
+# ends only after every run, density runs included, has ended.
 signoff:
 	@mkdir -p $(BUILD)
 	@failed=0; \
