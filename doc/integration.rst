@@ -559,7 +559,8 @@ modes, resets, port budgets and scan chains of release 1.4, and while no
 test runs every output equals release 1.4's in every cycle, except the
 ring's answers at 0x09 to 0x0B. ``make mbist-views`` writes its hand-off
 views into ``build/mbist/views``. The items below differ from release
-1.4, measured in run 26 (code of commit f0920bf).
+1.4, measured in run 26 (code of commit f0920bf); run 27, which records
+release 1.5 at commit c69141c, gave the same figures.
 
 =========================== ===================================================
 Item                        Memory self-test level
