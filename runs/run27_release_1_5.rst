@@ -164,4 +164,5 @@ Not run here
 
 The mutant check ran inside each sign-off run; the self-test logic's
 survivors are judged by the fault harness (``make mbist-faults-mutants``),
-which ``make signoff`` does not run and which was not run again here.
+which ``make signoff`` does not run. CI runs it: at commit c69141c, beside
+this run, it ended "mbist-faults-mutants: every mutant was found".
