@@ -52,6 +52,7 @@ module register_file (
   localparam logic [7:0]  ADDRESS_LATENCY    = 8'h08;
 
   localparam logic [2:0]  STATUS_OK          = 3'd1;
+  localparam logic [2:0]  STATUS_NOT_READY   = 3'd2;
   localparam logic [2:0]  STATUS_REFUSED     = 3'd3;
   localparam logic [2:0]  STATUS_BAD_ADDRESS = 3'd4;
 
@@ -198,7 +199,8 @@ module register_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      response_status <= STATUS_OK;
+      // The ring may still take an acknowledge from before the reset
+      response_status <= STATUS_NOT_READY;
       response_data <= 32'd0;
     end else if (access) begin
       response_status <= status_code;
