@@ -3,7 +3,8 @@ kit = "ihp-sg13g2"
 cells = 66000
 
 [limits]
-ir_drop_pct = 3
+# The block's share of the 3% static drop; the chip grid takes the other 2%
+ir_drop_pct = 1
 
 [routing]
 top_layer = "TopMetal1"
