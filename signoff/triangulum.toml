@@ -87,7 +87,7 @@ reason = "held by the ring segment from before the request rises until the ackno
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.response_status", "u_registers.response_data"]
-reason = "held by the register file from before the acknowledge rises until the request falls; the segment reads them only after its synchronized acknowledge"
+reason = "loaded when the core takes an access and held from before the acknowledge rises until the request falls; rst_n sets them to NOT_READY and zero data, so an acknowledge that the segment still takes after a core reset is answered NOT_READY; the segment reads them only after its synchronized acknowledge"
 
 # Decks
 # The extra rules of the kit's deck run on one core for most of an hour on
