@@ -3,8 +3,8 @@
 # ============================================================================
 # The gate-level change was written from a reading of the release netlist
 # against the patched RTL, and equivalence proves the result. Each edit
-# names the gate whose output it takes over, and the script stops where the
-# database holds another cell there, so it runs only on the release layout.
+# finds the gate whose output it takes over from the registers around it,
+# and the script stops where the database holds another structure there.
 
 # ----------------------------------------------------------------------------
 # Corners and modes
@@ -71,10 +71,36 @@ proc cell {name {master ""}} {
         error "eco: no instance $name in the start database"
     }
     set inst [dict get $instances $name]
-    if {$master ne "" && [[$inst getMaster] getName] ne $master} {
+    if {$master ne "" && ![string match $master [[$inst getMaster] getName]]} {
         error "eco: $name is a [[$inst getMaster] getName], not a $master"
     }
     return $inst
+}
+
+proc driver {net} {
+    set iterm [$net getFirstOutput]
+    if {$iterm eq "NULL"} {
+        error "eco: [$net getName] has no driver"
+    }
+    return [$iterm getInst]
+}
+
+# A gate found by its place in the logic must be of the expected kind.
+proc expect {inst master what} {
+    if {![string match $master [[$inst getMaster] getName]]} {
+        error "eco: $what is [plain [$inst getName]], a [[$inst getMaster] getName], not a $master"
+    }
+    return $inst
+}
+
+# The first driver behind buffers and inverters
+proc source_of {net} {
+    set inst [driver $net]
+    while {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+           [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set inst [driver [pin_net $inst A]]
+    }
+    return [plain [$inst getName]]
 }
 
 proc pin_net {inst pin} {
@@ -168,8 +194,9 @@ proc take_loads {net gate in_pin out_pin} {
 set max_fanout 8
 
 # The net of a clock or reset tree nearest to a point that drives the given
-# pin and can take one more load
-proc nearest_spare_net {pattern pin point} {
+# pin and can take one more load, on the tree of the given source if one is
+# named
+proc nearest_spare_net {pattern pin point {root ""}} {
     global block max_fanout
     set best ""
     set best_distance 0
@@ -187,6 +214,7 @@ proc nearest_spare_net {pattern pin point} {
         if {$sinks == 0 || $inputs >= $max_fanout} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
+        if {$root ne "" && [tree_source $net] ne $root} continue
         set here [distance [center [$driver getInst]] $point]
         if {$best eq "" || $here < $best_distance} {
             set best $net
@@ -223,11 +251,32 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Register file: FREEZE
 # ----------------------------------------------------------------------------
-# CTRL bit 2 is loaded as MODE is, by the accepted CTRL write (the output of
-# _078571_), from bit 2 of the ring's write data.
-set mode_flop   [cell {u_registers/mode$_DFFE_PP0P_} sg13g2_sdfrbpq_2]
-set write_ctrl  [pin_net [cell _078571_ sg13g2_inv_2] Y]
-set write_bit   [pin_net [cell {u_ring/write_data[2]$_DFFE_PP_} sg13g2_sdfrbpq_1] Q]
+# MODE is read back through an AOI gate, with MODE on A2 under the CTRL
+# address decode on A1.
+set mode_flop [cell {u_registers/mode$_DFFE_PP0P_} sg13g2_sdfrbpq_*]
+set read_mode {}
+foreach iterm [[pin_net $mode_flop Q] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A2" && [string match sg13g2_a2*oi_* [[$inst getMaster] getName]]} {
+        lappend read_mode $inst
+    }
+}
+if {[llength $read_mode] != 1} {
+    error "eco: MODE drives [llength $read_mode] AOI gates on A2, not one"
+}
+set ctrl_decode [pin_net [lindex $read_mode 0] A1]
+
+# CTRL bit 2 is loaded as MODE is, by the accepted CTRL write, from bit 2 of
+# the ring's write data. MODE's next state is an OAI gate whose A2 is the
+# accepted CTRL write, the inverse of a NAND that reads the CTRL decode.
+set mode_next   [expect [driver [pin_net $mode_flop D]] sg13g2_o21ai_* "the driver of MODE"]
+set write_ctrl  [pin_net $mode_next A2]
+set write_gate  [expect [driver $write_ctrl] sg13g2_inv_* "the driver of the CTRL write"]
+set write_nand  [expect [driver [pin_net $write_gate A]] sg13g2_nand2_* "the CTRL write decode"]
+if {[pin_net $write_nand A] ne $ctrl_decode && [pin_net $write_nand B] ne $ctrl_decode} {
+    error "eco: the CTRL write decode [plain [$write_nand getName]] does not read [$ctrl_decode getName]"
+}
+set write_bit   [pin_net [cell {u_ring/write_data[2]$_DFFE_PP_} sg13g2_sdfrbpq_*] Q]
 
 set freeze_flop [add_cell {u_registers\/freeze$_DFFE_PP0P_} sg13g2_sdfrbpq_1]
 set freeze      [add_net {u_registers\/freeze}]
@@ -250,7 +299,7 @@ set mode_point [center $mode_flop]
 set leaf       [nearest_spare_net clknet_leaf_*_u_reset_core_u_sync_clk CLK $mode_point]
 set reset      [pin_net $mode_flop RESET_B]
 set reset_root [tree_source $reset]
-set reset      [nearest_spare_net * RESET_B $mode_point]
+set reset      [nearest_spare_net * RESET_B $mode_point $reset_root]
 if {[tree_source $reset] ne $reset_root} {
     error "eco: [$reset getName] is not on the core reset of MODE ($reset_root)"
 }
@@ -269,10 +318,23 @@ touch [pin_net $mode_flop SCE]
 # ----------------------------------------------------------------------------
 # Register file: read-back
 # ----------------------------------------------------------------------------
-# Bit 2 of a read adds FREEZE under the CTRL address decode, which bit 1
-# takes for MODE at _054449_/A1.
-set ctrl_decode [pin_net [cell _054449_ sg13g2_a221oi_1] A1]
-set read_bit    [pin_net [cell _054458_ sg13g2_nand4_1] Y]
+# Bit 2 of a read adds FREEZE under the CTRL address decode. The next
+# state of response_data[2] is the inverse of an AOI gate, whose input from
+# a NAND4 is the read data.
+set data_flop [cell {u_registers/response_data[2]$_DFFE_PP0P_} sg13g2_sdfrbpq_*]
+set data_load [expect [driver [pin_net $data_flop D]] sg13g2_inv_* "the driver of response_data[2]"]
+set data_gate [expect [driver [pin_net $data_load A]] sg13g2_a22oi_* "the select of response_data[2]"]
+set read_bits {}
+foreach pin {A1 A2 B1 B2} {
+    set net [pin_net $data_gate $pin]
+    if {[$net getFirstOutput] ne "NULL" && [string match sg13g2_nand4_* [[[driver $net] getMaster] getName]]} {
+        lappend read_bits $net
+    }
+}
+if {[llength $read_bits] != 1} {
+    error "eco: the select of response_data[2] has [llength $read_bits] NAND4 inputs, not one"
+}
+set read_bit [lindex $read_bits 0]
 set read_gate   [add_cell eco_read_freeze sg13g2_a21o_1]
 connect $read_gate A1 $freeze
 connect $read_gate A2 $ctrl_decode
@@ -283,15 +345,13 @@ touch $ctrl_decode
 # Pass: update enable taken at the start
 # ----------------------------------------------------------------------------
 # The next state of update_enable_held, which the tap counter also reads for
-# the paired issue in the start cycle, is the inverse of remap9105's output.
-# A pass start with FREEZE set clears it. correction_valid_held is cleared
-# in the same way.
-set pass_start  [pin_net [cell {u_core/u_sequencer/pass_start$_DFF_PP0_} sg13g2_sdfrbpq_1] Q]
-set update_next [pin_net [cell remap9105 sg13g2_o21ai_1] Y]
-set update_load [cell rebuffer7570 sg13g2_inv_1]
-if {[pin_net $update_load A] ne $update_next} {
-    error "eco: rebuffer7570 does not invert the update enable"
-}
+# the paired issue in the start cycle, is the input of the inverter that
+# drives the flop. A pass start with FREEZE set clears it.
+# correction_valid_held is cleared in the same way.
+set pass_start  [pin_net [cell {u_core/u_sequencer/pass_start$_DFF_PP0_} sg13g2_sdfrbpq_*] Q]
+set update_flop [cell {u_core/u_pass/update_enable_held$_DFF_P_} sg13g2_sdfrbpq_*]
+set update_load [expect [driver [pin_net $update_flop D]] sg13g2_inv_* "the driver of update_enable_held"]
+set update_next [pin_net $update_load A]
 set update_gate [add_cell eco_update_freeze sg13g2_a21o_1]
 connect $update_gate A1 $pass_start
 connect $update_gate A2 $freeze
@@ -304,11 +364,9 @@ connect $start_gate A $pass_start
 connect $start_gate B $freeze
 connect $start_gate Y $start_frozen
 
-set correction_next [pin_net [cell _085485_ sg13g2_o21ai_1] Y]
-set correction_flop [cell {u_core/u_pass/correction_valid_held$_DFFE_PP_} sg13g2_sdfrbpq_1]
-if {[pin_net $correction_flop D] ne $correction_next} {
-    error "eco: _085485_ does not drive correction_valid_held"
-}
+set correction_flop [cell {u_core/u_pass/correction_valid_held$_DFFE_PP_} sg13g2_sdfrbpq_*]
+set correction_next [pin_net $correction_flop D]
+set correction_gate_start [driver $correction_next]
 set correction_gate [add_cell eco_correction_freeze sg13g2_and2_1]
 connect $correction_gate B $start_frozen
 take_loads $correction_next $correction_gate A X
@@ -316,11 +374,20 @@ take_loads $correction_next $correction_gate A X
 # ----------------------------------------------------------------------------
 # Sequencer: pass end of an updated pass
 # ----------------------------------------------------------------------------
-# _080721_ gives NAND(pass end, update block), which loads W16, its
-# partition and area, WC_MAX and the correction clear. The pass's
-# update_enable_held joins it.
-set update_held [pin_net [cell {u_core/u_pass/update_enable_held$_DFF_P_} sg13g2_sdfrbpq_1] Q]
-set pass_end    [pin_net [cell _080721_ sg13g2_nand2_1] Y]
+# NAND(pass end, update block) loads W16, its partition and area, WC_MAX
+# and the correction clear. WC_MAX takes it through an inverter on A1 of
+# the AOI gate before each flop. The pass's update_enable_held joins it.
+set update_held [pin_net $update_flop Q]
+set wc_flop     [cell {u_core/u_sequencer/wc_max[12]$_DFFE_PP0P_} sg13g2_sdfrbpq_*]
+set wc_load     [expect [driver [pin_net $wc_flop D]] sg13g2_inv_* "the driver of wc_max[12]"]
+set wc_gate     [expect [driver [pin_net $wc_load A]] sg13g2_a22oi_* "the select of wc_max[12]"]
+set wc_enable   [expect [driver [pin_net $wc_gate A1]] sg13g2_inv_* "the load enable of wc_max[12]"]
+set pass_end    [pin_net $wc_enable A]
+set end_nand    [expect [driver $pass_end] sg13g2_nand2_* "the pass end of an update block"]
+set end_inputs  [list [source_of [pin_net $end_nand A]] [source_of [pin_net $end_nand B]]]
+if {[lsearch -exact [lmap name $end_inputs {lindex [split $name \$] 0}] {u_core/u_sequencer/block_slot[0]}] < 0} {
+    error "eco: the pass end of an update block reads $end_inputs, not block_slot\[0\]"
+}
 set end_gate    [add_cell eco_pass_updated sg13g2_nand2b_1]
 connect $end_gate B $update_held
 take_loads $pass_end $end_gate A_N Y
@@ -387,7 +454,7 @@ foreach inst $added_cells {
 # drive, and a buffer below carries FREEZE to them.
 lassign [center $update_load] x y
 $update_gate setLocation $x $y
-lassign [center [cell _085485_]] x y
+lassign [center $correction_gate_start] x y
 $start_gate setLocation $x $y
 
 lassign $mode_point x y
