@@ -466,6 +466,9 @@ module tb_top;
   bit          follows;
   int          phase_count_n;
   int          phase_count_w;
+  logic [31:0] id_value;
+  int          read_resets_ok [2];
+  int          read_resets_not_ready [2];
 
   initial begin
     #(2_000_000);
@@ -777,6 +780,52 @@ module tb_top;
       expect_read(MARGIN, 32'h0000_4000, "no access after a core reset");
     end
 
+    // Core reset during a read of ID
+    id_value = 32'h5452_4900 + ((dut.LANES == 1) ? 32'd1 : 32'd2);
+    for (int mode_n = 0; mode_n < 2; mode_n++) begin
+      read_resets_ok[mode_n] = 0;
+      read_resets_not_ready[mode_n] = 0;
+      for (int step = 0; step <= 50; step++) begin
+        real         offset;
+        string       where;
+        logic [7:0]  answer;
+        logic [31:0] answer_data;
+        offset = 4.0 * real'(step) + 0.3;
+        where = $sformatf("%.1f ns after byte 5 in mode %s", offset, (mode_n == 1) ? "N" : "W");
+        // rst_n returns the block to mode W, so mode N is entered again before every read
+        if (mode_n == 1) begin
+          expect_write(CTRL, 32'h0000_0000, OK, "RUN cleared before a read in mode N");
+          expect_write(CTRL, 32'h0000_0002, OK, "MODE to N before a read");
+          wait_clock(1'b1, "mode N before a read");
+        end
+        fork
+          read_register(ID, answer, answer_data);
+          begin
+            @(posedge ring_in_frame);
+            repeat (5) @(negedge clk_ring);
+            @(posedge clk_ring);
+            #(0.1);
+            check(dut.request === 1'b1, $sformatf("read of ID issued, rst_n %s", where));
+            #(offset - 0.1);
+            rst_n = 1'b0;
+            #(200.0);
+            rst_n = 1'b1;
+          end
+        join
+        if (answer == OK && answer_data == id_value) begin
+          read_resets_ok[mode_n]++;
+        end else if (answer == NOT_READY && answer_data == 32'd0) begin
+          read_resets_not_ready[mode_n]++;
+        end
+        check((answer == OK && answer_data == id_value) || (answer == NOT_READY && answer_data == 32'd0),
+              $sformatf("answer %02x data %08x to a read of ID cut by rst_n %s", answer, answer_data, where));
+        ring_idle(2);
+        wait_running($sformatf("running after rst_n %s", where));
+      end
+    end
+    check(read_resets_ok[0] > 0 && read_resets_not_ready[0] > 0 && read_resets_ok[1] > 0 && read_resets_not_ready[1] > 0,
+          "reads of ID cut by rst_n answered both OK and NOT_READY in each mode");
+
     // Handshake figures of both modes
     expect_write(CTRL, 32'h0000_0000, OK, "RUN cleared");
     expect_write(CTRL, 32'h0000_0002, OK, "MODE to N");
@@ -833,6 +882,8 @@ module tb_top;
     $display("FIGURE ack_ring_cycles_w %0d", ack_cycles_w);
     $display("FIGURE ack_ring_cycles_n %0d", ack_cycles_n);
     $display("FIGURE ring_resets_applied %0d of 32", applied);
+    $display("FIGURE id_read_resets_w %0d OK, %0d NOT_READY", read_resets_ok[0], read_resets_not_ready[0]);
+    $display("FIGURE id_read_resets_n %0d OK, %0d NOT_READY", read_resets_ok[1], read_resets_not_ready[1]);
     $display("top: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "top unit test failed");
