@@ -1488,8 +1488,8 @@ pin-table: $(FINAL_DIR)/$(TOP).def
 # The block with its ECO, the derivative with its ECO, the low-power
 # derivative and the memory self-test level share no build folder, so their
 # steps run in four groups side by side.
-CI_BLOCK_STEPS      := signoff-checks eco-signoff-checks eco-unit synth floorplan place timing equivalence early \
-                       check-floorplan check-floorplan-bad
+CI_BLOCK_STEPS      := signoff-checks unit-top eco-signoff-checks eco-unit synth floorplan place timing equivalence \
+                       early check-floorplan check-floorplan-bad
 CI_DERIVATIVE_STEPS := two-lane-signoff-checks two-lane-unit two-lane-model two-lane-synth two-lane-place \
                        two-lane-timing two-lane-early two-lane-check-floorplan two-lane-check-floorplan-bad \
                        alarm-signoff-checks alarm-unit
@@ -1503,9 +1503,23 @@ CI_MBIST_STEPS      := mbist-signoff-checks mbist-unit mbist-model mbist-lockste
 eco-signoff-checks: eco-source
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco-checks
 
-# Unit test of FREEZE sampling at the pass start, on the patched core
+# Unit test of the top with a stub core: ring, register file, resets and
+# the clock handover
+.PHONY: unit-top
+
+unit-top:
+	@mkdir -p $(BUILD)
+	bash tests/unit/top/run_verilator.sh > $(BUILD)/unit_top.log 2>&1 || \
+	    { tail -5 $(BUILD)/unit_top.log; exit 1; }
+	grep -E "^top: " $(BUILD)/unit_top.log | tail -1
+
+# Unit tests of FREEZE sampling at the pass start, on the patched core, and
+# of the patched top
 eco-unit: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SRC)/tests/unit/freeze ROOT=$(CURDIR)
+	bash $(ECO_SRC)/tests/unit/top/run_verilator.sh > $(ECO_DIR)/unit_top.log 2>&1 || \
+	    { tail -5 $(ECO_DIR)/unit_top.log; exit 1; }
+	grep -E "^top: " $(ECO_DIR)/unit_top.log | tail -1
 
 # Each group stops at its first failure and ends with its count line.
 CI_STEPS ?=
