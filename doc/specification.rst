@@ -1267,6 +1267,13 @@ across ``rst_n`` is never performed. Bytes 13 to 16 carry the register
 value for a read with status OK and are zero otherwise. A write to a
 read-only register other than STATUS has no effect and is answered OK.
 
+``rst_n`` drops the acknowledge and sets the response registers to
+NOT_READY and zero data. The segment's acknowledge synchronizer has no
+reset, so for up to two ``clk_ring`` edges after ``rst_n`` falls it can
+still pass on the acknowledge of an access that the core performed. That
+access is then answered NOT_READY with zero data. A read answered OK
+therefore always carries the register's value.
+
 The table counts ``clk_ring`` edges from the edge that samples byte 5 and
 raises the request. Byte 12 is chosen at edge 7, from the acknowledge
 seen up to edge 6.
