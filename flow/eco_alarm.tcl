@@ -129,16 +129,35 @@ proc add_net {name} {
 # ----------------------------------------------------------------------------
 # Source nets of the base
 # ----------------------------------------------------------------------------
+# A source whose net is at the fanout limit of 8 is taken from a buffer of
+# it that has room.
+proc with_room {net} {
+    set loads [llength [lsearch -all -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+    if {$loads < 8} {
+        return $net
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set copy [pin_net $inst X]
+        if {[llength [lsearch -all -not [lmap other [$copy getITerms] {$other isOutputSignal}] 1]] < 8} {
+            return $copy
+        }
+    }
+    error "eco: [plain [$net getName]] has $loads loads and no buffer of it has room"
+}
+
 # Register outputs of the base netlist. CTRL.RUN resets to 1, so its flop
 # holds the complement, and so does the flop of gain_alarm: its data input
 # is the complement of the alarm's next value.
 set alarm_flop [cell {u_alarm/gain_alarm$_DFF_PP1_}]
-set run_n      [pin_net [cell {u_registers/run$_DFFE_PP1P_}] Q]
+set run_n      [with_room [pin_net [cell {u_registers/run$_DFFE_PP1P_}] Q]]
 set freeze     [pin_net [cell {u_registers/freeze$_DFFE_PP0P_}] Q]
-set state_1    [pin_net [cell {u_core/u_sequencer/state[1]$_DFFE_PP0P_}] Q]
-set state_2    [pin_net [cell {u_core/u_sequencer/state[2]$_DFFE_PP0P_}] Q]
-set pass_end   [pin_net [cell {u_core/u_sequencer/pass_finished$_DFF_PP0_}] Q]
-set updated    [pin_net [cell {u_core/u_pass/update_enable_held$_DFFE_PP_}] Q]
+set state_1    [with_room [pin_net [cell {u_core/u_sequencer/state[1]$_DFFE_PP0P_}] Q]]
+set state_2    [with_room [pin_net [cell {u_core/u_sequencer/state[2]$_DFFE_PP0P_}] Q]]
+set pass_end   [with_room [pin_net [cell {u_core/u_sequencer/pass_finished$_DFF_PP0_}] Q]]
+set updated    [with_room [pin_net [cell {u_core/u_pass/update_enable_held$_DFFE_PP_}] Q]]
 set alarm_next_n [pin_net $alarm_flop D]
 foreach {name net} [list run_n $run_n freeze $freeze state_1 $state_1 state_2 $state_2 \
                          pass_end $pass_end updated $updated alarm_next_n $alarm_next_n] {
@@ -378,7 +397,12 @@ if {[llength [$block getInsts]] != $start_cells} {
 # Routing
 # ----------------------------------------------------------------------------
 # Every net whose pins changed loses its wires and is routed again; the rest
-# keep theirs. Cells stay where they are, fill cells too.
+# keep theirs. Cells stay where they are, fill cells too. The ECO changes
+# Metal1 to Metal5 and Via1 to Via4 alone. The global router gives its nets
+# no room on TopMetal1, nor on Metal5, whose long wires of the base would
+# otherwise step aside onto TopMetal1 where an ECO net crosses them.
+set_global_routing_layer_adjustment Metal5 1.0
+set_global_routing_layer_adjustment TopMetal1 1.0
 global_route -start_incremental
 set touched_nets [lsort -unique $touched_nets]
 foreach net $touched_nets {
