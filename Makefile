@@ -135,8 +135,27 @@ route: cts
 	    FLOW_SDC=constraints/func_w.sdc \
 	    $(call layout_run,flow/route.tcl,$(FLOW_DIR)/route.log) && \
 	    grep -E "^(route|global_route): " $(FLOW_DIR)/route.log)
-	$(call stage,routed-timing,$(FLOW_DIR)/routed.def $(FLOW_DIR)/routed.odb $(EXTRACTED_TIMING_FILES),,$(FLOW_DIR)/extracted/timing.log,\
-	    $(call extracted_timing,routed,$(FLOW_DIR)/routed.def,$(FLOW_DIR)/routed.odb,$(FLOW_DIR)/extracted))
+	$(call stage,routed-timing,$(FLOW_DIR)/routed.def $(FLOW_DIR)/routed.odb $(EXTRACTED_TIMING_FILES),,$(ROUTED_EXTRACTED_DIR)/timing.log,\
+	    $(call extracted_timing,routed,$(FLOW_DIR)/routed.def,$(FLOW_DIR)/routed.odb,$(ROUTED_EXTRACTED_DIR)))
+
+# Repairs on the routed database
+# Where a level's settings ask for it (ROUTE_REPAIR = 1), the routed
+# database is repaired on extracted wires before fill, and the own checks
+# read the extraction of the repaired database; the routed one is timed
+# beside it.
+ROUTED_STAGE          := $(if $(filter 1,$(ROUTE_REPAIR)),repaired,routed)
+ROUTED_EXTRACTED_DIR  := $(FLOW_DIR)/$(if $(filter 1,$(ROUTE_REPAIR)),extracted_routed,extracted)
+ROUTE_REPAIR_SETTINGS  = ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_FANOUT_BUFFER=$(ROUTE_FANOUT_BUFFER)
+
+.PHONY: route-repair
+
+route-repair: route
+	$(call stage,route-repair,$(FLOW_DIR)/routed.odb $(ROUTED_EXTRACTED_DIR)/slow.spef $(ROUTED_EXTRACTED_DIR)/fast.spef $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/route_repair.tcl tools/tools.mk,$(ROUTE_REPAIR_SETTINGS),$(FLOW_DIR)/repaired.odb,\
+	    FLOW_SDC=constraints/func_w.sdc $(ROUTE_REPAIR_SETTINGS) ROUTED_EXTRACTION_DIR=$(ROUTED_EXTRACTED_DIR) \
+	    $(call layout_run,flow/route_repair.tcl,$(FLOW_DIR)/route_repair.log) && \
+	    grep -E "^route_repair: " $(FLOW_DIR)/route_repair.log)
+	$(call stage,repaired-timing,$(FLOW_DIR)/repaired.def $(FLOW_DIR)/repaired.odb $(EXTRACTED_TIMING_FILES),,$(FLOW_DIR)/extracted/timing.log,\
+	    $(call extracted_timing,repaired,$(FLOW_DIR)/repaired.def,$(FLOW_DIR)/repaired.odb,$(FLOW_DIR)/extracted))
 
 # Timing on extracted wires
 # Each routed layout, and each ECO layout, is extracted as sign-off extracts
@@ -160,9 +179,9 @@ extracted_timing = mkdir -p $(4) && \
 
 # The GDS is a stage of its own, so that a change of its fill leaves the
 # final database as it is.
-final: route
-	$(call stage,final,$(FLOW_DIR)/routed.odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/final.tcl tools/tools.mk,,$(FINAL_DIR)/$(TOP).odb,\
-	    FLOW_SDC=constraints/func_w.sdc \
+final: $(if $(filter 1,$(ROUTE_REPAIR)),route-repair,route)
+	$(call stage,final,$(FLOW_DIR)/$(ROUTED_STAGE).odb $(SDC_FILES) $(FLOW_CONFIG) flow/setup.tcl flow/level_sdc.tcl flow/final.tcl tools/tools.mk,ROUTED_STAGE=$(ROUTED_STAGE),$(FINAL_DIR)/$(TOP).odb,\
+	    FLOW_SDC=constraints/func_w.sdc ROUTED_STAGE=$(ROUTED_STAGE) \
 	    $(call layout_run,flow/final.tcl,$(FLOW_DIR)/final.log))
 	$(call stage,gds,$(FINAL_DIR)/$(TOP).def flow/gds.py $(FLOW_CONFIG),,$(FINAL_DIR)/$(TOP).gds,\
 	    klayout -zz -r flow/gds.py \

@@ -3,7 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $flow_dir/routed.odb
+read_db $flow_dir/$::env(ROUTED_STAGE).odb
 set_wire_values
 
 set ::clock_tree_built 1
