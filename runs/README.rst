@@ -264,3 +264,21 @@ the sign-off command's --record writes them.
      - 0
      - 0 router; density: TM2.c only
      - 1.0 to 1.4 as run 23, byte for byte; mbist figures as run 26
+   * - 28
+     - b908794
+     - Six layouts with the response reset to NOT_READY, make signoff from a clean clone (stopped after 1 h 36 min to take its fixes): SIGNOFF PASS for 1.0, the 1.1 ECO (its script now finds its gates from registers) and the two-lane base, every own check passed on them; FAIL for the alarm ECO (TopVia1 on a changed net, fanout 9 on RUN), the low-power level (setup -0.260, fanout 11 on a slew buffer) and the self-test level (setup -0.113)
+     - +0.184 (1.0), +0.084 (1.1), +0.067 (base); -0.260 (lp), -0.113 (mbist) sign-off
+     - -0.260 (lp), -0.124 (mbist) sign-off
+     - +0.076 (block), +0.069 (derivative)
+     - 0
+     - 0 router
+     - all six new; a first start at 51854a1 stopped after 19 min
+   * - 29
+     - 4980dac
+     - Release 1.6 record, make signoff of all six layouts from a clean clone beside the lock: SIGNOFF PASS for 1.0, the 1.1 ECO, the two-lane base, the alarm ECO (sources with room, no wire on TopMetal1), the low-power level and the self-test level (both through the new route-repair stage), every own check passed; density (whole deck) open on TM2.c alone for all six; 2 h 47 min, peak 43.6 GiB with CI beside it
+     - +0.184 (1.0), +0.084 (1.1), +0.067 (base), +0.060 (ECO), +0.108 (lp), +0.417 (mbist) sign-off
+     - 0 sign-off
+     - +0.076 (block), +0.069 (derivative), +0.075 (lp), +0.075 (mbist)
+     - 0
+     - 0 router
+     - all six new; digests in the record of run 29
