@@ -16,7 +16,8 @@ to the derivative and a metal-only ECO on it. Release 1.4 is the
 low-power derivative ``triangulum_two_lane_lp``, release 1.3's function
 with clock gates, in a new layout. Release 1.5 is the level
 ``triangulum_two_lane_lp_mbist``, release 1.4 with a memory self-test, in
-a new layout. Each release is a layout
+a new layout. Release 1.6 lays out all six levels again with a register
+file whose response a core reset sets to NOT_READY. Each release is a layout
 built by the code of one commit and judged by one ``make signoff`` from a
 clean checkout with an empty build folder.
 
@@ -36,6 +37,8 @@ Release Layout                                   Commit     Run       Verdict
         1.1 and 1.3
 1.5     ``triangulum_two_lane_lp_mbist``, beside c69141c    27        SIGNOFF PASS for all six layouts
         1.0 to 1.4
+1.6     All six levels laid out again with the   4980dac    29        SIGNOFF PASS for all six layouts
+        response reset to NOT_READY
 ======= ======================================== ========== ========= ====================================
 
 The integration notes, the pin table and the handover results give the
@@ -44,6 +47,88 @@ integration notes and the derivative's own pin table give those of run 16
 on the derivative. The specification and the interface document describe
 release 1.1, FREEZE included, and the derivative in sections or columns
 of their own.
+
+Release 1.6
+===========
+
+Changes
+-------
+
+Release 1.6 mends the answer to a ring access that a core reset cuts,
+at every level, and lays out each level again. The sources of each level
+are those of release 1.5 with the register file's change. Every netlist
+changes from synthesis on, so the six layouts are new, and each ECO runs
+again on its new base.
+
+* ``rst_n`` sets the response registers to NOT_READY and zero data. The
+  ring segment's acknowledge synchronizer has no reset and can pass on
+  the acknowledge of a read for two ``clk_ring`` edges after ``rst_n``
+  falls; the answer was then OK with zero data and is now NOT_READY
+  (specification, section Ring handshake). The low-power level's patch
+  applies unchanged, its trailing context shifted by the new reset value.
+* The written reasons of the crossing (the SDC and the ``[[crossing]]``
+  entry of every configuration) say what the logic does under ``rst_n``.
+* The top unit bench sweeps ``rst_n`` over a read of ID in 4 ns steps in
+  modes W and N and runs at every level; ``make unit-top`` runs it on the
+  release sources and CI runs it in the block's group.
+* The FREEZE ECO finds its gates from the registers around them instead
+  of by their synthesized names. The alarm ECO takes a source at the
+  fanout limit from a buffer of it, and keeps its nets off Metal5 and
+  TopMetal1 in global routing, so the base keeps TopVia1 and TopMetal1.
+* The low-power and self-test levels get a stage route-repair after
+  routing: on sign-off's extraction of the routed database it splits any
+  driver over the fanout limit, sizes up or buffers late drivers and
+  routes the changed nets again (Run 28: the six layouts with the mended
+  response reset).
+* The limits give the block 1% of the 3% static drop, as the integration
+  notes already did.
+
+Record
+------
+
+Run 29 records the release: ``make signoff SIGNOFF_ARGS=--record`` of
+commit 4980dac from a clean clone beside the lock with an empty build
+folder, in 2 h 47 min on 15 cores with a peak of 43.6 GiB. It gave SIGNOFF
+PASS for all six layouts under their own configurations (29 checks on
+each level, 30 on each ECO with the frozen table and its goals), every
+own check passed on each, and the equivalence checker proved the ECO
+netlists equal to their patched RTL and the placed and routed netlists of
+the low-power and self-test levels equal to their RTL. The density
+configurations are open on TM2.c alone, a 'tool:' row. Run 28, the same
+command at commit b908794, found the alarm ECO's and the low-power and
+self-test layouts' misses that commits e756a28 and 4980dac mend. Commits
+after 4980dac change only documents, the run records, the pictures and
+the tools' README.
+
+Figures
+-------
+
+The table gives the self-test level's targets against run 29, but the
+row of the read of ID, which the top unit bench gave in CI at commit
+038a55f (every level passed it; the one-lane block, its FREEZE copy and
+the alarm copy printed the counts in the table). The README gives the main
+figures of all six layouts. Slacks are at the slow corner with 5% OCV
+unless marked.
+
+======================================= ============================== ========================
+Target                                  Limit                          Result
+======================================= ============================== ========================
+Self-test of all ten macros             <= 14,000 cycles               12,296 cycles
+Power, mode W, typical corner           <= 92.0 mW                     82.52 mW (1.4: 81.26)
+Power, mode N, typical corner           measured only                  63.99 mW (1.4: 63.01)
+Power during a self-test, mode W        measured only                  52.35 mW
+Static drop during a self-test          <= 1%                          0.198%
+Setup, worst mode, sign-off             >= 0                           +0.417 ns (1.4: +0.108)
+Hold, every mode, fast, sign-off        >= 0                           +0.075 ns (1.4: +0.075)
+clk_core insertion, W / N, slow         <= 3.0 ns                      2.763 / 2.762 ns
+clk_core skew, slow / fast              <= 0.6 ns                      0.436 / 0.277 ns
+Shortest high phase, gated leaf         >= 3.5 ns                      3.513 ns slow, 3.562 fast
+Utilization, start / cells and macros   start <= 54%                   53.5% / 58.7%
+Outputs against release 1.4, test idle  equal in every cycle           equal, 12 of 12 runs
+Read of ID cut by ``rst_n``             OK with the ID or NOT_READY    21 OK, 30 NOT_READY in
+                                        with zero data                 each mode, none other
+Density of TopMetal2                    the kit's rule TM2.c, 25%      0%, pending (tool)
+======================================= ============================== ========================
 
 Release 1.5
 ===========
