@@ -278,10 +278,11 @@ ring_rst_n  low     200 ns    Resets the ring transport only. The clock,
 =========== ======= ========= =============================================
 
 Both are asserted asynchronously and released through synchronizers. The
-minimum lengths count cycles of the receiving clocks, so the clocks must
-run while a reset is held. An access in progress when ``rst_n`` falls is
-answered NOT_READY with zero data, or OK with the register's value for a
-read that the core performed before the reset.
+minimum lengths count cycles of the receiving clocks, so ``clk_w`` and
+``clk_ring`` must run while a reset is held, and ``clk_n`` may stay idle
+until the first change to mode N. An access in progress when ``rst_n``
+falls is answered NOT_READY with zero data, or OK with the register's
+value for a read that the core performed before the reset.
 
 At power-up the block needs the steps below.
 

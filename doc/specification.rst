@@ -75,7 +75,9 @@ estimate for received block ``k+2`` is the second half (time samples 32
 to 63) of the inverse DFT of ``Y(k)``. The 256 complex coefficients
 (four partitions of 64 bins) hold 128 time taps once constrained, so the
 filter covers feedback delays of 64 to 191 samples, starting at the
-supported delay of two blocks. Received blocks 0 and 1 after an init use an estimate of zero.
+supported delay of two blocks. Received blocks 0 and 1 after an init use
+an estimate of zero. The frame of ``X(0)`` after an init takes reference
+block -1 as zeros.
 
 Gradient constraint
 -------------------
@@ -332,10 +334,11 @@ and the next pass that updates subtracts it.
 Sampling
 --------
 
-FREEZE is sampled in the start cycle of every MAC pass, and the pass
-keeps that value until it ends. A pass that starts with FREEZE set is
-frozen. A pass that starts with FREEZE clear updates in full even if
-FREEZE is set while it runs, so a pass is never half updated. A CTRL
+FREEZE, MU and NMIN are sampled in the start cycle of every MAC pass,
+and the pass keeps those values until it ends. A pass that starts with
+FREEZE set is frozen. A pass that starts with FREEZE clear updates in
+full even if FREEZE is set while it runs, so a pass is never half
+updated. A CTRL
 write accepted in the start cycle of a pass is not seen by that pass,
 which follows the old value, and the pass of the next block follows the
 new one.
@@ -396,7 +399,8 @@ runs as that of a filter-only block, two filter products a cycle, and is
 the block are unchanged, and the error spectrum is still formed in the odd
 blocks alone. Because a frozen block writes no ``W16``, the filter-only
 block after it runs neither the IFFT of ``W16`` nor the correction FFT.
-``LATENCY`` therefore reads lower while FREEZE is set.
+With one lane ``LATENCY`` reads 421 for an updated block, 367 for the
+filter-only block after it and 293 for the other blocks.
 
 The constrained partition of an updated block ``k`` is ``(k/2) mod 4``,
 counted from the block number and not from the updates made, so a frozen
@@ -434,7 +438,7 @@ therefore carry the current FREEZE in every CTRL write, each write of a
 mode change included, and normally writes CTRL by read-modify-write. A
 CTRL write that is refused for its MODE changes no field, FREEZE
 included. It is answered REFUSED and sets ``STATUS.MODE_REFUSED``, as
-any refused write does.
+any refused CTRL write does.
 
 Gain alarm while frozen
 -----------------------
@@ -712,11 +716,17 @@ no engine job and no pass is in flight and then starts the init. The
 working banks clear their macros in 128 cycles on both ports, and the
 pass clears its own. The init also empties the queues and the prefetch
 slots and clears the block counter, the pairing, the exponents and the
-maxima. Samples are taken again once both have reported done.
+maxima. Samples are taken again once both have reported done: 133
+``clk_core`` cycles after the release of ``rst_n``, or 135 after the
+``clk_ring`` edge that samples byte 5 of the write that sets RUN, once any
+job in flight has ended (a cycle more where a synchronizer's first stage
+is late). A start during an init is served by that init.
 
 When ``run`` falls the core takes no further sample from that cycle on,
-and the sequencer returns to idle at the next edge. A job in flight runs
-to its end, and the next init waits for it.
+and the sequencer returns to idle at the next edge. A clear of RUN stops
+``BLOCKS`` at once, so the block in flight is not counted. A pass in
+flight runs to its end and loads ``PEAK``. A job in flight runs to its
+end, and the next init waits for it.
 
 Two-lane derivative
 -------------------
@@ -863,6 +873,11 @@ scan_clk    port                                40 ns     Shift mode
 clk_core    glitch-free mux output              selected  Core, macros
 clk_ring    port, asynchronous to all others    40 ns     Ring segment
 =========== =================================== ========= ==============
+
+The selected source clock may stop and start again outside a handover,
+and the core then goes on where it stopped. An access in flight when it
+stops is answered NOT_READY and can still be performed when the clock
+runs again.
 
 Glitch-free clock mux
 ---------------------
@@ -1064,7 +1079,10 @@ asynchronously. ``ring_rst_n`` changes neither the clock nor the core:
 the registers that hold the address and data of a ring access are not
 reset by it, so that a core that has accepted an access captures stable
 values. After ``ring_rst_n`` the segment starts no access until the core
-has dropped its acknowledge.
+has dropped its acknowledge. A packet whose first byte arrives in the
+first two ``clk_ring`` cycles after ``ring_rst_n`` rises can be lost,
+frame included, for every node. Later packets are forwarded and served. A
+packet that starts after ``rst_n`` rises is served.
 
 Reset lengths
 -------------
@@ -1109,9 +1127,13 @@ Gain alarm
 
 A block has a valid estimate when its received samples were cancelled
 with a computed estimate, that is from received block 2 after the init.
-The count of such blocks is compared with the current value of
-``ALARM_HOLD``, so raising ``ALARM_HOLD`` after the release raises the
-alarm again until the count reaches the new value.
+A block counts when its last received sample is cancelled, so
+``ALARM_HOLD`` = 0 ends the term with the init. The count of such blocks
+is compared with the current value of ``ALARM_HOLD``, so raising
+``ALARM_HOLD`` after the release raises the alarm again until the count
+reaches the new value. ``MARGIN`` is compared with ``PEAK`` only at the
+end of each pass, so a ``MARGIN`` write takes effect at the next pass
+end.
 
 Interfaces
 ==========
@@ -1210,7 +1232,8 @@ Status   Name         Meaning
 ======== ============ ===================================================
 0x00     NONE         No node took the packet
 0x01     OK           Done; read data valid
-0x02     NOT_READY    Core in reset, stopped clock or handover; no effect
+0x02     NOT_READY    Core in reset, stopped clock or handover; no
+                      effect, except as Clocks gives for a stopped clock
 0x03     REFUSED      MODE write while RUN is 1; no effect
 0x04     BAD_ADDRESS  No such register; no effect
 ======== ============ ===================================================
@@ -1233,11 +1256,13 @@ Address Name         Type Fields
 0x02    MARGIN       RW   bits 15:0, reset 0x4000
 0x03    ALARM_HOLD   RW   bits 7:0, blocks, reset 8
 0x04    STEP         RW   bits 3:0 MU (reset 4), bits 12:8 NMIN (reset 8)
-0x05    PEAK         RO   bits 15:0
+0x05    PEAK         RO   bits 15:0, reset 0
 0x06    BLOCKS       RO   bits 15:0, blocks ended since the init, modulo 2^16
 0x07    ID           RO   0x54524901; bits 7:0 are the lane count
 0x08    LATENCY      RO   bits 8:0, cycles from the last reference sample of
-                          the last block to its estimate being complete
+                          the last block to its estimate being complete; 0
+                          after a reset or an init until the first block's
+                          estimate is complete
 ======= ============ ==== ===========================================================
 
 Bits outside the fields read 0 and are ignored on a write, so the
@@ -2202,8 +2227,9 @@ BUSY falls, DONE reads 1                                     12,296
 ============================================================ ==========
 
 The test therefore takes 12,296 cycles, 87.8 us in mode W and 117.1 us in
-mode N, against the goal of 14,000 cycles. A test of the coefficient
-macros alone runs phase A only and takes 6,152 cycles.
+mode N, against the goal of 14,000 cycles. A test that selects any
+two-port macro runs both phases and takes 12,296 cycles, and the
+coefficient macros alone run phase A only and take 6,152.
 
 Registers
 ---------
