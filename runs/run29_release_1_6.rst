@@ -93,6 +93,37 @@ and its alarm ECO kept 0.067 and 0.060 ns of setup, against 0.379 and
 0.377 ns before; their worst paths are of the new placement, and the
 alarm ECO's long nets run on Metal2 to Metal4.
 
+Static drop
+===========
+
+Every sign-off configuration and every power configuration judged the
+static drop against the limit of 1%, the block's share of the 3% of the
+specification (section Supply drop), and each passed. The table gives
+the worst point of each rail, in % of 1.2 V, from the ir check of each
+run's report; the straps are held at the supply.
+
+====================== =========== ============= =============
+Layout                 Mode        VDD, %        VSS, %
+====================== =========== ============= =============
+Release 1.0            W           0.116         0.101
+Release 1.1, ECO       W           0.116         0.101
+Release 1.1, ECO       N           0.0875        0.0762
+Two-lane base          W           0.129         0.0915
+Two-lane base          N           0.099         0.0693
+Two-lane base          shift       0.0488        0.0372
+Release 1.3, alarm     W           0.129         0.0915
+Release 1.4, lp        W           0.134         0.107
+Release 1.4, lp        N           0.101         0.0833
+Release 1.4, lp        shift       0.066         0.0356
+Release 1.5, mbist     W           0.135         0.0784
+Release 1.5, mbist     N           0.101         0.0601
+Release 1.5, mbist     shift       0.0673        0.0349
+Release 1.5, mbist     self-test   0.198         0.1005
+====================== =========== ============= =============
+
+The largest, 0.198% (2.38 mV) on VDD during a self-test in mode W, leaves
+0.80% of the block's share unused.
+
 Route repair
 ============
 
