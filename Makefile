@@ -525,10 +525,12 @@ power-shift-bad:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
+# The views' SPEF is the final DEF extracted as the timing on extracted wires
+# extracts it, so that the views time on the parasitics that sign-off reads.
 VIEWS_DIR    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_DIR)/work
 VIEW_CORNERS := slow fast
-FINAL_FILES  := $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds
+FINAL_FILES  := $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 
 export VIEWS_DIR VIEWS_WORK
 
@@ -543,6 +545,11 @@ views: $(FINAL_FILES)
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_WORK)
 	cp $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	@mkdir -p $(VIEWS_WORK)/extracted && \
+	    EXTRACTION_DEF=$(FINAL_DIR)/$(TOP).def EXTRACTION_DIR=$(VIEWS_WORK)/extracted \
+	    $(EXTRACTOR) -log $(VIEWS_WORK)/extracted/extraction.log flow/extraction.tcl > /dev/null && \
+	    grep -E "^extraction: ohms a cut" $(VIEWS_WORK)/extracted/extraction.log && \
+	    grep -q "^extraction: fast corner" $(VIEWS_WORK)/extracted/extraction.log
 	@VIEW_STEP=layout $(call layout_run,flow/views.tcl,$(VIEWS_WORK)/layout.log) && \
 	    grep -E "^views: " $(VIEWS_WORK)/layout.log
 	@for mode in $(MODES); do \

@@ -218,30 +218,13 @@ if {$step eq "layout"} {
     puts "views: [tcl::mathop::+ {*}[dict values $physical]] fill, decap, tap and end cells only in ${top}_physical.v"
 
     # Parasitics
-    # The extraction rules hold no via resistance, and the database holds the
-    # scaled values of the flow's wire settings, so each cut layer takes the
-    # resistance of the technology LEF, as at sign-off.
-    set cut ""
-    set cuts {}
-    foreach line [split [read_file $::env(TECH_LEF)] \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-            set cut ""
-        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut $layer
-        } elseif {$cut ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-            lappend cuts "$cut $ohms"
-            set cut ""
-        }
+    # The extraction of the final DEF by flow/extraction.tcl, which extracts
+    # as sign-off does, scaled for each corner.
+    set nominal $work_dir/extracted/nominal.spef
+    if {![file exists $nominal]} {
+        error "views: no extraction in $nominal"
     }
-    puts "views: ohms a cut [join $cuts {, }]"
-
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $work_dir/$top.nominal.spef
-
-    set text [read_file $work_dir/$top.nominal.spef]
+    set text [read_file $nominal]
     dict for {corner setting} $corners {
         set scale [dict get $setting capacitance]
         if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
