@@ -394,8 +394,9 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` (for the ECO layout,
 ``build/eco/views``), with a manifest of their sizes and SHA-256 sums, and
-then reads each of them back. In run 29 it wrote the files below for the
-ECO layout.
+then reads each of them back. In run 30 (the views of run 29's layouts
+made again at commit c95d245) it wrote the files below for the ECO
+layout.
 
 =========================== =========== ==========================================
 File                        Bytes       Contents
@@ -407,16 +408,16 @@ triangulum.lef                   84,966 Abstract, with VDD and VSS pins on the
 triangulum.v                  9,196,772 Netlist without the physical cells
 triangulum_physical.v        18,805,392 Netlist with the fill, decap, tap and
                                         end cells and the supply pins
-triangulum_slow.spef        109,197,925 Parasitics, slow corner
-triangulum_fast.spef        109,197,925 Parasitics, fast corner
-triangulum_func_w_slow.lib      477,136 Timing model, mode func_w, slow corner
-triangulum_func_w_fast.lib      478,326 Timing model, mode func_w, fast corner
-triangulum_func_n_slow.lib      477,365 Timing model, mode func_n, slow corner
-triangulum_func_n_fast.lib      478,355 Timing model, mode func_n, fast corner
-triangulum_shift_slow.lib       357,796 Timing model, mode shift, slow corner
-triangulum_shift_fast.lib       355,129 Timing model, mode shift, fast corner
-triangulum_func_w.sdc            70,343 Standalone constraints, mode func_w
-triangulum_func_n.sdc            70,292 Standalone constraints, mode func_n
+triangulum_slow.spef         74,582,582 Parasitics, slow corner
+triangulum_fast.spef         74,582,582 Parasitics, fast corner
+triangulum_func_w_slow.lib      476,923 Timing model, mode func_w, slow corner
+triangulum_func_w_fast.lib      477,441 Timing model, mode func_w, fast corner
+triangulum_func_n_slow.lib      476,913 Timing model, mode func_n, slow corner
+triangulum_func_n_fast.lib      477,421 Timing model, mode func_n, fast corner
+triangulum_shift_slow.lib       357,357 Timing model, mode shift, slow corner
+triangulum_shift_fast.lib       354,009 Timing model, mode shift, fast corner
+triangulum_func_w.sdc            70,491 Standalone constraints, mode func_w
+triangulum_func_n.sdc            70,440 Standalone constraints, mode func_n
 triangulum_shift.sdc             49,396 Standalone constraints, mode shift
 =========================== =========== ==========================================
 
@@ -426,13 +427,13 @@ no shape of the block, so the chip grid and the chip's own TopMetal2
 fill are free over it; the read-back fails on any TopMetal2 shape.
 
 The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and
--40 C. Every file was read back in run 29 with the results below.
+-40 C. Every file was read back in run 30 with the results below.
 
 =========================== ===================================================
 View                        Read back
 =========================== ===================================================
 Manifest                    All 15 files match their sizes and sums, at commit
-                            4980dac
+                            c95d245
 GDS                         Top cell ``triangulum`` of 3656.64 x 914.76 um, 337
                             cells, 41 layers
 LEF                         142 signal pins, VDD and VSS, 3656.64 x 914.76 um,
@@ -445,17 +446,17 @@ Liberty                     142 pins in each of the six models, the ports of
                             ``scan_mode`` and ``scan_out`` untimed, and those
                             of shift ``scan_en`` and ``scan_mode``
 Netlist, SPEF and SDC       Timed in every mode at both corners with the kit's
-                            libraries. Setup slack is -0.029 ns or more
-                            (func_w, slow) and hold slack 0.077 ns or more
-                            (fast)
+                            libraries. Setup slack is 0.083 ns or more
+                            (func_w, slow) and hold slack 0.076 ns or more
+                            (fast), against +0.084 and +0.076 ns at sign-off
 Physical netlist            144 pins, 128,098 physical and 70,738 other cells,
                             every supply pin on a net
 =========================== ===================================================
 
 The views have two limits. The SPEF of each corner is the same nominal
-extraction of the layout, with its capacitance scaled by 1.12 for the
-slow corner and by 0.88 for the fast corner and its resistance left as
-extracted. The Liberty models leave out the exceptions of the constraints
+extraction of the layout, made as sign-off makes it, with its capacitance
+scaled by 1.12 for the slow corner and by 0.88 for the fast corner and its
+resistance left as extracted. The Liberty models leave out the exceptions of the constraints
 that are given with ``-through`` or ``-to``, so a model can be tighter
 than the block on the paths that those exceptions relax.
 
@@ -491,8 +492,8 @@ Hold slack, sign-off        +0.246 ns slow, +0.069 ns fast
 Views read back             GDS of 337 cells and 41 layers with no shape on
                             TopMetal2, LEF of 142 signal pins, six Liberty
                             models, netlist, SPEF and SDC timed in every mode
-                            at both corners (setup 0.031 ns or more, hold
-                            0.071 ns or more)
+                            at both corners (setup 0.064 ns or more, hold
+                            0.069 ns or more; run 30)
 =========================== ===================================================
 
 The MU that converges and the delays with which FREEZE takes effect

@@ -82,6 +82,10 @@ again on its new base.
   response reset).
 * The limits give the block 1% of the 3% static drop, as the integration
   notes already did.
+* The hand-off views take their SPEF from the flow's extraction of the
+  final DEF, the one that sign-off makes, instead of the router's. Run 30
+  (commit c95d245) wrote the views of the six layouts of run 29 again;
+  the layouts themselves are unchanged.
 
 Record
 ------
@@ -97,8 +101,9 @@ the low-power and self-test levels equal to their RTL. The density
 configurations are open on TM2.c alone, a 'tool:' row. Run 28, the same
 command at commit b908794, found the alarm ECO's and the low-power and
 self-test layouts' misses that commits e756a28 and 4980dac mend. Commits
-after 4980dac change only documents, the run records, the pictures and
-the tools' README.
+after 4980dac change the documents, the run records, the pictures, the
+tools' README and the views' extraction (commit c95d245, run 30), and no
+layout.
 
 Figures
 -------

@@ -282,3 +282,12 @@ the sign-off command's --record writes them.
      - 0
      - 0 router
      - all six new; digests in the record of run 29
+   * - 30
+     - c95d245
+     - Hand-off views of run 29's six layouts written again on the flow's extraction of the final DEF (equal to sign-off's), make views for each level on a linked copy of run 29's build; every view read back, status 0
+     - +0.183 (1.0), +0.083 (1.1), +0.064 (base), +0.058 (ECO), +0.107 (lp), +0.415 (mbist) views check
+     - n/a
+     - +0.076 (block), +0.069 (derivative), +0.075 (lp), +0.075 (mbist) views check, fast
+     - n/a
+     - n/a
+     - layouts of run 29, unchanged
