@@ -289,5 +289,5 @@ the sign-off command's --record writes them.
      - n/a
      - +0.076 (block), +0.069 (derivative), +0.075 (lp), +0.075 (mbist) views check, fast
      - n/a
-     - n/a
+     - density of release 1.0 tried again: TM2.c only
      - layouts of run 29, unchanged

@@ -56,5 +56,22 @@ Both new guards were tried once on a copy of the build: an extraction
 that writes no log stops ``make views`` at the log's check, and a log
 without an extraction stops the layout step with "views: no extraction".
 
+TM2.c tried again
+=================
+
+Beside the views, the sign-off command (1.6d) ran the density
+configuration of release 1.0 once more on run 29's GDS (``signoff run
+signoff/triangulum_density.toml --only drc``, 44 min at four threads).
+The kit's whole deck again found nothing but TM2.c, 25% of TopMetal2 over
+the die, on a block that draws no TopMetal2; the row stays pending as a
+'tool:' row, and the other five density configurations were not run
+again.
+
+The verdict lines of that run::
+
+    OPEN  drc          3 of 4 items passed, 2617 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1828.32, 457.38) in triangulum [open: tool: ...]
+    SIGNOFF PARTIAL triangulum_density (not signed off): 0 passed; open: drc; not run: ...
+
 Not run: ``make signoff`` as a whole, since the layouts and the sign-off
 configurations did not change; the release record stays run 29.
