@@ -55,10 +55,11 @@ set answer_first [get_pins {u_ring/u_sync_acknowledge/stage1*/D u_ring/u_sync_re
 set_max_delay $crossing_bound -ignore_clock_latency -to $answer_first
 set_false_path -hold -to $answer_first
 
-# The response changes when the core takes an access and when rst_n sets it
-# to NOT_READY and zero data. The ring reads it only after it has seen the
-# acknowledge of an access, which can still reach it for two clk_ring edges
-# after rst_n falls, and then answers NOT_READY.
+# The response changes only when the core takes an access, before the
+# acknowledge rises, and has no reset. The ring reads it only after it has
+# seen the acknowledge of an access, which can still reach it for two
+# clk_ring edges after rst_n falls; it then reads the response of that
+# access. The next access waits until the request has fallen and risen again.
 set core_held [get_cells {u_registers/response_status* u_registers/response_data*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_held -to [get_clocks clk_ring]
 set_false_path -hold -from $core_held -to [get_clocks clk_ring]

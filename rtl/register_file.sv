@@ -52,7 +52,6 @@ module register_file (
   localparam logic [7:0]  ADDRESS_LATENCY    = 8'h08;
 
   localparam logic [2:0]  STATUS_OK          = 3'd1;
-  localparam logic [2:0]  STATUS_NOT_READY   = 3'd2;
   localparam logic [2:0]  STATUS_REFUSED     = 3'd3;
   localparam logic [2:0]  STATUS_BAD_ADDRESS = 3'd4;
 
@@ -197,12 +196,13 @@ module register_file (
 
   assign read_ok = ~write & (status_code == STATUS_OK);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      // The ring may still take an acknowledge from before the reset
-      response_status <= STATUS_NOT_READY;
-      response_data <= 32'd0;
-    end else if (access) begin
+  // The response registers have no reset. The ring segment can still take
+  // the acknowledge of an access for two clk_ring edges after rst_n falls,
+  // and then reads these registers without a synchronizer, so they change
+  // only on an access, as the segment's holding registers change only on a
+  // request.
+  always_ff @(posedge clk) begin
+    if (access) begin
       response_status <= status_code;
       response_data <= read_ok ? read_value : 32'd0;
     end

@@ -122,7 +122,7 @@ reason = "held by the ring segment from before the request rises until the ackno
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.response_status", "u_registers.response_data"]
-reason = "loaded when the core takes an access and held from before the acknowledge rises until the request falls; rst_n sets them to NOT_READY and zero data, so an acknowledge that the segment still takes after a core reset is answered NOT_READY; the segment reads them only after its synchronized acknowledge"
+reason = "loaded only when the core takes an access, before the acknowledge rises, and held until the next access, which waits for the request to fall and rise again; they have no reset, so an acknowledge that the segment still takes after rst_n falls carries the response of its own access; the segment reads them only after its synchronized acknowledge"
 
 # Decks
 # The extra rules of the kit's deck run on one core for most of an hour on
