@@ -728,6 +728,7 @@ two-lane-unit: two-lane-source
 	bash $(TWO_LANE_SRC)/tests/unit/top/run_verilator.sh > $(TWO_LANE_DIR)/unit_top.log 2>&1 || \
 	    { tail -5 $(TWO_LANE_DIR)/unit_top.log; exit 1; }
 	grep -E "^top: " $(TWO_LANE_DIR)/unit_top.log | tail -1
+	grep -E "^crossing: " $(TWO_LANE_DIR)/unit_top.log
 
 # The derivative's patch must still apply, and its bench pass.
 two-lane-signoff-checks: two-lane-source
@@ -778,6 +779,7 @@ alarm-unit: alarm-source
 	bash $(ALARM_SRC)/tests/unit/top/run_verilator.sh > $(ALARM_DIR)/unit_top.log 2>&1 || \
 	    { tail -5 $(ALARM_DIR)/unit_top.log; exit 1; }
 	grep -E "^top: " $(ALARM_DIR)/unit_top.log | tail -1
+	grep -E "^crossing: " $(ALARM_DIR)/unit_top.log
 	for lanes in 1 2; do \
 	    $(MAKE) --no-print-directory -C $(ALARM_SRC)/tests/unit/freeze ROOT=$(CURDIR) LANES=$$lanes \
 	        BUILD=$(abspath $(ALARM_DIR))/unit/freeze_lanes$$lanes > $(ALARM_DIR)/unit_freeze_lanes$$lanes.log 2>&1 || \
@@ -938,6 +940,7 @@ lp-unit: lp-source
 	bash $(LP_SRC)/tests/unit/top/run_verilator.sh > $(LP_DIR)/unit_top.log 2>&1 || \
 	    { tail -5 $(LP_DIR)/unit_top.log; exit 1; }
 	grep -E "^top: " $(LP_DIR)/unit_top.log | tail -1
+	grep -E "^crossing: " $(LP_DIR)/unit_top.log
 	for lanes in 1 2; do \
 	    $(MAKE) --no-print-directory -C $(LP_SRC)/tests/unit/freeze ROOT=$(CURDIR) LANES=$$lanes \
 	        BUILD=$(abspath $(LP_DIR))/unit/freeze_lanes$$lanes > $(LP_DIR)/unit_freeze_lanes$$lanes.log 2>&1 || \
@@ -1133,6 +1136,7 @@ mbist-unit: mbist-source
 	bash $(MBIST_SRC)/tests/unit/top/run_verilator.sh > $(MBIST_DIR)/unit_top.log 2>&1 || \
 	    { tail -5 $(MBIST_DIR)/unit_top.log; exit 1; }
 	grep -E "^top: " $(MBIST_DIR)/unit_top.log | tail -1
+	grep -E "^crossing: " $(MBIST_DIR)/unit_top.log
 	for lanes in 1 2; do \
 	    $(MAKE) --no-print-directory -C $(MBIST_SRC)/tests/unit/freeze ROOT=$(CURDIR) LANES=$$lanes \
 	        BUILD=$(abspath $(MBIST_DIR))/unit/freeze_lanes$$lanes > $(MBIST_DIR)/unit_freeze_lanes$$lanes.log 2>&1 || \
@@ -1538,6 +1542,7 @@ unit-top:
 	bash tests/unit/top/run_verilator.sh > $(BUILD)/unit_top.log 2>&1 || \
 	    { tail -5 $(BUILD)/unit_top.log; exit 1; }
 	grep -E "^top: " $(BUILD)/unit_top.log | tail -1
+	grep -E "^crossing: " $(BUILD)/unit_top.log
 
 # Unit tests of FREEZE sampling at the pass start, on the patched core, and
 # of the patched top
@@ -1546,6 +1551,7 @@ eco-unit: eco-source
 	bash $(ECO_SRC)/tests/unit/top/run_verilator.sh > $(ECO_DIR)/unit_top.log 2>&1 || \
 	    { tail -5 $(ECO_DIR)/unit_top.log; exit 1; }
 	grep -E "^top: " $(ECO_DIR)/unit_top.log | tail -1
+	grep -E "^crossing: " $(ECO_DIR)/unit_top.log
 
 # Each group stops at its first failure and ends with its count line.
 CI_STEPS ?=

@@ -37,3 +37,19 @@ for start in "2 +verilator+seed+1" "2 +verilator+seed+7" "0" "1"; do
   set -- $start
   "$out/obj/tb_top" +verilator+rand+reset+$1 ${2:-} | tee "$out/run_$1${2:+_${2##*+}}.log" | tail -12
 done
+
+# Crossing test: the same top with a delay on each wire of the ring response
+python3 tests/unit/top/delayed_top.py rtl/triangulum.sv "$out/triangulum_delayed.sv"
+sed -e "s#^rtl/triangulum.sv\$#$out/triangulum_delayed.sv#" -e "s#^tests/unit/top/tb_top.sv\$#tests/unit/top/response_wires.sv\ntests/unit/top/tb_crossing.sv#" \
+  tests/unit/top/files.f > "$out/crossing.f"
+grep -qx "$out/triangulum_delayed.sv" "$out/crossing.f"
+grep -qx "tests/unit/top/tb_crossing.sv" "$out/crossing.f"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --timescale 1ns/1ps --Mdir "$out/crossing_obj" -o tb_crossing \
+  -f "$out/crossing.f" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+  --top-module tb_crossing > "$out/crossing_build.log"
+status=0
+"$out/crossing_obj/tb_crossing" +verilator+rand+reset+2 +verilator+seed+3 > "$out/crossing.log" 2>&1 || status=$?
+grep -E "^(FIGURE|FAIL|crossing: )" "$out/crossing.log" | head -60 || true
+grep -q "^crossing: " "$out/crossing.log" || { echo "crossing: no result line, see $out/crossing.log"; exit 1; }
+exit $status
