@@ -319,13 +319,14 @@ touch [pin_net $mode_flop SCE]
 # Register file: read-back
 # ----------------------------------------------------------------------------
 # Bit 2 of a read adds FREEZE under the CTRL address decode. The next
-# state of response_data[2] is the inverse of an AOI gate, whose input from
-# a NAND4 is the read data.
-set data_flop [cell {u_registers/response_data[2]$_DFFE_PP0P_} sg13g2_sdfrbpq_*]
-set data_load [expect [driver [pin_net $data_flop D]] sg13g2_inv_* "the driver of response_data[2]"]
-set data_gate [expect [driver [pin_net $data_load A]] sg13g2_a22oi_* "the select of response_data[2]"]
+# state of response_data[2], which has no reset, is an OAI gate whose B1 is
+# a NAND3 of the access, the read flag and the read data, and the read data
+# comes from a NAND4.
+set data_flop [cell {u_registers/response_data[2]$_DFFE_PP_} sg13g2_sdfrbpq_*]
+set data_next [expect [driver [pin_net $data_flop D]] sg13g2_o21ai_* "the driver of response_data[2]"]
+set data_gate [expect [driver [pin_net $data_next B1]] sg13g2_nand3_* "the read select of response_data[2]"]
 set read_bits {}
-foreach pin {A1 A2 B1 B2} {
+foreach pin {A B C} {
     set net [pin_net $data_gate $pin]
     if {[$net getFirstOutput] ne "NULL" && [string match sg13g2_nand4_* [[[driver $net] getMaster] getName]]} {
         lappend read_bits $net
@@ -374,23 +375,22 @@ take_loads $correction_next $correction_gate A X
 # ----------------------------------------------------------------------------
 # Sequencer: pass end of an updated pass
 # ----------------------------------------------------------------------------
-# NAND(pass end, update block) loads W16, its partition and area, WC_MAX
-# and the correction clear. WC_MAX takes it through an inverter on A1 of
-# the AOI gate before each flop. The pass's update_enable_held joins it.
+# AND(update block, pass end) loads W16, its partition and area, WC_MAX and
+# the correction clear. WC_MAX takes it on B2 of the AOI gate before each
+# flop. The pass's update_enable_held joins it.
 set update_held [pin_net $update_flop Q]
 set wc_flop     [cell {u_core/u_sequencer/wc_max[12]$_DFFE_PP0P_} sg13g2_sdfrbpq_*]
 set wc_load     [expect [driver [pin_net $wc_flop D]] sg13g2_inv_* "the driver of wc_max[12]"]
 set wc_gate     [expect [driver [pin_net $wc_load A]] sg13g2_a22oi_* "the select of wc_max[12]"]
-set wc_enable   [expect [driver [pin_net $wc_gate A1]] sg13g2_inv_* "the load enable of wc_max[12]"]
-set pass_end    [pin_net $wc_enable A]
-set end_nand    [expect [driver $pass_end] sg13g2_nand2_* "the pass end of an update block"]
-set end_inputs  [list [source_of [pin_net $end_nand A]] [source_of [pin_net $end_nand B]]]
+set pass_end    [pin_net $wc_gate B2]
+set end_and     [expect [driver $pass_end] sg13g2_and2_* "the pass end of an update block"]
+set end_inputs  [list [source_of [pin_net $end_and A]] [source_of [pin_net $end_and B]]]
 if {[lsearch -exact [lmap name $end_inputs {lindex [split $name \$] 0}] {u_core/u_sequencer/block_slot[0]}] < 0} {
     error "eco: the pass end of an update block reads $end_inputs, not block_slot\[0\]"
 }
-set end_gate    [add_cell eco_pass_updated sg13g2_nand2b_1]
+set end_gate    [add_cell eco_pass_updated sg13g2_and2_1]
 connect $end_gate B $update_held
-take_loads $pass_end $end_gate A_N Y
+take_loads $pass_end $end_gate A X
 touch $update_held
 
 # ----------------------------------------------------------------------------
