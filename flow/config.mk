@@ -164,10 +164,12 @@ ANTENNA_DIODE         := sg13g2_antennanp
 ANTENNA_RATIO_MARGIN  := 30
 RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# Repair on the routed database, where a level asks for it: setup on
-# extracted wires with a margin for the routing of the changed nets, and a
-# buffer for any driver over the fanout limit.
-ROUTE_REPAIR        := 0
+# Repair on the routed database, on every level: setup on extracted wires
+# with a margin for the routing of the changed nets, and a buffer for any
+# driver over the fanout limit. A few detailed routes come out far longer
+# than their global routes behind drivers of the smallest size, which the
+# router's own repair, reading its own extraction, leaves late.
+ROUTE_REPAIR        := 1
 ROUTE_SETUP_MARGIN  := 0.05
 ROUTE_FANOUT_BUFFER := sg13g2_buf_4
 

@@ -52,15 +52,6 @@ SPARE_CONTROL_UNITS := {sequencer u_core/u_sequencer/*} {settings u_registers/* 
                        {lane1 u_core/u_pass/lane_*\[1\]* u_core/u_pass/*x_select\[1\]* u_core/u_pass/w_select\[1\]* u_core/u_pass/g_*\[1\]*g_built*}
 
 # ----------------------------------------------------------------------------
-# Repair on the routed database
-# ----------------------------------------------------------------------------
-# With the gated trees, a few detailed routes came out far longer than their
-# global routes, and a slew buffer on the spare flops' reset was left over
-# the fanout limit, so this level and the self-test level above it are
-# repaired once more after routing.
-ROUTE_REPAIR        := 1
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Each clock gate drives one small buffer beside it, which then drives the
