@@ -293,8 +293,10 @@ touch $write_bit
 touch $write_ctrl
 
 # The flop hangs on the nearest leaf of the core tree and branch of the
-# core reset that have room under the fanout limit, and joins scan chain 5
-# just ahead of MODE, whose chain is one of the shorter ones.
+# core reset that have room under the fanout limit. It joins a scan chain
+# that is one of the shortest, so that the chains stay within one flop of
+# each other, just ahead of the flop of the core clock on such a chain that
+# lies nearest to MODE (MODE itself where its chain is one of them).
 set mode_point [center $mode_flop]
 set leaf       [nearest_spare_net clknet_leaf_*_u_reset_core_u_sync_clk CLK $mode_point]
 set reset      [pin_net $mode_flop RESET_B]
@@ -308,12 +310,96 @@ connect $freeze_flop RESET_B $reset
 touch $leaf
 touch $reset
 
-set chain_in [pin_net $mode_flop SCD]
+# The scan element before a scan flop: the next scan flop found back from
+# its SCD pin through buffers, delay cells and lockup latches, or "" where
+# the chain starts at a port.
+proc chain_before {inst} {
+    set net [[$inst findITerm SCD] getNet]
+    while {$net ne "NULL"} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+            return ""
+        }
+        set source [$output getInst]
+        if {[$source findITerm SCD] ne "NULL"} {
+            return $source
+        }
+        set input ""
+        foreach pin {D A} {
+            if {[$source findITerm $pin] ne "NULL"} {
+                set input $pin
+                break
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net [[$source findITerm $input] getNet]
+    }
+    return ""
+}
+
+set scan_flops {}
+set heads {}
+set after [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [[$inst findITerm SCD] getNet] eq "NULL"} continue
+    lappend scan_flops $inst
+    set before [chain_before $inst]
+    if {$before eq ""} {
+        lappend heads $inst
+    } else {
+        dict set after $before $inst
+    }
+}
+set chains {}
+foreach head $heads {
+    set chain {}
+    set inst $head
+    while {1} {
+        lappend chain $inst
+        if {![dict exists $after $inst]} break
+        set inst [dict get $after $inst]
+    }
+    lappend chains $chain
+}
+if {[llength $chains] != $::env(SCAN_CHAINS)} {
+    error "eco: [llength $chains] scan chains found, not $::env(SCAN_CHAINS)"
+}
+set chain_flops 0
+set shortest {}
+foreach chain $chains {
+    incr chain_flops [llength $chain]
+    if {$shortest eq "" || [llength $chain] < $shortest} {
+        set shortest [llength $chain]
+    }
+}
+if {$chain_flops != [llength $scan_flops]} {
+    error "eco: the scan chains hold $chain_flops of [llength $scan_flops] scan flops"
+}
+set core_clock [tree_source [pin_net $mode_flop CLK]]
+set mode_point [center $mode_flop]
+set chain_next ""
+foreach chain $chains {
+    if {[llength $chain] != $shortest} continue
+    foreach inst $chain {
+        if {[tree_source [pin_net $inst CLK]] ne $core_clock} continue
+        if {$chain_next eq "" || [distance [center $inst] $mode_point] < [distance [center $chain_next] $mode_point]} {
+            set chain_next $inst
+        }
+    }
+}
+if {$chain_next eq ""} {
+    error "eco: no flop of the core clock on a shortest scan chain"
+}
+puts "eco: FREEZE joins a scan chain of $shortest flops ahead of [plain [$chain_next getName]]"
+
+set chain_in [pin_net $chain_next SCD]
 connect $freeze_flop SCD $chain_in
-connect $freeze_flop SCE [pin_net $mode_flop SCE]
-connect $mode_flop   SCD $freeze
+connect $freeze_flop SCE [pin_net $chain_next SCE]
+connect $chain_next  SCD $freeze
 touch $chain_in
-touch [pin_net $mode_flop SCE]
+touch [pin_net $chain_next SCE]
 
 # ----------------------------------------------------------------------------
 # Register file: read-back
