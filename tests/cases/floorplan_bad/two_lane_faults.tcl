@@ -13,17 +13,54 @@ proc netlist_name {inst} {
     string map {\\/ / \\[ [ \\] ]} [$inst getName]
 }
 
-# One capture register of CB3 moved 100 um north, out of its rows over the
-# inner tier (bit 150 of the read data, bit 6 of partition 3 where each
-# partition has registers of its own)
-set moved ""
+# One register on a signal pin of CB3, reached through buffers as the
+# check reaches it, moved 100 um north, out of its rows over the inner tier.
+# It is the first such register by name, so that the fault does not hang on
+# a register name that synthesis or the repairs may place behind other
+# cells.
+set cb3 ""
 foreach inst [$block getInsts] {
-    set name [netlist_name $inst]
-    if {[string match {u_core/u_pass/u_coef/read_data\[150\]*} $name] ||
-        [string match {u_core/u_pass/u_coef/g_partition\[3\].held\[6\]*} $name]} {
-        set moved $inst
+    if {[netlist_name $inst] eq {u_core/u_pass/u_coef/u_cb3/u_macro}} {
+        set cb3 $inst
     }
 }
+if {$cb3 eq ""} {
+    error "two_lane_faults: no macro u_core/u_pass/u_coef/u_cb3/u_macro"
+}
+set registers {}
+set pending {}
+set seen {}
+foreach iterm [$cb3 getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net in $seen} continue
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master findMTerm CLK] ne "NULL"} {
+            if {[[$iterm getMTerm] getName] in {D Q}} {
+                lappend registers [list [netlist_name $inst] $inst]
+            }
+        } elseif {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]]} {
+            foreach other [$inst getITerms] {
+                if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+}
+if {[llength $registers] == 0} {
+    error "two_lane_faults: no register on a signal pin of CB3"
+}
+set moved [lindex [lsort -index 0 $registers] 0 1]
 lassign [$moved getLocation] x y
 $moved setLocation $x [expr {$y + 100 * $dbu}]
 
