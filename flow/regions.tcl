@@ -205,8 +205,28 @@ proc release_unit_guides {} {
     release_units $unit_guides
 }
 
+# The placement regions are let go before the clock tree, whose
+# legalization and hold repair then move cells along their rows. Their
+# registers are therefore placed COEF_CHANNEL_INSET inside the end of their
+# box that does not lie at the core edge, so that such moves leave them in
+# it (run 32: a capture register of CB2 placed at the inner end of its
+# channel ended 0.48 um beyond it, and on the self-test level another 4.32
+# um). An end within a micron of the core edge is left as it is: the rows
+# end there, and no move passes it.
+set unit_inset [expr {[info exists ::env(COEF_CHANNEL_INSET)] ? [unit_um $::env(COEF_CHANNEL_INSET)] : 0}]
+set unit_core  [$block getCoreArea]
+set unit_edge  [unit_um 1.0]
+
 foreach name [concat $::env(UNIT_REGIONS) $unit_place_regions $unit_guides] {
     lassign [unit_region_box $name] low_x low_y high_x high_y
+    if {$name in $unit_place_regions} {
+        if {$low_x > [$unit_core xMin] + $unit_edge} {
+            set low_x [expr {$low_x + $unit_inset}]
+        }
+        if {$high_x < [$unit_core xMax] - $unit_edge} {
+            set high_x [expr {$high_x - $unit_inset}]
+        }
+    }
     set region [odb::dbRegion_create $block unit_$name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $low_x $low_y $high_x $high_y

@@ -45,8 +45,12 @@ LANE_REGION_REACH   := 300
 ENGINE_REGION_WIDTH := 1000
 COEF_REGISTER_DEPTH := 30
 CLOCK_MUX_DEPTH     := 20
+# The channel registers are placed this far inside the inner end of their
+# box (regions.tcl), beyond the largest move that the legalizations after
+# placement made in run 32 (4.32 um).
+COEF_CHANNEL_INSET  := 5
 
-export UNIT_REGIONS UNIT_PLACE_REGIONS UNIT_GUIDES LANE0_CELLS LANE1_CELLS ENGINE_CELLS LANE_REGION_REACH ENGINE_REGION_WIDTH COEF_REGISTER_DEPTH CLOCK_MUX_DEPTH
+export UNIT_REGIONS UNIT_PLACE_REGIONS UNIT_GUIDES LANE0_CELLS LANE1_CELLS ENGINE_CELLS LANE_REGION_REACH ENGINE_REGION_WIDTH COEF_REGISTER_DEPTH CLOCK_MUX_DEPTH COEF_CHANNEL_INSET
 
 # Spare islands on a lattice of SPARE_PITCH_X by SPARE_PITCH_Y um and one at
 # the centre of each control unit, and a row along the north edge of the
