@@ -281,8 +281,9 @@ Both are asserted asynchronously and released through synchronizers. The
 minimum lengths count cycles of the receiving clocks, so ``clk_w`` and
 ``clk_ring`` must run while a reset is held, and ``clk_n`` may stay idle
 until the first change to mode N. An access in progress when ``rst_n``
-falls is answered NOT_READY with zero data, or OK with the register's
-value for a read that the core performed before the reset.
+falls is answered with its own response if the core performed it before
+the reset (a read OK with the register's value, a write OK, after which
+the reset undoes the write), and NOT_READY with zero data otherwise.
 
 At power-up the block needs the steps below.
 

@@ -249,10 +249,12 @@ resource, and their outcome.
        reset synchronizers or during a handover
      - NOT_READY; the access has no effect.
    * - ``rst_n`` falls while a ring access is in progress
-     - A read is answered OK with the register's value or NOT_READY with
-       zero data, never OK with other data. A write is answered OK or
-       NOT_READY, and a write that was performed is undone by the reset,
-       so the setting reads its reset value either way.
+     - An access that the core performed before the reset is answered
+       with its own response: a read OK with the register's value, a
+       write OK, and the reset then undoes the write. An access that the
+       core did not perform is answered NOT_READY with zero data. A read
+       is never answered OK with other data, and the setting reads its
+       reset value after the reset either way.
    * - A ring access offered while a MODE write starts a handover
      - The MODE write is acknowledged before the old clock stops, and its
        acknowledge stays high until the new clock runs, so no other

@@ -1292,11 +1292,17 @@ across ``rst_n`` is never performed. Bytes 13 to 16 carry the register
 value for a read with status OK and are zero otherwise. A write to a
 read-only register other than STATUS has no effect and is answered OK.
 
-``rst_n`` drops the acknowledge and sets the response registers to
-NOT_READY and zero data. The segment's acknowledge synchronizer has no
-reset, so for up to two ``clk_ring`` edges after ``rst_n`` falls it can
-still pass on the acknowledge of an access that the core performed. That
-access is then answered NOT_READY with zero data. A read answered OK
+The response registers load only when the core performs an access and
+have no reset, as the holding registers change only when a request is
+issued. ``rst_n`` drops the acknowledge and leaves the response as it is.
+The segment's acknowledge synchronizer has no reset, so for up to two
+``clk_ring`` edges after ``rst_n`` falls it can still pass on the
+acknowledge of an access that the core performed; the segment then takes
+that access's own response, which does not change while it can be taken.
+An access that the core performed is therefore answered with its own
+response, a read OK with the register's value, and a write that was
+performed is then undone by the reset. An access that the core did not
+perform is answered NOT_READY with zero data. A read answered OK
 therefore always carries the register's value.
 
 The table counts ``clk_ring`` edges from the edge that samples byte 5 and
