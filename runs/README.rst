@@ -291,3 +291,21 @@ the sign-off command's --record writes them.
      - n/a
      - density of release 1.0 tried again: TM2.c only
      - layouts of run 29, unchanged
+   * - 31
+     - 2834ebd (working tree)
+     - Six layouts with the response registers out of ``rst_n``, stages and both ECOs in a copy of the working tree, no sign-off command: release 1.0 and the two-lane base routed at -0.135 and -0.081 ns, +0.012 and +0.172 ns after the route-repair stage (now on every level); the FREEZE ECO script found the new gates and its netlist was proved equal; the crossing test failed at every level on the sources of release 1.6
+     - +0.012 (1.0), +0.172 (base), +0.312 (lp), +0.232 (mbist) flow's extraction, repaired
+     - 0
+     - +0.118 (1.0), +0.251 (base) slow
+     - 0
+     - 0 router
+     - all six new
+   * - 32
+     - 2834ebd
+     - Release 1.7 attempt, make signoff from a clean clone (stopped after 2 h 39 min in the density runs of the ECOs): SIGNOFF PASS for all six layouts; own checks failed on the FREEZE ECO (scan chains of 806 to 808 flops) and the alarm ECO (a CB2 register 0.48 um outside its channel); CI at 81ee3a3 failed the self-test group's planted CB3 fault
+     - +0.015 (1.0, 1.1), +0.172 (base), +0.167 (ECO), +0.313 (lp), +0.232 (mbist) sign-off
+     - 0 sign-off
+     - +0.053 (block), +0.076 (derivative), +0.070 (lp), +0.075 (mbist)
+     - 0
+     - 0 router
+     - all six new
