@@ -151,7 +151,8 @@ new source shorter.
 Results
 =======
 
-The results of the last run on the final layout follow.
+The results below are those of run 33 on the ECO layout of release 1.1
+(commit df7ab52).
 
 .. include:: handover_results.rst
 
