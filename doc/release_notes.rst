@@ -17,9 +17,10 @@ low-power derivative ``triangulum_two_lane_lp``, release 1.3's function
 with clock gates, in a new layout. Release 1.5 is the level
 ``triangulum_two_lane_lp_mbist``, release 1.4 with a memory self-test, in
 a new layout. Release 1.6 lays out all six levels again with a register
-file whose response a core reset sets to NOT_READY. Each release is a layout
-built by the code of one commit and judged by one ``make signoff`` from a
-clean checkout with an empty build folder.
+file whose response a core reset sets to NOT_READY, and release 1.7 with
+response registers that have no reset. Each release is a layout built by
+the code of one commit and judged by one ``make signoff`` from a clean
+checkout with an empty build folder.
 
 The releases are listed below.
 
@@ -39,14 +40,113 @@ Release Layout                                   Commit     Run       Verdict
         1.0 to 1.4
 1.6     All six levels laid out again with the   4980dac    29        SIGNOFF PASS for all six layouts
         response reset to NOT_READY
+1.7     All six levels laid out again with the   df7ab52    33        SIGNOFF PASS for all six layouts
+        response registers out of ``rst_n``
 ======= ======================================== ========== ========= ====================================
 
-The integration notes, the pin table and the handover results give the
-figures of run 13 on the ECO layout of release 1.1. A section of the
-integration notes and the derivative's own pin table give those of run 16
-on the derivative. The specification and the interface document describe
-release 1.1, FREEZE included, and the derivative in sections or columns
-of their own.
+The integration notes give the figures of run 33 on the ECO layout of
+release 1.1, and in sections of their own on the derivative, the
+low-power and the self-test levels. The pin table and the handover
+results are those of the ECO layout of release 1.1 in run 33, and the
+derivative's pin table that of its base layout in run 33. The
+specification and the interface document describe release 1.1, FREEZE
+included, and the derivatives in sections or columns of their own.
+
+Release 1.7
+===========
+
+Changes
+-------
+
+Release 1.7 mends the answer to a ring access that a core reset cuts
+within the setup window of the ring edge that takes it, at every level,
+and lays out each level again. The sources of each level are those of
+release 1.6 with the register file's change. Every netlist changes from
+synthesis on, so the six layouts are new, and each ECO runs again on its
+new base.
+
+* The response registers load only on an access and have no reset. The
+  ring segment's acknowledge synchronizer has no reset and can pass on
+  the acknowledge of an access for two ``clk_ring`` edges after ``rst_n``
+  falls, and then takes the response without a synchronizer. With a
+  reset value, a reset in the last 5 ns before that edge gave the segment
+  a mix of the response and the reset value (a read answered OK with
+  mixed data, NOT_READY with non-zero data, a write 0x00 or 0x03). The
+  answer is now the access's own response: a read OK with the register's
+  value, a write OK, which the reset then undoes. An access that the core
+  did not perform is answered NOT_READY with zero data (specification,
+  section Ring handshake). The low-power level's patch changes only in
+  its hunk for these registers, and the self-test level's patch is made
+  again over it.
+* The written reasons of the crossing (the SDC and the ``[[crossing]]``
+  entry of every configuration) say that the response changes only on an
+  access and what the segment then takes.
+* The top unit bench has a crossing test at every level: the level's top
+  with a delay on each wire of the response (status 4.1 to 4.5 ns, data
+  0.3 to 4.8 ns, within the 5 ns bound), and ``rst_n`` at 111 points
+  from 10 ns before to 1 ns after the ``clk_ring`` edge that takes the
+  answer, over a read of ID and a write of MARGIN in modes W and N. It
+  failed on the sources of release 1.6 at every level (92 misses on the
+  one-lane levels, 80 on the others) and passes on these.
+* Every level is repaired after routing on sign-off's extraction (stage
+  route-repair), not only the low-power and self-test levels.
+* The FREEZE ECO finds the gates that synthesis now builds for
+  ``response_data[2]`` and for the pass end of an update block, and puts
+  the new flop on one of the shortest scan chains.
+* The registers of CB0 and CB2 are placed 5 um inside the inner end of
+  their channel, so that the legalizations after placement keep them in
+  it (run 32).
+* The floorplan check's planted fault on CB3 takes a register that the
+  check reaches from the macro's pins, whatever its name.
+
+Record
+------
+
+Run 33 records the release: ``make signoff SIGNOFF_ARGS=--record`` of
+commit df7ab52 from a clean clone beside the lock with an empty build
+folder, on 15 cores with a peak of 44.9 GiB. It gave SIGNOFF PASS for
+all six layouts under their own configurations (29 checks on each level,
+30 on each ECO with the frozen table and its goals), every own check
+passed on each, and the equivalence checker proved the ECO netlists equal
+to their patched RTL and the placed and routed netlists of every level
+equal to their RTL. The density configurations of the two-lane base and
+the low-power level are open on TM2.c alone, a 'tool:' row; those of the
+other four layouts were still running when this was written. Run 32, the same command at commit 2834ebd,
+found the FREEZE ECO's scan chain and a channel register of CB2 that the
+clock tree's legalization had moved out of its box, which commits 77cb015
+and df7ab52 mend; run 31 found the setup misses that the route-repair
+stage now mends on every level. Commits after df7ab52 change the
+documents, the run records, the pictures and the pin tables, and no
+layout.
+
+Figures
+-------
+
+The table gives the release's new figures against run 33, but the rows
+of the cut accesses, which the top unit bench gave in CI at commit
+9038ebe (every level passed it). The README gives the main figures of
+all six layouts. Slacks are at the slow corner with 5% OCV unless marked.
+
+======================================= ============================== ==============================
+Target                                  Limit                          Result
+======================================= ============================== ==============================
+Read of ID or write of MARGIN cut by    OK with its own response or    444 of 444 OK at every level
+``rst_n`` within 10 ns of the edge      NOT_READY with zero data
+that takes the answer, wire delays
+Read of ID cut by ``rst_n``, every 4 ns OK with the ID or NOT_READY    41 OK, 10 NOT_READY in each
+                                        with zero data                 mode, none other
+Setup, worst mode, release 1.0 and 1.1  >= 0                           +0.015 ns
+Setup, two-lane base / alarm ECO        >= 0                           +0.201 / +0.200 ns
+Setup, low-power / self-test level      >= 0                           +0.227 / +0.145 ns
+Hold, every mode, fast                  >= 0                           +0.053 ns or more
+Power, mode W, typical, release 1.4     <= 92.0 mW                     81.97 mW
+Static drop, worst configuration        <= 1%                          0.192% (self-test, VDD)
+Shortest high phase, gated leaf         >= 3.5 ns                      3.520 ns (1.4), 3.518 ns (1.5)
+Coefficient registers in their boxes,   every register                 every register, each level
+final layouts
+Density of TopMetal2                    the kit's rule TM2.c, 25%      0%, pending (tool)
+======================================= ============================== ==============================
+
 
 Release 1.6
 ===========
