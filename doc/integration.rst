@@ -19,11 +19,11 @@ The function, the registers and the limits of the block are given in the
 specification (Triangulum-ICS feedback canceller). These notes cover
 release 1.1, which adds ``CTRL.FREEZE`` to the routed layout of release
 1.0 as a functional ECO (Run 11: ECO of CTRL.FREEZE). The measured figures
-below come from run 29, a ``make signoff`` from a clean clone of commit
-4980dac, and are those of the ECO layout, from its sign-off report and
+below come from run 33, a ``make signoff`` from a clean clone of commit
+df7ab52, and are those of the ECO layout, from its sign-off report and
 the project's own checks on it. Every own check passed on both layouts
-("signoff: 0 steps failed over the 6 layouts"). The sign-off command
-gives SIGNOFF PASS under the ECO's configuration
+("signoff-release: 0 steps failed", "eco-checks: 0 steps failed"). The
+sign-off command gives SIGNOFF PASS under the ECO's configuration
 (``triangulum_eco_freeze``) on that layout (Run 14: density under its
 own configuration). The kit's density rules are judged on the filled GDS
 by a configuration of their own, where every rule passes but the global
@@ -112,16 +112,16 @@ The specification shares the static drop limit of 3% between the block
 (1%) and the chip grid (2%), because their drops add (section Supply
 drop). Sign-off measures the drop of the block from its straps to the
 cells, with the straps held at the supply and the currents of the
-sustained workload (see Power). Run 29 gave the figures below, in mode W
+sustained workload (see Power). Run 33 gave the figures below, in mode W
 from the sign-off of the ECO layout and in mode N from its power run.
 
 ====== ==== ================== ================ ============================
 Rail   Mode Block drop         Worst point (um) Left to the chip grid of 3%
 ====== ==== ================== ================ ============================
-VDD    W    0.116% (1.39 mV)   361.4, 200.8     2.88% (34.61 mV)
-VSS    W    0.101% (1.21 mV)   2850.2, 181.2    2.90% (34.79 mV)
-VDD    N    0.0875% (1.05 mV)  361.4, 200.8     2.91% (34.95 mV)
-VSS    N    0.0762% (0.914 mV) 2831.6, 181.8    2.92% (35.09 mV)
+VDD    W    0.0981% (1.18 mV)  1903.7, 367.1    2.90% (34.82 mV)
+VSS    W    0.0919% (1.10 mV)  3208.8, 204.4    2.91% (34.90 mV)
+VDD    N    0.0738% (0.885 mV) 1903.7, 367.1    2.93% (35.12 mV)
+VSS    N    0.0695% (0.834 mV) 3208.8, 204.4    2.93% (35.17 mV)
 ====== ==== ================== ================ ============================
 
 The chip grid should still be designed to its 2% (24 mV), which holds for
@@ -141,11 +141,11 @@ shifting.
 
 The insertion delays are below, per mode and corner. The range and skew
 over all sinks cover every sink of the tree, the macros' clock pins
-included, and come from the clock check of the ECO layout in run 29. The
+included, and come from the clock check of the ECO layout in run 33. The
 check runs each corner in a session of its own, on the layout's own
 extraction after routing scaled for each corner, and takes the late arrivals with the 5% late
 derate of the constraints. The mean arrivals at the port registers come
-from the sign-off report of the ECO layout in run 29 (its own extraction
+from the sign-off report of the ECO layout in run 33 (its own extraction
 and derates), and are the reference of the port budgets. In mode shift
 ``clk_core`` follows ``scan_clk``, so its row gives the tree from the
 ``scan_clk`` pin.
@@ -153,22 +153,22 @@ and derates), and are the reference of the port budgets. In mode shift
 ========= ======== ====== ================= ======== ==============
 Pin       Mode     Corner All sinks         Skew     Port registers
 ========= ======== ====== ================= ======== ==============
-clk_w     func_w   slow   1.758 to 2.154 ns 0.396 ns 1.955 ns
-clk_w     func_w   fast   0.761 to 0.950 ns 0.189 ns 0.843 ns
-clk_n     func_n   slow   1.781 to 2.178 ns 0.396 ns 1.975 ns
-clk_n     func_n   fast   0.770 to 0.959 ns 0.189 ns 0.851 ns
-scan_clk  shift    slow   1.409 to 1.805 ns 0.396 ns 1.622 ns
-scan_clk  shift    fast   0.608 to 0.797 ns 0.189 ns 0.697 ns
-clk_ring  every    slow   0.788 to 0.804 ns 0.015 ns 0.763 ns
-clk_ring  every    fast   0.365 to 0.374 ns 0.009 ns 0.354 ns
+clk_w     func_w   slow   2.103 to 2.477 ns 0.373 ns 2.282 ns
+clk_w     func_w   fast   0.888 to 1.102 ns 0.214 ns 0.978 ns
+clk_n     func_n   slow   2.114 to 2.488 ns 0.373 ns 2.291 ns
+clk_n     func_n   fast   0.893 to 1.107 ns 0.214 ns 0.981 ns
+scan_clk  shift    slow   1.768 to 2.141 ns 0.373 ns 1.957 ns
+scan_clk  shift    fast   0.735 to 0.949 ns 0.214 ns 0.829 ns
+clk_ring  every    slow   0.629 to 0.646 ns 0.017 ns 0.608 ns
+clk_ring  every    fast   0.287 to 0.296 ns 0.009 ns 0.279 ns
 ========= ======== ====== ================= ======== ==============
 
-Of the insertion of ``clk_w``, 0.67 ns lie between the pin and the output
-of the mux (run 29 sign-off, slow corner). The insertions above also hold
+Of the insertion of ``clk_w``, 1.01 ns lie between the pin and the output
+of the mux (run 33 sign-off, slow corner). The insertions above also hold
 the delay of the input drive of the constraints (see Port timing) into
 the net behind the pin, which the chip's own driver replaces. At the
-slow corner it is 0.07 ns into 46 fF for ``clk_w`` and 0.08 ns into
-54 fF for ``clk_n``. For balancing with the chip's trees the
+slow corner it is 0.25 ns into 172 fF for ``clk_w`` and 0.25 ns into
+175 fF for ``clk_n``. For balancing with the chip's trees the
 port-register arrivals are the ones to use, because every port budget
 counts from them.
 
@@ -176,17 +176,17 @@ Duty cycle
 ----------
 
 The constraints of mode W take ``clk_w`` at the pin with a 50% duty
-cycle. In run 29 the shortest phase at a sink was 3.547 ns at the slow
-corner (a high phase at the clock pin of a register of the step
-normalizer), 47 ps above the 3.5 ns limit of the specification. The chip
-may therefore shorten a phase of ``clk_w`` at the pin by 47 ps at most.
+cycle. In run 33 the shortest phase at a sink was 3.530 ns at the slow
+corner (a high phase at the clock pin of a register of the MAC pass),
+30 ps above the 3.5 ns limit of the specification. The chip may therefore
+shorten a phase of ``clk_w`` at the pin by 30 ps at most.
 The phases of ``clk_n``, ``scan_clk`` and ``clk_ring`` are long enough to
 need no such limit.
 
 clk_ring and scan_clk while shifting
 ------------------------------------
 
-Three of the eight chains start with flops on ``clk_ring`` and pass on to
+Four of the eight chains start with flops on ``clk_ring`` and pass on to
 flops on ``clk_core``, which is ``scan_clk`` while shifting. Each passes
 through a lockup latch that is open while ``clk_ring`` is low, so the
 last ring flop's bit is held for half a ring cycle. The block assumes that
@@ -229,9 +229,9 @@ synchronizers.
 
 The registers of the sample ports stand beside their pins, in regions
 40 um deep along the edge. The ECO moved no cell of release 1.0, so the
-regions are those of release 1.0. In run 29 they were as below and held 99
+regions are those of release 1.0. In run 33 they were as below and held 99
 port registers and their buffers. The clock reached each of these
-registers within 0.022 ns of their mean arrival at the slow corner (run 29
+registers within 0.071 ns of their mean arrival at the slow corner (run 33
 sign-off).
 
 ====== ======================================= =====================
@@ -335,8 +335,8 @@ Scan
 
 The block has eight scan chains, each from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge. The figures of the ECO layout in
-run 29 are below, from the flow's scan stitch and the scan shift check.
-The ECO stitched the new FREEZE flop into chain 6.
+run 33 are below, from the flow's scan stitch and the scan shift check.
+The ECO stitched the new FREEZE flop into chain 3.
 
 ======================= ===================================================
 Item                    Value
@@ -344,9 +344,9 @@ Item                    Value
 Scan flops              6,452, every flop of the block except 15 (clock
                         mux, synchronizer first stages, reset
                         synchronizers)
-Chain lengths           807 flops (chains 0, 1, 2 and 6), 806 flops
-                        (chains 3, 4, 5 and 7)
-Lockup latches          3, one in each of chains 5 to 7
+Chain lengths           807 flops (chains 0, 1, 2 and 3), 806 flops
+                        (chains 4, 5, 6 and 7)
+Lockup latches          4, one in each of chains 0 to 3
 Shift clock             ``scan_clk`` at 40 ns (25 MHz), with ``clk_ring``
                         at the same period and phase
 Shift mode              ``scan_mode`` = 1, ``scan_en`` = 1, ``rst_n`` and
@@ -367,7 +367,7 @@ Power
 Sign-off computes the power of the bench's sustained workload, one
 sample of each stream every 14 cycles, at the typical corner (1.20 V,
 25 C). The activity comes from a simulation without cell delays, so
-glitch power is left out. In run 29 the sign-off of the ECO layout ran
+glitch power is left out. In run 33 the sign-off of the ECO layout ran
 the workload in mode W (``test=workload``, ``clk_w`` at 7.142 ns),
 counted over 493.2 us. Mode N was measured on the same layout by a
 configuration of its own (``triangulum_eco_freeze_power_n``), which runs
@@ -379,12 +379,12 @@ to the last reference sample, at 653.9 us. The figures are below.
 =========================== ============== ==============
 Part                        Mode W (mW)    Mode N (mW)
 =========================== ============== ==============
-Clock tree                  19.30          14.51
-Registers                   41.01          31.11
-Logic                       15.67          12.28
-Macros                      14.98          11.59
-Total                       90.96          69.49
-Of which leakage            0.014          0.014
+Clock tree                  19.39          14.57
+Registers                   40.88          31.01
+Logic                       16.13          12.64
+Macros                      14.98          11.58
+Total                       91.38          69.80
+Of which leakage            0.015          0.015
 =========================== ============== ==============
 
 Mode shift was not measured, and neither was the power at the slow or
@@ -395,31 +395,30 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` (for the ECO layout,
 ``build/eco/views``), with a manifest of their sizes and SHA-256 sums, and
-then reads each of them back. In run 30 (the views of run 29's layouts
-made again at commit c95d245) it wrote the files below for the ECO
-layout.
+then reads each of them back. In run 33 it wrote the files below for the
+ECO layout.
 
 =========================== =========== ==========================================
 File                        Bytes       Contents
 =========================== =========== ==========================================
-triangulum.gds              151,027,560 Layout of the block, with its density
+triangulum.gds              150,677,890 Layout of the block, with its density
                                         fill
-triangulum.lef                   84,966 Abstract, with VDD and VSS pins on the
+triangulum.lef                   84,589 Abstract, with VDD and VSS pins on the
                                         TopMetal1 straps
-triangulum.v                  9,196,772 Netlist without the physical cells
-triangulum_physical.v        18,805,392 Netlist with the fill, decap, tap and
+triangulum.v                  9,224,115 Netlist without the physical cells
+triangulum_physical.v        18,692,024 Netlist with the fill, decap, tap and
                                         end cells and the supply pins
-triangulum_slow.spef         74,582,582 Parasitics, slow corner
-triangulum_fast.spef         74,582,582 Parasitics, fast corner
-triangulum_func_w_slow.lib      476,923 Timing model, mode func_w, slow corner
-triangulum_func_w_fast.lib      477,441 Timing model, mode func_w, fast corner
-triangulum_func_n_slow.lib      476,913 Timing model, mode func_n, slow corner
-triangulum_func_n_fast.lib      477,421 Timing model, mode func_n, fast corner
-triangulum_shift_slow.lib       357,357 Timing model, mode shift, slow corner
-triangulum_shift_fast.lib       354,009 Timing model, mode shift, fast corner
-triangulum_func_w.sdc            70,491 Standalone constraints, mode func_w
-triangulum_func_n.sdc            70,440 Standalone constraints, mode func_n
-triangulum_shift.sdc             49,396 Standalone constraints, mode shift
+triangulum_slow.spef         75,462,886 Parasitics, slow corner
+triangulum_fast.spef         75,462,886 Parasitics, fast corner
+triangulum_func_w_slow.lib      468,351 Timing model, mode func_w, slow corner
+triangulum_func_w_fast.lib      473,385 Timing model, mode func_w, fast corner
+triangulum_func_n_slow.lib      468,286 Timing model, mode func_n, slow corner
+triangulum_func_n_fast.lib      473,434 Timing model, mode func_n, fast corner
+triangulum_shift_slow.lib       357,392 Timing model, mode shift, slow corner
+triangulum_shift_fast.lib       359,654 Timing model, mode shift, fast corner
+triangulum_func_w.sdc            76,595 Standalone constraints, mode func_w
+triangulum_func_n.sdc            76,544 Standalone constraints, mode func_n
+triangulum_shift.sdc             50,124 Standalone constraints, mode shift
 =========================== =========== ==========================================
 
 The density fill of the GDS is drawn as boxes on the kit's fill datatype
@@ -428,14 +427,14 @@ no shape of the block, so the chip grid and the chip's own TopMetal2
 fill are free over it; the read-back fails on any TopMetal2 shape.
 
 The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and
--40 C. Every file was read back in run 30 with the results below.
+-40 C. Every file was read back in run 33 with the results below.
 
 =========================== ===================================================
 View                        Read back
 =========================== ===================================================
 Manifest                    All 15 files match their sizes and sums, at commit
-                            c95d245
-GDS                         Top cell ``triangulum`` of 3656.64 x 914.76 um, 337
+                            df7ab52
+GDS                         Top cell ``triangulum`` of 3656.64 x 914.76 um, 335
                             cells, 41 layers
 LEF                         142 signal pins, VDD and VSS, 3656.64 x 914.76 um,
                             Metal1 to TopMetal1
@@ -447,10 +446,10 @@ Liberty                     142 pins in each of the six models, the ports of
                             ``scan_mode`` and ``scan_out`` untimed, and those
                             of shift ``scan_en`` and ``scan_mode``
 Netlist, SPEF and SDC       Timed in every mode at both corners with the kit's
-                            libraries. Setup slack is 0.083 ns or more
-                            (func_w, slow) and hold slack 0.076 ns or more
-                            (fast), against +0.084 and +0.076 ns at sign-off
-Physical netlist            144 pins, 128,098 physical and 70,738 other cells,
+                            libraries. Setup slack is 0.012 ns or more
+                            (func_w, slow) and hold slack 0.053 ns or more
+                            (fast), against +0.015 and +0.053 ns at sign-off
+Physical netlist            144 pins, 125,604 physical and 70,935 other cells,
                             every supply pin on a net
 =========================== ===================================================
 
@@ -467,7 +466,7 @@ Two-lane derivative
 The derivative ``triangulum_two_lane`` has the ports, the pin order on
 each edge, the clocks, modes, resets, port budgets, scan chains and power
 grid of the block, and the same integration rules. It differs in the
-items below, measured on its layout in run 29 (commit 4980dac, a
+items below, measured on its layout in run 33 (commit df7ab52, a
 ``make signoff`` from a clean clone). Its pins are listed in
 ``doc/pins_two_lane.rst``, and ``make two-lane-views`` writes its
 hand-off views into ``build/two_lane/views``.
@@ -481,20 +480,19 @@ Pin stretches               North 1862.88 to 1959.84 um (WB1 to WB2), south
                             1532.64 to 2289.60 um (HB0 to HB1), west and east
                             about 205 to 921 um
 ``ID``                      0x54524902
-clk_core insertion, slow    2.128 ns (W), 2.135 ns (N), skew 0.392 ns
-clk_core insertion, fast    0.967 ns (W), 0.969 ns (N), skew 0.195 ns
-clk_ring skew               0.021 ns slow, 0.009 ns fast
-Static IR drop, mode W      0.129% on VDD (1.55 mV), 0.0915% on VSS (1.10 mV)
-Static IR drop, mode N      0.099% on VDD (1.19 mV), 0.069% on VSS (0.83 mV)
-Power, typical corner       115.4 mW in mode W, 88.3 mW in mode N
-Setup slack, sign-off       +0.067 ns (func_w), +2.061 ns (func_n), +2.068 ns
-                            (shift)
-Hold slack, sign-off        +0.246 ns slow, +0.069 ns fast
+clk_core insertion, slow    2.122 ns (W), 2.119 ns (N), skew 0.306 ns
+clk_core insertion, fast    0.981 ns (W), 0.981 ns (N), skew 0.195 ns
+clk_ring skew               0.015 ns slow, 0.008 ns fast
+Static IR drop, mode W      0.130% on VDD (1.56 mV), 0.0836% on VSS (1.00 mV)
+Static IR drop, mode N      0.099% on VDD (1.19 mV), 0.063% on VSS (0.76 mV)
+Power, typical corner       114.6 mW in mode W, 87.7 mW in mode N
+Setup slack, sign-off       +0.201 ns (func_w), +2.025 ns (func_n and shift)
+Hold slack, sign-off        +0.247 ns slow, +0.074 ns fast
 Views read back             GDS of 337 cells and 41 layers with no shape on
                             TopMetal2, LEF of 142 signal pins, six Liberty
                             models, netlist, SPEF and SDC timed in every mode
-                            at both corners (setup 0.064 ns or more, hold
-                            0.069 ns or more; run 30)
+                            at both corners (setup 0.201 ns or more, hold
+                            0.074 ns or more)
 =========================== ===================================================
 
 The MU that converges and the delays with which FREEZE takes effect
@@ -504,7 +502,7 @@ From release 1.3 the derivative carries spare cells, and the hand-off
 layout is the alarm ECO on them (specification, sections Spare cells and
 Gain alarm while frozen). ``make alarm-layout`` writes it into
 ``build/alarm/final``. The items below differ from release 1.2, measured
-in run 29 (commit 4980dac, a ``make signoff`` from a clean clone).
+in run 33 (commit df7ab52, a ``make signoff`` from a clean clone).
 
 =========================== ===================================================
 Item                        Two-lane derivative, release 1.3
@@ -514,11 +512,11 @@ Spare cells                 111 islands, 1,301 cells, 19,338 um2, 126 scan
                             chains; names ``spare_ISLAND_CELL_INDEX``
 Spares used by the ECO      32 in 11 islands, listed in
                             ``build/alarm/final/spares_used.txt``
-clk_core insertion, slow    2.128 ns (W), 2.135 ns (N), skew 0.392 ns
-clk_core insertion, fast    0.967 ns (W), 0.969 ns (N), skew 0.195 ns
-Power, typical corner       115.4 mW in mode W
-Setup slack, sign-off       +0.060 ns (worst mode)
-Hold slack, sign-off        +0.069 ns (fast)
+clk_core insertion, slow    2.122 ns (W), 2.119 ns (N), skew 0.306 ns
+clk_core insertion, fast    0.981 ns (W), 0.981 ns (N), skew 0.195 ns
+Power, typical corner       114.6 mW in mode W
+Setup slack, sign-off       +0.200 ns (worst mode)
+Hold slack, sign-off        +0.074 ns (fast)
 =========================== ===================================================
 
 A later change of the block can take the remaining spares. Each spare
@@ -535,22 +533,22 @@ the two-lane derivative and its function in every cycle. Its registers
 take ``clk_core`` through 41 clock gates whose test enable is
 ``scan_en``, so ``scan_en`` must be high through every shift, as before.
 ``make lp-views`` writes its hand-off views into ``build/lp/views``. The
-items below differ from release 1.3, measured in run 29 (commit 4980dac,
+items below differ from release 1.3, measured in run 33 (commit df7ab52,
 a ``make signoff`` from a clean clone).
 
 =========================== ===================================================
 Item                        Low-power derivative
 =========================== ===================================================
-clk_core insertion, slow    2.522 ns (W), 2.538 ns (N), skew 0.438 ns, gated
-                            sinks 2.289 to 2.522 ns
-clk_core insertion, fast    1.071 ns (W), skew 0.188 ns
-Shortest clock phase        3.519 ns high at the gated leaf with the shortest
-                            phase (slow, handover bench), 3.532 ns at the
+clk_core insertion, slow    2.608 ns (W), 2.619 ns (N), skew 0.406 ns, gated
+                            sinks 2.438 to 2.608 ns
+clk_core insertion, fast    1.162 ns (W), skew 0.207 ns
+Shortest clock phase        3.520 ns high at the gated leaf with the shortest
+                            phase (slow, handover bench), 3.533 ns at the
                             MODE register
-Static IR drop, mode W      0.134%
-Power, typical corner       81.3 mW in mode W, 63.0 mW in mode N, 37.5 mW
+Static IR drop, mode W      0.132%
+Power, typical corner       82.0 mW in mode W, 63.6 mW in mode N, 37.9 mW
                             while every chain shifts
-Setup slack, sign-off       +0.108 ns (worst mode)
+Setup slack, sign-off       +0.227 ns (worst mode)
 Hold slack, sign-off        +0.075 ns (fast)
 Views read back             every mode at both corners, no output pin on no
                             net and no STA-0106 accepted
@@ -565,22 +563,22 @@ modes, resets, port budgets and scan chains of release 1.4, and while no
 test runs every output equals release 1.4's in every cycle, except the
 ring's answers at 0x09 to 0x0B. ``make mbist-views`` writes its hand-off
 views into ``build/mbist/views``. The items below differ from release
-1.4, measured in run 29 (commit 4980dac, a ``make signoff`` from a clean
+1.4, measured in run 33 (commit df7ab52, a ``make signoff`` from a clean
 clone).
 
 =========================== ===================================================
 Item                        Memory self-test level
 =========================== ===================================================
-clk_core insertion, slow    2.763 ns (W), 2.762 ns (N), skew 0.436 ns; the 32
-                            macro clock pins (CLK and BIST_CLK) 2.327 to
-                            2.437 ns
-clk_core insertion, fast    1.250 ns (W), skew 0.277 ns
-Shortest clock phase        3.513 ns high at the gated leaf with the shortest
+clk_core insertion, slow    2.799 ns (W), 2.798 ns (N), skew 0.464 ns; the 32
+                            macro clock pins (CLK and BIST_CLK) 2.335 to
+                            2.478 ns
+clk_core insertion, fast    1.227 ns (W), skew 0.227 ns
+Shortest clock phase        3.518 ns high at the gated leaf with the shortest
                             phase (slow, handover bench)
-Static IR drop              0.135% in mode W, 0.198% during a self-test
-Power, typical corner       82.5 mW in mode W, 64.0 mW in mode N, 52.4 mW
+Static IR drop              0.1225% in mode W, 0.192% during a self-test
+Power, typical corner       83.0 mW in mode W, 64.4 mW in mode N, 53.0 mW
                             during a self-test in mode W
-Setup slack, sign-off       +0.417 ns (worst mode)
+Setup slack, sign-off       +0.145 ns (worst mode)
 Hold slack, sign-off        +0.075 ns (fast)
 =========================== ===================================================
 
