@@ -21,9 +21,10 @@ release 1.1, which adds ``CTRL.FREEZE`` to the routed layout of release
 1.0 as a functional ECO (Run 11: ECO of CTRL.FREEZE). The measured figures
 below come from run 33, a ``make signoff`` from a clean clone of commit
 df7ab52, and are those of the ECO layout, from its sign-off report and
-the project's own checks on it. Every own check passed on both layouts
-("signoff-release: 0 steps failed", "eco-checks: 0 steps failed"). The
-sign-off command gives SIGNOFF PASS under the ECO's configuration
+the project's own checks on it. Run 33 laid out release 1.0, the ECO and
+the derivatives anew. Every own check passed on both layouts
+("signoff: 0 steps failed over the 6 layouts"). The sign-off command
+gives SIGNOFF PASS under the ECO's configuration
 (``triangulum_eco_freeze``) on that layout (Run 14: density under its
 own configuration). The kit's density rules are judged on the filled GDS
 by a configuration of their own, where every rule passes but the global

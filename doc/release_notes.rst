@@ -104,14 +104,14 @@ Record
 
 Run 33 records the release: ``make signoff SIGNOFF_ARGS=--record`` of
 commit df7ab52 from a clean clone beside the lock with an empty build
-folder, on 15 cores with a peak of 44.9 GiB. It gave SIGNOFF PASS for
-all six layouts under their own configurations (29 checks on each level,
-30 on each ECO with the frozen table and its goals), every own check
-passed on each, and the equivalence checker proved the ECO netlists equal
-to their patched RTL and the placed and routed netlists of every level
-equal to their RTL. The density configurations of the two-lane base and
-the low-power level are open on TM2.c alone, a 'tool:' row; those of the
-other four layouts were still running when this was written. Run 32, the same command at commit 2834ebd,
+folder, in 3 h 3 min on 15 cores with a peak of 44.9 GiB. It gave
+SIGNOFF PASS for all six layouts under their own configurations (29
+checks on each level, 30 on each ECO with the frozen table and its
+goals), every own check passed on each, and the equivalence checker
+proved the ECO netlists equal to their patched RTL and the placed and
+routed netlists of every level equal to their RTL. The density
+configurations are open on TM2.c alone, a 'tool:' row. Its last line
+reads "signoff: 0 steps failed over the 6 layouts". Run 32, the same command at commit 2834ebd,
 found the FREEZE ECO's scan chain and a channel register of CB2 that the
 clock tree's legalization had moved out of its box, which commits 77cb015
 and df7ab52 mend; run 31 found the setup misses that the route-repair

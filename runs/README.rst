@@ -311,7 +311,7 @@ the sign-off command's --record writes them.
      - all six new
    * - 33
      - df7ab52
-     - Release 1.7 record, make signoff of all six layouts from a clean clone beside the lock: SIGNOFF PASS for 1.0, the 1.1 ECO (its flop on a shortest chain), the two-lane base, the alarm ECO, the low-power level and the self-test level, every own check passed; density of the two-lane base and the low-power level open on TM2.c alone, the other four still running when recorded; all but four density runs ended after 1 h 38 min, peak 44.9 GiB with CI beside it
+     - Release 1.7 record, make signoff of all six layouts from a clean clone beside the lock: SIGNOFF PASS for 1.0, the 1.1 ECO (its flop on a shortest chain), the two-lane base, the alarm ECO, the low-power level and the self-test level, every own check passed; density (whole deck) open on TM2.c alone for all six; 3 h 3 min, peak 44.9 GiB with CI beside it; a first start at 09:26 stopped when the disk filled
      - +0.015 (1.0), +0.015 (1.1), +0.201 (base), +0.200 (ECO), +0.227 (lp), +0.145 (mbist) sign-off
      - 0 sign-off
      - +0.053 (block), +0.074 (derivative), +0.075 (lp), +0.075 (mbist)

@@ -4,7 +4,7 @@ Run 33: release 1.7, six new layouts
 
 ``make signoff SIGNOFF_ARGS=--record`` of commit df7ab52 ran from a clean
 clone beside the lock with an empty build folder, on 15 cores and 47 GB,
-from 09:56. It built the six layouts from synthesis
+from 09:56 to 12:59 (3 h 3 min). It built the six layouts from synthesis
 with the register file whose response registers have no reset: release
 1.0 and its FREEZE ECO (release 1.1), the two-lane base with spares and
 its alarm ECO (release 1.3), the low-power level (release 1.4) and the
@@ -30,11 +30,9 @@ own check passed on every layout ("signoff-release", "eco-checks",
 "signoff-two-lane", "alarm-checks", "signoff-lp" and "signoff-mbist: 0
 steps failed"), and the equivalence checker proved both ECO netlists
 equal to their patched RTL and the placed and routed netlists of every
-level equal to their RTL. The density configurations of the two-lane
-base and the low-power level ran the kit's whole deck and found nothing
-but TM2.c, which stays pending as a 'tool:' row. At 12:05 the density
-runs of the other four layouts, which run at three threads in two slots
-after every other step, were still going; this record was written then.
+level equal to their RTL. Each density configuration ran the kit's whole
+deck and found nothing but TM2.c, which stays pending as a 'tool:' row.
+The last line reads "signoff: 0 steps failed over the 6 layouts".
 
 The FREEZE ECO put its flop on a chain of 806 flops ahead of
 ``u_core/u_engine/wb_write_data[10]``, so the chains hold 806 and 807
@@ -150,19 +148,21 @@ leaves 0.81% of the block's share unused.
 Time and memory
 ===============
 
-The end of each line, from the times of its last logs, is below. Every
-step but four density runs had ended by 11:34.
+The run ended at 12:59:28, 3 h 3 min after its start, when the last
+density run ended. The end of each line, from the times of its last
+logs:
 
 ============================================ ============
 Line                                         Ended
 ============================================ ============
-Two-lane base, density included              11:11
-Low-power level, density included            11:13
-Alarm ECO, but its density                   11:25
-Self-test level, but its density             11:28
-Release 1.0 and the ECO of release 1.1, but  11:34
-their density
+Two-lane base, then the alarm ECO            12:09
+Low-power level                              12:00
+Release 1.0, then the ECO of release 1.1     12:58
+Self-test level, after the low-power layout  12:59
 ============================================ ============
 
+The density runs at three threads in two slots were the long chain; the
+last two, the FREEZE ECO's and the self-test level's, ended at 12:58 and
+12:59. Every other step had ended by 11:34.
 Memory in use, sampled each minute, peaked at 44.9 GiB, and swap at 7.3
-GiB while CI ran beside the flows.
+GiB while CI ran beside the flows (10:31 to 10:45).
