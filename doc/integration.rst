@@ -282,9 +282,10 @@ Both are asserted asynchronously and released through synchronizers. The
 minimum lengths count cycles of the receiving clocks, so ``clk_w`` and
 ``clk_ring`` must run while a reset is held, and ``clk_n`` may stay idle
 until the first change to mode N. An access in progress when ``rst_n``
-falls is answered with its own response if the core performed it before
-the reset (a read OK with the register's value, a write OK, after which
-the reset undoes the write), and NOT_READY with zero data otherwise.
+falls is answered with its own response (a read OK with the register's
+value, a write OK) if a ``clk_ring`` edge has sampled its acknowledge
+before the reset, and NOT_READY with zero data otherwise, even if the
+core performed it. The reset undoes a performed write either way.
 
 At power-up the block needs the steps below.
 

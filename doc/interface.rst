@@ -249,12 +249,13 @@ resource, and their outcome.
        reset synchronizers or during a handover
      - NOT_READY; the access has no effect.
    * - ``rst_n`` falls while a ring access is in progress
-     - An access that the core performed before the reset is answered
-       with its own response: a read OK with the register's value, a
-       write OK, and the reset then undoes the write. An access that the
-       core did not perform is answered NOT_READY with zero data. A read
-       is never answered OK with other data, and the setting reads its
-       reset value after the reset either way.
+     - An access whose acknowledge a ``clk_ring`` edge has sampled before
+       ``rst_n`` falls is answered with its own response (a read OK with
+       the register's value, a write OK). Any other access is answered
+       NOT_READY with zero data, even one that the core performed. A
+       read is never answered OK with other data, and the reset undoes a
+       performed write either way, so the setting reads its reset value
+       after the reset.
    * - A ring access offered while a MODE write starts a handover
      - The MODE write is acknowledged before the old clock stops, and its
        acknowledge stays high until the new clock runs, so no other

@@ -71,11 +71,13 @@ new base.
   falls, and then takes the response without a synchronizer. With a
   reset value, a reset in the last 5 ns before that edge gave the segment
   a mix of the response and the reset value (a read answered OK with
-  mixed data, NOT_READY with non-zero data, a write 0x00 or 0x03). The
-  answer is now the access's own response: a read OK with the register's
-  value, a write OK, which the reset then undoes. An access that the core
-  did not perform is answered NOT_READY with zero data (specification,
-  section Ring handshake). The low-power level's patch changes only in
+  mixed data, NOT_READY with non-zero data, a write 0x00 or 0x03). An
+  access whose acknowledge a ``clk_ring`` edge has sampled before
+  ``rst_n`` falls is now answered with its own response (a read OK with
+  the register's value, a write OK). Any other access is answered
+  NOT_READY with zero data, even one that the core performed. The reset
+  undoes a performed write either way (specification, section Ring
+  handshake). The low-power level's patch changes only in
   its hunk for these registers, and the self-test level's patch is made
   again over it.
 * The written reasons of the crossing (the SDC and the ``[[crossing]]``

@@ -1296,14 +1296,15 @@ The response registers load only when the core performs an access and
 have no reset, as the holding registers change only when a request is
 issued. ``rst_n`` drops the acknowledge and leaves the response as it is.
 The segment's acknowledge synchronizer has no reset, so for up to two
-``clk_ring`` edges after ``rst_n`` falls it can still pass on the
-acknowledge of an access that the core performed; the segment then takes
-that access's own response, which does not change while it can be taken.
-An access that the core performed is therefore answered with its own
-response, a read OK with the register's value, and a write that was
-performed is then undone by the reset. An access that the core did not
-perform is answered NOT_READY with zero data. A read answered OK
-therefore always carries the register's value.
+``clk_ring`` edges after ``rst_n`` falls it can still pass on an
+acknowledge that it sampled before; the segment then takes that access's
+own response, which does not change while it can be taken. An access
+whose acknowledge a ``clk_ring`` edge has sampled before ``rst_n`` falls
+is therefore answered with its own response (a read OK with the
+register's value, a write OK). Any other access is answered NOT_READY
+with zero data, even one that the core performed. The reset undoes a
+performed write either way. A read answered OK therefore always carries
+the register's value.
 
 The table counts ``clk_ring`` edges from the edge that samples byte 5 and
 raises the request. Byte 12 is chosen at edge 7, from the acknowledge
